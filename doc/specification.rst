@@ -148,7 +148,7 @@ block is valid and the lane carries symbols at the block's rate.
 
 Each row below is one register stage. Block k is in the west input
 registers in cycle c and is derotated with the state held in cycle c. The
-state in cycle c + 13 already contains block k's innovation.
+state in cycle c + 15 already contains block k's innovation.
 
 ======== ====== ===========================================================
 Cycle    Level  Stage
@@ -164,37 +164,196 @@ c+7      lane   innovation and error power per sample
 c+8      lane   first adder-tree stage
 c+9      lane   lane output registers (``inn_``)
 c+10     top    clamp, then combiner input registers
-c+11     top    combined innovation, scaled by the samples present
-c+12     top    correction K times innovation
-c+13     top    state registers updated
+c+11     top    combined sums and count of lanes present
+c+12     top    scaled phase innovation, gain measurement, error power
+c+13     top    look-ahead innovations and coefficients; noise estimate
+c+14     top    lagged prior of the next block
+c+15     top    state registers (broadcast prediction); a posteriori outputs
 ======== ====== ===========================================================
 
-The loop is 13 cycles against the limit of 16. A stage added later goes
-into this table, and the testbench measures the loop at the ports.
+The loop is 15 cycles against the limit of 16. Two stages were added to the
+first plan. The scaling multiply at c+12 does not fit beside the lane sums,
+and the broadcast prediction at c+15 needs its own cycle after the look-ahead
+update. The testbench measures the loop at the ports.
 
 3.2 Combiner
 ------------
 
 A lane is present in a block if its ``inn_valid`` arrives through the
-clamps. A clamped lane reads as zero with ``inn_valid`` clear, so the
-combiner counts it as absent. The combiner sums the innovations of the
-present lanes. A valid block with no lane present carries signal time but
-no measurement.
+clamps while the block's tag is valid. A clamped lane reads as zero with
+``inn_valid`` clear, so the combiner counts it as absent. The lane sums of a
+present lane are registered at c+10, and those of an absent lane are
+registered as zero, so unknown data behind a cleared valid never reaches a
+register. At c+11 the combiner adds the present lanes into S_im and S_re
+(18 bits, signed) and S_ep (26 bits, unsigned), and counts them as L.
+
+A block is measured if it is valid and L is not zero. A valid block with
+L = 0 carries signal time but no measurement. Cycles without a valid block
+enter no stage of the filter.
+
+At c+12 the sums of a measured block are scaled with exact integer
+arithmetic. ``>>>`` is an arithmetic right shift, and sat18 limits a value
+to the 18-bit signed range::
+
+    phase innovation  v  = sat18((S_im * Y[L]) >>> 16)
+    gain measurement  zg = (S_re * WG[L]) >>> 16
+    error power       e  = min(65535, (S_ep * WE[L]) >> 16)
+
+The phase innovation is in binary-angle units relative to the broadcast
+phase, zg is a gain in Q8.8, and e is the error power per sample in Q12.4.
+All three are zero for a block that is not measured. With the nominal
+``E|d|^2 = 10`` of 16QAM and n = 2NL samples, S_im is close to 10 g n sin(eps)
+for a residual phase eps and a gain g, and S_re is close to 10 g n. Y[L]
+is therefore about 2^44 / (40 pi N L G) for the gain G in Q8.8, which the
+gain unit computes once per interval (section 3.6), so no divider lies in
+the loop. The other weights are constants, listed below for N = 8.
+
+======== ============================ ========= ========= ========= =========
+Weight   Definition                   L = 1     L = 2     L = 3     L = 4
+======== ============================ ========= ========= ========= =========
+WG[L]    round(2^24 / (20 N L))       104858    52429     34953     26214
+WE[L]    round(2^19 / (N L))          65536     32768     21845     16384
+======== ============================ ========= ========= ========= =========
+
+Each round() above is computed in integers as (2a + b) div 2b for a / b.
 
 3.3 Delayed-state EKF
 ---------------------
 
-The EKF runs in its own time, as a delayed-state (Smith predictor) form.
-The top keeps the phase that it broadcast with each block still in the
-loop. A lane's innovation plus the broadcast value that derotated the block
-forms an absolute measurement of that block. The EKF updates a lagged state
-with it, and the broadcast state is that lagged state predicted forward
-over the valid blocks in flight. The one-block recursion is computed in a
-two-block look-ahead form, so that the gain multiply has two cycles.
+The EKF runs in its own time, as a delayed-state (Smith predictor) form,
+over x = [phase, drift, gain] with::
 
-The covariance recursion and the Kalman gain run in ``cpr_ekf_gain`` on a
-time-shared multiply-add datapath once per gain interval, and the gain is
-held in registers between intervals.
+    F = [[1, 1, 0],      H = [[1, 0, 0],
+         [0, 1, 0],           [0, 0, 1]]
+         [0, 0, 1]]
+
+The top keeps the broadcast phase and gain of each block in flight in a
+12-stage shift register from the state registers to c+12. The absolute
+measurement of block k is::
+
+    z(k)  = (theta_b(k) + v(k)) mod 2^20
+    zg(k) = gain measurement of block k
+
+where theta_b(k) is the phase that derotated block k. With the prior
+x(k) of block k and the gain K held by the gain unit, the filter is, for
+each valid block::
+
+    x(k+1) = F x(k) + F K nu(k)     measured block, nu(k) = z(k) - H x(k)
+    x(k+1) = F x(k)                 block without measurement
+
+The filter keeps its state with eight bits below the broadcast formats, as
+listed below. Phase and drift wrap modulo 2^28. The gain cannot overflow,
+because its measurement is bounded.
+
+=============== ======= ====================================================
+Quantity        Bits    Format
+=============== ======= ====================================================
+prior phase     28      unsigned, 2^28 per turn
+prior drift     28      signed, 2^8 per phase unit per block
+prior gain      28      signed, Q8.8 gain times 2^8
+innovations     18      signed, phase units or Q8.8 gain
+coefficients    18      signed Q2.16
+=============== ======= ====================================================
+
+3.3.1 Look-ahead form
+~~~~~~~~~~~~~~~~~~~~~
+
+The one-block recursion holds a multiply by K, so it is computed two blocks
+at a time. For a pair of blocks k - 1 and k::
+
+    nu(k-1) = z(k-1) - H x(k-1)
+    a(k-1)  = z(k)   - H F x(k-1)
+    x(k+1)  = F^2 x(k-1) + C_a a(k-1) + C_nu nu(k-1)
+
+The coefficients depend on whether each block of the pair was measured, as
+the next table shows. The gain unit holds FK, F^2 K and
+B = F^2 K - F K H F K.
+
+=========== =========== ============ ============
+m(k-1)      m(k)        C_nu         C_a
+=========== =========== ============ ============
+1           1           B            F K
+1           0           F^2 K        0
+0           1           0            F K
+0           0           0            0
+=========== =========== ============ ============
+
+Only innovations are multiplied, never the wrapping phase itself. Because
+P02 and P12 stay zero (section 3.6), K has the entries k_p and k_d in the
+phase column and k_g in the gain column. The coefficients in use are
+therefore::
+
+    F K   phase row  f0 = k_p + k_d      drift row  f1 = k_d    gain  fg = k_g
+    F^2 K phase row  e0 = f0 + k_d       drift row  f1          gain  fg
+    B     phase row  b0 = e0 - f0^2      drift row  b1 = k_d - k_d f0
+          gain       bg = k_g - k_g^2
+
+Every valid block starts one pair when it reaches c+12, as block k of the
+pair. It reads the prior x(k-1) from chain (k-1) mod 2, and its result
+x(k+1) is written into the same chain at the end of c+13. Each chain is
+thus a two-cycle recursion, and the two chains interleave. Block k - 1 is
+the previous valid block, however many invalid cycles lie between.
+
+The innovations are computed from the integer parts of the prior, where
+[y] is y >>> 8 and wrap18 keeps the low 18 bits as a signed value::
+
+    a_p  = wrap18(z(k)   - [x_p + x_d])         a_g  = sat18(zg(k)   - [x_g])
+    nu_p = wrap18(z(k-1) - [x_p])               nu_g = sat18(zg(k-1) - [x_g])
+
+An innovation of an unmeasured block is zero. The phase innovations wrap at
+a quarter turn because a decision-directed measurement is known only to a
+quarter turn. The update is exact integer arithmetic on the 28-bit state::
+
+    x_p(k+1) = (x_p + 2 x_d + ((C_a0 a_p + C_nu0 nu_p) >>> 8)) mod 2^28
+    x_d(k+1) = (x_d + ((C_a1 a_p + C_nu1 nu_p) >>> 8)) mod 2^28
+    x_g(k+1) = (x_g + ((C_ag a_g + C_nug nu_g) >>> 8)) mod 2^28
+
+A block's own innovation enters only the pair in which it is block k - 1,
+and a block that arrives with no measurement makes the next pair predict
+across it.
+
+3.3.2 Broadcast prediction
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every cycle the state registers load the newest prior x(j) predicted to
+the block that will be in the west input registers in the next cycle. D is
+the number of valid blocks that have entered the west input registers and
+whose pair has not yet been written, counting the block in the west input
+registers in the current cycle. It is at most 14::
+
+    next phase = ((x_p + D x_d) mod 2^28) >> 8
+    next drift = (x_d >>> 8) mod 2^20
+    next gain  = min(16383, max(2048, x_g >>> 8))
+
+The duplicate registers at the west edge load the same next phase and
+drift, so ``eq_phase`` in cycle c is the phase of the block in the west
+input registers in cycle c. The gain limits keep the slicer thresholds
+within the 8-bit input range and bound the lane error sums.
+
+3.3.3 A posteriori outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For every valid block, in order, the outputs below are valid in one cycle,
+c + 15 for a block that was in the west input registers in cycle c. The
+a posteriori state of block k is F^-1 x(k+1), read from the chain that its
+pair wrote.
+
+================ ====== =====================================================
+Output           Bits   Value for block k
+================ ====== =====================================================
+post_valid       1      high for one cycle per valid block
+post_lanes       4      lanes present after the rail-fault mask
+post_phase       20     ((x_p(k+1) - x_d(k+1)) mod 2^28) >> 8
+post_drift       20     (x_d(k+1) >>> 8) mod 2^20
+post_gain        16     x_g(k+1) >>> 8, limited as the broadcast gain
+post_noise       16     noise estimate after block k
+post_inn_phase   18     v(k), zero for a block without measurement
+post_inn_gain    16     zg(k) minus the broadcast gain of block k, limited to
+                        16 bits signed, zero without measurement
+================ ====== =====================================================
+
+``loop_busy`` is high while a valid block is in the west input registers,
+between them and c+13, or in the output stages.
 
 3.4 Output lag
 --------------
@@ -202,6 +361,170 @@ held in registers between intervals.
 Each lane writes every cycle's derotated block into its delay line and reads
 it back L = 9 cycles later. Cycle parity selects the bank, so with L odd one
 SRAM is written while the other is read.
+
+3.5 Rail Fault and Update Hold
+------------------------------
+
+``rail_fault`` is a level in the ``clk`` domain from the power controller.
+It marks lanes 2 and 3 absent in every block in flight in the combiner
+stages, so no innovation taken in after the rail falls reaches the state.
+In each cycle in which it is high, the following happens:
+
+* lane outputs entering the combiner input registers count lanes 2 and 3
+  as absent and are registered as zero;
+* the block moving from c+10 to c+11 drops lanes 2 and 3 from its sums;
+* the blocks moving from c+11 to c+12 and from c+12 to c+13 lose their
+  measurement and drop lanes 2 and 3 from ``post_lanes``.
+
+Such a block stays valid and advances the prediction. The noise estimate
+skips it. The fault must reach ``rail_fault`` within three cycles of the
+first unknown lane output, because that output is in c+12 three cycles
+later.
+
+``update_hold`` also holds the update. A block that moves from c+12 to
+c+13 while it is high loses its measurement and is predicted across, and
+the noise estimate skips it. Lane presence and the outputs are not changed.
+
+3.6 Gain Unit
+-------------
+
+``cpr_ekf_gain`` runs the covariance recursion and the Kalman gain on one
+time-shared datapath: a 48 x 24 multiplier in three stages, a restoring
+divider that yields one quotient bit a cycle, and a saturating adder. It
+takes one step of the recursion per gain interval of 256 cycles.
+
+The interval counter runs from 0 to 255 while ``accept_enable`` is high.
+In cycle 0 the unit takes the broadcast gain G from the state registers,
+s2 = max(noise estimate, r_floor), the lane count L of the latest measured
+block (4 after reset) and the three q settings. The new coefficients and
+scales load together at the end of cycle 255. A pair whose c+12 cycle comes
+after that edge uses them, and so does a block scaled after it. The
+sequence takes 168 cycles.
+
+While ``accept_enable`` is low, the counter is held at 0, the covariance is
+held at its initial value and the coefficients at their reset values, so
+the loop tracks phase alone from the first block. The reset values are
+listed below.
+
+=============================== =========================================
+Register                        Value after reset or while not accepting
+=============================== =========================================
+P00, P11                        p_init x 2^24, p_init x 2^12
+P22                             p_init x 2^12
+P01, P02, P12                   0
+f0, e0, b0                      0.5, 0.5, 0.25 (k_p = 1/2)
+f1, fg, b1, bg                  0
+Y[1]                            floor(Y_NUM / 8192) = 2136141
+=============================== =========================================
+
+3.6.1 Formats
+~~~~~~~~~~~~~
+
+Covariance entries are 48-bit unsigned integers with eight bits below the
+state LSB squared. Adds saturate at 2^48 - 1 and subtractions stop at 0.
+A product is (a x b) >> s, saturated at 2^48 - 1. A quotient
+div(a, b, s, w) is floor(a 2^s / b) when that is below 2^w and 2^w - 1
+otherwise, so a zero divisor saturates. The settings scale as follows.
+
+=========== ========================= ======================================
+Setting     Added each step           Meaning of one LSB
+=========== ========================= ======================================
+q_phase     q_phase x 2^18            2^10 phase units^2 per block
+q_drift     q_drift                   2^-8 (phase units per block)^2
+q_gain      q_gain x 2^4              2^-4 (Q8.8 gain)^2 per block
+r_floor     floor of s2               noise variance in Q12.4 (LSB^2)
+p_init      see the reset table       initial covariance
+=========== ========================= ======================================
+
+Because P starts diagonal and neither F nor Q couples the gain to the
+phase, P02 and P12 stay zero. S = H P H^T + R is then diagonal, and two
+scalar divisions give K.
+
+3.6.2 Sequence
+~~~~~~~~~~~~~~
+
+One step runs the operations below in this order, with Y_NUM =
+round(2^41 x 113 / (1775 N)), which is 2^44 / (40 pi N) with pi taken as
+355 / 113 (17499269569 at N = 8).
+
+=== ========================================================================
+No  Operation
+=== ========================================================================
+1   Y[1] = div(Y_NUM, G, 0, 24), Y[2] = Y[1] >> 1, Y[4] = Y[1] >> 2
+2   Y[3] = (Y[1] x 21845) >> 16
+3   R_p = (((Y[L] x Y[L]) >> 20) x s2 >> 4) x 10 N L >> 4
+4   R_g = ((G x G x A + s2 x B) >> 10) x W[L] >> 16
+5   P00 += 2 P01 + P11 + Q_p, P01 += P11, P02 += P12, P11 += Q_d, P22 += Q_g
+6   S_p = P00 + R_p, S_g = P22 + R_g
+7   k_p = div(P00, S_p, 16, 17), k_d = min(div(P01, S_p, 16, 17), 512),
+    k_g = div(P22, S_g, 16, 17)
+8   P11 -= (P01 k_d) >> 16, P12 -= (P02 k_d) >> 16, P01 -= (P01 k_p) >> 16,
+    P02 -= (P02 k_p) >> 16, P00 -= (P00 k_p) >> 16, P22 -= (P22 k_g) >> 16
+9   f0 = k_p + k_d, e0 = f0 + k_d, b0 = e0 - ((f0 x f0) >> 16),
+    b1 = k_d - ((k_d x f0) >> 16), bg = k_g - ((k_g x k_g) >> 16)
+=== ========================================================================
+
+In step 4, A = round(0.32 x 2^18 / 2N) = 5243, B = round(204.8 x 2^18 / 2N)
+= 3355443 and W[L] = 65536, 32768, 21845 and 16384 for L = 1 to 4, all at
+N = 8. Step 8 uses the values from before each subtraction in the order
+written. Every coefficient is limited to the 18-bit signed range when it
+loads.
+
+R_p is the variance of z in phase units^2, s2 / (20 g^2 n) rad^2. R_g is
+the variance of zg in Q8.8 units^2, (0.32 G^2 + 3276.8 s2 / 16) / n, in
+which the first term comes from the spread of ``|d|^2`` over the n samples of a
+block. The drift gain is limited to 1/128, because the broadcast is
+predicted up to 14 blocks ahead and a larger drift gain lets the lane
+detector's gain error grow around the loop.
+
+3.7 Noise Estimator
+-------------------
+
+``cpr_noise_est`` smooths the error power per sample e of each measured
+block with a first-order filter of 64 blocks. A 22-bit accumulator is
+updated at the end of c+12::
+
+    acc = acc + e - (acc >> 6)
+    noise = acc >> 6
+
+The accumulator starts at zero, so the noise floor r_floor sets the first
+measurement noise. Blocks without measurement, blocks flushed by the rail
+fault and blocks under ``update_hold`` leave it unchanged. The noise
+estimate of block k is the value after its own update, and ``dm_noise_var``
+of the block takes it from ``post_noise``.
+
+3.8 Closed-loop Performance
+---------------------------
+
+The bit-exact model of this section was run in closed loop on a random
+16QAM stream from reset, with p_init = 8192, q_drift = 1, q_gain = 4,
+r_floor = 16 and q_phase matched to the linewidth. A cycle slip is a change
+of the quarter turn on which the broadcast phase error sits, judged on a
+256-block mean. The rms error is measured from block 10,000 to block
+100,000 and is the error of the phase that derotated each block. The
+results are listed below.
+
+=========== ====== ============== ====== ========= ========= ========
+Linewidth   SNR    Offset         Gaps   Acquired  Rms (deg) Slips
+=========== ====== ============== ====== ========= ========= ========
+100 kHz     16 dB  0              0      69        5.78      0
+100 kHz     16 dB  0              5%     23        5.37      0
+100 kHz     16 dB  2 MHz          0      797       5.87      1
+50 kHz      20 dB  0              0      55        3.65      0
+100 kHz     16 dB  0 to 100 MHz   0      69        lost      lost
+=========== ====== ============== ====== ========= ========= ========
+
+The acquisition figure is the first block of a run of 64 blocks within 10
+degrees. The last row ramps the offset from block 5,000 over 90,000 blocks.
+
+The loop holds lock at the largest noise settings. Its limits come from
+the decision-directed lane detector, which is linear only to about 15
+degrees, behind a prediction of up to 14 blocks. From reset the loop
+acquires a frequency offset of 2 MHz but not one of 3 MHz. A ramp of 100 MHz over 90,000
+blocks (1.3 MHz per microsecond) loses lock before its end, and a ramp
+over 40,000 blocks was followed to about 22 MHz, because the steady drift
+gain is near 0.005. A larger offset must be reached more slowly than this
+or removed ahead of the tracker.
 
 4 Lane Ports and Timing
 =======================
@@ -257,9 +580,14 @@ The lane's timing at its pins is fixed as follows.
   ``out_data`` is registered from that FIFO entry at the end of Q + 1 and is
   present in cycle Q + 2.
 
-A block written at the edge ending cycle w and read at the edge ending
-cycle w + L therefore keeps its bank parity rule when the top drives
-``ctl_dl_rbank`` as the opposite of ``ctl_dl_wbank`` of the same port cycle.
+The write of a block reaches its SRAM three cycles after a read given in
+the same port cycle, so the write and the read at one clock edge come from
+port cycles three apart. With ``ctl_dl_wbank`` alternating every cycle, the
+top therefore drives ``ctl_dl_rbank`` equal to ``ctl_dl_wbank`` of the same
+port cycle. The read then never falls on the bank being written, and the
+read of block P, given in port cycle P + L + 3, finds it in the bank that it
+was written to. If a write and a read ever meet on one bank, the write takes
+the port and the read returns the old word at the write address.
 
 5 Clocks, Resets and Modes
 ==========================
@@ -273,15 +601,143 @@ clk          clk          0.851 ns (1.175 GHz)  10 ns
 ring_clk     ring_clk     10 ns                 10 ns
 ============ ============ ===================== =================
 
-``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
-domain, each through a reset synchronizer. Reset is asserted
-asynchronously and released synchronously, and every flip-flop behind a
-synchronizer uses a synchronous reset, because the kit's scan flip-flop has
-none.
-
 The modes are ``func`` (full rate), ``half`` (half rate, lanes 2 and 3
 clamped and their clocks stopped) and ``shift`` (scan shift, ``scan_en``
 and ``test_mode`` at 1).
+
+5.1 Resets
+----------
+
+Each reset is asserted asynchronously and released synchronously by a
+``cpr_reset_sync``, and every flip-flop behind a synchronizer uses a
+synchronous reset, because the kit's scan flip-flop has none. In test mode
+each synchronizer passes its input straight through. The three
+synchronizers and the logic that each one clears are listed below.
+
+======================== ============== ========= =====================================================
+Instance                 Input          Clock     Clears
+======================== ============== ========= =====================================================
+``u_core_reset_sync``    ``rst_n``      clk       datapath, output flow, history pointers, settings
+                                                  copy, lanes 0 and 1, and through power control
+                                                  lanes 2 and 3
+``u_ring_reset_sync``    ``ring_rst_n`` ring_clk  ring node, ring registers, sequencer, every
+                                                  synchronizer into ``ring_clk``
+``u_ring_core_sync``     ``ring_rst_n`` clk       core side of the ring handshake, every synchronizer
+                                                  into ``clk`` from the ring, clamp, clock and reset
+                                                  controls of lanes 2 and 3, rail-fault latch
+======================== ============== ========= =====================================================
+
+The core reset never clears the core side of the handshake, the lane power
+controls or the rail-fault latch. What each reset alone does at the ports,
+and the minimum lengths, are given in the Embrasure-CPR Interface,
+section 3.
+
+5.2 Synchronizers
+-----------------
+
+Every single-bit crossing passes a two-flop ``cpr_sync``. The synchronized
+signals are listed below. Multi-bit values cross only as held data of the
+settings transfer (section 5.3).
+
+========================== ============ ============ =============== =========
+Signal                     From         To           Reset by        Reset to
+========================== ============ ============ =============== =========
+transfer request           ring_clk     clk          ring            0
+clamps open request        ring_clk     clk          ring            0
+lane clocks on request     ring_clk     clk          ring            0
+lane resets released       ring_clk     clk          ring            0
+``pwr_sw_good``            board        clk          ring            0
+transfer acknowledge       clk          ring_clk     ring            0
+core in reset              clk          ring_clk     ring            1
+settings loaded            clk          ring_clk     ring            0
+drop sticky                clk          ring_clk     ring            0
+rail fault sticky          clk          ring_clk     ring            0
+rail fault latched         clk          ring_clk     ring            0
+log frozen                 clk          ring_clk     ring            0
+drain busy                 clk          ring_clk     ring            1
+``pwr_sw_good``            board        ring_clk     ring            0
+========================== ============ ============ =============== =========
+
+5.3 Settings transfer
+---------------------
+
+One four-phase handshake carries every transfer between the ring node and
+the core. The ring side loads a held payload (command, settings, trace
+address, clear mask) and raises the request. The core side acts once the
+synchronized request is 1, then raises the acknowledge with its held
+result (16 data bits and an error flag). The ring side takes the result
+when the synchronized acknowledge is 1, lowers the request and counts the
+transfer complete when the acknowledge has fallen. The core clears its
+acknowledge and held result when the synchronized request is 0, or on the
+ring reset, and never on the core reset.
+
+The commands are listed below.
+
+============ ======================================================================
+Command      Core action
+============ ======================================================================
+settings     loads the settings copy, and the rate when the payload marks it
+clear        clears the drop sticky and DROPS, or the rail fault sticky, by mask
+drops        returns DROPS
+log address  returns LOG_ADDR
+trace        reads one 16-bit word of the history (section 8.3)
+============ ======================================================================
+
+The error flag is set when the core reset was asserted at any ``clk`` edge
+from the first cycle of the action up to the acknowledge. A core reset
+ends the action at once with the flag set, so a trace read never waits on
+a history read that the reset cancelled. The settings copy and the
+settings-loaded flag are reset by the core reset, and a settings command
+loads them only when the flag stays clear.
+
+The ring side starts a settings transfer when a settings register or
+CONTROL has been written, when the sequencer asks for one, or when the
+synchronized settings-loaded flag is 0 and the synchronized core reset is
+0. That last case is the reload after a core reset. Settings transfers go
+ahead of reads and clears. A written value enters its ring register when
+the transfer that carries it starts, so the registers are the held payload
+and never change under a transfer in flight.
+
+The rate travels only in transfers that the sequencer asks for and in the
+reload, and only such a transfer sets the settings-loaded flag. Other
+settings transfers leave the core rate alone, which keeps the full rate
+after a ring reset alone until software runs a sequence. The synchronized
+settings-loaded flag resets to 1 in the ring, so a ring reset alone never
+starts a reload.
+
+5.4 Datapath controls
+---------------------
+
+The signals below pass between the control units and the datapath units of
+section 3. All are in the ``clk`` domain.
+
+================== ===== ===== ======================================================
+Signal             Dir   Bits  Function
+================== ===== ===== ======================================================
+rate_half          out   1     core rate, tags blocks at the west input registers
+accept_enable      out   1     settings loaded, ``eq_valid`` is ignored while 0
+q_phase            out   16    settings copy
+q_drift            out   16    settings copy
+q_gain             out   16    settings copy
+r_floor            out   16    settings copy
+p_init             out   16    settings copy
+rail_fault         out   1     rail fault latched (section 6.3)
+update_hold        out   1     rail fall seen, one cycle ahead of ``rail_fault``
+tag_valid          in    1     block valid in the west input registers, cycle c
+tag_rate           in    1     block rate tag, cycle c
+post_valid         in    1     a posteriori values of a valid block, cycle c + 15
+post_lanes         in    4     lanes present in the block
+post_phase         in    20    a posteriori phase
+post_drift         in    20    a posteriori drift
+post_gain          in    16    a posteriori gain
+post_noise         in    16    noise variance
+post_inn_phase     in    18    phase innovation, signed
+post_inn_gain      in    16    gain innovation, signed
+loop_busy          in    1     a valid block is in the loop or the ``post_`` stages
+================== ===== ===== ======================================================
+
+The settings copy does not change while ``accept_enable`` is 1, except by
+a settings transfer.
 
 6 Power Intent
 ==============
@@ -292,3 +748,203 @@ regulator in the 400G modes. ``VSS`` is common. Every output of ``u_lane2``
 and ``u_lane3`` passes through a clamp (``cpr_iso_and``) in the always-on
 top, which forces it to 0 while the lane's isolation enable is set.
 ``test_mode`` holds the clamps open.
+
+6.1 Lane controls
+-----------------
+
+Lanes 2 and 3 share three controls, each driven from a ``clk`` register in
+``cpr_pwr_ctrl``. The table below gives their sources.
+
+============== ============================================================
+Control        Value
+============== ============================================================
+clamps open    clamps-open request, ``pwr_sw_good`` at 1, no rail fault
+clock enable   clocks-on request, and no rail fault
+lane reset     core reset, or resets not released, or rail fault
+============== ============================================================
+
+The isolation enable of every clamp is the inverse of the clamps-open
+register, forced open by ``test_mode``. Each lane clock passes its own
+``cpr_clock_gate`` on ``clk`` with its test enable tied to ``test_mode``.
+The ring requests change one ``ring_clk`` cycle apart, which is more than
+the two ``clk`` cycles of spread that their synchronizers add, so the core
+sees them in the order that the sequencer set them.
+
+6.2 Sequencer
+-------------
+
+The sequencer in ``cpr_pwr_ctrl`` runs on ``ring_clk``. It is started by
+a write of CONTROL, runs the steps of the Embrasure-CPR Interface,
+section 7, and holds the states below.
+
+=============== ======================================================================
+State           Action
+=============== ======================================================================
+full            idle, lanes 2 and 3 on
+half            idle, lanes 2 and 3 off, ``pwr_sw_iso`` at 1 (ring reset state)
+fault           idle, lanes 2 and 3 off after a rail fault, ``pwr_sw_iso`` at 0
+down_transfer   asks for a settings transfer with the half rate and waits for it
+down_settle     waits 3 cycles, so that the drain status has crossed
+down_drain      waits until the drain status is 0
+down_clamp      closes the clamps
+down_clock      stops the clocks
+down_reset      holds the resets
+down_iso        raises ``pwr_sw_iso``
+up_iso          lowers ``pwr_sw_iso``
+up_wait         counts cycles with ``pwr_sw_good`` at 1, restarting at every 0
+up_clock        starts the clocks
+up_reset        releases the resets
+up_clamp        opens the clamps, or returns to ``up_wait`` if ``pwr_sw_good`` is 0
+up_transfer     asks for a settings transfer with the full rate and waits for it
+=============== ======================================================================
+
+The drain status is 1 while ``loop_busy`` is 1, while a full-rate valid
+block is in the lane pipeline tags (section 7.2), or while the output
+FIFO holds a block.
+
+6.3 Rail fault
+--------------
+
+``pwr_sw_good`` reaches the core through its own synchronizer. When the
+synchronized value is 0 while the clamps are open, ``update_hold`` is 1 in
+that cycle, and at its end the rail-fault latch sets, the clamps close,
+the lane clock enable falls and the lane reset is asserted. The latch also
+sets when the value is 0 while the clamps-open request is 1 but the clamps
+have not yet opened. ``rail_fault``
+is the latch. It clears only when the synchronized clamps-open request is
+0, which the sequencer sets in its fault state, so the lanes return only
+through the full return sequence.
+
+Innovations of lanes 2 and 3 that enter the combiner input registers
+(c + 10) from the fall up to and including the edge at which
+``rail_fault`` rises may be unknown. The oldest of them would update the
+state at the edge that ends the ``update_hold`` cycle at the earliest. The combiner and the
+EKF must keep all of them from the state, and must count lanes 2 and 3
+absent while ``rail_fault`` is 1.
+
+The output flow clears the lane 2 and 3 presence bits of every block in
+flight while the clamps are closed, and of the two port buffer entries
+while ``rail_fault`` is 1 (section 7).
+
+7 Output Flow
+=============
+
+7.1 Delay line control
+----------------------
+
+``cpr_out_stage`` drives the ``ctl_`` ports of all four lanes from one set
+of registers, so lanes that leave reset are in step with the others. A
+7-bit write slot counts every cycle. Its bit 0 is the bank and bits 6:1 the
+word, and it is given with the block in port cycle P = c + 1. A read slot
+counts in the same way, 12 behind, and is given in port cycle R = c + 13
+with ``ctl_dl_re`` set when the block is valid. The delay line then returns
+the block written at the edge that ends P + 4 at the edge that ends
+P + 13, which is L = 9 cycles later, on the bank opposite to the write at
+that edge.
+
+7.2 Block tags
+--------------
+
+The tags of each block travel in the top beside its data. The table below
+gives the source of each tag and the cycle in which it joins.
+
+============ ========== =================================================================
+Tag          Cycle      Source
+============ ========== =================================================================
+valid        c          ``tag_valid``
+rate         c          ``tag_rate``
+lanes        c + 10     ``inn_valid`` of each lane after its clamp
+gain         c + 15     ``post_gain``
+noise        c + 15     ``post_noise``
+============ ========== =================================================================
+
+While the clamps of lanes 2 and 3 are closed, their presence bits are
+cleared in every tag stage, in the gain and variance queue and in the reads
+in flight, because their data can no longer pass the clamps.
+
+7.3 FIFO and queue
+------------------
+
+The output FIFO of each lane and the 8-entry gain and variance queue in
+the top share one write pointer and one commit pointer, each 4 bits with a
+wrap bit. In cycle c + 13 a valid block takes the queue entry at the
+write pointer, writes its presence bits there and is given
+``ctl_fifo_we`` and ``ctl_fifo_waddr`` for port cycle c + 14. The lanes
+write their FIFO entries at the edge that ends c + 15, and the gain and
+variance from ``post_`` enter the queue entry at the same edge. The first
+read of the entry returns in c + 17.
+
+The block is dropped when the write pointer is 8 ahead of the commit
+pointer, unless the oldest entry moves into the port buffer in the same
+cycle. A drop suppresses the write in every lane. The drop count and the
+drop sticky change two cycles later, in step with the block's ``post_``
+values.
+
+7.4 Reads and port buffer
+-------------------------
+
+FIFO reads do not remove an entry, so the top reads ahead and commits an
+entry only when it enters the port buffer. A read pointer walks from the
+commit pointer to the write pointer and issues one read per cycle while
+the port buffer's second entry is empty. The read is given as
+``ctl_fifo_raddr`` in port cycle Q, and its data arrives through the
+clamps in Q + 2, together with the queue entry that the read carries.
+
+The port buffer has two entries, the port registers and a skid entry. An
+arriving block is taken when the skid entry is empty. It goes to the port
+registers if they are empty or being transferred, and to the skid entry
+otherwise. When it arrives with the skid entry full it is refused. The
+read pointer then returns to the commit pointer and the reads in flight
+are cancelled, and the refused entry is read again later. No block is lost
+and the order is kept.
+
+The port registers load through ``cpr_clock_gate`` instances enabled by
+``dm_ready`` or an empty port register, and the skid entry through gates
+enabled by its own empty flag. The data selects depend only on registered
+state, so ``dm_ready`` reaches only the gate enables and the valid flags,
+and never the lanes. The data of an absent lane is forced to 0 between the
+port registers and ``dm_data``.
+
+8 History and Trace
+===================
+
+8.1 Log entries
+---------------
+
+``cpr_history`` writes one entry to each of two 256 x 64 SRAMs for every
+``post_valid``, at the same address in both. The fields of each entry are
+listed below.
+
+============= ======= ========================================
+SRAM          Bits    Field
+============= ======= ========================================
+state         19:0    ``post_phase``
+state         39:20   ``post_drift``
+state         55:40   ``post_gain``
+state         59:56   ``post_lanes``
+state         60      rate tag, 1 is half rate
+state         63:61   0
+innovation    17:0    ``post_inn_phase``
+innovation    33:18   ``post_inn_gain``
+innovation    49:34   ``post_noise``
+innovation    63:50   0
+============= ======= ========================================
+
+8.2 Writing and freezing
+------------------------
+
+The SRAM inputs are registered from ``post_`` in cycle c + 15, and the
+entry is written at the edge that ends c + 16. The address counts up from
+0 after the core reset and wraps after 255. Logging is frozen while the
+core copy of CONTROL.log_freeze, the drop sticky or the rail fault sticky
+is 1. The freeze is sampled with the entry, so the dropped block is the
+last entry written before a freeze by a drop.
+
+8.3 Trace reads
+---------------
+
+A trace command is served only while logging is frozen, so a read never
+meets a write. Otherwise it returns the error flag in the next cycle. A
+served read registers the entry address into both SRAMs, reads them at
+the following edge, and registers the selected word one cycle later, which
+ends the action.

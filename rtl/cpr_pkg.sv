@@ -76,4 +76,27 @@ package cpr_pkg;
 
   localparam logic [15:0] ID_VALUE      = 16'hC9E0 | 16'(N);
 
+  // Register fields
+  localparam int CONTROL_RATE_HALF  = 0;
+  localparam int CONTROL_LOG_FREEZE = 1;
+
+  localparam int STATUS_DROP        = 0;
+  localparam int STATUS_RAIL_FAULT  = 1;
+  localparam int STATUS_CORE_RESET  = 2;
+  localparam int STATUS_LOADED      = 3;
+  localparam int STATUS_LOG_FROZEN  = 4;
+
+  localparam int POWER_W            = 8;
+  localparam int LOG_ADDR_W         = HIST_AW + 1;  // entry and wrapped flag
+  localparam int TRACE_AW           = HIST_AW + 3;  // entry, memory, word
+  localparam int POST_INN_W         = 18;           // logged phase innovation
+
+  // Noise settings, reset values provisional until the EKF scaling is fixed
+  localparam int SETTING_W              = 16;
+  localparam logic [15:0] Q_PHASE_RESET = 16'h0040;
+  localparam logic [15:0] Q_DRIFT_RESET = 16'h0001;
+  localparam logic [15:0] Q_GAIN_RESET  = 16'h0010;
+  localparam logic [15:0] R_FLOOR_RESET = 16'h0100;
+  localparam logic [15:0] P_INIT_RESET  = 16'h1000;
+
 endpackage

@@ -1,0 +1,308 @@
+// ---------------------------------------------------------------------------
+// cpr_pwr_ctrl.sv
+// Power sequencer and switched-lane controls
+// ---------------------------------------------------------------------------
+
+module cpr_pwr_ctrl
+  import cpr_pkg::*;
+(
+  input  logic               ring_clk,
+  input  logic               ring_rst_n,
+  input  logic               control_write,
+  input  logic               control_rate_half,
+  output logic               sequencer_rate_half,
+  output logic               sequencer_transfer,
+  input  logic               sequencer_transfer_done,
+  output logic [POWER_W-1:0] power_state,
+  output logic               pwr_sw_iso,
+  input  logic               pwr_sw_good,
+
+  input  logic               clk,
+  input  logic               core_rst_n,
+  input  logic               ring_core_rst_n,
+  input  logic               test_mode,
+  input  logic               drain_busy,
+  input  logic               clear_fault,
+  output logic               upper_open,
+  output logic               upper_iso_n,
+  output logic               upper_clock_enable,
+  output logic               upper_rst_n,
+  output logic               rail_fault,
+  output logic               update_hold,
+  output logic               fault_sticky
+);
+
+  localparam int GOOD_WAIT   = 4096;
+  localparam int SETTLE_WAIT = 3;
+  localparam int WAIT_W      = $clog2(GOOD_WAIT);
+
+  // ===========================================================================
+  // Core status into ring_clk
+  // ===========================================================================
+
+  logic good_seen;
+  logic fault_seen;
+  logic busy_seen;
+
+  cpr_sync u_good_ring_sync (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .data_in  (pwr_sw_good),
+    .data_out (good_seen)
+  );
+
+  cpr_sync u_fault_ring_sync (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .data_in  (rail_fault),
+    .data_out (fault_seen)
+  );
+
+  cpr_sync #(.RESET_VALUE(1'b1)) u_busy_ring_sync (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .data_in  (drain_busy),
+    .data_out (busy_seen)
+  );
+
+  // ===========================================================================
+  // Sequencer
+  // ===========================================================================
+
+  typedef enum logic [3:0] {
+    STATE_FULL,
+    STATE_HALF,
+    STATE_FAULT,
+    STATE_DOWN_TRANSFER,
+    STATE_DOWN_SETTLE,
+    STATE_DOWN_DRAIN,
+    STATE_DOWN_CLAMP,
+    STATE_DOWN_CLOCK,
+    STATE_DOWN_RESET,
+    STATE_DOWN_ISO,
+    STATE_UP_ISO,
+    STATE_UP_WAIT,
+    STATE_UP_CLOCK,
+    STATE_UP_RESET,
+    STATE_UP_CLAMP,
+    STATE_UP_TRANSFER
+  } state_t;
+
+  state_t                          state;
+  logic                            start_pending;
+  logic                            clamp_request;
+  logic                            clock_request;
+  logic                            release_request;
+  logic [WAIT_W-1:0]               wait_count;
+  logic                            idle;
+  logic                            start;
+
+  assign idle  = (state == STATE_FULL) | (state == STATE_HALF) | (state == STATE_FAULT);
+  assign start = idle & start_pending & (control_rate_half | (state != STATE_FULL));
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      state               <= STATE_HALF;
+      start_pending       <= 1'b0;
+      pwr_sw_iso          <= 1'b1;
+      clamp_request       <= 1'b0;
+      clock_request       <= 1'b0;
+      release_request     <= 1'b0;
+      sequencer_rate_half <= 1'b1;
+      sequencer_transfer  <= 1'b0;
+      wait_count          <= '0;
+    end else begin
+      sequencer_transfer <= 1'b0;
+
+      if (control_write)
+        start_pending <= 1'b1;
+      else if (idle & start_pending & !start)
+        start_pending <= 1'b0;
+
+      case (state)
+
+        // Idle
+        STATE_FULL,
+        STATE_HALF,
+        STATE_FAULT: begin
+          if (start) begin
+            start_pending <= control_write;
+            if (control_rate_half) begin
+              state               <= STATE_DOWN_TRANSFER;
+              sequencer_rate_half <= 1'b1;
+              sequencer_transfer  <= 1'b1;
+            end else begin
+              state <= STATE_UP_ISO;
+            end
+          end else if ((state == STATE_FULL) & fault_seen) begin
+            state           <= STATE_FAULT;
+            clamp_request   <= 1'b0;
+            clock_request   <= 1'b0;
+            release_request <= 1'b0;
+          end
+        end
+
+        // To half rate
+        STATE_DOWN_TRANSFER: begin
+          wait_count <= '0;
+          if (sequencer_transfer_done)
+            state <= STATE_DOWN_SETTLE;
+        end
+        STATE_DOWN_SETTLE: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == WAIT_W'(SETTLE_WAIT - 1))
+            state <= STATE_DOWN_DRAIN;
+        end
+        STATE_DOWN_DRAIN: begin
+          if (!busy_seen)
+            state <= STATE_DOWN_CLAMP;
+        end
+        STATE_DOWN_CLAMP: begin
+          clamp_request <= 1'b0;
+          state         <= STATE_DOWN_CLOCK;
+        end
+        STATE_DOWN_CLOCK: begin
+          clock_request <= 1'b0;
+          state         <= STATE_DOWN_RESET;
+        end
+        STATE_DOWN_RESET: begin
+          release_request <= 1'b0;
+          state           <= STATE_DOWN_ISO;
+        end
+        STATE_DOWN_ISO: begin
+          pwr_sw_iso <= 1'b1;
+          state      <= STATE_HALF;
+        end
+
+        // To full rate
+        STATE_UP_ISO: begin
+          pwr_sw_iso <= 1'b0;
+          wait_count <= '0;
+          state      <= STATE_UP_WAIT;
+        end
+        STATE_UP_WAIT: begin
+          if (!good_seen)
+            wait_count <= '0;
+          else if (wait_count == WAIT_W'(GOOD_WAIT - 1))
+            state <= STATE_UP_CLOCK;
+          else
+            wait_count <= wait_count + 1'b1;
+        end
+        STATE_UP_CLOCK: begin
+          clock_request <= 1'b1;
+          state         <= STATE_UP_RESET;
+        end
+        STATE_UP_RESET: begin
+          release_request <= 1'b1;
+          state           <= STATE_UP_CLAMP;
+        end
+        STATE_UP_CLAMP: begin
+          wait_count <= '0;
+          if (good_seen) begin
+            clamp_request       <= 1'b1;
+            sequencer_rate_half <= 1'b0;
+            sequencer_transfer  <= 1'b1;
+            state               <= STATE_UP_TRANSFER;
+          end else begin
+            clock_request   <= 1'b0;
+            release_request <= 1'b0;
+            state           <= STATE_UP_WAIT;
+          end
+        end
+        default: begin
+          if (sequencer_transfer_done)
+            state <= STATE_FULL;
+        end
+
+      endcase
+    end
+  end
+
+  always_comb begin
+    power_state    = '0;
+    power_state[0] = pwr_sw_iso;
+    power_state[1] = good_seen;
+    power_state[2] = clamp_request;
+    power_state[3] = clock_request;
+    power_state[4] = release_request;
+    power_state[5] = !idle | start_pending;
+    power_state[6] = state == STATE_FAULT;
+    power_state[7] = sequencer_rate_half;
+  end
+
+  // ===========================================================================
+  // Ring requests into clk
+  // ===========================================================================
+
+  logic clamp_seen;
+  logic clock_seen;
+  logic release_seen;
+  logic good_core;
+
+  cpr_sync u_clamp_sync (
+    .clk      (clk),
+    .rst_n    (ring_core_rst_n),
+    .data_in  (clamp_request),
+    .data_out (clamp_seen)
+  );
+
+  cpr_sync u_clock_sync (
+    .clk      (clk),
+    .rst_n    (ring_core_rst_n),
+    .data_in  (clock_request),
+    .data_out (clock_seen)
+  );
+
+  cpr_sync u_release_sync (
+    .clk      (clk),
+    .rst_n    (ring_core_rst_n),
+    .data_in  (release_request),
+    .data_out (release_seen)
+  );
+
+  // The rail is watched in clk directly, because a path through the ring
+  // would let unknown innovations reach the state before the clamps close.
+  cpr_sync u_good_core_sync (
+    .clk      (clk),
+    .rst_n    (ring_core_rst_n),
+    .data_in  (pwr_sw_good),
+    .data_out (good_core)
+  );
+
+  // ===========================================================================
+  // Lane controls and rail fault
+  // ===========================================================================
+
+  logic fault_start;
+
+  assign fault_start = clamp_seen & !good_core & !rail_fault;
+  assign update_hold = upper_open & !good_core;
+  assign upper_iso_n = upper_open | test_mode;
+
+  // The latch ignores the core reset. It clears only once the ring has
+  // withdrawn its clamp request, so lanes return through the full sequence.
+  always_ff @(posedge clk) begin
+    if (!ring_core_rst_n) begin
+      rail_fault         <= 1'b0;
+      upper_open         <= 1'b0;
+      upper_clock_enable <= 1'b0;
+    end else begin
+      rail_fault         <= clamp_seen & (rail_fault | !good_core);
+      upper_open         <= clamp_seen & good_core & !rail_fault;
+      upper_clock_enable <= clock_seen & !rail_fault & !fault_start;
+    end
+  end
+
+  always_ff @(posedge clk)
+    upper_rst_n <= core_rst_n & release_seen & !rail_fault & !fault_start;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      fault_sticky <= 1'b0;
+    else if (fault_start)
+      fault_sticky <= 1'b1;
+    else if (clear_fault)
+      fault_sticky <= 1'b0;
+  end
+
+endmodule
