@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# test_model.py
+# Hand-computed checks of the tracker model
+# ---------------------------------------------------------------------------
+
+import cpr_model as model
+
+
+def check(name, value, expected):
+    assert value == expected, f"{name}: got {value}, expected {expected}"
+    print(f"pass  {name}")
+
+
+def test_sine_table():
+    check("table ends", (int(model.SINE_TABLE[0]), int(model.SINE_TABLE[256])), (0, 255))
+    check("table at 45 degrees", int(model.SINE_TABLE[128]), 180)
+    angles = list(range(1024))
+    sines = model.sine(angles)
+    check("odd symmetry", all(sines[a] == -sines[(a + 512) % 1024] for a in angles), True)
+    check("cosine at zero", int(model.cosine(0)), 255)
+
+
+def test_derotation():
+    words = [0] * model.SYMBOLS
+    words[0] = 100
+    lanes, out = model.lane_block(words, 1 << 18, 0, 8192, 0)
+    r_i = out[0] & 0xFF
+    r_q = (out[0] >> 8) & 0xFF
+    check("derotation by 90 degrees", (r_i, r_q - 256), (0, -100))
+
+
+def test_slicer():
+    levels = model.slice_level([64, 63, 0, -1, -64, -65], 8192)
+    check("slicer decisions", [int(x) for x in levels], [3, 1, 1, -1, -1, -3])
+
+
+def test_state_update():
+    prior = (1000 << 8, 10 << 8, 8192 << 8)
+    phase, drift, gain = model.look_ahead_update(prior, (32768, 655, 0), (16384, 0, 0),
+                                                 (100, 0), (40, 0))
+    check("look-ahead step", (phase, drift, gain >> 8), (276480, 2815, 8192))
+
+
+def test_division():
+    check("gain division", model.divide(1, 2, 16, 17), 32768)
+    check("saturated division", model.divide(5, 2, 16, 17), (1 << 17) - 1)
+
+
+if __name__ == "__main__":
+    for test in (test_sine_table, test_derotation, test_slicer, test_state_update,
+                 test_division):
+        test()
