@@ -1,0 +1,15 @@
+# ---------------------------------------------------------------------------
+# pnr_hooks.tcl
+# laypnr commands that the flow's stages call by hook
+# ---------------------------------------------------------------------------
+
+# ===========================================================================
+# Reports
+# ===========================================================================
+
+# The worst late path of each register that misses, with its share of
+# logic, wire and skew
+proc hook_reports {} {
+  report_failing_paths -format tsv -slack_max 0 -max_count 200 \
+    -file $::reports/$::env(STAGE)_$::env(MODE).failing.tsv
+}
