@@ -1,0 +1,98 @@
+# ---------------------------------------------------------------------------
+# floorplan.tcl
+# Die, macros, pins, taps and scan flops of a level
+# ---------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/scan.tcl
+
+# ===========================================================================
+# Design
+# ===========================================================================
+
+read_views
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN_NAME)
+
+# ===========================================================================
+# Design summary
+# ===========================================================================
+
+# Macros, ports and the cell area after the scan swap, for the floorplan script
+set db      [ord::get_db]
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set summary $results/floorplan_summary.tsv
+set channel [open $summary w]
+
+foreach lib [$db getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    puts $channel "site\t[expr {[$site getWidth] / double($dbu)}]\t[expr {[$site getHeight] / double($dbu)}]"
+    break
+  }
+}
+
+set cell_area 0.0
+set flops     0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set width  [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  if {[$master isBlock]} {
+    puts $channel "macro\t[$inst getName]\t[$master getName]\t$width\t$height"
+    continue
+  }
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    incr flops
+    set master [$db findMaster $twin]
+    set width  [expr {[$master getWidth] / double($dbu)}]
+  }
+  set cell_area [expr {$cell_area + $width * $height}]
+}
+puts $channel "cells\t$cell_area\t$flops"
+
+foreach bterm [$block getBTerms] {
+  puts $channel "port\t[$bterm getName]\t[$bterm getIoType]"
+}
+close $channel
+
+# ===========================================================================
+# Die, macros and pins
+# ===========================================================================
+
+exec python3 flow/floorplan.py --summary $summary \
+  --die $results/floorplan_die.tcl --place $results/floorplan_place.tcl \
+  --report $reports/floorplan.rst >@ stdout 2>@ stderr
+
+source $results/floorplan_die.tcl
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+read_timing $::env(SDC_FILE)
+source $results/floorplan_place.tcl
+
+# ===========================================================================
+# Taps
+# ===========================================================================
+
+tapcell \
+  -distance       $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master  $::env(TAP_CELL_NAME) \
+  -halo_width_x   $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y   $::env(MACRO_ROWS_HALO_Y)
+
+# ===========================================================================
+# Power grid
+# ===========================================================================
+
+source flow/pdn.tcl
+
+# ===========================================================================
+# Scan flops
+# ===========================================================================
+
+swap_scan_flops $::env(SCAN_ENABLE)
+
+save_stage floorplan
+report_design_area

@@ -1,0 +1,13 @@
+# ---------------------------------------------------------------------------
+# picture.tcl
+# Small image of a placed level
+# ---------------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF_FILES)] {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# The detailed view draws standard cells even where they are under a pixel
+save_image -width $::env(PICTURE_WIDTH) -display_option {{Misc/Detailed view} true} $::env(PICTURE)

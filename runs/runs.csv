@@ -1,0 +1,18 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,utilization_pct,commit
+r01,2026-12-24,cpr_lane,place,29.6,0.0,-5.9,,,42950,6093,66.0,7dfc0ab-dirty
+r02,2026-12-24,cpr_lane,place,26.9,0.0,9.8,,,43125,6105,63.2,7dfc0ab-dirty
+r03,2026-12-24,cpr_top,synth,,,,,,,,,7dfc0ab-dirty
+r04,2026-12-24,cpr_top,place,-199.8,-36179.2,9.1,,,52287,7393,49.0,7dfc0ab-dirty
+r05,2026-12-24,cpr_top,place,-185.6,-75921.9,9.0,,,56861,8084,63.6,7dfc0ab-dirty
+r06,2026-12-24,cpr_top,place,-345.8,-143822.8,9.0,,,56717,7799,61.7,7dfc0ab-dirty
+r06a,2026-12-24,cpr_top,place,-369.8,-149529.4,,,,,,,7dfc0ab-dirty
+r07,2026-12-24,cpr_top,place,-160.3,-26616.0,8.0,,,51370,7118,47.5,7dfc0ab-dirty
+r08,2026-12-24,cpr_top,place,-71.9,-8019.5,9.0,,,53297,7650,50.4,7dfc0ab-dirty
+r09,2026-12-24,cpr_top,place,-207.1,-55124.4,9.0,,,52392,7386,60.2,7dfc0ab-dirty
+r10,2026-12-24,cpr_top,place,-344.0,-58383.4,9.0,,,51118,7275,55.7,7dfc0ab-dirty
+r11,2026-12-24,cpr_top,place,-241.1,-47874.9,9.0,,,52078,7437,60.5,7dfc0ab-dirty
+r12,2026-12-24,cpr_top,place,-201.2,-41789.1,9.0,,,53023,7600,61.6,7dfc0ab-dirty
+r13,2026-12-24,cpr_top,place,-194.7,-42288.3,9.0,,,51527,7243,48.2,7dfc0ab-dirty
+r14,2026-12-24,cpr_top,place,-209.6,-50512.2,9.0,,,52716,7349,48.7,7dfc0ab-dirty
+r15,2026-12-24,cpr_top,place,-181.4,-37519.9,9.0,,,50962,7278,48.4,7dfc0ab-dirty
+r16,2026-12-24,cpr_top,place,-112.0,-21860.1,9.0,,,49612,7129,47.5,7dfc0ab-dirty
