@@ -32,6 +32,8 @@ FAST_LIB_FILES := $(call corner_libs,FF)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 SC_LEF   := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
+-include macros/macros.mk
+
 # Scan flops are swapped in after the floorplan, and DFFHQx4 has no scan
 # twin. The reset synchronizers keep the kit's flop with asynchronous clear.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*

@@ -16,10 +16,20 @@ module cpr_sram_64xw
   output logic [WIDTH-1:0] read_data
 );
 
-  // Only the 256-bit macro is in the kit. A build at another width must add
-  // its generated 64-word view here, or the read data stays undriven.
+  // The 256-bit macro is the kit's and the 320-bit one is generated from
+  // it. Any other width must add its generated view here, or the read data
+  // stays undriven.
   if (WIDTH == 256) begin : g_macro
     fakeram7_64x256 u_macro (
+      .rd_out  (read_data),
+      .addr_in (address),
+      .we_in   (write_enable),
+      .wd_in   (write_data),
+      .clk     (clk),
+      .ce_in   (enable)
+    );
+  end else if (WIDTH == 320) begin : g_macro
+    fakeram7_64x320 u_macro (
       .rd_out  (read_data),
       .addr_in (address),
       .we_in   (write_enable),
