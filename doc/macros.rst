@@ -25,7 +25,7 @@ The files of the macro are listed below.
 File                           Content
 ============================== ============================================
 ``macros/gen_fakeram.py``      derives the LEF and Liberty of 64 x W
-``macros/check_views.py``      compares the LEF, the Liberty and the model
+``macros/check_views.py``      compares the views, checks the pin rules
 ``macros/fakeram7_64x320.v``   behavioural model
 ``macros/macros.mk``           ``make macros``, which writes the views
 ``build/macros/*.lef, *.lib``  derived views, never committed
@@ -35,8 +35,8 @@ The generator takes the word count and the bit count. The word count must
 be the kit macro's 64, because the array width and the decoder come from
 that macro alone. Any bit count can be derived, and 128 to 320 bits
 (N = 4 to 10) were generated and passed the check of section 6. The views
-are rebuilt when the generator, the check, the model or the kit views
-change in content.
+are rebuilt when the generator, the check, the model, the kit views or the
+kit's technology LEF change in content.
 
 2 Ports and Operation
 =====================
@@ -65,14 +65,31 @@ While ``ce_in`` is low, ``rd_out`` and the array hold.
 3.1 Pins
 --------
 
-The kit places every signal pin on the left edge, on M4, as a shape
-0.036 um long and 0.024 um wide, at a pitch of one M4 track (0.048 um). The
-pins form four groups from the bottom: ``rd_out``, ``wd_in``, ``addr_in``,
-and ``we_in``, ``ce_in`` and ``clk``. The derived macro keeps the layer,
-the shape, the pitch and the order. Its first pin sits one track above the
-bottom edge and four tracks stay free above the last pin, as in the kit.
-The spare tracks are shared equally between the three gaps, and a
-remainder goes to the top.
+Every signal pin is an M4 shape on the left edge, 0.036 um long and
+0.024 um wide, as in the kit. The technology LEF gives M4 a track pitch of
+0.048 um, a minimum width of 0.024 um and a minimum spacing of 0.024 um
+between shapes up to 0.024 um wide. Two pins on neighbouring tracks are
+therefore legal, with exactly the minimum spacing between them. The
+generator reads these rules from the technology LEF and stops if the kit's
+pin shape would break them at one pin per track.
+
+The first pin sits one track above the bottom edge and four tracks stay
+free above the last pin, as in the kit, which leaves S free tracks. The
+pins keep the kit's order from the bottom (``rd_out``, ``wd_in``,
+``addr_in``, ``we_in``, ``ce_in`` and ``clk``, each bus from bit 0 up) and
+are spread evenly over these tracks. Pin i of P lies on free track::
+
+    t(i) = round(i (S - 1) / (P - 1))
+
+Neighbouring pins are thus one or more whole tracks apart, and the first
+and last pins keep the kit's margins. The kit instead packs each group at
+one pin per track with wide gaps between the groups. At N = 8 the derived
+macro differs from the kit's in its pin positions only, and its size, pin
+shapes and supplies are the same.
+
+The pin centres lie 0.012 um above a multiple of 0.048 um from the lower
+edge, as in the kit. They fall on the platform's M4 tracks when the macro
+is placed in R0 or MY with its lower edge on a multiple of 0.048 um.
 
 The pin groups of ``fakeram7_64x320`` are listed below by the lower edge
 of their first and last pins.
@@ -80,52 +97,49 @@ of their first and last pins.
 ====================== ============ ============
 Group                  First (um)   Last (um)
 ====================== ============ ============
-``rd_out[0:319]``      0.048        15.360
-``wd_in[0:319]``       24.384       39.696
-``addr_in[0:5]``       48.720       48.960
-``we_in ce_in clk``    57.984       58.080
+``rd_out[0:319]``      0.048        22.992
+``wd_in[0:319]``       23.040       45.984
+``addr_in[0:5]``       46.032       46.416
+``we_in ce_in clk``    46.464       46.608
 ====================== ============ ============
 
 3.2 Height and width
 --------------------
 
-The kit macro is 46.800 um high, which is 975 tracks for its 521 signal
-pins (2 x 256 + 6 + 3). A macro of W bits has P = 2W + 9 signal pins, and
-its height keeps the kit's ratio of tracks to pins, rounded up to a whole
-track::
+A macro of W bits has P = 2W + 9 signal pins. Its height stays at the
+kit's 46.800 um (975 tracks) as long as the pins fit there at one pin per
+track with the margins of section 3.1. That leaves S = 971 free tracks and
+holds up to 971 pins, which is W = 481. A wider macro grows to the least
+whole number of tracks that holds its pins at one per track::
 
-    H = 0.048 um x ceil(975 P / 521)
+    H = 0.048 um x (P + 4)        for P > 971
 
-For W = 320, P is 649 and the height is 1215 tracks, or 58.320 um.
+The width stays at the kit's 33.250 um for every bit count, because the
+word count and with it the decoder are the kit's. Up to 481 bits the
+footprint is thus the kit's 1556.1 um2 (section 5). The sizes across the
+accepted range of N are listed below, with the step between neighbouring
+pins and the smallest space between them.
 
-The width stays at the kit's 33.250 um. The word count is unchanged, and
-the bits are stacked along the pin edge, so the height carries the wider
-word. The footprint grows by 24.6% for 25% more bits. The sizes across the
-accepted range of N are listed below.
-
-==== ====== ====== ============== ============== ================
-N    Bits   Pins   Height (um)    LEF (um2)      Liberty (um2)
-==== ====== ====== ============== ============== ================
-4    128    265    23.808         791.6          758.7
-5    160    329    29.568         983.1          948.4
-6    192    393    35.328         1174.7         1138.1
-7    224    457    41.088         1366.2         1327.7
-8    256    521    46.800         1556.1         1517.4
-9    288    585    52.560         1747.6         1707.1
-10   320    649    58.320         1939.1         1896.8
-==== ====== ====== ============== ============== ================
-
-At N = 8 the generator reproduces the kit's own LEF pin for pin, which
-checks the rules of this section against their source.
+==== ====== ====== ============ ============== ============ =========== ==============
+N    Bits   Pins   Height (um)  Step (um)      Space (um)   LEF (um2)   Liberty (um2)
+==== ====== ====== ============ ============== ============ =========== ==============
+4    128    265    46.800       0.144, 0.192   0.120        1556.1      758.7
+5    160    329    46.800       0.096, 0.144   0.072        1556.1      948.4
+6    192    393    46.800       0.096, 0.144   0.072        1556.1      1138.1
+7    224    457    46.800       0.096, 0.144   0.072        1556.1      1327.7
+8    256    521    46.800       0.048, 0.096   0.024        1556.1      1517.4
+9    288    585    46.800       0.048, 0.096   0.024        1556.1      1707.1
+10   320    649    46.800       0.048, 0.096   0.024        1556.1      1896.8
+==== ====== ====== ============ ============== ============ =========== ==============
 
 3.3 Supplies and obstructions
 -----------------------------
 
 ``VSS`` and ``VDD`` are horizontal M4 stripes, 0.096 um high, every
 0.768 um, with ``VDD`` 0.384 um above ``VSS``, inset 0.096 um from both
-sides. Every stripe that fits below the top edge is kept, which gives 76 of
-each at 58.320 um. Obstructions on M1 to M4 cover the whole macro, as in the
-kit.
+sides. Every stripe that fits below the top edge is kept, which gives 61 of
+each at 46.800 um. Obstructions on M1 to M4 cover the whole macro, as in
+the kit.
 
 4 Timing and Power
 ==================
@@ -179,7 +193,11 @@ and flat tables, and no array behind either view was drawn or
 characterized. A real 320-bit word has longer word lines, so its read delay
 and clock energy would exceed the kit's values, which are kept unchanged.
 The linear scaling of area and power also ignores periphery that does not
-grow with the word. The one Liberty view serves every corner, as the kit's
+grow with the word. The LEF footprint stays the kit's while the Liberty
+area grows with the bit count, so from N = 9 the Liberty area exceeds the
+footprint (1896.8 against 1556.1 um2 at N = 10). A real 320-bit array
+would not fit the kit's outline, and the footprint is kept only to hold
+the floorplan to the kit's macro height. The one Liberty view serves every corner, as the kit's
 does, so the margin on SRAM arcs in the Embrasure-CPR Timing Constraints,
 section 3, must cover this macro as well. There is no GDS, so layout checks
 see the macro only through its LEF.
@@ -187,9 +205,9 @@ see the macro only through its LEF.
 6 Checks
 ========
 
-``check_views.py`` reads the LEF, the Liberty and the model and fails on
-any of the mismatches below. ``make macros`` runs it after every
-generation and removes views that fail.
+``check_views.py`` reads the LEF, the Liberty, the model and the kit's
+technology LEF and fails on any of the mismatches below. ``make macros``
+runs it after every generation and removes views that fail.
 
 * The LEF macro, the Liberty library and cell, the model module and both
   file names differ.
@@ -198,3 +216,19 @@ generation and removes views that fail.
   and bits, or the Liberty ``memory`` group disagrees with them.
 * A pin lies outside the outline or overlaps another pin on its layer.
 * ``VDD`` or ``VSS`` is missing from the LEF.
+
+The check also holds every signal pin to the rules of its layer in the
+technology LEF and fails on the faults below.
+
+* A pin is narrower than the layer's minimum width.
+* A pin centre is not a whole number of track pitches from the first pin
+  on the same layer.
+* Two pins that face each other are closer than the layer's spacing, which
+  is the larger of its plain spacing and the value in its spacing table for
+  the wider pin and their parallel run.
+
+Signal pins are not checked against the supply stripes. The stripes are
+0.096 um wide and start 0.060 um to the right of the pins, as in the kit.
+That is less than the 0.072 um that the M4 spacing table asks next to
+shapes wider than 0.024 um, a property of the kit's macro that the derived
+views keep.

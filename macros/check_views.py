@@ -7,9 +7,19 @@
 import argparse
 import re
 import sys
+from dataclasses import dataclass, field
 from pathlib import Path
 
 DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
+NM_PER_UM = 1000
+
+
+def to_nm(text):
+    return round(float(text) * NM_PER_UM)
+
+
+def to_um(value):
+    return f"{value / NM_PER_UM:.3f}"
 
 
 def expand(base, high, low):
@@ -38,7 +48,7 @@ def read_lef(path):
         elif not macros:
             continue
         elif keyword == "SIZE" and pin is None:
-            macros[-1]["size"] = (float(words[1]), float(words[3]))
+            macros[-1]["size"] = (to_nm(words[1]), to_nm(words[3]))
         elif keyword == "PIN":
             pin = {"name": words[1], "direction": "", "use": "SIGNAL", "shapes": []}
         elif pin is None:
@@ -52,7 +62,7 @@ def read_lef(path):
         elif keyword == "LAYER" and in_port:
             layer = words[1]
         elif keyword == "RECT" and in_port:
-            pin["shapes"].append((layer, tuple(float(value) for value in words[1:5])))
+            pin["shapes"].append((layer, tuple(to_nm(value) for value in words[1:5])))
         elif keyword == "END" and words[1:] == [pin["name"]]:
             if pin["use"] in ("POWER", "GROUND"):
                 macros[-1]["supplies"].append(pin["name"])
@@ -63,6 +73,75 @@ def read_lef(path):
         elif keyword == "END" and len(words) == 1:
             in_port = False
     return macros
+
+
+# ===========================================================================
+# Technology LEF
+# ===========================================================================
+
+
+@dataclass
+class LayerRules:
+    name: str
+    direction: str = ""
+    pitch: int = 0
+    width: int = 0
+    spacing: int = 0
+    run_lengths: list = field(default_factory=list)
+    table: list = field(default_factory=list)
+
+    def required_spacing(self, width, run_length):
+        """Least edge-to-edge space between two shapes that run side by side
+        for run_length, the wider of them being width. A table row or
+        column holds beyond its own value, and the first holds for all."""
+        needed = self.spacing
+        for index, (row_width, row) in enumerate(self.table):
+            if index and width <= row_width:
+                break
+            for column, (length, value) in enumerate(zip(self.run_lengths, row)):
+                if column == 0 or run_length > length:
+                    needed = max(needed, value)
+        return needed
+
+
+def layer_rules(path, layer):
+    """Pitch, width and spacing of one routing layer of a technology LEF.
+    Quoted LEF58 properties are skipped, so their semicolons do not split
+    the statements."""
+    text = re.sub(r"#[^\n]*", " ", Path(path).read_text())
+    text = re.sub(r'"[^"]*"', '""', text)
+    match = re.search(rf"^\s*LAYER\s+{re.escape(layer)}\s*$(.*?)^\s*END\s+{re.escape(layer)}\s*$",
+                      text, flags=re.S | re.M)
+    if not match:
+        raise ValueError(f"{path}: no layer {layer}")
+
+    rules = LayerRules(layer)
+    pitches = []
+    for statement in match.group(1).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        keyword = words[0]
+        if keyword == "DIRECTION":
+            rules.direction = words[1]
+        elif keyword == "PITCH":
+            pitches = [to_nm(value) for value in words[1:]]
+        elif keyword == "WIDTH":
+            rules.width = to_nm(words[1])
+        elif keyword == "SPACING" and len(words) == 2:
+            rules.spacing = max(rules.spacing, to_nm(words[1]))
+        elif keyword == "SPACINGTABLE" and words[1:2] == ["PARALLELRUNLENGTH"]:
+            rows = " ".join(words[2:]).split("WIDTH")
+            rules.run_lengths = [to_nm(value) for value in rows[0].split()]
+            for row in rows[1:]:
+                values = [to_nm(value) for value in row.split()]
+                rules.table.append((values[0], values[1:]))
+
+    # A pair of pitches is x then y, and a horizontal layer's tracks step in y.
+    if not pitches:
+        raise ValueError(f"{path}: layer {layer} has no PITCH")
+    rules.pitch = pitches[-1] if rules.direction == "HORIZONTAL" else pitches[0]
+    return rules
 
 
 # ===========================================================================
@@ -189,16 +268,21 @@ def compare(views, problems):
                 problems.append(f"{pin} is {left[pin]} in the {first} and {right[pin]} in the {second}")
 
 
+def pin_shapes(macro):
+    return [(layer, rect, pin["name"]) for pin in macro["pins"].values() for layer, rect in pin["shapes"]]
+
+
 def check_geometry(macro, problems):
     width, height = macro["size"]
+    outline = f"{to_um(width)} x {to_um(height)} um"
     shapes = []
     for pin in macro["pins"].values():
         if not pin["shapes"]:
             problems.append(f"LEF pin {pin['name']} has no shape")
-        for layer, (x0, y0, x1, y1) in pin["shapes"]:
-            if x0 < 0 or y0 < 0 or x1 > width or y1 > height:
-                problems.append(f"LEF pin {pin['name']} lies outside the {width} x {height} um outline")
-            shapes.append((layer, y0, y1, x0, x1, pin["name"]))
+    for layer, (x0, y0, x1, y1), name in pin_shapes(macro):
+        if x0 < 0 or y0 < 0 or x1 > width or y1 > height:
+            problems.append(f"LEF pin {name} lies outside the {outline} outline")
+        shapes.append((layer, y0, y1, x0, x1, name))
     shapes.sort()
     for below, above in zip(shapes, shapes[1:]):
         same_layer = below[0] == above[0]
@@ -206,11 +290,60 @@ def check_geometry(macro, problems):
             problems.append(f"LEF pins {below[5]} and {above[5]} overlap on {below[0]}")
 
 
+def span(rect, axis):
+    return rect[axis], rect[axis + 2]
+
+
+def check_pin_rules(macro, tech_lef, problems):
+    """Signal pins against their layer's width, spacing and track pitch."""
+    by_layer = {}
+    for layer, rect, name in pin_shapes(macro):
+        by_layer.setdefault(layer, []).append((rect, name))
+
+    for layer, shapes in by_layer.items():
+        rules = layer_rules(tech_lef, layer)
+        across = 1 if rules.direction == "HORIZONTAL" else 0
+        along = 1 - across
+        widest_rule = max([rules.spacing] + [value for _, row in rules.table for value in row])
+        shapes.sort(key=lambda shape: span(shape[0], across))
+
+        # Width
+        for rect, name in shapes:
+            low, high = span(rect, across)
+            if high - low < rules.width:
+                problems.append(f"LEF pin {name} is {to_um(high - low)} um wide, {layer} needs {to_um(rules.width)}")
+
+        # Tracks, compared on doubled centres to stay in whole nanometres
+        first_centre = sum(span(shapes[0][0], across))
+        for rect, name in shapes:
+            if (sum(span(rect, across)) - first_centre) % (2 * rules.pitch):
+                problems.append(f"LEF pin {name} is off the {to_um(rules.pitch)} um {layer} tracks of the first pin")
+
+        # Spacing
+        for index, (rect, name) in enumerate(shapes):
+            low, high = span(rect, across)
+            start, end = span(rect, along)
+            for other, other_name in shapes[index + 1:]:
+                other_low, other_high = span(other, across)
+                gap = other_low - high
+                if gap >= widest_rule:
+                    break
+                other_start, other_end = span(other, along)
+                run = min(end, other_end) - max(start, other_start)
+                if gap < 0 or run < 0:
+                    continue
+                needed = rules.required_spacing(max(high - low, other_high - other_low), run)
+                if gap < needed:
+                    problems.append(f"LEF pins {name} and {other_name} are {to_um(gap)} um apart on {layer}, "
+                                    f"which needs {to_um(needed)} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compares an SRAM macro's LEF, Liberty and model.")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--lib", required=True)
     parser.add_argument("--model", required=True)
+    parser.add_argument("--tech-lef", required=True)
     args = parser.parse_args()
 
     problems = []
@@ -256,6 +389,7 @@ def main():
         problems.append("LEF macro has no SIZE")
     else:
         check_geometry(macro, problems)
+        check_pin_rules(macro, args.tech_lef, problems)
 
     for problem in problems:
         print(f"MISMATCH {problem}")
@@ -263,8 +397,8 @@ def main():
         print(f"check_views: {name} fails with {len(problems)} mismatches")
         return 1
     width, height = macro["size"]
-    print(f"check_views: {name} agrees in {len(lef_pins)} signal pins, "
-          f"{widths['LEF']['rd_out']}-bit words, {width:.3f} x {height:.3f} um")
+    print(f"check_views: {name} agrees in {len(lef_pins)} signal pins and the layer rules, "
+          f"{widths['LEF']['rd_out']}-bit words, {to_um(width)} x {to_um(height)} um")
     return 0
 
 

@@ -10,6 +10,8 @@ import sys
 from dataclasses import dataclass, field
 from pathlib import Path
 
+from check_views import layer_rules
+
 # Lengths are held in integer nanometres, the kit's manufacturing grid, so
 # that every derived coordinate stays on that grid.
 NM_PER_UM = 1000
@@ -154,7 +156,7 @@ class PinPlan:
     pin_width: int
     pin_length: int
     layer: str
-    clusters: list
+    order: list
 
 
 def signal_pins(macro):
@@ -162,7 +164,7 @@ def signal_pins(macro):
 
 
 def study_pins(macro):
-    """Pitch, margins and groups of the kit's signal pins on its left edge."""
+    """Pitch, margins and order of the kit's signal pins on its left edge."""
     pins = sorted(signal_pins(macro), key=lambda pin: pin.rects[0][1])
     for pin in pins:
         if len(pin.rects) != 1 or pin.rects[0][0] != 0:
@@ -176,31 +178,19 @@ def study_pins(macro):
 
     bottoms = [pin.rects[0][1] for pin in pins]
     pitch = min(high - low for low, high in zip(bottoms, bottoms[1:]))
-
-    # Pins one pitch apart form a group, and a wider step starts the next.
-    clusters = [[pins[0]]]
-    for previous, pin in zip(pins, pins[1:]):
-        step = pin.rects[0][1] - previous.rects[0][1]
-        if step % pitch:
+    for pin, bottom in zip(pins, bottoms):
+        if (bottom - bottoms[0]) % pitch:
             fail(f"kit pin {pin.name} is off the pin tracks")
-        if step == pitch:
-            clusters[-1].append(pin)
-        else:
-            clusters.append([pin])
 
-    # A bus must stay inside one group, so that its width alone sets the
-    # group's length in the derived macro.
-    bases = []
-    for cluster in clusters:
-        names = []
-        for pin in cluster:
-            base = bus_base(pin.name)
-            if base not in names:
-                names.append(base)
-        bases.append(names)
-    flat = [base for names in bases for base in names]
-    if len(flat) != len(set(flat)):
-        fail("a kit bus is split over several pin groups")
+    # Each bus must be contiguous along the edge, so that the derived macro
+    # can keep the kit's order of buses.
+    order = []
+    for pin in pins:
+        base = bus_base(pin.name)
+        if not order or order[-1] != base:
+            if base in order:
+                fail(f"kit bus {base} is split along the pin edge")
+            order.append(base)
 
     return PinPlan(
         pitch=pitch,
@@ -209,7 +199,7 @@ def study_pins(macro):
         pin_width=pin_width,
         pin_length=pin_length,
         layer=pins[0].layer,
-        clusters=bases,
+        order=order,
     )
 
 
@@ -230,39 +220,58 @@ def is_bus(macro, base):
 # ===========================================================================
 
 
-def derive_height(kit, plan, kit_pins, pins):
-    """The kit's height in pin tracks, grown with the pin count."""
-    tracks = -(-kit.size[1] * pins // (kit_pins * plan.pitch))
-    return tracks * plan.pitch
+def check_pin_pitch(plan, tech_lef):
+    """The kit's pins must sit on the layer's tracks, and two pins on
+    neighbouring tracks must meet the layer's width and spacing."""
+    rules = layer_rules(tech_lef, plan.layer)
+    if rules.direction != "HORIZONTAL":
+        fail(f"pin layer {plan.layer} is not horizontal")
+    if plan.pitch % rules.pitch:
+        fail(f"kit pin pitch {to_um(plan.pitch)} um is not a whole number of {plan.layer} tracks")
+    space = rules.pitch - plan.pin_width
+    needed = rules.required_spacing(plan.pin_width, plan.pin_length)
+    if plan.pin_width < rules.width or space < needed:
+        fail(f"pins {to_um(plan.pin_width)} um wide on one {to_um(rules.pitch)} um track each break "
+             f"the {plan.layer} width {to_um(rules.width)} or spacing {to_um(needed)}")
+    plan.pitch = rules.pitch
 
 
-def place_pins(plan, widths, buses, height):
-    """Bottom of each new pin, the groups in the kit's order and spread as
-    in the kit, with the spare tracks shared equally between the gaps."""
-    groups = []
-    for names in plan.clusters:
-        group = []
-        for base in names:
-            if base in buses:
-                group += [f"{base}[{bit}]" for bit in range(widths[base])]
-            else:
-                group.append(base)
-        groups.append(group)
+def pin_order(plan, widths, buses):
+    names = []
+    for base in plan.order:
+        if base in buses:
+            names += [f"{base}[{bit}]" for bit in range(widths[base])]
+        else:
+            names.append(base)
+    return names
 
-    count = sum(len(group) for group in groups)
-    slots = (height - plan.top_room - plan.first) // plan.pitch + 1
-    spare = slots - count
-    if spare < 0:
+
+def fit_height(kit, plan, count):
+    """The kit's height while the pins fit there at one a track, else the
+    least whole number of tracks that holds them with the kit's margins."""
+    needed = plan.first + (count - 1) * plan.pitch + plan.top_room
+    if needed <= kit.size[1]:
+        return kit.size[1]
+    return -(-needed // plan.pitch) * plan.pitch
+
+
+def free_tracks(plan, height):
+    return (height - plan.top_room - plan.first) // plan.pitch + 1
+
+
+def place_pins(plan, names, height):
+    """Bottom of each pin, spread evenly over the free tracks in the kit's
+    order, so that neighbours are one or more whole tracks apart."""
+    count = len(names)
+    slots = free_tracks(plan, height)
+    if count > slots:
         fail(f"{count} pins do not fit in {slots} tracks")
-    gap = spare // (len(groups) - 1) if len(groups) > 1 else 0
 
+    # Nearest track, halves rounded up
     placed = []
-    track = 0
-    for group in groups:
-        for name in group:
-            placed.append((name, plan.first + track * plan.pitch))
-            track += 1
-        track += gap
+    for index, name in enumerate(names):
+        track = (2 * index * (slots - 1) + count - 1) // (2 * (count - 1)) if count > 1 else 0
+        placed.append((name, plan.first + track * plan.pitch))
     return placed
 
 
@@ -556,6 +565,7 @@ def main():
     parser = argparse.ArgumentParser(description="Derives a wider SRAM view pair from a kit macro.")
     parser.add_argument("--kit-lef", required=True)
     parser.add_argument("--kit-lib", required=True)
+    parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--words", type=int, required=True)
     parser.add_argument("--bits", type=int, required=True)
     parser.add_argument("--out-dir", required=True)
@@ -584,11 +594,11 @@ def main():
     for base in data_buses:
         widths[base] = args.bits
 
-    kit_pins = len(signal_pins(kit))
-    pins = sum(widths.values())
+    check_pin_pitch(plan, args.tech_lef)
+    names = pin_order(plan, widths, buses)
     width = kit.size[0]
-    height = derive_height(kit, plan, kit_pins, pins)
-    placed = place_pins(plan, widths, buses, height)
+    height = fit_height(kit, plan, len(names))
+    placed = place_pins(plan, names, height)
     stripes = supply_stripes(kit, width, height)
 
     library = read_liberty(args.kit_lib)
@@ -599,7 +609,11 @@ def main():
     write_lef(kit, name, args.words, args.bits, plan, width, height, placed, stripes, out_dir / f"{name}.lef")
     (out_dir / f"{name}.lib").write_text("\n".join(format_liberty(library)) + "\n")
 
-    print(f"{name}: {to_um(width)} x {to_um(height)} um, {pins} signal pins at {to_um(plan.pitch)} um")
+    steps = [high - low for (_, low), (_, high) in zip(placed, placed[1:])] or [plan.pitch]
+    print(f"{name}: {to_um(width)} x {to_um(height)} um, {len(names)} signal pins on "
+          f"{free_tracks(plan, height)} tracks of {to_um(plan.pitch)} um, "
+          f"{to_um(min(steps))} to {to_um(max(steps))} um apart, "
+          f"{to_um(min(steps) - plan.pin_width)} um spacing at the closest")
 
 
 if __name__ == "__main__":

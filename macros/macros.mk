@@ -18,15 +18,16 @@ macro_bits  = $(word 2,$(subst x, ,$(lastword $(subst _, ,$(1)))))
 macros: $(foreach macro,$(GENERATED_MACROS),$(MACRO_DIR)/$(macro).lef $(MACRO_DIR)/$(macro).lib)
 
 $(MACRO_DIR)/%.stamp: FORCE
-	$(call update_stamp,macros/gen_fakeram.py macros/check_views.py macros/$*.v $(MACRO_KIT_LEF) $(MACRO_KIT_LIB), \
+	$(call update_stamp,macros/gen_fakeram.py macros/check_views.py macros/$*.v \
+	  $(MACRO_KIT_LEF) $(MACRO_KIT_LIB) $(TECH_LEF), \
 	  $(call macro_words,$*) $(call macro_bits,$*))
 
 # Views that fail the check are removed, so that no later stage picks them up.
 define generate_views
-	python3 macros/gen_fakeram.py --kit-lef $(MACRO_KIT_LEF) --kit-lib $(MACRO_KIT_LIB) \
+	python3 macros/gen_fakeram.py --kit-lef $(MACRO_KIT_LEF) --kit-lib $(MACRO_KIT_LIB) --tech-lef $(TECH_LEF) \
 	  --words $(call macro_words,$*) --bits $(call macro_bits,$*) --out-dir $(MACRO_DIR)
 	python3 macros/check_views.py --lef $(MACRO_DIR)/$*.lef --lib $(MACRO_DIR)/$*.lib --model macros/$*.v \
-	  || { rm -f $(MACRO_DIR)/$*.lef $(MACRO_DIR)/$*.lib; exit 1; }
+	  --tech-lef $(TECH_LEF) || { rm -f $(MACRO_DIR)/$*.lef $(MACRO_DIR)/$*.lib; exit 1; }
 endef
 
 $(MACRO_DIR)/%.lef: $(MACRO_DIR)/%.stamp
