@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # Makefile
-# Build of the Embrasure-CPR levels from RTL to placement
+# Build of the Embrasure-CPR levels from RTL to GDS
 # ---------------------------------------------------------------------------
 
 THREADS ?= 4
@@ -10,9 +10,10 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .SECONDARY:
-.PHONY: all synth floorplan place abstract pictures test lint sim FORCE
+.SECONDEXPANSION:
+.PHONY: all synth floorplan pdn place cts grt route final gds abstract pictures test lint sim FORCE
 
-all: place
+all: gds abstract
 
 # ===========================================================================
 # Kit
@@ -24,13 +25,17 @@ LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
 VT_LIST      := LVT RVT SLVT
 
-corner_libs   = $(filter-out %_FAKE.lib,$(foreach vt,$(VT_LIST),$(sort \
+corner_libs   = $(filter-out %_FAKE.lib %_250407.lib.gz,$(foreach vt,$(VT_LIST),$(sort \
                 $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*))))
-SLOW_LIB_FILES := $(call corner_libs,SS)
-FAST_LIB_FILES := $(call corner_libs,FF)
+SLOW_LIB_FILES    := $(call corner_libs,SS)
+FAST_LIB_FILES    := $(call corner_libs,FF)
+TYPICAL_LIB_FILES := $(call corner_libs,TT)
 
-TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
-SC_LEF   := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TECH_LEF  := $(LEF_DIR)/asap7_tech_1x_201209.lef
+SC_LEF    := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SC_GDS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TECH_LYT  := $(PLATFORM_DIR)/KLayout/asap7.lyt
+RC_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
 
 -include macros/macros.mk
 
@@ -48,18 +53,30 @@ SDC_INCLUDE_DIR  ?= /opt/signoff
 SYNTH_EFFORT     ?= medium
 SYNTH_LEAK_PRICE ?= 0.1
 
-cpr_lane_MACROS    := fakeram7_64x256
-cpr_lane_MODES     := func shift
-cpr_lane_BOXES     :=
+# The delay-line SRAM follows the lane's width of 32N bits. A name among
+# GENERATED_MACROS takes the views that macros.mk derives in build/macros.
+LANE_SRAM ?= fakeram7_64x320
 
-cpr_top_MACROS     := fakeram_256x64
-cpr_top_MODES      := func half shift
-cpr_top_BOXES      := cpr_lane
-cpr_top_BLOCK_LEFS := build/cpr_lane/cpr_lane.lef
-cpr_top_BLOCK_LIBS := build/cpr_lane/cpr_lane.slow.lib
+cpr_lane_MACROS     := $(LANE_SRAM)
+cpr_lane_MODES      := func shift
+cpr_lane_BOXES      :=
 
-sram_lefs  = $(foreach m,$($(1)_MACROS),$(LEF_DIR)/$(m).lef)
-sram_libs  = $(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib)
+cpr_top_MACROS      := fakeram_256x64
+cpr_top_MODES       := func half shift
+cpr_top_BOXES       := cpr_lane
+cpr_top_BLOCK_LEFS  := build/cpr_lane/cpr_lane.lef
+cpr_top_BLOCK_LIBS  := build/cpr_lane/cpr_lane.slow.lib
+cpr_top_BLOCK_FAST  := build/cpr_lane/cpr_lane.fast.lib
+cpr_top_BLOCK_TYP   := build/cpr_lane/cpr_lane.typical.lib
+cpr_top_BLOCK_GDS   := build/cpr_lane/final.gds
+
+# The generated SRAM and the lane have no layout of their own in the kit
+cpr_lane_BLACK_BOXES = $(filter $(GENERATED_MACROS),$(cpr_lane_MACROS))
+cpr_top_BLACK_BOXES  = $(cpr_lane_BLACK_BOXES) $(filter $(GENERATED_MACROS),$(cpr_top_MACROS))
+
+macro_view = $(if $(filter $(1),$(GENERATED_MACROS)),$(MACRO_DIR)/$(1).$(2),$(3)/$(1).$(2))
+sram_lefs  = $(foreach m,$($(1)_MACROS),$(call macro_view,$(m),lef,$(LEF_DIR)))
+sram_libs  = $(foreach m,$($(1)_MACROS),$(call macro_view,$(m),lib,$(LIB_DIR)))
 macro_lefs = $(call sram_lefs,$(1)) $($(1)_BLOCK_LEFS)
 macro_libs = $(call sram_libs,$(1)) $($(1)_BLOCK_LIBS)
 mode_sdc   = $(SDC_DIR)/$(1).$(2).sdc
@@ -93,8 +110,11 @@ level_env = \
 	SC_LEF="$(SC_LEF)" \
 	LIB_FILES="$(SLOW_LIB_FILES)" \
 	FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
 	MACRO_LEF_FILES="$(call macro_lefs,$*)" \
 	MACRO_LIB_FILES="$(call macro_libs,$*)" \
+	FAST_MACRO_LIB_FILES="$(call sram_libs,$*) $($*_BLOCK_FAST)" \
+	TYPICAL_MACRO_LIB_FILES="$(call sram_libs,$*) $($*_BLOCK_TYP)" \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	SDC_FILE=$(call mode_sdc,$*,func) \
 	SDC_INCLUDE_DIR=$(SDC_INCLUDE_DIR) \
@@ -106,8 +126,9 @@ FLOW_COMMON  = flow/common.tcl flow/$*.cfg $(PNR_HOOKS) tools/tools.mk
 # Synthesis
 # ===========================================================================
 
-build/%/synth.stamp: FORCE
-	$(call update_stamp,$(RTL_FILES) $(call mode_sdc,$*,func) $(SYNTH_SCRIPT) tools/tools.mk flow/cell_report.py, \
+build/%/synth.stamp: $$(call sram_lefs,$$*) $$(call sram_libs,$$*) FORCE
+	$(call update_stamp,$(RTL_FILES) $(call mode_sdc,$*,func) $(SYNTH_SCRIPT) tools/tools.mk flow/cell_report.py \
+	  $(call sram_lefs,$*) $(call sram_libs,$*), \
 	  $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $($*_BOXES) $($*_MACROS))
 
 # Hardened blocks stay black boxes here, without their placed views
@@ -126,44 +147,125 @@ build/%/synth.v: build/%/synth.stamp
 build/cpr_top/floorplan.stamp: build/cpr_lane/abstract.done
 
 build/%/floorplan.stamp: build/%/synth.v FORCE
-	$(call update_stamp,$< $(call mode_sdc,$*,func) $($*_BLOCK_LEFS) $($*_BLOCK_LIBS) $(FLOW_COMMON) \
-	  flow/floorplan.tcl flow/floorplan.py flow/pdn.tcl flow/scan.tcl,$(DONT_USE_CELLS))
+	$(call update_stamp,$< $(call mode_sdc,$*,func) $(call macro_lefs,$*) $(call macro_libs,$*) $(FLOW_COMMON) \
+	  flow/floorplan.tcl flow/floorplan.py flow/scan.tcl,$(DONT_USE_CELLS))
 
 build/%/floorplan.odb: build/%/floorplan.stamp
 	$(call logged,floorplan,$(level_env) NETLIST=build/$*/synth.v $(PNR_RUN) flow/floorplan.tcl)
 
 # ===========================================================================
+# Power grid
+# ===========================================================================
+
+build/%/pdn.stamp: build/%/floorplan.odb FORCE
+	$(call update_stamp,$< $(FLOW_COMMON) flow/pdn.tcl flow/bumps.py,)
+
+build/%/pdn.odb: build/%/pdn.stamp
+	$(call logged,pdn,$(level_env) $(PNR_RUN) flow/pdn.tcl)
+
+# Drop estimate of the floorplanned grid, which sized the M8 and M9 straps
+build/%/ir_estimate.done: build/%/pdn.odb flow/ir_estimate.tcl
+	$(call logged,ir_estimate,$(level_env) $(PNR_RUN) flow/ir_estimate.tcl)
+	@grep -E '^ir:|IR drop|Worst|Average' build/$*/logs/ir_estimate.log || true
+	@touch $@
+
+# ===========================================================================
 # Placement
 # ===========================================================================
 
-build/%/place.stamp: build/%/floorplan.odb FORCE
+build/%/place.stamp: build/%/pdn.odb FORCE
 	$(call update_stamp,$< $(wildcard $(foreach m,$($*_MODES),$(call mode_sdc,$*,$(m)))) $(FLOW_COMMON) \
-	  flow/place.tcl flow/scan.tcl flow/report.tcl,$($*_MODES))
+	  flow/place.tcl flow/scan.tcl,$($*_MODES))
 
 build/%/place.odb: build/%/place.stamp
 	$(call logged,place,$(level_env) $(PNR_RUN) flow/place.tcl)
 
-# Modes whose constraints are not written yet are listed in the log and skipped.
-build/%/reports.done: build/%/place.odb
+# Reports of a stage, one run per mode. Modes whose constraints are not
+# written yet are listed in the log and skipped.
+define stage_reports
 	@for mode in $($*_MODES); do \
 	  sdc=$(call mode_sdc,$*,$$mode); \
 	  if [ ! -f $$sdc ]; then echo "$* report $$mode skipped, $$sdc missing"; continue; fi; \
-	  echo "$* report $$mode"; \
-	  $(level_env) MODE=$$mode MODE_SDC=$$sdc STAGE=place \
-	    $(PNR_RUN) flow/report.tcl > build/$*/logs/report_$$mode.log 2>&1 \
-	    || { tail -n 40 build/$*/logs/report_$$mode.log; exit 1; }; \
+	  echo "$* report $(1) $$mode"; \
+	  $(level_env) MODE=$$mode MODE_SDC=$$sdc STAGE=$(1) \
+	    $(PNR_RUN) flow/report.tcl > build/$*/logs/report_$(1)_$$mode.log 2>&1 \
+	    || { tail -n 40 build/$*/logs/report_$(1)_$$mode.log; exit 1; }; \
 	done
 	@touch $@
+endef
+
+build/%/reports.done: build/%/place.odb flow/report.tcl
+	$(call stage_reports,place)
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+
+build/%/cts.stamp: build/%/place.odb FORCE
+	$(call update_stamp,$< $(FLOW_COMMON) flow/cts.tcl,)
+
+build/%/cts.odb: build/%/cts.stamp
+	$(call logged,cts,$(level_env) $(PNR_RUN) flow/cts.tcl)
+
+build/%/cts_reports.done: build/%/cts.odb flow/report.tcl
+	$(call stage_reports,cts)
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+
+build/%/grt.stamp: build/%/cts.odb FORCE
+	$(call update_stamp,$< $(FLOW_COMMON) flow/global_route.tcl,)
+
+build/%/grt.odb: build/%/grt.stamp
+	$(call logged,grt,$(level_env) $(PNR_RUN) flow/global_route.tcl)
+
+build/%/grt_reports.done: build/%/grt.odb flow/report.tcl
+	$(call stage_reports,grt)
+
+build/%/route.stamp: build/%/grt.odb FORCE
+	$(call update_stamp,$< $(FLOW_COMMON) flow/detail_route.tcl,)
+
+build/%/route.odb: build/%/route.stamp
+	$(call logged,route,$(level_env) $(PNR_RUN) flow/detail_route.tcl)
+
+# ===========================================================================
+# Final database and GDS
+# ===========================================================================
+
+build/%/final.stamp: build/%/route.odb FORCE
+	$(call update_stamp,$< $(FLOW_COMMON) flow/final.tcl,)
+
+build/%/final.odb: build/%/final.stamp
+	$(call logged,final,$(level_env) $(PNR_RUN) flow/final.tcl)
+
+build/%/final_reports.done: build/%/final.odb flow/report.tcl
+	$(call stage_reports,final)
+
+GDS_RUN := klayout -zz -r flow/gds.py
+
+build/%/gds.stamp: build/%/final.odb FORCE
+	$(call update_stamp,$< flow/gds.py $($*_BLOCK_GDS),$(TECH_LYT) $(SC_GDS))
+
+build/cpr_top/gds.stamp: build/cpr_lane/final.gds
+
+build/%/final.gds: build/%/gds.stamp
+	$(call logged,gds,$(GDS_RUN) -rd design=$* -rd def_file=build/$*/final.def -rd tech_file=$(TECH_LYT) \
+	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(call macro_lefs,$*)" -rd gds_files="$(SC_GDS) $($*_BLOCK_GDS)" \
+	  -rd black_boxes="$($*_BLACK_BOXES) $(filter-out $(GENERATED_MACROS),$($*_MACROS))" -rd out_file=$@)
 
 # ===========================================================================
 # Lane abstract
 # ===========================================================================
 
-build/%/abstract.stamp: build/%/place.odb FORCE
+# Each corner's timing view is written in a session of its own, since a
+# session with several corners gives every view the slow clock-to-output.
+build/%/abstract.stamp: build/%/final.odb FORCE
 	$(call update_stamp,$< $(call mode_sdc,$*,func) flow/abstract.tcl $(FLOW_COMMON),)
 
 build/%/abstract.done: build/%/abstract.stamp
 	$(call logged,abstract_slow,$(level_env) CORNER=slow $(PNR_RUN) flow/abstract.tcl)
+	$(call logged,abstract_typical,$(level_env) CORNER=typical $(PNR_RUN) flow/abstract.tcl)
 	$(call logged,abstract_fast,$(level_env) CORNER=fast $(PNR_RUN) flow/abstract.tcl)
 	@touch $@
 
@@ -173,7 +275,13 @@ build/%/abstract.done: build/%/abstract.stamp
 
 synth:     $(foreach level,$(LEVELS),build/$(level)/synth.v)
 floorplan: $(foreach level,$(LEVELS),build/$(level)/floorplan.odb)
+pdn:       $(foreach level,$(LEVELS),build/$(level)/pdn.odb build/$(level)/ir_estimate.done)
 place:     $(foreach level,$(LEVELS),build/$(level)/reports.done)
+cts:       $(foreach level,$(LEVELS),build/$(level)/cts_reports.done)
+grt:       $(foreach level,$(LEVELS),build/$(level)/grt_reports.done)
+route:     $(foreach level,$(LEVELS),build/$(level)/route.odb)
+final:     $(foreach level,$(LEVELS),build/$(level)/final_reports.done)
+gds:       $(foreach level,$(LEVELS),build/$(level)/final.gds)
 abstract:  build/cpr_lane/abstract.done
 
 # ===========================================================================
@@ -183,11 +291,16 @@ abstract:  build/cpr_lane/abstract.done
 PICTURE_RUN   := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 PICTURE_WIDTH ?= 800
 
-pictures: $(foreach level,$(LEVELS),build/pictures/$(level)_place.png)
+pictures: $(foreach level,$(LEVELS),build/pictures/$(level)_place.png build/pictures/$(level)_final.png)
 
 build/pictures/%_place.png: build/%/place.odb
 	@mkdir -p $(@D)
 	$(call logged,picture,$(level_env) LAYOUT_DEF=build/$*/place.def PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  $(PICTURE_RUN) flow/picture.tcl)
+
+build/pictures/%_final.png: build/%/final.odb
+	@mkdir -p $(@D)
+	$(call logged,picture_final,$(level_env) LAYOUT_DEF=build/$*/final.def PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  $(PICTURE_RUN) flow/picture.tcl)
 
 # ===========================================================================

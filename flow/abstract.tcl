@@ -9,19 +9,18 @@ set corner $::env(CORNER)
 set design $::env(DESIGN_NAME)
 
 read_views $corner
-read_db $results/place.odb
+read_db $results/final.odb
 
 # The views take the constraints without the driving cells, which name the
 # slow library and would count into every arc of the model.
 rename set_driving_cell driving_cell_of_sdc
 proc set_driving_cell {args} {}
-read_timing $::env(SDC_FILE)
+read_timing_with_tree $::env(SDC_FILE) {read_spef $results/final.spef}
 rename set_driving_cell {}
 rename driving_cell_of_sdc set_driving_cell
 
 # The top derates the model's arcs itself
 unset_timing_derate
-estimate_parasitics -placement
 
 write_timing_model -library_name ${design}_$corner $results/$design.$corner.lib
 if {$corner eq "slow"} {

@@ -46,22 +46,36 @@ proc run_hook {name} {
 # Views
 # ===========================================================================
 
-proc read_views {{corner slow}} {
+# One corner alone, or several as named corners of one session
+proc read_views {{corners slow}} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF_FILES)] {
     read_lef $lef
   }
 
-  if {$corner eq "fast"} {
-    set libs $::env(FAST_LIB_FILES)
-  } else {
-    set libs $::env(LIB_FILES)
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach lib [concat $libs $::env(MACRO_LIB_FILES)] {
-    read_liberty $lib
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
   }
 
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc corner_libs {corner} {
+  switch $corner {
+    slow    { return [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] }
+    fast    { return [concat $::env(FAST_LIB_FILES) $::env(FAST_MACRO_LIB_FILES)] }
+    typical { return [concat $::env(TYPICAL_LIB_FILES) $::env(TYPICAL_MACRO_LIB_FILES)] }
+  }
+  error "no libraries for corner $corner"
 }
 
 # ===========================================================================
@@ -73,6 +87,19 @@ proc read_timing {sdc} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# The port budgets count from the mean clock arrival at the registers, which
+# the SDC finds only once the tree stands and its wires are estimated. The
+# SDC is therefore read twice, the second time with the tree declared.
+proc read_timing_with_tree {sdc estimate} {
+  read_timing $sdc
+  set_propagated_clock [all_clocks]
+  uplevel #0 $estimate
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  uplevel #0 $estimate
 }
 
 # ===========================================================================

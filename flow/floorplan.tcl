@@ -75,18 +75,55 @@ source $results/floorplan_place.tcl
 # Taps
 # ===========================================================================
 
+# Rows between the lanes lie in channels under the M8 straps of one rail
+# at most, and between the switched lanes under VDD_SW, so no cell there
+# could be fed. Only their parts in the west column and the east strip are
+# kept.
+if {[info exists ::env(BLOCK_MASTER)]} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(BLOCK_MASTER)} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set left   [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set right  [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set bottom [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set top    [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $bottom || [$box yMax] > $top} {
+      continue
+    }
+    set site   [$row getSite]
+    set width  [$site getWidth]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set x      [$box xMin]
+    set y      [$box yMin]
+    set end    [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($left - $x) / $width}]
+    set east_x     [expr {$x + (($right - $x + $width - 1) / $width) * $width}]
+    set east_sites [expr {($end - $east_x) / $width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $width
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $width
+    }
+    incr cut
+  }
+  puts "floorplan: $cut rows cut at the lanes"
+}
+
 tapcell \
   -distance       $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master  $::env(TAP_CELL_NAME) \
   -halo_width_x   $::env(MACRO_ROWS_HALO_X) \
   -halo_width_y   $::env(MACRO_ROWS_HALO_Y)
-
-# ===========================================================================
-# Power grid
-# ===========================================================================
-
-source flow/pdn.tcl
 
 # ===========================================================================
 # Scan flops

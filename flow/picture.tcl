@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # picture.tcl
-# Small image of a placed level
+# Small image of a placed or routed level
 # ---------------------------------------------------------------------------
 
 read_lef $::env(TECH_LEF)

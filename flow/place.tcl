@@ -7,7 +7,7 @@ source flow/common.tcl
 source flow/scan.tcl
 
 read_views
-read_db $results/floorplan.odb
+read_db $results/pdn.odb
 read_timing $::env(SDC_FILE)
 
 # ===========================================================================

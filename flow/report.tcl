@@ -9,10 +9,22 @@ set stage $::env(STAGE)
 set mode  $::env(MODE)
 set base  $reports/${stage}_${mode}
 
-read_views
+read_views {slow fast}
 read_db $results/$stage.odb
-read_timing $::env(MODE_SDC)
-estimate_parasitics -placement
+
+# Wires as the stage knows them: placement, global routes or extraction
+switch $stage {
+  place   { set estimate {estimate_parasitics -placement} }
+  cts     { set estimate {estimate_parasitics -placement} }
+  grt     { set estimate {estimate_parasitics -global_routing} }
+  default { set estimate {foreach corner {slow fast} { read_spef -corner $corner $results/$stage.spef }} }
+}
+if {$stage eq "place"} {
+  read_timing $::env(MODE_SDC)
+  eval $estimate
+} else {
+  read_timing_with_tree $::env(MODE_SDC) $estimate
+}
 
 # ===========================================================================
 # Timing
@@ -72,6 +84,9 @@ foreach inst [$block getInsts] {
     } else {
       set blocks [expr {$blocks + $size}]
     }
+    continue
+  }
+  if {[string match DECAP* $name] || [string match FILLER* $name]} {
     continue
   }
   if {[string match TAPCELL* $name]} {

@@ -16,3 +16,9 @@ r13,2026-12-24,cpr_top,place,-194.7,-42288.3,9.0,,,51527,7243,48.2,7dfc0ab-dirty
 r14,2026-12-24,cpr_top,place,-209.6,-50512.2,9.0,,,52716,7349,48.7,7dfc0ab-dirty
 r15,2026-12-24,cpr_top,place,-181.4,-37519.9,9.0,,,50962,7278,48.4,7dfc0ab-dirty
 r16,2026-12-24,cpr_top,place,-112.0,-21860.1,9.0,,,49612,7129,47.5,7dfc0ab-dirty
+r17,2026-12-24,cpr_lane,route,,,,6,2080,,,,0d4a4a4-dirty
+r18,2026-12-24,cpr_lane,final,28.7,0.0,9.7,2,0,44617,6238,64.1,0d4a4a4-dirty
+r19,2026-12-24,cpr_lane,pdn,,,,,,,,,0d4a4a4-dirty
+r20,2026-12-24,cpr_lane,final,-165.4,-87455.2,7.6,7,0,55651,7801,64.8,0d4a4a4-dirty
+r21,2026-12-24,cpr_top,pdn,,,,,,,,,0d4a4a4-dirty
+r22,2026-12-24,cpr_top,cts,-1085.0,-330157.9,7.5,0,,,,,0d4a4a4-dirty
