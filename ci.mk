@@ -1,0 +1,92 @@
+# ---------------------------------------------------------------------------
+# ci.mk
+# Checks run on every landing
+# ---------------------------------------------------------------------------
+
+CI_DIR     := build/ci
+CI_LEVELS  := cpr_lane cpr_top
+SIGNOFF    ?= signoff
+
+# Each level runs through routing once it has routed, and else as far as it goes.
+CI_STAGE_cpr_lane := final
+CI_STAGE_cpr_top  := place
+CI_DONE_final     := final_reports.done
+CI_DONE_place     := reports.done
+
+CI_STEPS := $(foreach level,$(CI_LEVELS),ci-sources-$(level)) \
+            ci-flow \
+            $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-slack-$(level)) \
+            ci-equivalence \
+            floorplan-check-bad
+
+.PHONY: ci ci-flow ci-equivalence floorplan-check-bad
+
+# Every step runs, and the summary line counts them.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ===========================================================================
+# Sources, testbench and mutants
+# ===========================================================================
+
+# Mutants run once the bench passes at that level, so that survivors show at
+# the first landing whose bench works.
+ci-sources-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(CI_DIR)/sources/$*
+	@if python3 scripts/signoff_passed.py $(CI_DIR)/sources/$*/report.json bench; then \
+	  $(SIGNOFF) run signoff/$*.toml --only mutants --out $(CI_DIR)/mutants/$*; \
+	else \
+	  echo "$* bench does not pass, so mutants are not drawn"; \
+	fi
+
+# ===========================================================================
+# Flow at full size
+# ===========================================================================
+
+ci-flow:
+	$(MAKE) --no-print-directory $(foreach level,$(CI_LEVELS),build/$(level)/$(CI_DONE_$(CI_STAGE_$(level))))
+
+ci-early-%:
+	$(SIGNOFF) run signoff/$*.toml --early build/$*/place.def --out $(CI_DIR)/early/$*
+
+ci-slack-%:
+	python3 scripts/check_slack.py --level $* --stage $(CI_STAGE_$*) --modes $($*_MODES) --reports build/$*/reports
+
+# ===========================================================================
+# Floorplan and scan targets
+# ===========================================================================
+
+floorplan_lefs = $(TECH_LEF) $(SC_LEF) $(sort $(call macro_lefs,$(1)) $(call macro_lefs,cpr_lane))
+
+ci-floorplan-cpr_top: CHECK_LANE_DEF = --lane-def build/cpr_lane/$(CI_STAGE_cpr_lane).def
+
+ci-floorplan-%:
+	python3 scripts/check_floorplan.py --level $* --def build/$*/$(CI_STAGE_$*).def \
+	  --lef $(call floorplan_lefs,$*) --settings flow/$*.cfg --netlist build/$*/synth.v $(CHECK_LANE_DEF)
+
+# The check must fail this hand-made floorplan, so this target passes only
+# when it does.
+floorplan-check-bad:
+	@if python3 scripts/check_floorplan.py --level cpr_lane --def tests/cases/bad_floorplan.def \
+	    --lef $(call floorplan_lefs,cpr_lane) --pending /dev/null; then \
+	  echo "the floorplan check passed tests/cases/bad_floorplan.def"; exit 1; \
+	else \
+	  echo "the floorplan check failed tests/cases/bad_floorplan.def, as it must"; \
+	fi
+
+# ===========================================================================
+# Equivalence of the last netlist
+# ===========================================================================
+
+ci-equivalence:
+	$(MAKE) --no-print-directory equivalence

@@ -1,0 +1,172 @@
+..
+   ---------------------------------------------------------------------------
+   constraints.rst
+   Timing constraints and power intent of both levels
+   ---------------------------------------------------------------------------
+
+==================================
+Embrasure-CPR Timing Constraints
+==================================
+
+1 Design
+========
+
+Both levels are timed in ASAP7 at the slow corner (SS, 0.63 V, 100 C) and
+checked at the fast corner, with parasitics from the layout. Each level has
+one SDC for each mode in ``constraints/``, in the units of the kit's
+libraries (ps and fF). A mode's file creates the clocks and sets the case
+analysis of that mode, and then reads the level's common file, which holds
+the margins, the port budgets and the exceptions.
+
+The files are listed below.
+
+========================== ======================================================
+File                       Content
+========================== ======================================================
+``cpr_top.func.sdc``       top at full rate
+``cpr_top.half.sdc``       top at half rate, lanes 2 and 3 clamped and stopped
+``cpr_top.shift.sdc``      top in scan shift
+``cpr_top.common.sdc``     top margins, port budgets, resets and crossings
+``cpr_lane.func.sdc``      lane in mission mode
+``cpr_lane.shift.sdc``     lane in scan shift
+``cpr_lane.common.sdc``    lane margins and boundary budgets
+========================== ======================================================
+
+2 Clocks and Modes
+==================
+
+The two clocks are asynchronous to each other. Their periods and the case
+analysis of each mode are given in the next table. The lane has the modes
+``func`` and ``shift`` only, and its ``scan_en`` follows the table.
+
+======= ============ ============ ==============================================
+Mode    ``clk``      ``ring_clk`` Held by case analysis
+======= ============ ============ ==============================================
+func    851 ps       10,000 ps    ``scan_en`` = 0, ``test_mode`` = 0
+half    851 ps       10,000 ps    as func, and the clamp enable and the clock
+                                  enable of lanes 2 and 3 at 0
+shift   10,000 ps    10,000 ps    ``scan_en`` = 1, ``test_mode`` = 1
+======= ============ ============ ==============================================
+
+In half mode the enable pins of the clamps and of the two clock gates of
+lanes 2 and 3 are held at 0. The clamps then pass 0 and the lanes' clocks
+stop, so that mode times the always-on logic as it runs with the switched
+rail off.
+
+3 Margins
+=========
+
+Every clock carries a setup uncertainty of 25 ps and a hold uncertainty of
+8 ps in every mode. Cell and net delays are derated by 5% early and late.
+The SRAM macros have a typical timing view only, so ``fakeram7_64x256`` and
+``fakeram_256x64`` are derated by 10% each way instead. Every input is
+driven by ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
+
+4 Top-Level Ports
+=================
+
+The budgets of the functional ports are those of the Embrasure-CPR
+Interface, section 2. They apply in all three modes and count from the
+mean clock arrival at the registers, which the sign-off helper
+``at_mean_arrival`` supplies once the clock tree is built. The remaining
+ports are constrained as listed below.
+
+====================== ============== ============================================
+Ports                  Clock          Constraint
+====================== ============== ============================================
+``scan_in[8]``,        ``ring_clk``   10% of the period, in and out
+``scan_out[8]``
+other ``scan_in``,     ``clk``        10% of the period, in and out
+``scan_out``
+``rst_n``,             none           wire bounded to one ``clk`` period
+``ring_rst_n``
+``pwr_sw_good``        ``ring_clk``   half the period, and into the core
+                                      synchronizer one ``clk`` period more
+====================== ============== ============================================
+
+The scan budget is 85 ps at full rate and 1 ns in shift mode. The chains
+are timed at full rate as well, because the scan multiplexers stay in the
+functional paths.
+
+5 Lane Boundary
+===============
+
+5.1 Budget
+----------
+
+Every lane input comes from a top register beside the lanes in cycle c + 1,
+and every lane output goes to a top register in cycle c + 10, through a
+clamp for lanes 2 and 3. The top takes 35% of the cycle (298 ps) on its
+side of each lane pin, as an input delay and as an output delay, and the
+lane has the rest, 528 ps after uncertainty. The minimum delays are 0, so
+each level meets hold on its own. Scan pins share the same budget.
+
+5.2 Derivation
+--------------
+
+The figures below are estimates at the slow corner from the kit's RVT
+tables and the platform's wire resistance and capacitance. A flip-flop's
+clock to output is 75 ps and its setup 28 ps, a clamp takes 27 ps, and
+repeated wire on M4 to M6 costs about 1 ps per um. The farthest lane pin
+is about 100 um from a top register in the west column or the east strip,
+and the farthest lane register is 353 um from its pin.
+
+The next table sets each side's need, with the 5% derate, against its
+share.
+
+========================================== ========= ========= =========
+Path part                                  Need      Share     Margin
+========================================== ========= ========= =========
+top register to lane input pin             226 ps    298 ps    72 ps
+lane input pin to lane register            440 ps    528 ps    88 ps
+lane register to lane output pin           450 ps    528 ps    78 ps
+lane output pin to top register            163 ps    298 ps    135 ps
+========================================== ========= ========= =========
+
+The top side of an input is the clock to output, 100 um of wire and one
+fan-out stage to the four lanes. The lane side is set by ``rst_n``, which
+reaches control registers along the whole strip. The lane side of an
+output is its longest run from register to pin, and the top side is the
+clamp, 100 um of wire and the setup. Flat timing across both levels
+checks the sum with the real trees.
+
+6 Exceptions
+============
+
+Each exception in the SDC carries its reason in a comment above it. The
+exceptions are summarized below.
+
+=========================================== ======= =========================================
+Exception                                   Modes   Reason
+=========================================== ======= =========================================
+case analysis on ``scan_en``, ``test_mode``  all     the mode's test settings
+case analysis on the clamp and clock gate   half    lanes 2 and 3 clamped and stopped
+enables of lanes 2 and 3
+maximum delay between ``clk`` and           all     each crossing ends on a synchronizer or
+``ring_clk``, one ``clk`` period, no hold           on held data qualified by one
+maximum delay from ``rst_n``,               all     asynchronous resets into their
+``ring_rst_n``, no hold                             synchronizers
+maximum delay from ``pwr_sw_good`` to       all     the board's asynchronous rail status
+``clk``                                             into a core synchronizer
+=========================================== ======= =========================================
+
+The maximum delays ignore clock latency. No clock groups and no false paths
+other than the hold ones above are used.
+
+7 Power Intent
+==============
+
+``upf/cpr_top.upf`` holds the power intent. Its domains are listed below.
+
+================ ============ ================================================
+Domain           Supply       Contents
+================ ============ ================================================
+PD_ALWAYS_ON     VDD, VSS     ``cpr_top`` with ``u_lane0`` and ``u_lane1``
+PD_SWITCHED      VDD_SW, VSS  ``u_lane2`` and ``u_lane3``
+================ ============ ================================================
+
+The isolation strategy covers every output of ``PD_SWITCHED`` with the
+clamps that the RTL already holds in the always-on top. They clamp to 0
+while ``u_pwr_ctrl/upper_iso_n`` is low. The board regulator switches
+``VDD_SW``, so the intent has no power switch, and both rails run at the
+same voltage, so it has no level shifter.

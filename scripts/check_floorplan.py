@@ -1,0 +1,772 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# check_floorplan.py
+# Placed levels held to floorplan and scan targets
+# ---------------------------------------------------------------------------
+
+import argparse
+import fnmatch
+import gzip
+import re
+import sys
+from pathlib import Path
+
+# ===========================================================================
+# Targets
+# ===========================================================================
+
+UTILIZATION_PCT = 63.0
+UTILIZATION_TOLERANCE_PCT = 5.0
+SLVT_MAX_PCT = 25.0
+LANE_CHANNEL_MAX_UM = 12.0
+SRAM_PIN_CHANNEL_MIN_UM = 10.0
+EDGE_TOLERANCE_UM = 1.0
+
+LEVELS = {
+    "cpr_lane": {
+        "top_layer": "M6",
+        "pin_edges": [("*", "WE")],
+        "chains": {"clk": list(range(8))},
+        "macro_orientations": {"fakeram7_64x320": "N S FN FS"},
+    },
+    "cpr_top": {
+        "top_layer": "M7",
+        "pin_edges": [
+            ("eq_*", "W"), ("clk", "W"), ("rst_n", "W"),
+            ("dm_*", "E"),
+            ("ring_*", "N"), ("pwr_*", "N"),
+            ("scan_*", "S"), ("test_mode", "S"),
+        ],
+        "chains": {"clk": list(range(8)), "ring_clk": [8]},
+        "lane_chains": {f"u_lane{lane}": list(range(9 + 8 * lane, 17 + 8 * lane)) for lane in range(4)},
+        "lane_buses": ["eq_data", "dm_data"],
+        "lane_bits": 320,
+        "macro_orientations": {"fakeram_256x64": "N S FN FS", "cpr_lane": "N FS"},
+    },
+}
+
+# Names of the first stage of every two-flop synchronizer
+SYNC_FIRST_STAGE = ["*first_stage*", "*release_stages*0*"]
+
+PHYSICAL_ONLY = ("CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL", "ENDCAP")
+
+# ===========================================================================
+# LEF
+# ===========================================================================
+
+
+class Master:
+    def __init__(self, name):
+        self.name = name
+        self.size = (0.0, 0.0)
+        self.kind = ""
+        self.pins = {}
+        self.pin_boxes = []
+
+    @property
+    def is_block(self):
+        return self.kind.startswith("BLOCK")
+
+    @property
+    def is_physical_only(self):
+        return self.kind.startswith(PHYSICAL_ONLY)
+
+    def pin_side(self):
+        """The edge nearest the centre of the signal pins, before orientation."""
+        if not self.pin_boxes:
+            return ""
+        width, height = self.size
+        x = sum((box[0] + box[2]) / 2 for box in self.pin_boxes) / len(self.pin_boxes)
+        y = sum((box[1] + box[3]) / 2 for box in self.pin_boxes) / len(self.pin_boxes)
+        distances = {"W": x, "E": width - x, "S": y, "N": height - y}
+        return min(distances, key=distances.get)
+
+
+def open_text(path):
+    path = Path(path)
+    if path.suffix == ".gz":
+        return gzip.open(path, "rt", errors="replace")
+    return open(path, errors="replace")
+
+
+def read_lefs(paths):
+    masters, sites = {}, {}
+    for path in paths:
+        master, pin, direction, in_port, site = None, None, None, False, None
+        for line in open_text(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SITE" and master is None and len(words) == 2:
+                site = words[1]
+                continue
+            if words[0] == "MACRO":
+                master = masters.setdefault(words[1], Master(words[1]))
+            elif master is None:
+                if words[0] == "SIZE" and len(words) >= 4 and site:
+                    sites[site] = (float(words[1]), float(words[3]))
+            elif words[0] == "END" and len(words) > 1 and words[1] == master.name:
+                master = None
+            elif words[0] == "CLASS" and pin is None:
+                master.kind = " ".join(words[1:]).rstrip(" ;")
+            elif words[0] == "SIZE":
+                master.size = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin, direction = words[1], None
+            elif words[0] == "DIRECTION" and pin:
+                direction = words[1]
+            elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
+                direction = "SUPPLY"
+            elif words[0] == "PORT":
+                in_port = True
+            elif words[0] == "RECT" and pin and in_port and direction != "SUPPLY":
+                master.pin_boxes.append(tuple(float(word) for word in words[1:5]))
+            elif words[0] == "END" and pin and len(words) > 1 and words[1] == pin:
+                master.pins[pin] = direction or "INPUT"
+                pin, in_port = None, False
+            elif words[0] == "END" and in_port and len(words) == 1:
+                in_port = False
+    return masters, sites
+
+
+# ===========================================================================
+# DEF
+# ===========================================================================
+
+
+class Component:
+    def __init__(self, name, master, x, y, orientation, status):
+        self.name = name
+        self.master = master
+        self.x, self.y = x, y
+        self.orientation = orientation
+        self.status = status
+        self.halo = None
+
+
+class Pin:
+    def __init__(self, name, net, direction, use):
+        self.name = name
+        self.net = net
+        self.direction = direction
+        self.use = use
+        self.layer = ""
+        self.box = (0.0, 0.0, 0.0, 0.0)
+        self.position = None
+
+
+class Design:
+    def __init__(self):
+        self.units = 1000.0
+        self.die = (0.0, 0.0, 0.0, 0.0)
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.wire_layers = set()
+        self.blockages = []
+
+
+def statements(text):
+    """The statements of a DEF section, each a list of words."""
+    for statement in text.split(";"):
+        words = statement.replace("(", " ( ").replace(")", " ) ").split()
+        if words:
+            yield words
+
+
+def section(text, name):
+    found = re.search(rf"^\s*{name}\b[^;]*;(.*?)^\s*END {name}\b", text, re.S | re.M)
+    return found.group(1) if found else ""
+
+
+def points(words, scale):
+    numbers = [float(word) for word in words if re.fullmatch(r"-?\d+(\.\d+)?", word)]
+    return [(numbers[i] / scale, numbers[i + 1] / scale) for i in range(0, len(numbers) - 1, 2)]
+
+
+def read_def(path):
+    design = Design()
+    text = open_text(path).read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    design.units = float(units.group(1)) if units else 1000.0
+    scale = design.units
+
+    die = re.search(r"DIEAREA\s+([^;]*);", text)
+    corners = points(die.group(1).split(), scale) if die else [(0, 0), (0, 0)]
+    xs, ys = [x for x, _ in corners], [y for _, y in corners]
+    design.die = (min(xs), min(ys), max(xs), max(ys))
+
+    # Rows
+    for row in re.finditer(r"^\s*ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)(?:\s+DO\s+(\d+)\s+BY\s+(\d+)(?:\s+STEP\s+(\d+)\s+(\d+))?)?",
+                           text, re.M):
+        columns, lines = int(row.group(6) or 1), int(row.group(7) or 1)
+        step_x, step_y = int(row.group(8) or 0), int(row.group(9) or 0)
+        design.rows.append((row.group(2), int(row.group(3)) / scale, int(row.group(4)) / scale,
+                            columns, lines, step_x / scale, step_y / scale))
+
+    # Components
+    for words in statements(section(text, "COMPONENTS")):
+        if words[0] != "-":
+            continue
+        component = Component(words[1], words[2], 0.0, 0.0, "N", "UNPLACED")
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER"):
+                component.status = word
+                component.x, component.y = float(words[index + 2]) / scale, float(words[index + 3]) / scale
+                component.orientation = words[index + 5]
+            elif word == "HALO":
+                values = [float(value) / scale for value in words[index + 1:index + 6] if re.fullmatch(r"-?\d+", value)]
+                component.halo = tuple(values[:4])
+        design.components[component.name] = component
+
+    # Pins
+    for words in statements(section(text, "PINS")):
+        if words[0] != "-":
+            continue
+        pin = Pin(words[1], "", "INPUT", "SIGNAL")
+        for index, word in enumerate(words):
+            if word == "NET":
+                pin.net = words[index + 1]
+            elif word == "DIRECTION":
+                pin.direction = words[index + 1]
+            elif word == "USE":
+                pin.use = words[index + 1]
+            elif word == "LAYER" and not pin.layer:
+                pin.layer = words[index + 1]
+                box = points(words[index + 2:index + 12], scale)
+                pin.box = (box[0][0], box[0][1], box[1][0], box[1][1])
+            elif word in ("PLACED", "FIXED", "COVER"):
+                pin.position = (float(words[index + 2]) / scale, float(words[index + 3]) / scale)
+        design.pins[pin.name] = pin
+
+    # Nets
+    for words in statements(section(text, "NETS")):
+        if words[0] != "-":
+            continue
+        head = words[:words.index("+")] if "+" in words else words
+        connections = []
+        for index in range(2, len(head) - 3):
+            if head[index] == "(" and head[index + 3] == ")":
+                connections.append((head[index + 1], head[index + 2]))
+        design.nets[words[1]] = connections
+        for index, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED") and index + 1 < len(words):
+                design.wire_layers.add(words[index + 1])
+
+    # Placement blockages
+    for words in statements(section(text, "BLOCKAGES")):
+        if words[0] == "-" and words[1] == "PLACEMENT":
+            for index, word in enumerate(words):
+                if word == "RECT":
+                    box = points(words[index + 1:index + 11], scale)
+                    design.blockages.append((box[0][0], box[0][1], box[1][0], box[1][1]))
+    return design
+
+
+# ===========================================================================
+# Geometry
+# ===========================================================================
+
+TURNED = {"W", "E", "FW", "FE"}
+
+# Where each edge of a master goes under a DEF orientation
+EDGE_MAP = {
+    "N": {"W": "W", "E": "E", "S": "S", "N": "N"},
+    "S": {"W": "E", "E": "W", "S": "N", "N": "S"},
+    "FN": {"W": "E", "E": "W", "S": "S", "N": "N"},
+    "FS": {"W": "W", "E": "E", "S": "N", "N": "S"},
+    "W": {"N": "W", "W": "S", "S": "E", "E": "N"},
+    "E": {"N": "E", "E": "S", "S": "W", "W": "N"},
+    "FW": {"N": "W", "E": "S", "S": "E", "W": "N"},
+    "FE": {"N": "E", "W": "S", "S": "W", "E": "N"},
+}
+
+
+def outline(component, master):
+    width, height = master.size
+    if component.orientation in TURNED:
+        width, height = height, width
+    return (component.x, component.y, component.x + width, component.y + height)
+
+
+def overlap(first, second):
+    width = min(first[2], second[2]) - max(first[0], second[0])
+    height = min(first[3], second[3]) - max(first[1], second[1])
+    return width > 1e-6 and height > 1e-6
+
+
+def area(box):
+    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def core_box(design, sites, masters):
+    """The box of the rows and of the macros that stand among them."""
+    boxes = []
+    for site, x, y, columns, lines, step_x, step_y in design.rows:
+        width, height = sites.get(site, (step_x, 0.0))
+        boxes.append((x, y, x + (columns - 1) * step_x + width, y + (lines - 1) * step_y + height))
+    boxes += [outline(component, masters[component.master]) for component in design.components.values()
+              if component.master in masters and masters[component.master].is_block and component.status != "UNPLACED"]
+    if not boxes:
+        return design.die
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes), max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def layer_number(name):
+    found = re.fullmatch(r"M(\d+)", name or "")
+    return int(found.group(1)) if found else 0
+
+
+# ===========================================================================
+# Results
+# ===========================================================================
+
+
+class Results:
+    def __init__(self, pending):
+        self.pending = pending
+        self.passed = 0
+        self.failed = 0
+        self.listed = 0
+
+    def report(self, key, verdict, text):
+        if verdict == "PASS":
+            self.passed += 1
+        elif key in self.pending:
+            self.listed += 1
+            verdict += " (pending)"
+        else:
+            self.failed += 1
+        print(f"{verdict:<18} {key:<40} {text}")
+
+
+def read_pending(path):
+    keys = set()
+    if path and Path(path).exists():
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.add(words[0])
+    return keys
+
+
+def read_settings(path):
+    """Flow variables given as 'NAME = value', 'export NAME ?= value' or 'set NAME value'."""
+    settings = {}
+    if not path or not Path(path).exists():
+        return settings
+    pattern = re.compile(r"^\s*(?:export\s+|set\s+(?:::)?(?:env\()?)?([A-Z][A-Z0-9_]*)\)?\s*(?:\?=|:=|=|\s)\s*(.*?)\s*$")
+    for line in Path(path).read_text().splitlines():
+        found = pattern.match(line.split("#")[0])
+        if found and found.group(2):
+            settings[found.group(1)] = found.group(2).strip("\"'{} ")
+    return settings
+
+
+# ===========================================================================
+# Checks
+# ===========================================================================
+
+
+def cell_areas(design, masters):
+    cells = macros = blocks = 0.0
+    for component in design.components.values():
+        master = masters.get(component.master)
+        if master is None:
+            continue
+        size = master.size[0] * master.size[1]
+        if master.kind.startswith("BLOCK") and component.master.startswith("cpr_"):
+            blocks += size
+        elif master.is_block:
+            macros += size
+        elif not master.kind.startswith(("CORE SPACER", "CORE ANTENNACELL")):
+            cells += size
+    return cells, macros, blocks
+
+
+def check_utilization(results, level, design, masters, sites, lane_design):
+    core = area(core_box(design, sites, masters))
+    cells, macros, blocks = cell_areas(design, masters)
+    own = 100.0 * (cells + macros) / max(core - blocks, 1e-9)
+    low, high = UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT, UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
+    verdict = "PASS" if low <= own <= high else "FAIL"
+    results.report(f"floorplan/{level}/utilization", verdict,
+                   f"{own:.1f}% of its own core ({cells:.0f} um2 of cells, {macros:.0f} um2 of SRAM, target {low:.0f} to {high:.0f}%)")
+    if level != "cpr_top":
+        return
+    lanes = [component for component in design.components.values() if component.master == "cpr_lane"]
+    if lane_design is None:
+        results.report(f"floorplan/{level}/die_utilization", "NOT-RUN", "no lane DEF was given")
+        return
+    lane_cells, lane_macros, _ = cell_areas(lane_design, masters)
+    whole = 100.0 * (cells + macros + len(lanes) * (lane_cells + lane_macros)) / max(core, 1e-9)
+    verdict = "PASS" if low <= whole <= high else "FAIL"
+    results.report(f"floorplan/{level}/die_utilization", verdict,
+                   f"{whole:.1f}% of the core with {len(lanes)} lanes counted by their cells (target {low:.0f} to {high:.0f}%)")
+
+
+def check_keepouts(results, level, design, masters, settings):
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
+    hard = []
+    for component in design.components.values():
+        master = masters.get(component.master)
+        if master is None or not master.is_block:
+            continue
+        box = outline(component, master)
+        lane = component.master.startswith("cpr_")
+        margin = component.halo or ((0.0, 0.0, 0.0, 0.0) if lane else (halo_x, halo_y, halo_x, halo_y))
+        hard.append((component.name, (box[0] - margin[0], box[1] - margin[1], box[2] + margin[2], box[3] + margin[3])))
+    hard += [(f"blockage {index}", box) for index, box in enumerate(design.blockages)]
+    intruders = []
+    for component in design.components.values():
+        master = masters.get(component.master)
+        if master is None or master.is_block or component.status == "UNPLACED" or master.is_physical_only:
+            continue
+        box = outline(component, master)
+        for name, keepout in hard:
+            if overlap(box, keepout):
+                intruders.append(f"{component.name} in {name}")
+                break
+    verdict = "PASS" if not intruders else "FAIL"
+    detail = ", ".join(intruders[:3]) + (f" and {len(intruders) - 3} more" if len(intruders) > 3 else "")
+    results.report(f"floorplan/{level}/keepouts", verdict,
+                   f"{len(hard)} macro halos and blockages, {len(intruders)} cells inside" + (f": {detail}" if intruders else ""))
+
+
+def pin_edge(pin, die):
+    if pin.position is None:
+        return "?"
+    x, y = pin.position
+    distances = {"W": x - die[0], "E": die[2] - x, "S": y - die[1], "N": die[3] - y}
+    edge = min(distances, key=distances.get)
+    return edge if distances[edge] <= EDGE_TOLERANCE_UM + max(pin.box[2] - pin.box[0], pin.box[3] - pin.box[1]) else "inside"
+
+
+def check_pins(results, level, design, target):
+    signal = [pin for pin in design.pins.values() if pin.use not in ("POWER", "GROUND")]
+    wrong = []
+    for pin in signal:
+        base = pin.name.split("[")[0]
+        allowed = next((edges for pattern, edges in target["pin_edges"] if fnmatch.fnmatchcase(base, pattern)), None)
+        edge = pin_edge(pin, design.die)
+        if allowed is None or edge not in allowed:
+            wrong.append(f"{pin.name} on {edge}")
+    verdict = "PASS" if signal and not wrong else "FAIL"
+    detail = ", ".join(wrong[:4]) + (f" and {len(wrong) - 4} more" if len(wrong) > 4 else "")
+    results.report(f"floorplan/{level}/pin_edges", verdict,
+                   f"{len(signal)} signal pins, {len(wrong)} off their edge" + (f": {detail}" if wrong else ""))
+
+    # Clock and reset at the middle of the west edge
+    if level == "cpr_top":
+        height = design.die[3] - design.die[1]
+        off = [name for name in ("clk", "rst_n") if name in design.pins and design.pins[name].position
+               and abs(design.pins[name].position[1] - (design.die[1] + height / 2)) > height / 6]
+        results.report(f"floorplan/{level}/clock_pins", "FAIL" if off else "PASS",
+                       "clk and rst_n lie in the middle third of the west edge" + (f", except {', '.join(off)}" if off else ""))
+
+
+def check_lane_buses(results, level, design, masters, target):
+    lanes = sorted((component for component in design.components.values() if component.master == "cpr_lane"),
+                   key=lambda component: -component.y)
+    if len(lanes) != 4 or "cpr_lane" not in masters:
+        results.report(f"floorplan/{level}/lane_pins", "NOT-RUN", f"{len(lanes)} lane blocks placed, or no lane LEF")
+        return
+    bands = [outline(lane, masters["cpr_lane"]) for lane in lanes]
+    stray = []
+    for bus in target["lane_buses"]:
+        for pin in design.pins.values():
+            found = re.fullmatch(rf"{bus}\[(\d+)\]", pin.name)
+            if not found or pin.position is None:
+                continue
+            lane = int(found.group(1)) // target["lane_bits"]
+            if lane < len(bands) and not bands[lane][1] - EDGE_TOLERANCE_UM <= pin.position[1] <= bands[lane][3] + EDGE_TOLERANCE_UM:
+                stray.append(pin.name)
+    names = ", ".join(lane.name for lane in lanes)
+    results.report(f"floorplan/{level}/lane_pins", "FAIL" if stray else "PASS",
+                   f"eq_data and dm_data bits of each lane lie across its rows (north to south: {names})"
+                   + (f", except {len(stray)} bits such as {stray[0]}" if stray else ""))
+
+
+def check_macros(results, level, design, masters, sites, target):
+    core = core_box(design, sites, masters)
+    macros = [(component, masters[component.master]) for component in design.components.values()
+              if component.master in masters and masters[component.master].is_block]
+    obstacles = [outline(component, master) for component, master in macros]
+    wrong = []
+    for component, master in macros:
+        allowed = target["macro_orientations"].get(component.master)
+        if allowed is None:
+            wrong.append(f"{component.name} ({component.master}) has no orientation target")
+            continue
+        if component.orientation not in allowed.split():
+            wrong.append(f"{component.name} at {component.orientation}")
+            continue
+        if master.kind != "BLOCK" or component.master.startswith("cpr_"):
+            continue
+        side = EDGE_MAP[component.orientation][master.pin_side()]
+        box = outline(component, master)
+        room = facing_room(box, side, core, [other for other in obstacles if other != box])
+        if room < SRAM_PIN_CHANNEL_MIN_UM:
+            wrong.append(f"{component.name} pins face {side} with {room:.1f} um of room")
+    verdict = "PASS" if macros and not wrong else "FAIL"
+    results.report(f"floorplan/{level}/macro_orientation", verdict,
+                   f"{len(macros)} macros" + (f": {', '.join(wrong[:4])}" if wrong else
+                                              f", SRAM pins face at least {SRAM_PIN_CHANNEL_MIN_UM:g} um of logic"))
+
+
+def facing_room(box, side, core, obstacles):
+    """The free distance in front of one edge of a box, to the core edge or the next macro."""
+    limits = {"W": box[0] - core[0], "E": core[2] - box[2], "S": box[1] - core[1], "N": core[3] - box[3]}
+    room = limits[side]
+    for other in obstacles:
+        if side in "WE" and other[1] < box[3] and other[3] > box[1]:
+            gap = box[0] - other[2] if side == "W" else other[0] - box[2]
+        elif side in "SN" and other[0] < box[2] and other[2] > box[0]:
+            gap = box[1] - other[3] if side == "S" else other[1] - box[3]
+        else:
+            continue
+        if gap >= 0:
+            room = min(room, gap)
+    return room
+
+
+def check_channels(results, level, design, masters):
+    lanes = sorted((outline(component, masters["cpr_lane"]) for component in design.components.values()
+                    if component.master == "cpr_lane" and "cpr_lane" in masters), key=lambda box: box[1])
+    if len(lanes) < 2:
+        results.report(f"floorplan/{level}/lane_channels", "NOT-RUN", "fewer than two lane blocks placed")
+        return
+    gaps = [upper[1] - lower[3] for lower, upper in zip(lanes, lanes[1:])]
+    verdict = "PASS" if all(0.0 <= gap <= LANE_CHANNEL_MAX_UM for gap in gaps) else "FAIL"
+    results.report(f"floorplan/{level}/lane_channels", verdict,
+                   "channels of " + ", ".join(f"{gap:.2f}" for gap in gaps) + f" um between lanes (at most {LANE_CHANNEL_MAX_UM:g})")
+
+
+def check_layers(results, level, design, settings, target):
+    limit = layer_number(target["top_layer"])
+    problems = []
+    setting = settings.get("MAX_ROUTING_LAYER")
+    if setting is None:
+        problems.append("the flow's settings give no MAX_ROUTING_LAYER")
+    elif layer_number(setting) > limit:
+        problems.append(f"MAX_ROUTING_LAYER is {setting}")
+    high_pins = [pin.name for pin in design.pins.values() if pin.use not in ("POWER", "GROUND") and layer_number(pin.layer) > limit]
+    if high_pins:
+        problems.append(f"{len(high_pins)} pins above {target['top_layer']}, such as {high_pins[0]}")
+    high_wires = sorted(layer for layer in design.wire_layers if layer_number(layer) > limit)
+    if high_wires:
+        problems.append(f"signal wires on {', '.join(high_wires)}")
+    routed = "routed wires, " if design.wire_layers else ""
+    results.report(f"floorplan/{level}/routing_layers", "FAIL" if problems else "PASS",
+                   f"settings, {routed}pins at or below {target['top_layer']}" + (f": {'; '.join(problems)}" if problems else ""))
+
+
+def check_slvt(results, level, design, masters, netlist):
+    if design.components:
+        cells = [component.master for component in design.components.values()
+                 if component.master in masters and not masters[component.master].is_block
+                 and not masters[component.master].is_physical_only]
+        source = "placed netlist"
+    else:
+        cells = read_netlist_cells(netlist)
+        source = "synthesized netlist"
+    slvt = sum(1 for cell in cells if cell.endswith("_SL"))
+    share = 100.0 * slvt / max(len(cells), 1)
+    verdict = "PASS" if cells and share <= SLVT_MAX_PCT else "FAIL"
+    results.report(f"floorplan/{level}/slvt_share", verdict,
+                   f"{share:.1f}% of {len(cells)} cells in the {source} (at most {SLVT_MAX_PCT:g}%)")
+
+
+def read_netlist_cells(path):
+    if not path or not Path(path).exists():
+        return []
+    text = open_text(path).read()
+    return re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(", text, re.M)
+
+
+# ===========================================================================
+# Scan chains
+# ===========================================================================
+
+
+class Connectivity:
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.net_of = {}
+        for net, connections in design.nets.items():
+            for instance, pin in connections:
+                self.net_of[instance, pin] = net
+
+    def direction(self, instance, pin):
+        if instance == "PIN":
+            port = self.design.pins.get(pin)
+            return "OUTPUT" if port and port.direction == "INPUT" else "INPUT"
+        component = self.design.components.get(instance)
+        master = self.masters.get(component.master) if component else None
+        return master.pins.get(pin, "INPUT") if master else "INPUT"
+
+    def loads(self, net):
+        return [(instance, pin) for instance, pin in self.design.nets.get(net, [])
+                if self.direction(instance, pin) == "INPUT"]
+
+    def driver(self, net):
+        return next(((instance, pin) for instance, pin in self.design.nets.get(net, [])
+                     if self.direction(instance, pin) == "OUTPUT"), None)
+
+    def master_of(self, instance):
+        component = self.design.components.get(instance)
+        return self.masters.get(component.master) if component else None
+
+    def output_net(self, instance):
+        master = self.master_of(instance)
+        for pin, direction in (master.pins.items() if master else []):
+            if direction == "OUTPUT" and (instance, pin) in self.net_of:
+                return self.net_of[instance, pin]
+        return None
+
+    def clock_root(self, instance):
+        """The port at the root of a flip-flop's clock, through buffers, inverters and clock gates."""
+        net = self.net_of.get((instance, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            source = self.driver(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            master = self.master_of(source[0])
+            inputs = [pin for pin, direction in master.pins.items() if direction == "INPUT"] if master else []
+            step = "CLK" if "CLK" in inputs else (inputs[0] if len(inputs) == 1 else None)
+            if step is None:
+                return None
+            net = self.net_of.get((source[0], step))
+        return None
+
+
+def buffered_loads(connectivity, net):
+    """The loads of a net and of the buffer and inverter trees that it drives."""
+    found, nets = [], [net]
+    while nets and len(found) < 100000:
+        for instance, pin in connectivity.loads(nets.pop()):
+            master = connectivity.master_of(instance)
+            if pin == "A" and master and master.name.startswith(("BUF", "HB", "INV")):
+                output = connectivity.output_net(instance)
+                if output:
+                    nets.append(output)
+            else:
+                found.append((instance, pin))
+    return found
+
+
+def follow_chain(connectivity, start_net):
+    """The scan flip-flops from a scan input to the port or block pin that ends the chain."""
+    flops, net = [], start_net
+    while net is not None and len(flops) < 200000:
+        loads = buffered_loads(connectivity, net)
+        ends = [pin for instance, pin in loads if instance == "PIN" and pin.startswith("scan_out")]
+        if ends:
+            return flops, ends[0]
+        scan = [instance for instance, pin in loads if pin == "SI"]
+        blocks = [f"{instance}/{pin}" for instance, pin in loads
+                  if connectivity.master_of(instance) and connectivity.master_of(instance).is_block]
+        if not scan:
+            return flops, blocks[0] if blocks else None
+        flops.append(scan[0])
+        net = connectivity.output_net(scan[0])
+    return flops, None
+
+
+def check_scan(results, level, design, masters, target):
+    key = f"floorplan/{level}/scan_chains"
+    connectivity = Connectivity(design, masters)
+    expected = {chain: clock for clock, chains in target["chains"].items() for chain in chains}
+    starts = {chain: design.pins.get(f"scan_in[{chain}]") for chain in expected}
+    if not design.nets:
+        results.report(key, "NOT-RUN", "the DEF holds no nets")
+        return
+    stitched = {chain: pin for chain, pin in starts.items()
+                if pin and any(load[1] == "SI" for load in buffered_loads(connectivity, pin.net))}
+    if not stitched:
+        results.report(key, "NOT-RUN", f"no chain is stitched yet ({len(expected)} expected)")
+        return
+
+    problems, lengths = [], []
+    for chain, clock in sorted(expected.items()):
+        if chain not in stitched:
+            problems.append(f"chain {chain} not stitched")
+            continue
+        flops, end = follow_chain(connectivity, stitched[chain].net)
+        lengths.append(len(flops))
+        if end != f"scan_out[{chain}]":
+            problems.append(f"chain {chain} ends at {end or 'nothing'}")
+        roots = {connectivity.clock_root(flop) for flop in flops}
+        if roots != {clock}:
+            problems.append(f"chain {chain} is clocked by {', '.join(sorted(str(root) for root in roots))}")
+        if flops and any(fnmatch.fnmatchcase(flops[-1], pattern) for pattern in SYNC_FIRST_STAGE):
+            problems.append(f"chain {chain} ends on synchronizer stage {flops[-1]}")
+
+    # Lane chains pass through their own block only
+    for lane, chains in target.get("lane_chains", {}).items():
+        for chain in chains:
+            pin = design.pins.get(f"scan_in[{chain}]")
+            loads = buffered_loads(connectivity, pin.net) if pin else []
+            if not any(instance == lane for instance, _ in loads):
+                problems.append(f"scan_in[{chain}] does not reach {lane}")
+
+    summary = f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flip-flops"
+    results.report(key, "FAIL" if problems else "PASS", summary + (f": {'; '.join(problems[:4])}" if problems else ""))
+
+
+# ===========================================================================
+# Main
+# ===========================================================================
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed level to the floorplan and scan targets.")
+    parser.add_argument("--level", required=True, choices=sorted(LEVELS))
+    parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF of the level")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--settings", help="the flow's settings of the level")
+    parser.add_argument("--netlist", help="netlist for the SLVT share when the DEF has no cells")
+    parser.add_argument("--lane-def", help="placed lane DEF, for the die utilization at the top")
+    parser.add_argument("--pending", default="signoff/pending", help="list of known misses")
+    arguments = parser.parse_args()
+
+    target = LEVELS[arguments.level]
+    results = Results(read_pending(arguments.pending))
+    masters, sites = read_lefs(arguments.lef)
+    if not Path(arguments.layout).exists():
+        results.report(f"floorplan/{arguments.level}/layout", "NOT-RUN", f"{arguments.layout} does not exist")
+        print(f"{results.passed} passed, {results.failed} failed")
+        return 1
+    design = read_def(arguments.layout)
+    settings = read_settings(arguments.settings)
+    lane_design = read_def(arguments.lane_def) if arguments.lane_def and Path(arguments.lane_def).exists() else None
+    unknown = sorted({component.master for component in design.components.values()} - masters.keys())
+    if unknown:
+        print(f"note: no LEF for {', '.join(unknown[:5])}")
+
+    check_utilization(results, arguments.level, design, masters, sites, lane_design)
+    check_keepouts(results, arguments.level, design, masters, settings)
+    check_pins(results, arguments.level, design, target)
+    check_macros(results, arguments.level, design, masters, sites, target)
+    if arguments.level == "cpr_top":
+        check_lane_buses(results, arguments.level, design, masters, target)
+        check_channels(results, arguments.level, design, masters)
+    check_layers(results, arguments.level, design, settings, target)
+    check_slvt(results, arguments.level, design, masters, arguments.netlist)
+    check_scan(results, arguments.level, design, masters, target)
+
+    if results.listed:
+        print(f"{results.listed} misses of {arguments.level} are listed in {arguments.pending}")
+    print(f"{results.passed} passed, {results.failed} failed")
+    return 1 if results.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
