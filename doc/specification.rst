@@ -948,3 +948,43 @@ meets a write. Otherwise it returns the error flag in the next cycle. A
 served read registers the entry address into both SRAMs, reads them at
 the following edge, and registers the selected word one cycle later, which
 ends the action.
+
+9 Floorplan
+===========
+
+The die is about 2:1, long east to west. Each level is placed at about 63%
+of its own core, because a level that is fuller than the die average will
+not close. The four lanes lie as horizontal strips, ``u_lane0`` in the
+north and ``u_lane3`` in the south, so that the switched rail covers one
+region. The main sizes are listed below. Lane and SRAM sizes are at N = 10.
+
+==================== ===================== ===============================
+Item                 Size                  Origin
+==================== ===================== ===============================
+lane strip           360.18 x 46.98 um     174 rows, just above the SRAM
+delay-line SRAM      33.25 x 46.80 um      64 x 320, kit height
+SRAM channel         60 um                 FIFO and delay-line logic
+channel between lanes 4.05 um              limit 12 um
+west column          45 um                 input and feedback registers
+east strip           15 um                 clamps, skid buffer, ports
+==================== ===================== ===============================
+
+The west column holds the input registers along the west edge, the
+feedback registers at its middle, the EKF in its centre with the two
+history SRAMs, the ring node and power control at its north end, and scan
+routing at its south end. The east strip holds the clamps of the lane data,
+the skid buffer and the demapper port registers. The ``eq_data`` bits of
+lane l lie on the west edge across lane l's rows, and the ``dm_data`` bits
+on the east edge in the same way. Lanes route on M1 to M6 with their supply
+pins on M6. The top routes on M1 to M7, and M8 and M9 carry a mesh of each
+rail, fed by bumps at a 50 um pitch interleaved per rail.
+
+10 Test
+=======
+
+Scan chains are stitched by location after the first placement, each
+within one rail and one clock. A lane has 8 chains, the ``clk`` domain of
+the top 8 and the ``ring_clk`` domain 1. Shift runs at 100 MHz on both
+clocks with ``scan_en`` and ``test_mode`` at 1. No chain ends on a
+synchronizer's first stage, and ``test_mode`` holds the clamps open so that
+the chains of lanes 2 and 3 can be shifted.
