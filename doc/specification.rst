@@ -84,7 +84,10 @@ omega, the phase is::
 
     phi_s = (theta + ((omega * s * R) >>> 16)) mod 2^20
 
-where R is 2048 at full rate and 4096 at half rate, the rounded 2^16 / M.
+where R is the rounded 2^16 / M, 1638 at full rate and 3277 at half rate
+at N = 10. The top's broadcast registers send the exact product omega R
+of the block's rate as ``st_step``, so a lane multiplies it only by the
+small weight s.
 
 2.2 Sine and cosine
 -------------------
@@ -542,7 +545,7 @@ sym_valid           in    1     block valid
 sym_rate            in    1     block rate tag, 1 = half rate
 sym_data            in    256   the lane's 8 symbols
 st_phase            in    20    broadcast phase
-st_drift            in    20    broadcast drift
+st_step             in    33    broadcast drift times R
 st_gain             in    16    broadcast gain
 ctl_dl_wbank        in    1     delay-line bank written for this block
 ctl_dl_waddr        in    6     delay-line word written for this block

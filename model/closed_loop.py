@@ -10,7 +10,7 @@ import math
 import numpy as np
 
 from channel import Channel
-from cpr_model import CprModel, PHASE_MOD
+from cpr_model import CprModel, PHASE_MOD, DRIFT_INIT_SHIFT
 
 QUARTER = math.pi / 2.0
 
@@ -19,6 +19,12 @@ def phase_settings(linewidth_hz, clock_hz=1.175e9):
     units = PHASE_MOD / (2.0 * math.pi)
     variance = 2.0 * math.pi * linewidth_hz / clock_hz * units * units
     return int(round(variance / 1024.0))
+
+
+def drift_preset(offset_hz, clock_hz=1.175e9):
+    """Drift preset setting for a frequency offset, 16 phase units per LSB."""
+    step = offset_hz / clock_hz * PHASE_MOD / (1 << DRIFT_INIT_SHIFT)
+    return int(round(step)) & 0xFFFF
 
 
 def run(blocks, linewidth_hz, offset_hz, snr_db, gap, seed, settle, settings, ramp=0,
@@ -76,11 +82,13 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--settle", type=int, default=10000)
     parser.add_argument("--q-drift", type=int, default=1)
+    parser.add_argument("--preset", type=float, default=0.0)
     parser.add_argument("--half", action="store_true")
     args = parser.parse_args()
 
     settings = {"q_phase": phase_settings(args.linewidth), "q_drift": args.q_drift, "q_gain": 4,
-                "r_floor": 16, "p_init": 8192, "rate_half": int(args.half)}
+                "r_floor": 16, "p_init": 8192, "drift_init": drift_preset(args.preset),
+                "rate_half": int(args.half)}
     rms, slips, acquire, model = run(args.blocks, args.linewidth, args.offset, args.snr,
                                      args.gap, args.seed, args.settle, settings, args.ramp,
                                      args.ramp_start)

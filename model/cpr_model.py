@@ -10,7 +10,7 @@ import numpy as np
 
 # ===== Sizes =====
 
-N = 8
+N = 10
 LANES = 4
 SYMBOLS = LANES * N
 
@@ -34,6 +34,8 @@ GAIN_MAX = 16383
 NOISE_SHIFT = 6
 GAIN_INTERVAL = 256
 DRIFT_GAIN_MAX = 512              # 1/128 in Q2.16
+DRIFT_INIT_W = 16                 # ring setting, signed
+DRIFT_INIT_SHIFT = 4              # one setting LSB is 16 phase units per block
 P00_SHIFT = 24
 P11_SHIFT = 12
 P22_SHIFT = 12
@@ -244,15 +246,31 @@ def gain_step(cov, settings, gain, noise, count):
 
 # ===== State update =====
 
-def look_ahead_update(prior, coef_ahead, coef_inn, ahead, inn):
-    """x(k+1) = F^2 x(k-1) + c_a a(k-1) + c_v v(k-1), on the 20.8 state."""
+def preset_drift(setting):
+    """Internal drift of the ring's drift preset."""
+    return wrap_signed(setting, DRIFT_INIT_W) << (DRIFT_INIT_SHIFT + FRACTION)
+
+
+def predict_pair(prior):
+    """F^2 x(k-1), on the 20.8 state."""
     phase, drift, gain = prior
+    return ((phase + 2 * drift) % STATE_MOD, drift, gain)
+
+
+def correct_pair(base, coef_ahead, coef_inn, ahead, inn):
+    """base + c_a a(k-1) + c_v v(k-1), on the 20.8 state."""
+    phase, drift, gain = base
     correction_phase = (coef_ahead[0] * ahead[0] + coef_inn[0] * inn[0]) >> 8
     correction_drift = (coef_ahead[1] * ahead[0] + coef_inn[1] * inn[0]) >> 8
     correction_gain = (coef_ahead[2] * ahead[1] + coef_inn[2] * inn[1]) >> 8
-    return ((phase + 2 * drift + correction_phase) % STATE_MOD,
+    return ((phase + correction_phase) % STATE_MOD,
             wrap_signed(drift + correction_drift, STATE_W),
             wrap_signed(gain + correction_gain, STATE_W))
+
+
+def look_ahead_update(prior, coef_ahead, coef_inn, ahead, inn):
+    """x(k+1) = F^2 x(k-1) + c_a a(k-1) + c_v v(k-1), on the 20.8 state."""
+    return correct_pair(predict_pair(prior), coef_ahead, coef_inn, ahead, inn)
 
 
 # ===== Tracker =====
@@ -266,7 +284,7 @@ class CprModel:
 
     def __init__(self, settings=None):
         self.settings = {"q_phase": 14545, "q_drift": 1, "q_gain": 4,
-                         "r_floor": 16, "p_init": 8192, "rate_half": 0}
+                         "r_floor": 16, "p_init": 8192, "drift_init": 0, "rate_half": 0}
         if settings:
             self.settings.update(settings)
         self.reset()
@@ -284,6 +302,7 @@ class CprModel:
         self.post = None
         self.chain = [(0, 0, GAIN_RESET << FRACTION)] * 2
         self.newest = 0
+        self.drift_seen = 0
         self.in_flight = 0
         self.parity = 0
         self.previous = (0, 0, 0)
@@ -316,6 +335,11 @@ class CprModel:
         settings = self.settings
         coef = self.active
         fault_mask = 0b0011 if rail_fault else 0b1111
+
+        # A changed drift preset replaces every drift the filter holds at
+        # the edge that ends this cycle.
+        preset_load = settings["drift_init"] != self.drift_seen
+        preset = preset_drift(settings["drift_init"])
 
         # west input registers and block tag at c
         block = None
@@ -355,11 +379,13 @@ class CprModel:
             present = record["present"] & fault_mask
             used = [record["values"][l] if present >> l & 1 else (0, 0, 0)
                     for l in range(LANES)]
+            count = bin(present).count("1")
             next_combined = dict(record, present=present,
                                  sum_phase=sum(v[0] for v in used),
                                  sum_amp=sum(v[1] for v in used),
                                  sum_err=sum(v[2] for v in used),
-                                 count=bin(present).count("1"))
+                                 count=count,
+                                 scale=coef["scale"][count - 1] if count else 0)
 
         # scaled innovation, gain measurement, error power (c+12)
         next_scaled = None
@@ -369,8 +395,7 @@ class CprModel:
             count = record["count"]
             measured = count > 0 and not rail_fault
             if measured:
-                phase_inn = saturate((record["sum_phase"] * coef["scale"][count - 1]) >> 16,
-                                     LANE_INN_W)
+                phase_inn = saturate((record["sum_phase"] * record["scale"]) >> 16, LANE_INN_W)
                 gain_meas = (record["sum_amp"] * GAIN_MEASURE[count - 1]) >> 16
                 error = min((record["sum_err"] * ERROR_WEIGHT[count - 1]) >> 16, 65535)
             else:
@@ -415,7 +440,11 @@ class CprModel:
             else:
                 coef_inn = (0, 0, 0)
             coef_ahead = (coef["f0"], coef["f1"], coef["fg"]) if measured else (0, 0, 0)
-            next_look = {"select": select, "inn_phase": inn_phase, "ahead_phase": ahead_phase,
+            base = predict_pair(self.chain[select])
+            if preset_load:
+                base = (base[0], preset, base[2])
+            next_look = {"select": select, "base": base,
+                         "inn_phase": inn_phase, "ahead_phase": ahead_phase,
                          "inn_gain": inn_gain, "ahead_gain": ahead_gain,
                          "coef_inn": coef_inn, "coef_ahead": coef_ahead,
                          "post": {"present": present, "rate": record["rate"],
@@ -434,8 +463,8 @@ class CprModel:
         next_post_stage = None
         if self.look_ahead is not None:
             look = self.look_ahead
-            next_chain[look["select"]] = look_ahead_update(
-                self.chain[look["select"]], look["coef_ahead"], look["coef_inn"],
+            next_chain[look["select"]] = correct_pair(
+                look["base"], look["coef_ahead"], look["coef_inn"],
                 (look["ahead_phase"], look["ahead_gain"]), (look["inn_phase"], look["inn_gain"]))
             next_newest = look["select"]
             completed = 1
@@ -491,7 +520,10 @@ class CprModel:
         self.parity = next_parity
         self.noise_acc = next_noise
         self.count_held = next_count_held
+        if preset_load:
+            next_chain = [(phase, preset, gain) for phase, _, gain in next_chain]
         self.chain = next_chain
+        self.drift_seen = settings["drift_init"]
         self.newest = next_newest
         self.in_flight = self.in_flight + in_count - completed
         self.post_stage = next_post_stage

@@ -93,7 +93,12 @@ module cpr_combiner
 
   // ===== Combined sums =====
 
+  // Absent lanes were registered as zero, so only the rail fault gates
+  // the sums here, and the count is taken apart from them.
   logic [LANES-1:0]               used;
+  logic [LANES-1:0][INN_W-1:0]    kept_phase;
+  logic [LANES-1:0][INN_W-1:0]    kept_amp;
+  logic [LANES-1:0][ERR_W-1:0]    kept_err;
   logic signed [SUM_W-1:0]        phase_total;
   logic signed [SUM_W-1:0]        amp_total;
   logic [ERR_SUM_W-1:0]           err_total;
@@ -102,47 +107,22 @@ module cpr_combiner
   assign used = in_present & fault_mask;
 
   always_comb begin
-    phase_total = '0;
-    amp_total   = '0;
-    err_total   = '0;
-    count_total = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (used[lane]) begin
-        phase_total = phase_total + SUM_W'($signed(in_phase[lane]));
-        amp_total   = amp_total + SUM_W'($signed(in_amp[lane]));
-        err_total   = err_total + ERR_SUM_W'(in_err[lane]);
-        count_total = count_total + 3'd1;
-      end
+      kept_phase[lane] = fault_mask[lane] ? in_phase[lane] : '0;
+      kept_amp[lane]   = fault_mask[lane] ? in_amp[lane] : '0;
+      kept_err[lane]   = fault_mask[lane] ? in_err[lane] : '0;
     end
   end
 
-  logic                           sum_valid_q;
-  logic [LANES-1:0]               sum_lanes;
-  logic signed [SUM_W-1:0]        sum_phase;
-  logic signed [SUM_W-1:0]        sum_amp;
+  assign phase_total = SUM_W'($signed(kept_phase[0])) + SUM_W'($signed(kept_phase[1]))
+                       + SUM_W'($signed(kept_phase[2])) + SUM_W'($signed(kept_phase[3]));
+  assign amp_total   = SUM_W'($signed(kept_amp[0])) + SUM_W'($signed(kept_amp[1]))
+                       + SUM_W'($signed(kept_amp[2])) + SUM_W'($signed(kept_amp[3]));
+  assign err_total   = ERR_SUM_W'(kept_err[0]) + ERR_SUM_W'(kept_err[1])
+                       + ERR_SUM_W'(kept_err[2]) + ERR_SUM_W'(kept_err[3]);
+  assign count_total = 3'(used[0]) + 3'(used[1]) + 3'(used[2]) + 3'(used[3]);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sum_valid_q <= 1'b0;
-      sum_lanes   <= '0;
-      sum_phase   <= '0;
-      sum_amp     <= '0;
-      sum_err     <= '0;
-      sum_count   <= '0;
-    end else begin
-      sum_valid_q <= in_valid;
-      sum_lanes   <= used;
-      sum_phase   <= phase_total;
-      sum_amp     <= amp_total;
-      sum_err     <= err_total;
-      sum_count   <= count_total;
-    end
-  end
-
-  assign sum_valid    = sum_valid_q;
-  assign sum_measured = sum_valid_q & (sum_count != 3'd0);
-
-  // ===== Scaled innovation and gain measurement =====
+  // ===== Weights of the lane count =====
 
   // Gain measurement weight per lane count, round(2^24 / (20 N L))
   localparam int GAIN_WEIGHT_W = 17;
@@ -156,9 +136,73 @@ module cpr_combiner
   localparam logic [GAIN_WEIGHT_W-1:0] WEIGHT_THREE = GAIN_WEIGHT_W'(gain_weight(3));
   localparam logic [GAIN_WEIGHT_W-1:0] WEIGHT_FOUR  = GAIN_WEIGHT_W'(gain_weight(4));
 
-  logic                         measured;
-  logic [SCALE_W-1:0]           scale;
-  logic [GAIN_WEIGHT_W-1:0]     weight;
+  // The scale and weight are chosen beside the sums, so the scaling stage
+  // multiplies two registers. The scale is therefore the one in force when
+  // the block is summed.
+  logic [SCALE_W-1:0]           scale_next;
+  logic [GAIN_WEIGHT_W-1:0]     weight_next;
+
+  always_comb begin
+    case (count_total)
+      3'd1: begin
+        scale_next  = phase_scale[0];
+        weight_next = WEIGHT_ONE;
+      end
+      3'd2: begin
+        scale_next  = phase_scale[1];
+        weight_next = WEIGHT_TWO;
+      end
+      3'd3: begin
+        scale_next  = phase_scale[2];
+        weight_next = WEIGHT_THREE;
+      end
+      default: begin
+        scale_next  = phase_scale[3];
+        weight_next = WEIGHT_FOUR;
+      end
+    endcase
+  end
+
+  logic                           sum_valid_q;
+  logic                           sum_present;
+  logic [LANES-1:0]               sum_lanes;
+  logic signed [SUM_W-1:0]        sum_phase;
+  logic signed [SUM_W-1:0]        sum_amp;
+  logic [SCALE_W-1:0]             sum_scale;
+  logic [GAIN_WEIGHT_W-1:0]       sum_weight;
+
+  // sum_count and sum_err go to the noise estimator alone, and sum_present
+  // is a copy of the nonzero count for this module, to split the load.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid_q <= 1'b0;
+      sum_present <= 1'b0;
+      sum_lanes   <= '0;
+      sum_phase   <= '0;
+      sum_amp     <= '0;
+      sum_err     <= '0;
+      sum_count   <= '0;
+      sum_scale   <= '0;
+      sum_weight  <= '0;
+    end else begin
+      sum_valid_q <= in_valid;
+      sum_present <= (used != '0);
+      sum_lanes   <= used;
+      sum_phase   <= phase_total;
+      sum_amp     <= amp_total;
+      sum_err     <= err_total;
+      sum_count   <= count_total;
+      sum_scale   <= scale_next;
+      sum_weight  <= weight_next;
+    end
+  end
+
+  assign sum_valid    = sum_valid_q;
+  assign sum_measured = sum_valid_q & (sum_count != 3'd0);
+
+  // ===== Scaled innovation and gain measurement =====
+
+  logic                                  measured;
   // verilator lint_off UNUSEDSIGNAL
   logic signed [SUM_W+SCALE_W:0]         phase_product;
   // verilator lint_on UNUSEDSIGNAL
@@ -166,20 +210,9 @@ module cpr_combiner
   logic signed [SUM_W+SCALE_W-16:0]      phase_shifted;
   logic signed [LANE_INN_W-1:0]          phase_limited;
 
-  assign measured = sum_measured & ~rail_fault;
-  assign scale    = phase_scale[sum_count[1:0] - 2'd1];
-
-  always_comb begin
-    case (sum_count[1:0])
-      2'd1:    weight = WEIGHT_ONE;
-      2'd2:    weight = WEIGHT_TWO;
-      2'd3:    weight = WEIGHT_THREE;
-      default: weight = WEIGHT_FOUR;
-    endcase
-  end
-
-  assign phase_product = sum_phase * $signed({1'b0, scale});
-  assign amp_product   = sum_amp * $signed({1'b0, weight});
+  assign measured      = sum_valid_q & sum_present & ~rail_fault;
+  assign phase_product = sum_phase * $signed({1'b0, sum_scale});
+  assign amp_product   = sum_amp * $signed({1'b0, sum_weight});
   assign phase_shifted = phase_product[SUM_W+SCALE_W:16];
 
   localparam int SHIFTED_W = SUM_W + SCALE_W - 15;

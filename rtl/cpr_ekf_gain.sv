@@ -61,9 +61,13 @@ module cpr_ekf_gain
 
   logic [7:0] interval_count;
   logic       snapshot;
+  logic       sample;
   logic       apply;
 
+  // The noise estimate and its lane count arrive one cycle after the
+  // accumulator, so they are taken in cycle 1 and match cycle 0.
   assign snapshot = accept_enable && (interval_count == 8'd0);
+  assign sample   = accept_enable && (interval_count == 8'd1);
   assign apply    = accept_enable && (interval_count == 8'(INTERVAL - 1));
 
   always_ff @(posedge clk) begin
@@ -82,15 +86,22 @@ module cpr_ekf_gain
   logic [15:0]         q_phase_held;
   logic [15:0]         q_drift_held;
   logic [15:0]         q_gain_held;
+  logic [15:0]         r_floor_held;
 
   always_ff @(posedge clk) begin
     if (snapshot) begin
       gain_held    <= state_gain;
-      noise_held   <= (noise > r_floor) ? noise : r_floor;
-      lanes_held   <= 2'(count_held - 3'd1);
       q_phase_held <= q_phase;
       q_drift_held <= q_drift;
       q_gain_held  <= q_gain;
+      r_floor_held <= r_floor;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample) begin
+      noise_held <= (noise > r_floor_held) ? noise : r_floor_held;
+      lanes_held <= 2'(count_held - 3'd1);
     end
   end
 
@@ -160,7 +171,9 @@ module cpr_ekf_gain
   localparam int STEPS = 38;
 
   logic [5:0]          step;
+  logic [4:0]          phase;
   logic                running;
+  logic                write;
 
   op_t                 op;
   logic [P_W-1:0]      operand_a;
@@ -229,31 +242,50 @@ module cpr_ekf_gain
     endcase
   end
 
-  // ===== Multiplier =====
+  // ===== Operand registers =====
 
-  // Two half-width partial products, then their sum, then the shift, so
-  // each stage fits the clock. A product is ready three cycles after issue.
-  localparam int HALF_W = FACTOR_W / 2;
-
-  logic [P_W-1:0]          mul_a;
-  logic [FACTOR_W-1:0]     mul_b;
-  logic [4:0]              mul_shift;
-  logic [P_W+HALF_W-1:0]   partial_low;
-  logic [P_W+HALF_W-1:0]   partial_high;
-  logic [WIDE_W-1:0]       product;
-  logic [WIDE_W-1:0]       product_shifted;
-  logic [P_W-1:0]          mul_result;
+  // Every unit starts from these registers, so the step decode and the
+  // operand selection have a cycle of their own.
+  op_t                 op_kind;
+  logic [P_W-1:0]      op_a;
+  logic [P_W-1:0]      op_b;
+  logic [4:0]          op_shift;
+  logic                op_wide;
 
   always_ff @(posedge clk) begin
-    mul_a        <= operand_a;
-    mul_b        <= FACTOR_W'(operand_b);
-    mul_shift    <= shift;
-    partial_low  <= mul_a * mul_b[HALF_W-1:0];
-    partial_high <= mul_a * mul_b[FACTOR_W-1:HALF_W];
-    product      <= WIDE_W'(partial_low) + (WIDE_W'(partial_high) << HALF_W);
+    if (running && phase == 5'd0) begin
+      op_kind  <= op;
+      op_a     <= operand_a;
+      op_b     <= operand_b;
+      op_shift <= shift;
+      op_wide  <= quotient_wide;
+    end
   end
 
-  assign product_shifted = product >> mul_shift;
+  // ===== Multiplier =====
+
+  // Four partial products of a quarter of the short factor each, then
+  // their sum, then the shift, so each stage fits the clock. A product is
+  // ready three cycles after its operands.
+  localparam int PART_W  = FACTOR_W / 4;
+  localparam int PARTS   = 4;
+
+  logic [PARTS-1:0][P_W+PART_W-1:0] partial;
+  logic [WIDE_W-1:0]                product;
+  logic [WIDE_W-1:0]                product_shifted;
+  logic [P_W-1:0]                   mul_result;
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < PARTS; part++) begin
+      partial[part] <= op_a * op_b[part * PART_W +: PART_W];
+    end
+    product <= WIDE_W'(partial[0])
+               + (WIDE_W'(partial[1]) << PART_W)
+               + (WIDE_W'(partial[2]) << (2 * PART_W))
+               + (WIDE_W'(partial[3]) << (3 * PART_W));
+  end
+
+  assign product_shifted = product >> op_shift;
   assign mul_result      = (product_shifted > WIDE_W'(P_MAX)) ? P_MAX : P_W'(product_shifted);
 
   // ===== Divider =====
@@ -269,14 +301,14 @@ module cpr_ekf_gain
   logic [WIDE_W:0]      trial;
   logic [FACTOR_W-1:0]  div_result;
 
-  assign dividend    = WIDE_W'(operand_a) << shift;
-  assign divisor_top = WIDE_W'(operand_b) << (quotient_wide ? FACTOR_W : GAIN_K_W);
+  assign dividend    = WIDE_W'(op_a) << op_shift;
+  assign divisor_top = WIDE_W'(op_b) << (op_wide ? FACTOR_W : GAIN_K_W);
   assign trial       = {1'b0, remainder} - {1'b0, divisor};
 
   always_comb begin
     if (!quotient_full) begin
       div_result = quotient;
-    end else if (quotient_wide) begin
+    end else if (op_wide) begin
       div_result = '1;
     end else begin
       div_result = FACTOR_W'({GAIN_K_W{1'b1}});
@@ -290,28 +322,27 @@ module cpr_ekf_gain
   logic [P_W-1:0] add_result;
   logic [P_W-1:0] sub_result;
 
-  assign sum        = {1'b0, operand_a} + {1'b0, operand_b};
-  assign difference = {1'b0, operand_a} - {1'b0, operand_b};
+  assign sum        = {1'b0, op_a} + {1'b0, op_b};
+  assign difference = {1'b0, op_a} - {1'b0, op_b};
   assign add_result = sum[P_W] ? P_MAX : sum[P_W-1:0];
   assign sub_result = difference[P_W] ? '0 : difference[P_W-1:0];
 
   // ===== Sequencer =====
 
-  // Each step takes one cycle to add, four to multiply and the quotient
-  // width plus two to divide, so the sequence ends well inside the interval.
-  logic [4:0] phase;
+  // Each step takes one cycle for its operands, then one to add, three to
+  // multiply and the quotient width plus two to divide, so the sequence
+  // ends well inside the interval.
   logic [4:0] last_phase;
-  logic       write;
 
   always_comb begin
-    case (op)
+    case (op_kind)
       OP_MUL:  last_phase = 5'd3;
-      OP_DIV:  last_phase = quotient_wide ? 5'(FACTOR_W + 1) : 5'(GAIN_K_W + 1);
-      default: last_phase = 5'd0;
+      OP_DIV:  last_phase = op_wide ? 5'(FACTOR_W + 2) : 5'(GAIN_K_W + 2);
+      default: last_phase = 5'd1;
     endcase
   end
 
-  assign write = running && (phase == last_phase);
+  assign write = running && (phase != 5'd0) && (phase == last_phase);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !accept_enable) begin
@@ -332,12 +363,12 @@ module cpr_ekf_gain
   end
 
   always_ff @(posedge clk) begin
-    if (running && op == OP_DIV && phase == 5'd0) begin
+    if (running && op_kind == OP_DIV && phase == 5'd1) begin
       remainder     <= dividend;
       divisor       <= divisor_top >> 1;
       quotient      <= '0;
       quotient_full <= (dividend >= divisor_top);
-    end else if (running && op == OP_DIV) begin
+    end else if (running && op_kind == OP_DIV && phase > 5'd1) begin
       if (!trial[WIDE_W]) begin
         remainder <= trial[WIDE_W-1:0];
       end

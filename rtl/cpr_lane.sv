@@ -15,7 +15,7 @@ module cpr_lane
   input  logic [LANE_W-1:0]         sym_data,
 
   input  logic [PHASE_W-1:0]        st_phase,
-  input  logic signed [DRIFT_W-1:0] st_drift,
+  input  logic signed [STEP_W-1:0]  st_step,
   input  logic [GAIN_W-1:0]         st_gain,
 
   input  logic                      ctl_dl_wbank,
@@ -48,7 +48,7 @@ module cpr_lane
   logic                      in_half_rate;
   logic [LANE_W-1:0]         in_symbols;
   logic [PHASE_W-1:0]        in_phase;
-  logic signed [DRIFT_W-1:0] in_drift;
+  logic signed [STEP_W-1:0]  in_step;
   logic [GAIN_W-1:0]         in_gain;
 
   always_ff @(posedge clk) begin
@@ -67,7 +67,7 @@ module cpr_lane
     in_lane_index <= lane_index;
     in_symbols    <= sym_data;
     in_phase      <= st_phase;
-    in_drift      <= st_drift;
+    in_step       <= st_step;
     in_gain       <= st_gain;
   end
 
@@ -108,9 +108,8 @@ module cpr_lane
   cpr_lane_phase u_phase (
     .clk        (clk),
     .lane_index (in_lane_index),
-    .half_rate  (in_half_rate),
     .phase      (in_phase),
-    .drift      (in_drift),
+    .step       (in_step),
     .sine       (sine),
     .cosine     (cosine)
   );

@@ -8,9 +8,8 @@ module cpr_lane_phase
 (
   input  logic                      clk,
   input  logic [1:0]                lane_index,
-  input  logic                      half_rate,
   input  logic [PHASE_W-1:0]        phase,
-  input  logic signed [DRIFT_W-1:0] drift,
+  input  logic signed [STEP_W-1:0]  step,
   output logic signed [TRIG_W-1:0]  sine   [N],
   output logic signed [TRIG_W-1:0]  cosine [N]
 );
@@ -46,24 +45,21 @@ module cpr_lane_phase
 
   // ===== Phase of each position =====
 
-  logic signed [WIDE_W-1:0] step;
-  logic signed [WIDE_W-1:0] lane_low;
-  logic signed [WIDE_W-1:0] lane_high;
+  localparam int WEIGHT_W = 6;
+
+  logic signed [WIDE_W-1:0] step_wide;
   logic [ANGLE_W-1:0]       angle [N];
+
+  assign step_wide = WIDE_W'(step);
 
   // Every position is summed in units of 2**-16 and truncated once, which
   // equals the floored shift of theta plus omega s R exactly.
-  assign step = half_rate ? WIDE_W'(drift) * WIDE_W'(RECIP_HALF)
-                          : WIDE_W'(drift) * WIDE_W'(RECIP_FULL);
-
-  // Lane offset, one term per index bit
-  assign lane_low  = lane_index[0] ? step * WIDE_W'(N)     : '0;
-  assign lane_high = lane_index[1] ? step * WIDE_W'(2 * N) : '0;
-
   for (genvar p = 0; p < N; p++) begin : g_position
-    logic [WIDE_W-1:0] position_phase;
+    logic [WEIGHT_W-1:0] weight;
+    logic [WIDE_W-1:0]   position_phase;
 
-    assign position_phase = {phase, FRACTION_W'(0)} + lane_low + lane_high + step * WIDE_W'(p);
+    assign weight         = WEIGHT_W'(lane_index) * WEIGHT_W'(N) + WEIGHT_W'(p);
+    assign position_phase = {phase, FRACTION_W'(0)} + step_wide * WIDE_W'(weight);
 
     always_ff @(posedge clk)
       angle[p] <= ANGLE_W'(position_phase >> (WIDE_W - ANGLE_W));

@@ -85,17 +85,30 @@ module cpr_noise_est
   localparam int ACC_W = NOISE_W + SHIFT;
 
   logic [ACC_W-1:0] accumulator;
+  logic [2:0]       count_latest;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      accumulator <= '0;
-      count_held  <= 3'(LANES);
+      accumulator  <= '0;
+      count_latest <= 3'(LANES);
     end else if (error_valid && !rail_fault && !update_hold) begin
-      accumulator <= accumulator + ACC_W'(error) - ACC_W'(accumulator[ACC_W-1:SHIFT]);
-      count_held  <= error_count;
+      accumulator  <= accumulator + ACC_W'(error) - ACC_W'(accumulator[ACC_W-1:SHIFT]);
+      count_latest <= error_count;
     end
   end
 
-  assign noise = accumulator[ACC_W-1:SHIFT];
+  // ===== Output registers =====
+
+  // The estimate leaves one cycle after the accumulator, so the accumulator
+  // is not pulled towards the gain unit and the a posteriori outputs.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      noise      <= '0;
+      count_held <= 3'(LANES);
+    end else begin
+      noise      <= accumulator[ACC_W-1:SHIFT];
+      count_held <= count_latest;
+    end
+  end
 
 endmodule

@@ -6,7 +6,7 @@
 package cpr_pkg;
 
   // ===== Sizes =====
-  localparam int N          = 8;            // symbol positions per lane
+  localparam int N          = 10;           // symbol positions per lane
   localparam int LANES      = 4;
   localparam int SYM_W      = 32;           // XI, XQ, YI, YQ at 8 bits each
   localparam int LANE_W     = SYM_W * N;    // one lane's slice of a block
@@ -31,6 +31,7 @@ package cpr_pkg;
   localparam int RECIP_W    = 16;
   localparam int RECIP_FULL = (65536 + M_FULL / 2) / M_FULL;
   localparam int RECIP_HALF = (65536 + M_HALF / 2) / M_HALF;
+  localparam int STEP_W     = DRIFT_W + 13;  // signed drift times weight
 
   // ===== Delay line and output =====
   localparam int DL_DEPTH   = 64;           // words per bank
@@ -68,6 +69,7 @@ package cpr_pkg;
   localparam logic [7:0] REG_Q_GAIN     = 8'h06;
   localparam logic [7:0] REG_R_FLOOR    = 8'h07;
   localparam logic [7:0] REG_P_INIT     = 8'h08;
+  localparam logic [7:0] REG_DRIFT_INIT = 8'h0A;
   localparam logic [7:0] REG_STATUS     = 8'h10;
   localparam logic [7:0] REG_DROPS      = 8'h11;
   localparam logic [7:0] REG_LOG_ADDR   = 8'h12;
@@ -98,5 +100,8 @@ package cpr_pkg;
   localparam logic [15:0] Q_GAIN_RESET  = 16'h0010;
   localparam logic [15:0] R_FLOOR_RESET = 16'h0100;
   localparam logic [15:0] P_INIT_RESET  = 16'h1000;
+
+  // Drift preset, signed, 16 phase units per block for each LSB
+  localparam logic [15:0] DRIFT_INIT_RESET = 16'h0000;
 
 endpackage

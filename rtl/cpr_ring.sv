@@ -33,6 +33,7 @@ module cpr_ring
   output logic [SETTING_W-1:0]   q_gain,
   output logic [SETTING_W-1:0]   r_floor,
   output logic [SETTING_W-1:0]   p_init,
+  output logic [SETTING_W-1:0]   drift_init,
 
   input  logic                   drop_sticky,
   input  logic [RING_DATA_W-1:0] drop_count,
@@ -101,6 +102,7 @@ module cpr_ring
   logic [SETTING_W-1:0]   q_gain_register;
   logic [SETTING_W-1:0]   r_floor_register;
   logic [SETTING_W-1:0]   p_init_register;
+  logic [SETTING_W-1:0]   drift_init_register;
   logic [TRACE_AW-1:0]    trace_address_register;
   logic [RING_DATA_W-1:0] status_register;
 
@@ -143,6 +145,10 @@ module cpr_ring
       REG_P_INIT: begin
         settings_write = in_write;
         local_data     = p_init_register;
+      end
+      REG_DRIFT_INIT: begin
+        settings_write = in_write;
+        local_data     = drift_init_register;
       end
       REG_STATUS: begin
         status_write = in_write;
@@ -317,16 +323,18 @@ module cpr_ring
       q_gain_register        <= Q_GAIN_RESET;
       r_floor_register       <= R_FLOOR_RESET;
       p_init_register        <= P_INIT_RESET;
+      drift_init_register    <= DRIFT_INIT_RESET;
       trace_address_register <= '0;
     end else begin
       if (apply_write) begin
         case (access_address)
-          REG_CONTROL: control_register <= access_data & RING_DATA_W'(3);
-          REG_Q_PHASE: q_phase_register <= access_data;
-          REG_Q_DRIFT: q_drift_register <= access_data;
-          REG_Q_GAIN:  q_gain_register  <= access_data;
-          REG_R_FLOOR: r_floor_register <= access_data;
-          REG_P_INIT:  p_init_register  <= access_data;
+          REG_CONTROL:    control_register    <= access_data & RING_DATA_W'(3);
+          REG_Q_PHASE:    q_phase_register    <= access_data;
+          REG_Q_DRIFT:    q_drift_register    <= access_data;
+          REG_Q_GAIN:     q_gain_register     <= access_data;
+          REG_R_FLOOR:    r_floor_register    <= access_data;
+          REG_P_INIT:     p_init_register     <= access_data;
+          REG_DRIFT_INIT: drift_init_register <= access_data;
           default: ;
         endcase
       end
@@ -557,6 +565,7 @@ module cpr_ring
       q_gain        <= Q_GAIN_RESET;
       r_floor       <= R_FLOOR_RESET;
       p_init        <= P_INIT_RESET;
+      drift_init    <= DRIFT_INIT_RESET;
     end else if (load_settings) begin
       if (transfer_rate_update) begin
         rate_half     <= transfer_rate_half;
@@ -568,6 +577,7 @@ module cpr_ring
       q_gain     <= q_gain_register;
       r_floor    <= r_floor_register;
       p_init     <= p_init_register;
+      drift_init <= drift_init_register;
     end
   end
 

@@ -87,6 +87,7 @@ module cpr_top
   logic [SETTING_W-1:0]               q_gain;
   logic [SETTING_W-1:0]               r_floor;
   logic [SETTING_W-1:0]               p_init;
+  logic [SETTING_W-1:0]               drift_init;
   logic                               rail_fault;
   logic                               update_hold;
 
@@ -116,7 +117,7 @@ module cpr_top
   logic [PHASE_W-1:0]                 next_phase;
   logic [DRIFT_W-1:0]                 next_drift;
   logic [LANES-1:0][PHASE_W-1:0]      st_phase;
-  logic [LANES-1:0][DRIFT_W-1:0]      st_drift;
+  logic [LANES-1:0][STEP_W-1:0]       st_step;
   logic [LANES-1:0][GAIN_W-1:0]       st_gain;
 
   cpr_bcast u_bcast (
@@ -127,10 +128,11 @@ module cpr_top
     .state_phase (state_phase),
     .state_drift (state_drift),
     .state_gain  (state_gain),
+    .tag_rate    (tag_rate),
     .eq_phase    (eq_phase),
     .eq_drift    (eq_drift),
     .st_phase    (st_phase),
-    .st_drift    (st_drift),
+    .st_step     (st_step),
     .st_gain     (st_gain)
   );
 
@@ -240,6 +242,7 @@ module cpr_top
     .scaled_phase    (scaled_phase),
     .scaled_gain     (scaled_gain),
     .noise           (noise),
+    .drift_init      (drift_init),
     .rail_fault      (rail_fault),
     .update_hold     (update_hold),
     .coef_f0         (coef_f0),
@@ -312,6 +315,7 @@ module cpr_top
     .q_gain                  (q_gain),
     .r_floor                 (r_floor),
     .p_init                  (p_init),
+    .drift_init              (drift_init),
     .drop_sticky             (drop_sticky),
     .drop_count              (drop_count),
     .clear_drop              (clear_drop),
@@ -403,7 +407,7 @@ module cpr_top
     .sym_rate       (sym_rate[0]),
     .sym_data       (sym_data[0]),
     .st_phase       (st_phase[0]),
-    .st_drift       (st_drift[0]),
+    .st_step        (st_step[0]),
     .st_gain        (st_gain[0]),
     .ctl_dl_wbank   (dl_wbank),
     .ctl_dl_waddr   (dl_waddr),
@@ -431,7 +435,7 @@ module cpr_top
     .sym_rate       (sym_rate[1]),
     .sym_data       (sym_data[1]),
     .st_phase       (st_phase[1]),
-    .st_drift       (st_drift[1]),
+    .st_step        (st_step[1]),
     .st_gain        (st_gain[1]),
     .ctl_dl_wbank   (dl_wbank),
     .ctl_dl_waddr   (dl_waddr),
@@ -459,7 +463,7 @@ module cpr_top
     .sym_rate       (sym_rate[2]),
     .sym_data       (sym_data[2]),
     .st_phase       (st_phase[2]),
-    .st_drift       (st_drift[2]),
+    .st_step        (st_step[2]),
     .st_gain        (st_gain[2]),
     .ctl_dl_wbank   (dl_wbank),
     .ctl_dl_waddr   (dl_waddr),
@@ -487,7 +491,7 @@ module cpr_top
     .sym_rate       (sym_rate[3]),
     .sym_data       (sym_data[3]),
     .st_phase       (st_phase[3]),
-    .st_drift       (st_drift[3]),
+    .st_step        (st_step[3]),
     .st_gain        (st_gain[3]),
     .ctl_dl_wbank   (dl_wbank),
     .ctl_dl_waddr   (dl_waddr),
