@@ -66,6 +66,8 @@ Open (each listed in `signoff/pending`):
   cause lies between the top's integration and the bench's alignment.
 - Lane setup at N = 10 (phase of each position) and top setup (EKF logic
   depth, lane-crossing wires once the channel rows were removed).
+- Equivalence of the last netlist against the RTL: CI's step calls a
+  `make equivalence` target that is not written yet, so it fails.
 - Top routing, GDS, views, sign-off of either level, scan shift simulation,
   the isolation checks, flat timing and IR drop at the bump sites.
 - From reset the loop acquires a frequency offset of about 2 MHz, not 3 MHz.
