@@ -236,6 +236,7 @@ Address  Register     Type   Access Function
 0x06     Q_GAIN       RW     core   gain process noise
 0x07     R_FLOOR      RW     core   measurement noise floor
 0x08     P_INIT       RW     core   initial covariance
+0x0A     DRIFT_INIT   RW     core   drift preset
 0x10     STATUS       RO/W1C ring   sticky events and core state (write: core)
 0x11     DROPS        RO     core   dropped blocks
 0x12     LOG_ADDR     RO     core   last history write
@@ -243,7 +244,7 @@ Address  Register     Type   Access Function
 0x21     TRACE_DATA   RO     core   trace word
 ======== ============ ====== ====== ==========================================
 
-A write to CONTROL or to a noise setting reaches the ring register when
+A write to CONTROL or to a setting reaches the ring register when
 the settings transfer that carries it to the core starts, and its response
 is sent when that transfer completes. A STATUS write clears the core bits
 by a transfer in the same way.
@@ -273,6 +274,7 @@ Q_DRIFT      15:0    q_drift          RW     0x0001    drift process noise
 Q_GAIN       15:0    q_gain           RW     0x0010    gain process noise
 R_FLOOR      15:0    r_floor          RW     0x0100    floor of the measurement noise
 P_INIT       15:0    p_init           RW     0x1000    initial diagonal of the covariance
+DRIFT_INIT   15:0    drift_init       RW     0         signed drift preset, 16 phase units per block per LSB
 STATUS       0       drop             W1C    0         a block was dropped
 STATUS       1       rail_fault       W1C    0         ``pwr_sw_good`` fell with the clamps open
 STATUS       2       core_reset       RO     core      the core is in reset
@@ -287,7 +289,11 @@ TRACE_ADDR   10:3    entry            RW     0         history entry
 TRACE_DATA   15:0    data             RO     0         word at TRACE_ADDR
 ============ ======= ================ ====== ========= =====================================================
 
-The reset values of the five noise settings are provisional until the
+A new DRIFT_INIT value replaces the drift of the tracker when its transfer
+loads, and the reload after a core reset loads it again, so software
+writes the equalizer's frequency estimate there before traffic starts
+(Specification, section 3.3.3). The reset values of the five noise
+settings are provisional until the
 Embrasure-CPR Specification, section 3, fixes their scaling. The POWER
 reset values are those of the ring reset. DROPS, LOG_ADDR and the sticky
 bits of STATUS are reset by the core reset, and the ring reset leaves them.

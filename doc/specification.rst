@@ -167,10 +167,10 @@ c+7      lane   innovation and error power per sample
 c+8      lane   first adder-tree stage
 c+9      lane   lane output registers (``inn_``)
 c+10     top    clamp, then combiner input registers
-c+11     top    combined sums and count of lanes present
+c+11     top    combined sums, count of lanes present, scale and weights
 c+12     top    scaled phase innovation, gain measurement, error power
 c+13     top    look-ahead innovations and coefficients; noise estimate
-c+14     top    lagged prior of the next block
+c+14     top    lagged prior of the next block, in carry-save form
 c+15     top    state registers (broadcast prediction); a posteriori outputs
 ======== ====== ===========================================================
 
@@ -178,6 +178,11 @@ The loop is 15 cycles against the limit of 16. Two stages were added to the
 first plan. The scaling multiply at c+12 does not fit beside the lane sums,
 and the broadcast prediction at c+15 needs its own cycle after the look-ahead
 update. The testbench measures the loop at the ports.
+
+The update at c+14 ends in carry-save form, so the two-cycle recursion of
+each chain holds a single carry chain, at c+13 (section 3.3.1). The scale
+and weights of a block are chosen at c+11 beside its sums, so the scaling
+stage multiplies two registers.
 
 3.2 Combiner
 ------------
@@ -209,13 +214,15 @@ All three are zero for a block that is not measured. With the nominal
 for a residual phase eps and a gain g, and S_re is close to 10 g n. Y[L]
 is therefore about 2^44 / (40 pi N L G) for the gain G in Q8.8, which the
 gain unit computes once per interval (section 3.6), so no divider lies in
-the loop. The other weights are constants, listed below for N = 8.
+the loop. Y[L] is the value in force when the block is summed, the cycle
+before c+12, because it is registered with the sums. The other weights are
+constants, listed below for N = 10.
 
 ======== ============================ ========= ========= ========= =========
 Weight   Definition                   L = 1     L = 2     L = 3     L = 4
 ======== ============================ ========= ========= ========= =========
-WG[L]    round(2^24 / (20 N L))       104858    52429     34953     26214
-WE[L]    round(2^19 / (N L))          65536     32768     21845     16384
+WG[L]    round(2^24 / (20 N L))       83886     41943     27962     20972
+WE[L]    round(2^19 / (N L))          52429     26214     17476     13107
 ======== ============================ ========= ========= ========= =========
 
 Each round() above is computed in integers as (2a + b) div 2b for a / b.
@@ -315,6 +322,17 @@ A block's own innovation enters only the pair in which it is block k - 1,
 and a block that arrives with no measurement makes the next pair predict
 across it.
 
+F^2 x(k-1) is formed at c+13 from the prior as read in that cycle, and the
+update at c+14 adds the two products to it. The products are formed from
+radix-4 digits of the coefficients, which are recoded at c+13, and their
+rows and the base are reduced by full adders to a sum word and a carry word
+without a carry chain. The eight bits below the state LSB are added at
+once, which leaves one carry bit, so each prior word is held as a 28-bit
+sum, a 28-bit carry and a carry into its LSB. Every reader adds the three
+parts modulo 2^28. The integer parts [y] of the innovations are taken as
+the sum of the integer parts of the words and the carry out of their
+fractions.
+
 3.3.2 Broadcast prediction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -333,7 +351,26 @@ drift, so ``eq_phase`` in cycle c is the phase of the block in the west
 input registers in cycle c. The gain limits keep the slicer thresholds
 within the 8-bit input range and bound the lane error sums.
 
-3.3.3 A posteriori outputs
+3.3.3 Drift preset
+~~~~~~~~~~~~~~~~~~
+
+Software seeds the drift from the equalizer's frequency estimate through
+the ring register DRIFT_INIT. Its 16-bit signed value d is loaded with the
+other settings (section 5.3), and one LSB is 16 phase units per block, so
+the preset covers +-2^19 units (about +-587 MHz at 1.175 GHz) in steps of
+about 18 kHz. In any cycle in which the settings copy of d differs from its
+value in the cycle before, the edge that ends the cycle loads d x 2^12
+into the drift of both chains and of the copy for the broadcast, and into
+the F^2 x(k-1) of a pair that starts in that cycle, whose drift correction
+is then dropped. The broadcast drift follows in the next cycle. The copy
+of d and the drift reset to 0 with the core, so the reload after a core
+reset seeds the loop again. Phase and gain are not changed.
+
+The preset must lie within about 2 MHz of the true offset at 100 kHz
+linewidth and 16 dB, because the loop acquires no larger residual
+(section 3.8).
+
+3.3.4 A posteriori outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For every valid block, in order, the outputs below are valid in one cycle,
@@ -392,17 +429,20 @@ the noise estimate skips it. Lane presence and the outputs are not changed.
 -------------
 
 ``cpr_ekf_gain`` runs the covariance recursion and the Kalman gain on one
-time-shared datapath: a 48 x 24 multiplier in three stages, a restoring
+time-shared datapath: a register stage for the operands of each operation,
+a 48 x 24 multiplier in three stages of four partial products, a restoring
 divider that yields one quotient bit a cycle, and a saturating adder. It
 takes one step of the recursion per gain interval of 256 cycles.
 
 The interval counter runs from 0 to 255 while ``accept_enable`` is high.
 In cycle 0 the unit takes the broadcast gain G from the state registers,
 s2 = max(noise estimate, r_floor), the lane count L of the latest measured
-block (4 after reset) and the three q settings. The new coefficients and
-scales load together at the end of cycle 255. A pair whose c+12 cycle comes
-after that edge uses them, and so does a block scaled after it. The
-sequence takes 168 cycles.
+block (4 after reset) and the three q settings. The noise estimate and L
+reach the unit through registers one cycle late, so they are taken in
+cycle 1, with r_floor held from cycle 0. The new coefficients and scales
+load together at the end of cycle 255. A pair whose c+12 cycle comes after
+that edge uses them, and so does a block summed after it. The sequence ends
+in cycle 189.
 
 While ``accept_enable`` is low, the counter is held at 0, the covariance is
 held at its initial value and the coefficients at their reset values, so
@@ -417,7 +457,7 @@ P22                             p_init x 2^12
 P01, P02, P12                   0
 f0, e0, b0                      0.5, 0.5, 0.25 (k_p = 1/2)
 f1, fg, b1, bg                  0
-Y[1]                            floor(Y_NUM / 8192) = 2136141
+Y[1]                            floor(Y_NUM / 8192) = 1708913
 =============================== =========================================
 
 3.6.1 Formats
@@ -448,7 +488,7 @@ scalar divisions give K.
 
 One step runs the operations below in this order, with Y_NUM =
 round(2^41 x 113 / (1775 N)), which is 2^44 / (40 pi N) with pi taken as
-355 / 113 (17499269569 at N = 8).
+355 / 113 (13999415655 at N = 10).
 
 === ========================================================================
 No  Operation
@@ -467,9 +507,9 @@ No  Operation
     b1 = k_d - ((k_d x f0) >> 16), bg = k_g - ((k_g x k_g) >> 16)
 === ========================================================================
 
-In step 4, A = round(0.32 x 2^18 / 2N) = 5243, B = round(204.8 x 2^18 / 2N)
-= 3355443 and W[L] = 65536, 32768, 21845 and 16384 for L = 1 to 4, all at
-N = 8. Step 8 uses the values from before each subtraction in the order
+In step 4, A = round(0.32 x 2^18 / 2N) = 4194, B = round(204.8 x 2^18 / 2N)
+= 2684355 at N = 10, and W[L] = 65536, 32768, 21845 and 16384 for L = 1
+to 4. Step 8 uses the values from before each subtraction in the order
 written. Every coefficient is limited to the 18-bit signed range when it
 loads.
 
@@ -492,42 +532,54 @@ updated at the end of c+12::
 
 The accumulator starts at zero, so the noise floor r_floor sets the first
 measurement noise. Blocks without measurement, blocks flushed by the rail
-fault and blocks under ``update_hold`` leave it unchanged. The noise
-estimate of block k is the value after its own update, and ``dm_noise_var``
-of the block takes it from ``post_noise``.
+fault and blocks under ``update_hold`` leave it unchanged. The estimate and
+the lane count of the latest update leave through output registers, one
+cycle after the accumulator. The noise estimate of block k is the value
+after its own update, and ``dm_noise_var`` of the block takes it from
+``post_noise``.
 
 3.8 Closed-loop Performance
 ---------------------------
 
 The bit-exact model of this section was run in closed loop on a random
-16QAM stream from reset, with p_init = 8192, q_drift = 1, q_gain = 4,
-r_floor = 16 and q_phase matched to the linewidth. A cycle slip is a change
-of the quarter turn on which the broadcast phase error sits, judged on a
-256-block mean. The rms error is measured from block 10,000 to block
-100,000 and is the error of the phase that derotated each block. The
-results are listed below.
+16QAM stream from reset, at N = 10, with p_init = 8192, q_drift = 1,
+q_gain = 4, r_floor = 16 and q_phase matched to the linewidth. A cycle slip
+is a change of the quarter turn on which the broadcast phase error sits,
+judged on a 256-block mean. The rms error is measured from block 10,000 to
+block 100,000 and is the error of the phase that derotated each block. The
+acquisition figure is the first block of a run of 64 blocks within 10
+degrees. The results of seed 1, and of seeds 2 and 3 where they are given,
+are listed below.
 
-=========== ====== ============== ====== ========= ========= ========
-Linewidth   SNR    Offset         Gaps   Acquired  Rms (deg) Slips
-=========== ====== ============== ====== ========= ========= ========
-100 kHz     16 dB  0              0      69        5.78      0
-100 kHz     16 dB  0              5%     23        5.37      0
-100 kHz     16 dB  2 MHz          0      797       5.87      1
-50 kHz      20 dB  0              0      55        3.65      0
-100 kHz     16 dB  0 to 100 MHz   0      69        lost      lost
-=========== ====== ============== ====== ========= ========= ========
+=========== ====== ============== ============ ========= ================ ============
+Linewidth   SNR    Offset         Preset       Acquired  Rms (deg)        Slips
+=========== ====== ============== ============ ========= ================ ============
+100 kHz     16 dB  0              0            0         lost, 5.96, 5.86 lost, 1, 0
+100 kHz     16 dB  0, 5% gaps     0            0         5.80             1
+50 kHz      20 dB  0              0            0         3.64             0
+100 kHz     16 dB  3 MHz          0            never     lost             lost
+100 kHz     16 dB  3 MHz          3 MHz        0         lost, 5.96, 5.65 lost, 680, 0
+100 kHz     16 dB  3 MHz          2.4 MHz      15        6.32             10
+100 kHz     16 dB  20 MHz         20 MHz       0         lost, 5.96, 5.58 lost, 660, 0
+100 kHz     16 dB  20 MHz         16 MHz       never     lost             lost
+100 kHz     16 dB  100 MHz        100 MHz      0         lost, 5.96, 5.61 lost, 1, 0
+100 kHz     16 dB  100 MHz        80 MHz       7860      5.94             5947
+=========== ====== ============== ============ ========= ================ ============
 
-The acquisition figure is the first block of a run of 64 blocks within 10
-degrees. The last row ramps the offset from block 5,000 over 90,000 blocks.
+The loop's limits come from the decision-directed lane detector, which is
+linear only to about 15 degrees, behind a prediction of up to 14 blocks.
+From reset it acquires a residual offset of about 2 MHz but not one of
+3 MHz or more, so the drift preset must come within about 2 MHz of the
+true offset. With the preset at the true offset, offsets of 3, 20 and
+100 MHz track as well as no offset. A larger drift gain early after reset
+does not widen the range: a larger initial drift covariance lost lock even
+without an offset. A ramp of 100 MHz over 90,000 blocks loses lock before
+its end, because the steady drift gain is near 0.005.
 
-The loop holds lock at the largest noise settings. Its limits come from
-the decision-directed lane detector, which is linear only to about 15
-degrees, behind a prediction of up to 14 blocks. From reset the loop
-acquires a frequency offset of 2 MHz but not one of 3 MHz. A ramp of 100 MHz over 90,000
-blocks (1.3 MHz per microsecond) loses lock before its end, and a ramp
-over 40,000 blocks was followed to about 22 MHz, because the steady drift
-gain is near 0.005. A larger offset must be reached more slowly than this
-or removed ahead of the tracker.
+At N = 10 the loop loses lock without an offset in one of the three
+seeds, near block 8,000, where it had held at N = 8. The same happens
+without the preset and with the datapath as it was before the carry-save
+update, so the margin of the loop at N = 10 is thin and is open.
 
 4 Lane Ports and Timing
 =======================
@@ -961,16 +1013,16 @@ not close. The four lanes lie as horizontal strips, ``u_lane0`` in the
 north and ``u_lane3`` in the south, so that the switched rail covers one
 region. The main sizes are listed below. Lane and SRAM sizes are at N = 10.
 
-==================== ===================== ===============================
-Item                 Size                  Origin
-==================== ===================== ===============================
-lane strip           360.18 x 46.98 um     174 rows, just above the SRAM
-delay-line SRAM      33.25 x 46.80 um      64 x 320, kit height
-SRAM channel         60 um                 FIFO and delay-line logic
-channel between lanes 4.05 um              limit 12 um
-west column          45 um                 input and feedback registers
-east strip           15 um                 clamps, skid buffer, ports
-==================== ===================== ===============================
+====================== ===================== ===============================
+Item                   Size                  Origin
+====================== ===================== ===============================
+lane strip             360.18 x 46.98 um     174 rows, just above the SRAM
+delay-line SRAM        33.25 x 46.80 um      64 x 320, kit height
+SRAM channel           60 um                 FIFO and delay-line logic
+channel between lanes  4.05 um               limit 12 um
+west column            45 um                 input and feedback registers
+east strip             15 um                 clamps, skid buffer, ports
+====================== ===================== ===============================
 
 The west column holds the input registers along the west edge, the
 feedback registers at its middle, the EKF in its centre with the two

@@ -42,6 +42,14 @@ def test_state_update():
     check("look-ahead step", (phase, drift, gain >> 8), (276480, 2815, 8192))
 
 
+def test_drift_preset():
+    check("preset of +1", model.preset_drift(1), 1 << 12)
+    check("preset of -1", model.preset_drift(0xFFFF), -(1 << 12))
+    tracker = model.CprModel({"drift_init": 0x0100})
+    tracker.step(0)
+    check("preset loaded into both chains", [drift for _, drift, _ in tracker.chain], [1 << 20] * 2)
+
+
 def test_division():
     check("gain division", model.divide(1, 2, 16, 17), 32768)
     check("saturated division", model.divide(5, 2, 16, 17), (1 << 17) - 1)
@@ -49,5 +57,5 @@ def test_division():
 
 if __name__ == "__main__":
     for test in (test_sine_table, test_derotation, test_slicer, test_state_update,
-                 test_division):
+                 test_drift_preset, test_division):
         test()

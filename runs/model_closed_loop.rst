@@ -89,19 +89,73 @@ drift gain limit 1/4                 25.98        984     20,000
 final                                5.78         0       100,000
 ==================================== ============ ======= ========
 
-4 Open Points
+4 Drift Preset at N = 10
+========================
+
+N changed to 10, and the loop could not acquire an offset of 3 MHz from
+reset. The ring register DRIFT_INIT now seeds the drift of the filter
+(Specification, section 3.3.3). The scaling weights follow N, the scale of
+a block is taken when it is summed, and the update is held in carry-save
+form. None of these changes the filter's arithmetic beyond that timing of
+the scale. The runs were repeated at N = 10 with the model before and after
+the change, using ``--preset HZ`` for the preset, as in the example below.
+
+::
+
+    python3 model/closed_loop.py --offset 100e6 --preset 80e6
+
+The figures of seed 1 are listed below, with those of seeds 2 and 3 after
+them where the run was repeated.
+
+=============== ============ ============== ==================== ================
+Offset          Preset       Before         After, rms (deg)     After, slips
+=============== ============ ============== ==================== ================
+0               0            lost           lost, 5.96, 5.86     lost, 1, 0
+0, 5% gaps      0            5.81, 1 slip   5.80                 1
+0, 50 kHz 20 dB 0            3.64, 0 slips  3.64                 0
+2 MHz           0            lost           lost                 lost
+3 MHz           0            lost           lost                 lost
+3 MHz           3 MHz        no register    lost, 5.96, 5.65     lost, 680, 0
+3 MHz           2.4 MHz      no register    6.32                 10
+20 MHz          0            lost           lost                 lost
+20 MHz          20 MHz       no register    lost, 5.96, 5.58     lost, 660, 0
+20 MHz          16 MHz       no register    lost                 lost
+100 MHz         100 MHz      no register    lost, 5.96, 5.61     lost, 1, 0
+100 MHz         80 MHz       no register    5.94, lost, 5.62     5947, lost, 5794
+0 to 100 MHz    0            lost           10.31                6515
+=============== ============ ============== ==================== ================
+
+With the preset at the true offset, 3, 20 and 100 MHz track as well as no
+offset, and the first 64-block run within 10 degrees starts at the first
+block for seeds 1 and 2. At 80% of the offset, the residual of 0.6 MHz is
+acquired within 15 blocks, while the residuals of 4 MHz and 20 MHz are not
+acquired, or only after thousands of slips. The preset must therefore come
+within about 2 MHz of the true offset, as the acquisition range from reset
+predicts.
+
+A faster drift gain early after reset was tried and not kept. Initial drift
+variances of p_init x 2^20 and 2^24 in place of 2^12 kept the drift gain at
+its limit for several intervals and lost lock even without an offset
+(10.6 and 26.1 degrees over 60,000 blocks at N = 8, against 5.78). Reset
+coefficients with a drift gain of 1/128 or 1/256 slipped at 3 MHz as
+before.
+
+5 Open Points
 =============
 
-Run E loses lock near 20 MHz. With q_drift = 1 the steady drift gain is
-about 0.005, and a ramp of 1.3 MHz per microsecond drags the prediction out
+Seed 1 loses lock near block 8,000 without any offset at N = 10, before
+and after the change, where the same seed held at N = 8. Seeds 2 and 3
+hold. The margin of the loop at N = 10 is therefore thin, and runs of more
+seeds are needed before the settings are fixed.
+
+At N = 8, run E lost lock near 20 MHz. With q_drift = 1 the steady drift
+gain is about 0.005, and a ramp of 1.3 MHz per microsecond drags the prediction out
 of the detector's linear range of about 15 degrees. Larger q_drift did not
 help within the drift gain limit. From reset, a static offset of 2 MHz is
 acquired (run C), and 3 MHz is not, at 16 dB nor at 30 dB (26 degrees rms
-over 10,000 blocks, 100 kHz linewidth). A 100 MHz
-offset is tracked once the drift is known: fixed gains k_p = 0.7 and
-k_d = 0.005 gave 4.9 degrees at 100 kHz and 16 dB with the drift preset.
-Acquisition of large offsets needs an aid that this design does not have.
+over 10,000 blocks, 100 kHz linewidth). The drift preset of section 4 is
+the aid for larger offsets.
 
-Each figure comes from one seed. The slip count rests on a 256-block mean
+Most figures come from one seed. The slip count rests on a 256-block mean
 and misses a slip that returns within that window. Half-rate runs were not
 made.
