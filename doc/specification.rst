@@ -446,8 +446,10 @@ in cycle 189.
 
 While ``accept_enable`` is low, the counter is held at 0, the covariance is
 held at its initial value and the coefficients at their reset values, so
-the loop tracks phase alone from the first block. The reset values are
-listed below.
+the loop tracks phase alone from the first block. The transfer that raises
+``accept_enable`` loads p_init at the same edge, so the covariance is loaded
+once more in the first accepting cycle and starts from the reloaded p_init.
+The reset values are listed below.
 
 =============================== =========================================
 Register                        Value after reset or while not accepting

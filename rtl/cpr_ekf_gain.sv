@@ -383,8 +383,21 @@ module cpr_ekf_gain
 
   assign gain_quotient = div_result[GAIN_K_W-1:0];
 
+  // The transfer that raises accept_enable loads p_init at the same edge.
+  // The initial covariance is therefore loaded once more in the first
+  // accepting cycle, so that it takes the reloaded p_init.
+  logic accept_previous;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || !accept_enable) begin
+    if (!rst_n) begin
+      accept_previous <= 1'b0;
+    end else begin
+      accept_previous <= accept_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !accept_enable || !accept_previous) begin
       p00 <= P_W'(p_init) << 24;
       p01 <= '0;
       p11 <= P_W'(p_init) << 12;
