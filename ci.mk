@@ -16,10 +16,12 @@ CI_DONE_place     := reports.done
 CI_STEPS := $(foreach level,$(CI_LEVELS),ci-sources-$(level)) \
             ci-flow \
             $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-slack-$(level)) \
+            ci-isolation \
             ci-equivalence \
-            floorplan-check-bad
+            floorplan-check-bad \
+            isolation-check-bad
 
-.PHONY: ci ci-flow ci-equivalence floorplan-check-bad
+.PHONY: ci ci-flow ci-isolation ci-equivalence floorplan-check-bad isolation-check-bad
 
 # Every step runs, and the summary line counts them.
 ci:
@@ -90,3 +92,20 @@ floorplan-check-bad:
 
 ci-equivalence:
 	$(MAKE) --no-print-directory equivalence
+
+# ===========================================================================
+# Isolation of the switched lanes
+# ===========================================================================
+
+ci-isolation: build/cpr_top/synth.v build/cpr_lane/abstract.done
+	python3 scripts/check_isolation.py --netlist build/cpr_top/synth.v --block-lef build/cpr_lane/cpr_lane.lef
+
+# The check must fail this hand-made netlist, so this target passes only
+# when it does.
+isolation-check-bad:
+	@if python3 scripts/check_isolation.py --netlist tests/cases/bad_isolation.v \
+	    --block-lef tests/cases/bad_isolation.lef --switched u_lane2; then \
+	  echo "the isolation check passed tests/cases/bad_isolation.v"; exit 1; \
+	else \
+	  echo "the isolation check failed tests/cases/bad_isolation.v, as it must"; \
+	fi

@@ -114,9 +114,14 @@ proc is_scan_flop {inst} {
 }
 
 # A flop whose data comes straight from a port or from a flop on another
-# clock may be a synchronizer's first stage, so no chain ends on it.
+# clock may be a synchronizer's first stage, so no chain ends on it. The
+# synchronizer wrapper's first stage is also known by name, since a port
+# buffer can hide the port.
 proc may_end_chain {inst root roots} {
   upvar $roots clock_of
+  if {[string match {*.first_stage*} [$inst getName]]} {
+    return 0
+  }
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL" || [llength [$net getBTerms]]} {
     return 0
