@@ -7,11 +7,12 @@ THREADS ?= 4
 LEVELS  ?= cpr_lane cpr_top
 
 include tools/tools.mk
+include tools/equivalence.mk
 
 SHELL := /bin/bash
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all synth floorplan pdn place cts grt route final gds abstract pictures test lint sim FORCE
+.PHONY: all synth floorplan pdn place cts grt route final gds abstract equivalence pictures test lint sim FORCE
 
 all: gds abstract
 
@@ -60,10 +61,14 @@ LANE_SRAM ?= fakeram7_64x320
 cpr_lane_MACROS     := $(LANE_SRAM)
 cpr_lane_MODES      := func shift
 cpr_lane_BOXES      :=
+cpr_lane_CLOCKS     := clk
+cpr_lane_PROOFS     := synth final
 
 cpr_top_MACROS      := fakeram_256x64
 cpr_top_MODES       := func half shift
 cpr_top_BOXES       := cpr_lane
+cpr_top_CLOCKS      := clk ring_clk
+cpr_top_PROOFS      := synth
 cpr_top_BLOCK_LEFS  := build/cpr_lane/cpr_lane.lef
 cpr_top_BLOCK_LIBS  := build/cpr_lane/cpr_lane.slow.lib
 cpr_top_BLOCK_FAST  := build/cpr_lane/cpr_lane.fast.lib
@@ -270,6 +275,49 @@ build/%/abstract.done: build/%/abstract.stamp
 	@touch $@
 
 # ===========================================================================
+# Equivalence
+# ===========================================================================
+
+# Inputs of a level's job
+equivalence_inputs = --top $(1) --rtl $(RTL_FILES) --lib $(SLOW_LIB_FILES) $(call sram_libs,$(1)) \
+  --blackbox $($(1)_BOXES) --clock $($(1)_CLOCKS) --stages build/$(1)/stages
+
+# Value of a setting in a level's layout configuration
+flow_setting = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1).cfg)
+
+build/%/equivalence/synth_proof.stamp: build/%/synth.v FORCE
+	$(call update_stamp,$< $(RTL_FILES) $(call sram_libs,$*) $(LEC_FILES),$($*_CLOCKS) $($*_BOXES) $(LEC_BUDGET))
+
+build/%/equivalence/synth_proof.done: build/%/equivalence/synth_proof.stamp
+	$(call logged,equivalence_synth,$(LEC_JOB) --title "synthesized netlist" $(call equivalence_inputs,$*) \
+	  --netlist build/$*/synth.v --work build/$*/equivalence/synth --summary build/$*/equivalence/synth.txt)
+	@touch $@
+
+# The routed netlist is proved once the layout has been built from the
+# present synthesis. Until then the check is skipped and says so, except in
+# CI, where the lane is always routed first.
+LAYOUT_STAGES     := floorplan pdn place cts grt route final
+EQUIVALENCE_FINAL ?= $(if $(CI),required,current)
+
+build/%/equivalence/final_proof.stamp: build/%/synth.v FORCE
+	$(call update_stamp,$< $(wildcard build/$*/final.v $(foreach stage,$(LAYOUT_STAGES),build/$*/$(stage).stamp)) \
+	  $(RTL_FILES) $(call sram_libs,$*) $(LEC_FILES) flow/$*.cfg,$($*_CLOCKS) $($*_BOXES) $(LEC_BUDGET) $(EQUIVALENCE_FINAL))
+
+build/%/equivalence/final_proof.done: build/%/equivalence/final_proof.stamp
+	$(call logged,equivalence_final,$(LEC_JOB) --title "routed netlist with scan" $(call equivalence_inputs,$*) \
+	  --netlist build/$*/final.v --when $(EQUIVALENCE_FINAL) \
+	  $(foreach stage,$(LAYOUT_STAGES),--layout build/$*/$(stage).stamp build/$*/$(stage).odb) \
+	  --scan-enable $(call flow_setting,$*,SCAN_ENABLE) --remove-port $(call flow_setting,$*,SCAN_OUT) \
+	  --work build/$*/equivalence/final --summary build/$*/equivalence/final.txt)
+	@touch $@
+
+build/%/equivalence/summary.txt: $$(foreach proof,$$($$*_PROOFS),build/$$*/equivalence/$$(proof)_proof.done)
+	@cat $(foreach proof,$($*_PROOFS),build/$*/equivalence/$(proof).txt) > $@
+
+equivalence: $(foreach level,$(LEVELS),build/$(level)/equivalence/summary.txt)
+	@cat $^
+
+# ===========================================================================
 # Targets by stage
 # ===========================================================================
 
@@ -327,3 +375,14 @@ FORCE:
 # ===========================================================================
 
 -include ci.mk
+
+# ===========================================================================
+# Study of a saved stage
+# ===========================================================================
+
+# Runs SCRIPT on a level's settings, such as make study-cpr_top
+# SCRIPT=paths.tcl STUDY_STAGE=place STUDY_MODE=func
+STUDY_STAGE ?= place
+STUDY_MODE  ?= func
+study-%:
+	$(level_env) STAGE=$(STUDY_STAGE) MODE=$(STUDY_MODE) MODE_SDC=$(call mode_sdc,$*,$(STUDY_MODE)) $(PNR_RUN) $(SCRIPT)

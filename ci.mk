@@ -19,9 +19,11 @@ CI_STEPS := $(foreach level,$(CI_LEVELS),ci-sources-$(level)) \
             ci-isolation \
             ci-equivalence \
             floorplan-check-bad \
-            isolation-check-bad
+            isolation-check-bad \
+            equivalence-check-bad
 
-.PHONY: ci ci-flow ci-isolation ci-equivalence floorplan-check-bad isolation-check-bad
+.PHONY: ci ci-flow ci-isolation ci-equivalence floorplan-check-bad isolation-check-bad \
+        equivalence-check-bad
 
 # Every step runs, and the summary line counts them.
 ci:
@@ -91,7 +93,16 @@ floorplan-check-bad:
 # ===========================================================================
 
 ci-equivalence:
-	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory equivalence CI=1
+
+# A copy of the lane's netlist with one XOR turned into an XNOR must be found
+# different, so this target passes only on that verdict.
+EQUIVALENCE_BAD_CELL := XOR2x2_ASAP7_75t_R=XNOR2x2_ASAP7_75t_R
+
+equivalence-check-bad: build/cpr_lane/synth.v
+	@$(LEC_JOB) --title "synthesized netlist with one gate changed" $(call equivalence_inputs,cpr_lane) \
+	  --netlist $< --swap-cell $(EQUIVALENCE_BAD_CELL) --expect different \
+	  --work $(CI_DIR)/equivalence_bad --summary $(CI_DIR)/equivalence_bad.txt
 
 # ===========================================================================
 # Isolation of the switched lanes
