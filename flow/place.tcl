@@ -10,6 +10,175 @@ read_views
 read_db $results/pdn.odb
 read_timing $::env(SDC_FILE)
 
+# Sizing keeps each cell's Vt from the first timed step on, so that the
+# SLVT share stays as synthesis left it. The fanout limit gives the reset
+# nets a buffer tree.
+set_opt_config -keep_sizing_vt 1 -default_max_fanout $::env(MAX_FANOUT)
+
+# ===========================================================================
+# Regions
+# ===========================================================================
+
+# At the top, the output stage and the data clamps belong to the east
+# strip and the rest of the top's logic to the west column. Left free, the
+# placer pulled registers that feed both sides across the lanes, and each
+# such path then paid for the crossing twice. Registers go by name, and a
+# gate goes where most of its loads are. The regions steer the timed global
+# placement only, and go before repair adds its buffers.
+
+# Ports and the lanes' pins count by the side of the die that they lie on
+proc port_side {bterm} {
+  set box [$bterm getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  if {[$box xMin] > ([$core xMin] + [$core xMax]) / 2} {
+    return PORT_EAST
+  }
+  return PORT_WEST
+}
+
+proc pin_side {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set core [[ord::get_db_block] getCoreArea]
+  if {$found && $x > ([$core xMin] + [$core xMax]) / 2} {
+    return PORT_EAST
+  }
+  return PORT_WEST
+}
+
+proc load_insts {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach bterm [$net getBTerms] {
+      lappend loads [port_side $bterm]
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      if {[[[$load getInst] getMaster] isBlock]} {
+        lappend loads [pin_side $load]
+      } else {
+        lappend loads [$load getInst]
+      }
+    }
+  }
+  return $loads
+}
+
+proc driver_insts {inst} {
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend drivers [$driver getInst]
+      }
+    }
+  }
+  return $drivers
+}
+
+set regions {}
+if {[info exists ::env(PLACE_REGIONS)]} {
+  set block [ord::get_db_block]
+  set lane_boxes [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(BLOCK_MASTER)} continue
+    $inst getBBox
+  }]
+  set core  [$block getCoreArea]
+  set left  [tcl::mathfunc::min {*}[lmap box $lane_boxes {$box xMin}]]
+  set right [tcl::mathfunc::max {*}[lmap box $lane_boxes {$box xMax}]]
+  set areas [dict create \
+    west [list [$core xMin] [$core yMin] $left [$core yMax]] \
+    east [list $right [$core yMin] [$core xMax] [$core yMax]]]
+
+  set rules {}
+  foreach {side patterns} $::env(PLACE_REGIONS) {
+    foreach pattern $patterns {
+      lappend rules $pattern $side
+    }
+  }
+  set side_of [dict create]
+  set free {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set side ""
+    set name [$inst getName]
+    foreach {pattern rule_side} $rules {
+      if {[string match $pattern $name]} {
+        set side $rule_side
+        break
+      }
+    }
+    if {$side ne ""} {
+      dict set side_of $inst $side
+    } else {
+      lappend free $inst
+    }
+  }
+
+  # A gate goes to the side that holds most of its loads, once all of them
+  # have a side, so that shared logic crosses the lanes at most once
+  set pending $free
+  for {set sweep 0} {$sweep < 64 && [llength $pending]} {incr sweep} {
+    set waiting {}
+    foreach inst $pending {
+      set east 0
+      set west 0
+      set known 1
+      foreach load [load_insts $inst] {
+        if {$load eq "PORT_EAST"} {
+          incr east
+        } elseif {$load eq "PORT_WEST"} {
+          incr west
+        } elseif {[dict exists $side_of $load]} {
+          if {[dict get $side_of $load] eq "east"} {
+            incr east
+          } else {
+            incr west
+          }
+        } elseif {[$load isFixed] || [[$load getMaster] isBlock]} {
+          incr west
+        } else {
+          set known 0
+          break
+        }
+      }
+      if {!$known} {
+        lappend waiting $inst
+      } elseif {$east > $west} {
+        dict set side_of $inst east
+      } else {
+        dict set side_of $inst west
+      }
+    }
+    set pending $waiting
+  }
+  foreach inst $pending {
+    dict set side_of $inst west
+  }
+
+  set groups [dict create]
+  foreach side {west east} {
+    set region [odb::dbRegion_create $block $side]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[dict get $areas $side]
+    dict set groups $side [odb::dbGroup_create $region $side]
+    lappend regions $region
+  }
+  set counts [dict create west 0 east 0]
+  dict for {inst side} $side_of {
+    [dict get $groups $side] addInst $inst
+    dict incr counts $side
+  }
+  puts "place: cells by region $counts"
+}
+
 # ===========================================================================
 # First placement and scan chains
 # ===========================================================================
@@ -24,7 +193,85 @@ save_stage place_stitched
 # Timed placement
 # ===========================================================================
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# With regions the timed placement must leave the netlist alone, since a
+# cell that it adds would belong to no region and find no free row.
+set keep_netlist {}
+if {[llength $regions]} {
+  set keep_netlist {-keep_resize_below_overflow 0}
+}
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}$keep_netlist
+
+foreach region $regions {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# Nets that cross the lanes run in the channels between them, where no
+# row holds a repeater. They keep to the upper horizontal layers, so that
+# the estimates, the repairs and the router agree on their wires.
+if {[info exists ::env(LONG_NET_SPAN)]} {
+  set span [expr {round($::env(LONG_NET_SPAN) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set long_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set xs {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend xs [[$bterm getBBox] xMin]
+    }
+    if {[llength $xs] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $span} {
+      lappend long_nets [$net getName]
+    }
+  }
+  if {[llength $long_nets]} {
+    set_net_routing -layers $::env(LONG_NET_LAYERS) [get_nets $long_nets]
+  }
+  puts "place: [llength $long_nets] nets across the lanes on $::env(LONG_NET_LAYERS)"
+
+  # A driver with loads on both sides gives the far ones a buffer of their
+  # own beside it, so that the near loads do not wait for the crossing.
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set split 0
+  foreach name $long_nets {
+    set net [[ord::get_db_block] findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found driver_x driver_y
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+    set near 0
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) > $span / 2} {
+        lappend far [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      } else {
+        incr near
+      }
+    }
+    if {$near == 0 || [llength $far] == 0} continue
+    insert_buffer -buffer_cell $::env(LONG_NET_BUFFER) -load_pins $far \
+      -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+      -buffer_name cross_$split -net_name cross_$split
+    incr split
+  }
+  puts "place: $split crossings split from their near loads"
+}
 
 # Every switching port gets its own buffer, as sign-off asks
 buffer_ports -inputs -outputs
@@ -32,10 +279,6 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement
-
-# Sizing keeps each cell's Vt, so that the SLVT share stays as synthesis
-# left it.
-set_opt_config -keep_sizing_vt 1
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_vt_swap
