@@ -197,11 +197,15 @@ def plan_top(summary):
     if not lanes:
         sys.exit(f"floorplan: no instance of {block_master} in the top")
 
+    # Blocks stand on a grid that is common to the rows and to the tracks of
+    # their pin layers, or the router finds no access to their pins.
+    grid_x, grid_y = (float(value) for value in os.environ["MACRO_GRID"].split())
     lane_width, lane_height = lanes[0].width, lanes[0].height
-    channel = snap_up(setting("LANE_CHANNEL"), row)
-    edge = snap_up(setting("EDGE_MARGIN"), row)
+    lane_pitch = snap_up(lane_height + setting("LANE_CHANNEL"), grid_y)
+    channel = round(lane_pitch - lane_height, 4)
+    edge = snap_up(setting("EDGE_MARGIN"), grid_y)
     east_strip = snap_up(setting("EAST_STRIP"), site)
-    core_height = 2 * edge + len(lanes) * lane_height + (len(lanes) - 1) * channel
+    core_height = round(2 * edge + (len(lanes) - 1) * lane_pitch + lane_height, 4)
 
     # The west column takes what the top's own cells and SRAMs need at the
     # target utilization, beyond the channels, the edge rows and the east
@@ -210,7 +214,7 @@ def plan_top(summary):
     sram_area = sum(m.width * m.height for m in srams)
     own_core = (summary.cell_area + sram_area) / utilization
     fixed = (core_height - len(lanes) * lane_height) * lane_width + east_strip * core_height
-    west_column = snap_up(max(setting("WEST_COLUMN"), (own_core - fixed) / core_height), site)
+    west_column = snap_up(max(setting("WEST_COLUMN"), (own_core - fixed) / core_height), grid_x)
     core_width = west_column + lane_width + east_strip
     x0 = y0 = margin
     core = (x0, y0, round(x0 + core_width, 4), round(y0 + core_height, 4))
@@ -221,7 +225,7 @@ def plan_top(summary):
     lane_rows = []
     lane_x = round(x0 + west_column, 4)
     for position, lane in enumerate(lanes):
-        y = round(core[3] - edge - (position + 1) * lane_height - position * channel, 4)
+        y = round(core[3] - edge - lane_height - position * lane_pitch, 4)
         plan.macros.append((lane.name, lane_x, y, "R0"))
         lane_rows.append((y, y + lane_height))
 
@@ -229,12 +233,13 @@ def plan_top(summary):
     # centred at SRAM_HEIGHT of the core's height
     gap = setting("SRAM_LANE_GAP")
     orientation = os.environ["SRAM_ORIENTATION"]
-    sram_x = snap(lane_x - gap - max((m.width for m in srams), default=0.0), site)
+    sram_x = math.floor((lane_x - gap - max((m.width for m in srams), default=0.0)) / grid_x) * grid_x
+    sram_x = round(sram_x, 4)
     centre = core[1] + setting("SRAM_HEIGHT") * core_height
     stack = sum(m.height for m in srams) + setting("SRAM_GAP") * (len(srams) - 1)
-    y = snap(min(centre + stack / 2, core[3]), row)
+    y = snap(min(centre + stack / 2, core[3]), grid_y)
     for sram in srams:
-        y = snap(y - sram.height, row)
+        y = round(math.floor((y - sram.height) / grid_y) * grid_y, 4)
         plan.macros.append((sram.name, sram_x, y, orientation))
         y -= setting("SRAM_GAP")
 
