@@ -22,3 +22,10 @@ r19,2026-12-24,cpr_lane,pdn,,,,,,,,,0d4a4a4-dirty
 r20,2026-12-24,cpr_lane,final,-165.4,-87455.2,7.6,7,0,55651,7801,64.8,0d4a4a4-dirty
 r21,2026-12-24,cpr_top,pdn,,,,,,,,,0d4a4a4-dirty
 r22,2026-12-24,cpr_top,cts,-1085.0,-330157.9,7.5,0,,,,,0d4a4a4-dirty
+r23,2026-12-24,cpr_top,place,-1005.0,-331678.9,-6.2,,,50953,7673,55.6,64728b4-dirty
+r24,2026-12-24,cpr_top,place,-550.5,-50359.4,-6.7,,,49576,7472,45.1,64728b4-dirty
+r25,2026-12-24,cpr_top,place,-458.8,-31232.4,-6.5,,,,,,64728b4-dirty
+r26,2026-12-24,cpr_top,place,-445.9,-42298.7,-6.5,,,,,,64728b4-dirty
+r27,2026-12-24,cpr_top,place,-309.2,-101701.3,-6.4,,,,,,642424a
+r28,2026-12-24,cpr_top,route,,,,0,,,,,642424a
+r29,2026-12-24,cpr_top,final,-239.4,-34475.6,6.1,0,0,66031,8927,46.2,a089243
