@@ -86,8 +86,16 @@ omega, the phase is::
 
 where R is the rounded 2^16 / M, 1638 at full rate and 3277 at half rate
 at N = 10. The top's broadcast registers send the exact product omega R
-of the block's rate as ``st_step``, so a lane multiplies it only by the
-small weight s.
+of the block's rate as ``st_step``, so a lane needs only the small weight
+s. The lane forms omega s R as a sum of shifted copies of ``st_step``, one
+for each signed digit of s, and has no multiplier on this path. The result
+must equal the expression above bit for bit.
+
+The lane decodes ``lane_index`` into registered selects that reload in
+every cycle. ``lane_index`` must therefore be stable from at least one clock
+edge before the first valid block enters the lane input registers. A
+synchronous lane reset held for one edge or more meets this, because the
+index is tied.
 
 2.2 Sine and cosine
 -------------------

@@ -43,12 +43,10 @@ module cpr_lane
 
   // ===== Input registers =====
 
-  logic [1:0]                in_lane_index;
+  logic                      in_upper_lane;
   logic                      in_valid;
   logic                      in_half_rate;
   logic [LANE_W-1:0]         in_symbols;
-  logic [PHASE_W-1:0]        in_phase;
-  logic signed [STEP_W-1:0]  in_step;
   logic [GAIN_W-1:0]         in_gain;
 
   always_ff @(posedge clk) begin
@@ -61,13 +59,11 @@ module cpr_lane
     end
   end
 
-  // The index is a tie in the top, but the lane constraints time it like any
-  // other input, so it is registered ahead of the position multiply.
+  // The phase unit holds its own input registers for the broadcast phase
+  // and step, because it adds the lane multiple ahead of them.
   always_ff @(posedge clk) begin
-    in_lane_index <= lane_index;
+    in_upper_lane <= lane_index[1];
     in_symbols    <= sym_data;
-    in_phase      <= st_phase;
-    in_step       <= st_step;
     in_gain       <= st_gain;
   end
 
@@ -86,7 +82,7 @@ module cpr_lane
     if (!rst_n)
       block_active <= '0;
     else
-      block_active <= {block_active[7:3], in_valid & (!in_half_rate | !in_lane_index[1])};
+      block_active <= {block_active[7:3], in_valid & (!in_half_rate | !in_upper_lane)};
   end
 
   always_ff @(posedge clk) begin
@@ -107,9 +103,9 @@ module cpr_lane
 
   cpr_lane_phase u_phase (
     .clk        (clk),
-    .lane_index (in_lane_index),
-    .phase      (in_phase),
-    .step       (in_step),
+    .lane_index (lane_index),
+    .phase      (st_phase),
+    .step       (st_step),
     .sine       (sine),
     .cosine     (cosine)
   );
