@@ -351,22 +351,6 @@ module cpr_lane_phase
 
   assign step_wide = WIDE_W'(step);
 
-  // Digit of the given rank of the group weight in the selected lane
-  function automatic logic [WIDE_W-1:0] lane_digit(
-    input logic [WIDE_W-1:0] value,
-    input logic [LANES-1:0]  select,
-    input int                offset,
-    input int                rank
-  );
-    logic [WIDE_W-1:0] term;
-    term = '0;
-    for (int l = 0; l < LANES; l++)
-      if (rank < digit_count(l * N + offset))
-        term = term | ({WIDE_W{select[l]}}
-                       & shifted(value, digit_place(l * N + offset, rank), digit_negative(l * N + offset, rank)));
-    return term;
-  endfunction
-
   // The phase has no bits below 2**16, and the +1 of every complemented
   // group digit fills them.
   for (genvar b = 0; b < BASES; b++) begin : g_base
@@ -383,15 +367,46 @@ module cpr_lane_phase
     logic [WIDE_W-1:0]     majority_next;
     // verilator lint_on UNUSEDSIGNAL
 
+    // Places and signs of the digits are constants of each lane, so only the
+    // selects are left to the simulator and to synthesis.
+    logic [FRACTION_W-1:0] constant_term [LANES];
+    logic [WIDE_W-1:0]     digit_term    [2 + EXTRA][LANES];
+    logic [WIDE_W-1:0]     rank_digit    [2 + EXTRA];
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      localparam logic [FRACTION_W-1:0] CONSTANT = FRACTION_W'(negative_count(l * N + OFFSET));
+
+      assign constant_term[l] = {FRACTION_W{lane_select[l]}} & CONSTANT;
+
+      for (genvar r = 0; r < 2 + EXTRA; r++) begin : g_rank
+        localparam bit PRESENT  = r < digit_count(l * N + OFFSET);
+        localparam int PLACE    = PRESENT ? digit_place(l * N + OFFSET, r) : 0;
+        localparam bit NEGATIVE = PRESENT ? digit_negative(l * N + OFFSET, r) : 1'b0;
+
+        if (!PRESENT) begin : g_absent
+          assign digit_term[r][l] = '0;
+        end else if (NEGATIVE) begin : g_negative
+          assign digit_term[r][l] = {WIDE_W{lane_select[l]}} & ~(step_wide << PLACE);
+        end else begin : g_positive
+          assign digit_term[r][l] = {WIDE_W{lane_select[l]}} & (step_wide << PLACE);
+        end
+      end
+    end
+
     always_comb begin
       constant_bits = '0;
       for (int l = 0; l < LANES; l++)
-        constant_bits = constant_bits | ({FRACTION_W{lane_select[l]}} & FRACTION_W'(negative_count(l * N + OFFSET)));
+        constant_bits = constant_bits | constant_term[l];
+      for (int r = 0; r < 2 + EXTRA; r++) begin
+        rank_digit[r] = '0;
+        for (int l = 0; l < LANES; l++)
+          rank_digit[r] = rank_digit[r] | digit_term[r][l];
+      end
     end
 
     assign phase_wide    = {phase, constant_bits};
-    assign first_digit   = lane_digit(step_wide, lane_select, OFFSET, 0);
-    assign second_digit  = lane_digit(step_wide, lane_select, OFFSET, 1);
+    assign first_digit   = rank_digit[0];
+    assign second_digit  = rank_digit[1];
     assign sum_next      = phase_wide ^ first_digit ^ second_digit;
     assign majority_next = majority(phase_wide, first_digit, second_digit);
 
@@ -432,7 +447,7 @@ module cpr_lane_phase
         logic [WIDE_W-1:0] extra_next;
         // verilator lint_on UNUSEDSIGNAL
 
-        assign extra_next = lane_digit(step_wide, lane_select, OFFSET, m + 2);
+        assign extra_next = rank_digit[m + 2];
 
         localparam logic [2*WIDE_W-1:0] EXTRA_FIXED = extra_masks(OFFSET, m + 2);
 
@@ -481,8 +496,9 @@ module cpr_lane_phase
     if (REST == 0) begin : g_no_rest
       assign rest_term = '0;
     end else begin : g_rest
-      assign rest_term = shifted(WIDE_W'(base_step[p % STEP_COPIES]),
-                                 digit_place(REST < 0 ? -REST : REST, 0), REST < 0);
+      localparam int REST_PLACE = digit_place(REST < 0 ? -REST : REST, 0);
+
+      assign rest_term = shifted(WIDE_W'(base_step[p % STEP_COPIES]), REST_PLACE, REST < 0);
     end
 
     always_comb begin
