@@ -25,6 +25,7 @@ PNR_VERSION    := laypnr --version
 
 SIM_RUN        := poppy sim
 SIM_VERILATE   := poppy verilate
+SIM_OPTIONS     = --timescale 1ns/1ps --threads $(THREADS)
 SIM_VERSION    := poppy --version
 
 # ===========================================================================
