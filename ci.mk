@@ -17,6 +17,7 @@ CI_STEPS := $(foreach level,$(CI_LEVELS),ci-sources-$(level)) \
             ci-flow \
             $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-slack-$(level)) \
             ci-isolation \
+            four-state \
             ci-equivalence \
             floorplan-check-bad \
             isolation-check-bad \
@@ -38,6 +39,8 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+include tests/four_state.mk
 
 # ===========================================================================
 # Sources, testbench and mutants

@@ -14,7 +14,7 @@ module cpr_tb;
   localparam int STATE_BASE    = 'h2000;
   localparam int OUTPUT_BASE   = 'h6000;
   localparam int LOG_BASE      = 'hA000;
-  localparam int FORMAT        = 1;
+  localparam int FORMAT        = 2;
 
   localparam logic [7:0] OP_HEADER   = 8'h01;
   localparam logic [7:0] OP_SETTINGS = 8'h02;
@@ -42,6 +42,7 @@ module cpr_tb;
   localparam int FAULT_FOLLOW    = 6;
   localparam int FIFO_ENTRIES    = 8;
   localparam int KNOWN_AFTER     = 5;
+  localparam int PRESET_LSB      = 16;
 
   localparam logic [15:0] POWER_HALF = 16'h0081;
   localparam logic [15:0] POWER_FULL = 16'h001E;
@@ -225,6 +226,12 @@ module cpr_tb;
   int     events_written;
   int     events_read;
   int     handlers_running;
+
+  // Drift preset
+  logic [15:0]        drift_preset;
+  logic               preset_watch;
+  logic [DRIFT_W-1:0] preset_expected;
+  longint             preset_seen;
 
   // Calibration and loop figure
   logic   watch_state;
@@ -445,6 +452,10 @@ module cpr_tb;
     return value;
   endfunction
 
+  function automatic logic [DRIFT_W-1:0] preset_units(input logic [15:0] value);
+    return DRIFT_W'(int'($signed(value)) * PRESET_LSB);
+  endfunction
+
   function automatic int field32(input logic [255:0] record, input int low);
     return int'(record[low +: 32]);
   endfunction
@@ -476,12 +487,18 @@ module cpr_tb;
       fail("eq_phase or eq_drift unknown");
     end
 
-    if (zero_state_expected && (eq_phase !== '0 || eq_drift !== '0)) begin
+    // The reload after a core reset seeds the drift with the preset
+    if (zero_state_expected
+        && (eq_phase !== '0 || (eq_drift !== '0 && eq_drift !== preset_units(drift_preset)))) begin
       fail($sformatf("state after a core reset: phase %h drift %h", eq_phase, eq_drift));
     end
 
     if (watch_state && watch_found < 0 && cycle >= watch_from && (eq_phase !== '0 || eq_drift !== '0)) begin
       watch_found = cycle;
+    end
+
+    if (preset_watch && preset_seen < 0 && eq_drift === preset_expected) begin
+      preset_seen = cycle;
     end
 
     if (step_cycle >= 0 && step_change_cycle < 0) begin
@@ -1150,6 +1167,7 @@ module cpr_tb;
     state_left = field32(expect_memory[STATE_BASE + state_pointer], 40);
     out_pointer = field32(record, 40);
     log_base = field32(record, 72);
+    kappa = int'(record[119:104]);
     out_end = segment_out_end(program_counter + 1);
     exact = 1'b0;
     segment_exact = 1'b0;
@@ -1239,11 +1257,13 @@ module cpr_tb;
   endfunction
 
   task automatic configure(input logic [255:0] record);
-    ring_write(REG_Q_PHASE, record[23:8]);
-    ring_write(REG_Q_DRIFT, record[39:24]);
-    ring_write(REG_Q_GAIN,  record[55:40]);
-    ring_write(REG_R_FLOOR, record[71:56]);
-    ring_write(REG_P_INIT,  record[87:72]);
+    ring_write(REG_Q_PHASE,    record[23:8]);
+    ring_write(REG_Q_DRIFT,    record[39:24]);
+    ring_write(REG_Q_GAIN,     record[55:40]);
+    ring_write(REG_R_FLOOR,    record[71:56]);
+    ring_write(REG_P_INIT,     record[87:72]);
+    ring_write(REG_DRIFT_INIT, record[111:96]);
+    drift_preset = record[111:96];
     if (record[88] && !current_half) begin
       sequence_to_half();
     end else if (!record[88] && current_half) begin
@@ -1385,6 +1405,7 @@ module cpr_tb;
     expect_register(REG_CONTROL, 16'h0001, 16'hFFFF, "ring reset");
     expect_register(REG_Q_PHASE, Q_PHASE_RESET, 16'hFFFF, "ring reset");
     expect_register(REG_P_INIT, P_INIT_RESET, 16'hFFFF, "ring reset");
+    expect_register(REG_DRIFT_INIT, DRIFT_INIT_RESET, 16'hFFFF, "ring reset");
     expect_register(REG_TRACE_ADDR, 16'h0000, 16'hFFFF, "ring reset");
     expect_register(REG_POWER, POWER_HALF, 16'hFFFD, "ring reset");
     if (pwr_sw_iso !== 1'b1) begin
@@ -1392,6 +1413,7 @@ module cpr_tb;
     end
     current_half = 1'b1;
     log_freeze_bit = 1'b0;
+    drift_preset = DRIFT_INIT_RESET;
     watch_upper_lanes = 1'b1;
   endtask
 
@@ -1545,6 +1567,32 @@ module cpr_tb;
   task automatic test_gaps();
     run_schedule();
     expect_register(REG_DROPS, 16'h0000, 16'hFFFF, "gaps");
+    preset_in_traffic(-drift_preset);
+  endtask
+
+  // A preset written while blocks stream replaces the drift when its
+  // transfer loads, so eq_drift shows it before the write is answered.
+  task automatic preset_in_traffic(input logic [15:0] value);
+    fork
+      send_random(300);
+      begin
+        wait_cycles(100);
+        preset_expected = preset_units(value);
+        preset_seen = -1;
+        preset_watch = 1'b1;
+        ring_write(REG_DRIFT_INIT, value);
+        wait_cycles(4);
+        preset_watch = 1'b0;
+        if (preset_seen < 0) begin
+          fail($sformatf("eq_drift never showed %h after DRIFT_INIT was written with %h", preset_expected, value));
+        end else if (preset_seen <= ring_tx_cycle) begin
+          fail($sformatf("eq_drift showed %h before DRIFT_INIT was written", preset_expected));
+        end else begin
+          $display("note: eq_drift took the preset %h %0d cycles after the request", preset_expected,
+                   preset_seen - ring_tx_cycle);
+        end
+      end
+    join
   endtask
 
   task automatic test_reset();
@@ -1928,7 +1976,6 @@ module cpr_tb;
       fail($sformatf("%s is missing or of another format", expect_file));
       finish_bench();
     end
-    kappa = int'(header[159:144]);
     ring_quarters = int'(header[175:160]);
     phase_period = ring_quarters;
     while (phase_period % 2 == 0) begin
@@ -1995,6 +2042,10 @@ module cpr_tb;
     events_written = 0;
     events_read = 0;
     handlers_running = 0;
+    drift_preset = DRIFT_INIT_RESET;
+    preset_watch = 1'b0;
+    preset_expected = '0;
+    preset_seen = -1;
     watch_state = 1'b0;
     watch_from = 0;
     watch_found = -1;
@@ -2086,6 +2137,7 @@ module cpr_tb;
     expect_register(REG_CONTROL, 16'h0001, 16'hFFFF, "power-up");
     expect_register(REG_DROPS, 16'h0000, 16'hFFFF, "power-up");
     expect_register(REG_LOG_ADDR, 16'h00FF, 16'hFFFF, "power-up");
+    expect_register(REG_DRIFT_INIT, DRIFT_INIT_RESET, 16'hFFFF, "power-up");
     expect_register(REG_STATUS, 16'h0008, 16'h001F, "power-up");
     zero_state_expected = 1'b0;
     no_output_expected = 1'b0;
