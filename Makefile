@@ -238,7 +238,15 @@ build/%/route.odb: build/%/route.stamp
 # Final database and GDS
 # ===========================================================================
 
-build/%/final.stamp: build/%/route.odb FORCE
+# The last repairs are made on the routed database, and the changed nets
+# are routed again.
+build/%/eco.stamp: build/%/route.odb FORCE
+	$(call update_stamp,$< $(FLOW_COMMON) flow/eco.tcl,)
+
+build/%/eco.odb: build/%/eco.stamp
+	$(call logged,eco,$(level_env) $(PNR_RUN) flow/eco.tcl)
+
+build/%/final.stamp: build/%/eco.odb FORCE
 	$(call update_stamp,$< $(FLOW_COMMON) flow/final.tcl,)
 
 build/%/final.odb: build/%/final.stamp
@@ -296,7 +304,7 @@ build/%/equivalence/synth_proof.done: build/%/equivalence/synth_proof.stamp
 # The routed netlist is proved once the layout has been built from the
 # present synthesis. Until then the check is skipped and says so, except in
 # CI, where the lane is always routed first.
-LAYOUT_STAGES     := floorplan pdn place cts grt route final
+LAYOUT_STAGES     := floorplan pdn place cts grt route eco final
 EQUIVALENCE_FINAL ?= $(if $(CI),required,current)
 
 build/%/equivalence/final_proof.stamp: build/%/synth.v FORCE

@@ -6,7 +6,7 @@
 source flow/common.tcl
 
 read_views
-read_db $results/route.odb
+read_db $results/eco.odb
 
 # ===========================================================================
 # Database
