@@ -46,6 +46,10 @@ include tests/four_state.mk
 # Sources, testbench and mutants
 # ===========================================================================
 
+# The top's configuration includes the bump sites that the power grid step
+# writes.
+ci-sources-cpr_top: build/cpr_top/pdn.odb
+
 # Mutants run once the bench passes at that level, so that survivors show at
 # the first landing whose bench works.
 ci-sources-%:

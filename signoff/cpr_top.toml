@@ -3,7 +3,9 @@
 # Sign-off configuration of the top level
 # ---------------------------------------------------------------------------
 
-include = "signoff/cpr_top.limits.toml"
+# The bump sites of each rail, as pad-sized sets of feed points on the M9
+# straps, are written with the power grid by flow/bumps.py.
+include = ["signoff/cpr_top.limits.toml", "build/cpr_top/feeds.toml"]
 design  = "design.json"
 
 # ===== Layout =====
