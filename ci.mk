@@ -9,7 +9,7 @@ SIGNOFF    ?= signoff
 
 # Each level runs through routing once it has routed, and else as far as it goes.
 CI_STAGE_cpr_lane := final
-CI_STAGE_cpr_top  := place
+CI_STAGE_cpr_top  := final
 CI_DONE_final     := final_reports.done
 CI_DONE_place     := reports.done
 
@@ -18,10 +18,12 @@ CI_STEPS := $(foreach level,$(CI_LEVELS),ci-sources-$(level)) \
             $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-slack-$(level)) \
             ci-isolation \
             four-state \
+            scan-shift \
             ci-equivalence \
             floorplan-check-bad \
             isolation-check-bad \
-            equivalence-check-bad
+            equivalence-check-bad \
+            scan-shift-check-bad
 
 .PHONY: ci ci-flow ci-isolation ci-equivalence floorplan-check-bad isolation-check-bad \
         equivalence-check-bad
@@ -41,6 +43,7 @@ ci:
 	test $$failed -eq 0
 
 include tests/four_state.mk
+include tests/scan_shift.mk
 
 # ===========================================================================
 # Sources, testbench and mutants
