@@ -12,7 +12,7 @@ include tools/equivalence.mk
 SHELL := /bin/bash
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all synth floorplan pdn place cts grt route final gds abstract equivalence pictures test lint sim FORCE
+.PHONY: all synth floorplan pdn place cts grt route final gds abstract equivalence signoff handoff pictures test lint sim FORCE
 
 all: gds abstract
 
@@ -341,6 +341,43 @@ gds:       $(foreach level,$(LEVELS),build/$(level)/final.gds)
 abstract:  build/cpr_lane/abstract.done
 
 # ===========================================================================
+# Sign-off and hand-off
+# ===========================================================================
+
+SIGNOFF_DIR ?= build/signoff
+
+# Every level is rebuilt from the committed files, signed off lane first,
+# since the top's check of its levels reads the lane's run, and the
+# project's own checks follow. Every step runs, and any failure fails the
+# target at the end.
+signoff: gds abstract
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_DIR)/$$level || failed=1; \
+	done; \
+	for step in ci-isolation four-state scan-shift flat-timing equivalence \
+	            $(foreach level,$(LEVELS),ci-floorplan-$(level)); do \
+	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+HANDOFF_DIR := build/handoff
+
+# Views for chip integration: the top's GDS with the lanes merged, the
+# lane's abstract and timing views, netlists, parasitics and constraints
+handoff: gds abstract
+	@mkdir -p $(HANDOFF_DIR)
+	cp build/cpr_top/final.gds build/cpr_top/final.v build/cpr_top/final.spef $(HANDOFF_DIR)/
+	cp build/cpr_lane/final.gds $(HANDOFF_DIR)/cpr_lane.gds
+	cp build/cpr_lane/final.v $(HANDOFF_DIR)/cpr_lane.v
+	cp build/cpr_lane/final.spef $(HANDOFF_DIR)/cpr_lane.spef
+	cp build/cpr_lane/cpr_lane.lef build/cpr_lane/cpr_lane.slow.lib build/cpr_lane/cpr_lane.typical.lib \
+	  build/cpr_lane/cpr_lane.fast.lib $(HANDOFF_DIR)/
+	cp constraints/*.sdc upf/cpr_top.upf $(HANDOFF_DIR)/
+	@cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF_DIR)"
+
+# ===========================================================================
 # Pictures
 # ===========================================================================
 
@@ -394,3 +431,64 @@ STUDY_STAGE ?= place
 STUDY_MODE  ?= func
 study-%:
 	$(level_env) STAGE=$(STUDY_STAGE) MODE=$(STUDY_MODE) MODE_SDC=$(call mode_sdc,$*,$(STUDY_MODE)) $(PNR_RUN) $(SCRIPT)
+
+# ===========================================================================
+# Flat timing
+# ===========================================================================
+
+# The routed top is timed with every lane's routed netlist and parasitics in
+# place of the lane's timing view, one session per mode and corner.
+# FLAT_BUILD can name a saved copy of the levels' folders.
+FLAT_BUILD     ?= build
+FLAT_DIR       ?= build/flat_timing
+FLAT_LEVEL     := cpr_top
+FLAT_BLOCK     := cpr_lane
+FLAT_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
+FLAT_CORNERS   := slow fast
+FLAT_STAGE     := final
+
+flat_view      = $(FLAT_BUILD)/$(1)/$(FLAT_STAGE).$(2)
+flat_netlists  = $(call flat_view,$(FLAT_LEVEL),v) $(call flat_view,$(FLAT_BLOCK),v)
+flat_spefs     = $(call flat_view,$(FLAT_LEVEL),spef) $(call flat_view,$(FLAT_BLOCK),spef)
+flat_sdcs      = $(foreach mode,$($(FLAT_LEVEL)_MODES),$(call mode_sdc,$(FLAT_LEVEL),$(mode)))
+flat_libs      = $(sort $(call sram_libs,$(FLAT_LEVEL)) $(call sram_libs,$(FLAT_BLOCK)))
+
+# The SRAM views of both levels take the place of the lane's timing view,
+# which level_env names.
+flat_env = \
+	MACRO_LIB_FILES="$(flat_libs)" \
+	FAST_MACRO_LIB_FILES="$(flat_libs)" \
+	TOP_NETLIST=$(call flat_view,$(FLAT_LEVEL),v) \
+	BLOCK_NETLIST=$(call flat_view,$(FLAT_BLOCK),v) \
+	TOP_SPEF=$(call flat_view,$(FLAT_LEVEL),spef) \
+	BLOCK_SPEF=$(call flat_view,$(FLAT_BLOCK),spef) \
+	FLAT_INSTANCES="$(FLAT_INSTANCES)" \
+	FLAT_DIR=$(FLAT_DIR)
+
+# A missing input stops the target here, since it never rebuilds a layout
+$(FLAT_DIR)/%.stamp: FORCE
+	@for file in $(flat_netlists) $(flat_spefs) $(flat_sdcs) $(flat_libs) $(SLOW_LIB_FILES) $(FAST_LIB_FILES); do \
+	  [ -s $$file ] || { echo "$* flat timing: $$file is missing"; exit 1; }; \
+	done
+	$(call update_stamp,$(flat_netlists) $(flat_spefs) $(flat_sdcs) $(flat_libs) $(FLOW_COMMON) \
+	  $(SDC_DIR)/$*.common.sdc flow/flat_timing.tcl,$(FLAT_INSTANCES) $(FLAT_CORNERS))
+
+$(FLAT_DIR)/%.done: $(FLAT_DIR)/%.stamp
+	@mkdir -p $(FLAT_DIR)/logs
+	@for mode in $($*_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    echo "$* flat timing $$mode $$corner"; \
+	    $(level_env) $(flat_env) MODE=$$mode MODE_SDC=$(call mode_sdc,$*,$$mode) CORNER=$$corner \
+	      $(PNR_RUN) flow/flat_timing.tcl > $(FLAT_DIR)/logs/$${mode}_$$corner.log 2>&1 \
+	      || { tail -n 20 $(FLAT_DIR)/logs/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	@touch $@
+
+# Negative slack fails the target unless signoff/pending lists it
+flat-timing: $(FLAT_DIR)/$(FLAT_LEVEL).done
+	python3 scripts/flat_timing_summary.py --level $(FLAT_LEVEL) --modes $($(FLAT_LEVEL)_MODES) \
+	  --corners $(FLAT_CORNERS) --runs $(FLAT_DIR) --flow-reports $(FLAT_BUILD)/$(FLAT_LEVEL)/reports \
+	  --stage $(FLAT_STAGE) --netlist $(call flat_view,$(FLAT_LEVEL),v) --pending signoff/pending
+
+.PHONY: flat-timing

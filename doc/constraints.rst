@@ -170,3 +170,58 @@ clamps that the RTL already holds in the always-on top. They clamp to 0
 while ``u_pwr_ctrl/upper_iso_n`` is low. The board regulator switches
 ``VDD_SW``, so the intent has no power switch, and both rails run at the
 same voltage, so it has no level shifter.
+
+8 Flat Timing
+=============
+
+Sign-off times the top with the lane's timing views, which leave out the
+paths inside each lane. ``make flat-timing`` therefore times the routed top
+with the routed netlist and parasitics of every lane in place of the views.
+The four instances ``u_lane0`` to ``u_lane3`` are linked from
+``build/cpr_lane/final.v``, and each reads ``build/cpr_lane/final.spef``
+under its own instance path. Both corners are run in every mode of the top,
+one session for each pair, with the top's SDC of that mode.
+
+The flow extracts one SPEF for each level, so the slow and the fast corner
+read the same parasitics. The delay-line SRAM inside the lanes keeps the
+derate that the lane's common SDC gives it. The port budgets are counted
+from the mean clock arrival at the top's own registers, as at sign-off, and
+the lanes' registers are not part of that mean.
+
+8.1 Results
+-----------
+
+Each run writes ``build/flat_timing/MODE_CORNER.rpt`` with the worst paths
+of each path group, setup first at the slow corner and hold first at the
+fast one. ``build/flat_timing/summary.tsv`` collects the runs, one row for
+each mode and corner, with the columns below. Each figure of setup has a
+column of the same name for hold.
+
+======================== ===========================================================
+Column                   Content
+======================== ===========================================================
+``setup_wns_ps``         worst slack of the whole design
+``setup_tns_ps``         total negative slack
+``setup_failing_ends``   endpoints with negative slack
+``lane_setup_wns_ps``    worst slack at the registers and SRAMs inside the lanes
+``setup_start``          start of the worst path
+``setup_end``            end of the worst path
+``spef``                 parasitics read, the top's first
+``seconds``              time of the session after start-up
+======================== ===========================================================
+
+``build/flat_timing/comparison.tsv`` sets the worse corner of each figure
+against the top's own report of the final stage, where that report is not
+older than the routed netlist. A lane column worse than the lane's own
+report points at paths that the timing view does not model.
+
+8.2 Failures
+------------
+
+The target fails on a missing netlist, SPEF, SDC or library, on a netlist
+or SPEF that can't be read, and on any driven net of the top or of a lane
+without parasitics (listed in ``MODE_CORNER.unannotated.txt``). It also
+fails on negative slack that ``signoff/pending`` does not list. A slack
+item is named ``cpr_top:slack:SIDE/MODE/CORNER`` (for example
+``cpr_top:slack:setup/func/slow``), and the rows ``cpr_top:slack`` and
+``flat_timing`` cover every such item.
