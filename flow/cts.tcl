@@ -84,7 +84,7 @@ detailed_placement
 read_timing_with_tree $::env(SDC_FILE) {estimate_parasitics -placement}
 set_opt_config -keep_sizing_vt 1
 
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_vt_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

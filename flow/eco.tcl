@@ -24,7 +24,7 @@ repair_routed_timing \
   -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -hold_margin  $::env(HOLD_SLACK_MARGIN) \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-  -design_args  [list -slew_margin $::env(ECO_SLEW_MARGIN)] \
+  -design_args  [list -slew_margin $::env(ECO_SLEW_MARGIN) -case_ports] \
   -repair_args  [list -skip_vt_swap] \
   -route_args   [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
                       -top_routing_layer $::env(MAX_ROUTING_LAYER) \

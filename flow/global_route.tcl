@@ -27,7 +27,7 @@ global_route -allow_congestion \
 # ===========================================================================
 
 estimate_parasitics -global_routing
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_vt_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

@@ -277,7 +277,10 @@ if {[info exists ::env(LONG_NET_SPAN)]} {
 buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
-repair_design
+
+# scan_en is a constant in the mission mode, and its tree would keep all
+# its loads, but sign-off judges its slew in every mode
+repair_design -case_ports
 detailed_placement
 
 estimate_parasitics -placement
