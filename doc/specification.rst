@@ -398,10 +398,17 @@ post_noise       16     noise estimate after block k
 post_inn_phase   18     v(k), zero for a block without measurement
 post_inn_gain    16     zg(k) minus the broadcast gain of block k, limited to
                         16 bits signed, zero without measurement
+log_gain         16     equal to ``post_gain``
+log_noise        16     equal to ``post_noise``
 ================ ====== =====================================================
 
-``loop_busy`` is high while a valid block is in the west input registers,
-between them and c+13, or in the output stages.
+``log_gain`` and ``log_noise`` are separate registers loaded with the same
+values as ``post_gain`` and ``post_noise``. The history takes them, and the
+queue in the east strip takes ``post_gain`` and ``post_noise``, so neither
+net serves both sides of the lanes.
+
+``loop_busy`` is a register. It is high while a valid block has left the
+west input registers and has not yet left the ``post_`` registers.
 
 3.4 Output lag
 --------------
@@ -798,7 +805,7 @@ post_gain          in    16    a posteriori gain
 post_noise         in    16    noise variance
 post_inn_phase     in    18    phase innovation, signed
 post_inn_gain      in    16    gain innovation, signed
-loop_busy          in    1     a valid block is in the loop or the ``post_`` stages
+loop_busy          in    1     a valid block is past the input registers, up to ``post_``
 ================== ===== ===== ======================================================
 
 The settings copy does not change while ``accept_enable`` is 1, except by
@@ -828,7 +835,23 @@ clock enable   clocks-on request, and no rail fault
 lane reset     core reset, or resets not released, or rail fault
 ============== ============================================================
 
-The isolation enable of every clamp is the inverse of the clamps-open
+The clamps-open and rail-fault registers have copies on both sides of the
+lanes, so that no net from them crosses the lanes. Every copy loads the
+same next value, which includes the ring reset, and therefore holds the
+same value in every cycle. The copies and their loads are listed below.
+
+==================== ================= ================================================
+Register             Unit              Loads
+==================== ================= ================================================
+rail fault           ``cpr_pwr_ctrl``  combiner, noise estimator, EKF, lane controls
+rail fault           ``cpr_out_stage`` presence bits of the port buffer
+clamps open          ``cpr_pwr_ctrl``  ``update_hold``
+clamps open          ``cpr_pwr_ctrl``  clamps of the innovations and scan outputs
+clamps open          ``cpr_out_stage`` presence bits of the tags, queue and reads
+clamps open          ``cpr_out_stage`` clamps of ``out_data``
+==================== ================= ================================================
+
+The isolation enable of every clamp is the inverse of its clamps-open
 register, forced open by ``test_mode``. Each lane clock passes its own
 ``cpr_clock_gate`` on ``clk`` with its test enable tied to ``test_mode``.
 The ring requests change one ``ring_clk`` cycle apart, which is more than
@@ -863,9 +886,9 @@ up_clamp        opens the clamps, or returns to ``up_wait`` if ``pwr_sw_good`` i
 up_transfer     asks for a settings transfer with the full rate and waits for it
 =============== ======================================================================
 
-The drain status is 1 while ``loop_busy`` is 1, while a full-rate valid
-block is in the lane pipeline tags (section 7.2), or while the output
-FIFO holds a block.
+The drain status is 1 while a valid block is in the west input registers,
+while ``loop_busy`` is 1, while a full-rate valid block is in the lane
+pipeline tags (section 7.2), or while the output FIFO holds a block.
 
 6.3 Rail fault
 --------------
@@ -897,9 +920,11 @@ while ``rail_fault`` is 1 (section 7).
 7.1 Delay line control
 ----------------------
 
-``cpr_out_stage`` drives the ``ctl_`` ports of all four lanes from one set
-of registers, so lanes that leave reset are in step with the others. A
-7-bit write slot counts every cycle. Its bit 0 is the bank and bits 6:1 the
+One set of registers drives the ``ctl_`` ports of all four lanes, so lanes
+that leave reset are in step with the others. The write slot, whose ports
+lie on the lanes' west edge, is a register of the top in the west column.
+``cpr_out_stage`` drives the ports on the east edge. A 7-bit write slot
+counts every cycle from the core reset. Its bit 0 is the bank and bits 6:1 the
 word, and it is given with the block in port cycle P = c + 1. A read slot
 counts in the same way, 12 behind, and is given in port cycle R = c + 13
 with ``ctl_dl_re`` set when the block is valid. The delay line then returns
@@ -943,7 +968,9 @@ The block is dropped when the write pointer is 8 ahead of the commit
 pointer, unless the oldest entry moves into the port buffer in the same
 cycle. A drop suppresses the write in every lane. The drop count and the
 drop sticky change two cycles later, in step with the block's ``post_``
-values.
+values. The output stage registers the drop once, and the core side of
+the ring node, which holds the count and the sticky bit beside the
+history, registers it again.
 
 7.4 Reads and port buffer
 -------------------------

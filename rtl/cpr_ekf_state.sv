@@ -54,6 +54,8 @@ module cpr_ekf_state
   output logic [NOISE_W-1:0]            post_noise,
   output logic signed [LANE_INN_W-1:0]  post_inn_phase,
   output logic signed [GAIN_W-1:0]      post_inn_gain,
+  output logic [GAIN_W-1:0]             log_gain,
+  output logic [NOISE_W-1:0]            log_noise,
 
   output logic                          loop_busy
 );
@@ -689,11 +691,13 @@ module cpr_ekf_state
   logic [STATE_W-1:0]  final_gain_value;
   logic [STATE_W-1:0]  back_phase;
   // verilator lint_on UNUSEDSIGNAL
+  logic [GAIN_W-1:0]   final_gain;
 
   assign final_phase       = chain_phase[final_select];
   assign final_drift       = chain_drift[final_select];
   assign final_drift_value = resolve(final_drift);
   assign final_gain_value  = resolve(chain_gain[final_select]);
+  assign final_gain        = clamp_gain(final_gain_value);
   assign back_phase        = final_phase.sum + final_phase.carry + STATE_W'(final_phase.carry_in)
                              - final_drift.sum - final_drift.carry - STATE_W'(final_drift.carry_in);
 
@@ -712,10 +716,22 @@ module cpr_ekf_state
       post_lanes     <= final_lanes;
       post_phase     <= back_phase[STATE_W-1:FRACTION];
       post_drift     <= final_drift_value[STATE_W-1:FRACTION];
-      post_gain      <= clamp_gain(final_gain_value);
+      post_gain      <= final_gain;
       post_noise     <= noise;
       post_inn_phase <= final_inn_phase;
       post_inn_gain  <= final_inn_gain;
+    end
+  end
+
+  // The history takes its own copies of gain and variance, because the
+  // registers above also drive the queue in the east strip.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      log_gain  <= GAIN_RESET;
+      log_noise <= '0;
+    end else begin
+      log_gain  <= final_gain;
+      log_noise <= noise;
     end
   end
 
@@ -723,6 +739,13 @@ module cpr_ekf_state
   // Activity
   // ===========================================================================
 
-  assign loop_busy = tag_valid | (in_flight != 5'd0) | final_valid | post_valid;
+  // Registered from the next values of the counter and the valid flags,
+  // because the flag crosses the lanes to the drain status.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      loop_busy <= 1'b0;
+    else
+      loop_busy <= (in_flight_next != 5'd0) | record_valid | final_valid;
+  end
 
 endmodule

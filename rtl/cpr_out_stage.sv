@@ -17,12 +17,10 @@ module cpr_out_stage
   input  logic [GAIN_W-1:0]      post_gain,
   input  logic [NOISE_W-1:0]     post_noise,
   input  logic                   loop_busy,
-  input  logic                   upper_open,
-  input  logic                   rail_fault,
-  input  logic                   clear_drop,
+  input  logic                   upper_open_next,
+  input  logic                   rail_fault_next,
+  output logic                   data_open,
 
-  output logic                   ctl_dl_wbank,
-  output logic [DL_AW-1:0]       ctl_dl_waddr,
   output logic                   ctl_dl_rbank,
   output logic [DL_AW-1:0]       ctl_dl_raddr,
   output logic                   ctl_dl_re,
@@ -39,8 +37,7 @@ module cpr_out_stage
 
   output logic                   block_rate,
   output logic                   drain_busy,
-  output logic                   drop_sticky,
-  output logic [RING_DATA_W-1:0] drop_count
+  output logic                   drop_next
 );
 
   localparam int LANES_TAG   = 10;
@@ -51,26 +48,35 @@ module cpr_out_stage
   localparam int POINTER_W   = FIFO_AW + 1;
 
   // ===========================================================================
-  // Delay-line slots
+  // Power control copies
   // ===========================================================================
 
-  // The read slot runs 12 behind the write slot, because a lane writes a
-  // block 4 cycles after its ports and reads 1 cycle after them.
-  logic [SLOT_W-1:0] write_slot;
+  // Same next values as the registers in power control, so every copy
+  // holds the same value in every cycle. The data clamps take their own.
+  logic upper_open;
+  logic rail_fault;
+
+  always_ff @(posedge clk) begin
+    upper_open <= upper_open_next;
+    rail_fault <= rail_fault_next;
+    data_open  <= upper_open_next;
+  end
+
+  // ===========================================================================
+  // Delay-line read slot
+  // ===========================================================================
+
+  // The read slot runs 12 behind the write slot of the top, because a lane
+  // writes a block 4 cycles after its ports and reads 1 cycle after them.
   logic [SLOT_W-1:0] read_slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_slot <= '0;
-      read_slot  <= SLOT_W'(-READ_OFFSET);
-    end else begin
-      write_slot <= write_slot + 1'b1;
-      read_slot  <= read_slot + 1'b1;
-    end
+    if (!rst_n)
+      read_slot <= SLOT_W'(-READ_OFFSET);
+    else
+      read_slot <= read_slot + 1'b1;
   end
 
-  assign ctl_dl_wbank = write_slot[0];
-  assign ctl_dl_waddr = write_slot[SLOT_W-1:1];
   assign ctl_dl_rbank = read_slot[0];
   assign ctl_dl_raddr = read_slot[SLOT_W-1:1];
 
@@ -134,19 +140,17 @@ module cpr_out_stage
     end
   end
 
-  // The drop is recorded when the dropped block would have left the EKF, so
-  // that it is the last block in the history log. A drop in the same cycle
-  // as a clear is counted after the clear.
-  logic [POST_TAG:QUEUE_TAG+1] drop_tag;
+  // The drop counter is kept by the ring node in the west column. It
+  // registers this tag once more, so the count changes with post_.
   logic [POST_TAG:QUEUE_TAG+1] write_tag;
   logic [FIFO_AW-1:0]          write_entry [QUEUE_TAG+1:POST_TAG];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drop_tag  <= '0;
+      drop_next <= 1'b0;
       write_tag <= '0;
     end else begin
-      drop_tag  <= {drop_tag[POST_TAG-1:QUEUE_TAG+1], block_drop};
+      drop_next <= block_drop;
       write_tag <= {write_tag[POST_TAG-1:QUEUE_TAG+1], block_write};
     end
   end
@@ -155,22 +159,6 @@ module cpr_out_stage
     write_entry[QUEUE_TAG+1] <= write_pointer[FIFO_AW-1:0];
     for (int k = QUEUE_TAG + 2; k <= POST_TAG; k++)
       write_entry[k] <= write_entry[k - 1];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drop_sticky <= 1'b0;
-      drop_count  <= '0;
-    end else if (drop_tag[POST_TAG]) begin
-      drop_sticky <= 1'b1;
-      if (clear_drop)
-        drop_count <= RING_DATA_W'(1);
-      else if (drop_count != '1)
-        drop_count <= drop_count + 1'b1;
-    end else if (clear_drop) begin
-      drop_sticky <= 1'b0;
-      drop_count  <= '0;
-    end
   end
 
   // ===========================================================================
@@ -345,15 +333,17 @@ module cpr_out_stage
   // Drain status
   // ===========================================================================
 
+  // The loop flag covers the blocks behind the west input registers only,
+  // so a block in those registers counts here at either rate.
   logic full_rate_in_flight;
 
-  assign full_rate_in_flight = (tag_valid & !tag_rate) | (|(valid_tag & ~rate_tag[QUEUE_TAG:1]));
+  assign full_rate_in_flight = |(valid_tag & ~rate_tag[QUEUE_TAG:1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       drain_busy <= 1'b1;
     else
-      drain_busy <= loop_busy | full_rate_in_flight | (write_pointer != commit_pointer);
+      drain_busy <= tag_valid | loop_busy | full_rate_in_flight | (write_pointer != commit_pointer);
   end
 
 endmodule

@@ -23,7 +23,8 @@ module cpr_pwr_ctrl
   input  logic               test_mode,
   input  logic               drain_busy,
   input  logic               clear_fault,
-  output logic               upper_open,
+  output logic               upper_open_next,
+  output logic               rail_fault_next,
   output logic               upper_iso_n,
   output logic               upper_clock_enable,
   output logic               upper_rst_n,
@@ -274,23 +275,32 @@ module cpr_pwr_ctrl
   // ===========================================================================
 
   logic fault_start;
+  logic upper_open;
+  logic clamp_open;
 
-  assign fault_start = clamp_seen & !good_core & !rail_fault;
-  assign update_hold = upper_open & !good_core;
-  assign upper_iso_n = upper_open | test_mode;
+  assign fault_start     = clamp_seen & !good_core & !rail_fault;
+  assign rail_fault_next = ring_core_rst_n & clamp_seen & (rail_fault | !good_core);
+  assign upper_open_next = ring_core_rst_n & clamp_seen & good_core & !rail_fault;
+  assign update_hold     = upper_open & !good_core;
+  assign upper_iso_n     = clamp_open | test_mode;
 
   // The latch ignores the core reset. It clears only once the ring has
   // withdrawn its clamp request, so lanes return through the full sequence.
+  // The next values carry the ring reset, because the output stage keeps
+  // its own copies of both registers in the east strip. The clamps of the
+  // west column take a copy of the clamps-open register apart from the one
+  // that the datapath masks use, to keep each net short.
   always_ff @(posedge clk) begin
-    if (!ring_core_rst_n) begin
-      rail_fault         <= 1'b0;
-      upper_open         <= 1'b0;
+    rail_fault <= rail_fault_next;
+    upper_open <= upper_open_next;
+    clamp_open <= upper_open_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ring_core_rst_n)
       upper_clock_enable <= 1'b0;
-    end else begin
-      rail_fault         <= clamp_seen & (rail_fault | !good_core);
-      upper_open         <= clamp_seen & good_core & !rail_fault;
+    else
       upper_clock_enable <= clock_seen & !rail_fault & !fault_start;
-    end
   end
 
   always_ff @(posedge clk)

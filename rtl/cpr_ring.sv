@@ -35,9 +35,8 @@ module cpr_ring
   output logic [SETTING_W-1:0]   p_init,
   output logic [SETTING_W-1:0]   drift_init,
 
-  input  logic                   drop_sticky,
-  input  logic [RING_DATA_W-1:0] drop_count,
-  output logic                   clear_drop,
+  input  logic                   drop_next,
+  output logic                   drop_sticky,
   input  logic                   fault_sticky,
   output logic                   clear_fault,
   input  logic                   log_frozen,
@@ -493,6 +492,8 @@ module cpr_ring
   logic                   core_start;
   logic                   reset_during;
   logic                   load_settings;
+  logic                   clear_drop;
+  logic [RING_DATA_W-1:0] drop_count;
 
   cpr_sync u_request_sync (
     .clk      (clk),
@@ -546,6 +547,39 @@ module cpr_ring
         hold_data   <= trace_data;
         hold_error  <= trace_error | reset_during | !core_rst_n;
       end
+    end
+  end
+
+  // ===========================================================================
+  // Drop counter
+  // ===========================================================================
+
+  // The drop is recorded when the dropped block would have left the EKF, so
+  // that it is the last block in the history log. A drop in the same cycle
+  // as a clear is counted after the clear. The counter sits beside the ring
+  // node and the history, and only the drop tag comes from the output stage.
+  logic drop_recorded;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      drop_recorded <= 1'b0;
+    else
+      drop_recorded <= drop_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      drop_sticky <= 1'b0;
+      drop_count  <= '0;
+    end else if (drop_recorded) begin
+      drop_sticky <= 1'b1;
+      if (clear_drop)
+        drop_count <= RING_DATA_W'(1);
+      else if (drop_count != '1)
+        drop_count <= drop_count + 1'b1;
+    end else if (clear_drop) begin
+      drop_sticky <= 1'b0;
+      drop_count  <= '0;
     end
   end
 

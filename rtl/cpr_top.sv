@@ -230,6 +230,8 @@ module cpr_top
   logic [NOISE_W-1:0]                 post_noise;
   logic signed [POST_INN_W-1:0]       post_inn_phase;
   logic signed [GAIN_W-1:0]           post_inn_gain;
+  logic [GAIN_W-1:0]                  log_gain;
+  logic [NOISE_W-1:0]                 log_noise;
   logic                               loop_busy;
 
   cpr_ekf_state u_ekf_state (
@@ -265,6 +267,8 @@ module cpr_top
     .post_noise      (post_noise),
     .post_inn_phase  (post_inn_phase),
     .post_inn_gain   (post_inn_gain),
+    .log_gain        (log_gain),
+    .log_noise       (log_noise),
     .loop_busy       (loop_busy)
   );
 
@@ -278,9 +282,8 @@ module cpr_top
   logic                   sequencer_transfer;
   logic                   sequencer_transfer_done;
   logic [POWER_W-1:0]     power_state;
+  logic                   drop_next;
   logic                   drop_sticky;
-  logic [RING_DATA_W-1:0] drop_count;
-  logic                   clear_drop;
   logic                   fault_sticky;
   logic                   clear_fault;
   logic                   log_frozen;
@@ -316,9 +319,8 @@ module cpr_top
     .r_floor                 (r_floor),
     .p_init                  (p_init),
     .drift_init              (drift_init),
+    .drop_next               (drop_next),
     .drop_sticky             (drop_sticky),
-    .drop_count              (drop_count),
-    .clear_drop              (clear_drop),
     .fault_sticky            (fault_sticky),
     .clear_fault             (clear_fault),
     .log_frozen              (log_frozen),
@@ -335,7 +337,8 @@ module cpr_top
   // ===========================================================================
 
   logic drain_busy;
-  logic upper_open;
+  logic upper_open_next;
+  logic rail_fault_next;
   logic upper_iso_n;
   logic upper_clock_enable;
   logic upper_rst_n;
@@ -357,7 +360,8 @@ module cpr_top
     .test_mode               (test_mode),
     .drain_busy              (drain_busy),
     .clear_fault             (clear_fault),
-    .upper_open              (upper_open),
+    .upper_open_next         (upper_open_next),
+    .rail_fault_next         (rail_fault_next),
     .upper_iso_n             (upper_iso_n),
     .upper_clock_enable      (upper_clock_enable),
     .upper_rst_n             (upper_rst_n),
@@ -384,6 +388,21 @@ module cpr_top
   logic [LANE_W-1:0]        data_raw     [LANES];
   logic [LANE_CHAINS-1:0]   scan_raw     [LANES];
   logic [LANE_CHAINS-1:0]   scan_clamped [LANES];
+
+  // The write slot drives pins on the lanes' west edge, so it is kept here
+  // in the west column rather than with the read slot in the output stage.
+  // Both count every cycle from the core reset and stay 12 apart.
+  logic [DL_AW:0] write_slot;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      write_slot <= '0;
+    else
+      write_slot <= write_slot + 1'b1;
+  end
+
+  assign dl_wbank = write_slot[0];
+  assign dl_waddr = write_slot[DL_AW:1];
 
   cpr_clock_gate u_lane2_clock_gate (
     .clk         (clk),
@@ -516,6 +535,12 @@ module cpr_top
   // ===========================================================================
 
   logic [INN_BITS-1:0] lane_inn [LANES];
+  logic                data_open;
+  logic                data_iso_n;
+
+  // The data clamps sit in the east strip and take their enable from a
+  // register of the output stage, not from power control.
+  assign data_iso_n = data_open | test_mode;
 
   for (genvar l = 0; l < 2; l++) begin : g_always_on
     assign lane_inn[l]                   = inn_raw[l];
@@ -535,7 +560,7 @@ module cpr_top
     for (genvar b = 0; b < LANE_W; b++) begin : g_data_clamp
       cpr_iso_and u_clamp (
         .data_in  (data_raw[l][b]),
-        .iso_n    (upper_iso_n),
+        .iso_n    (data_iso_n),
         .data_out (lane_data[l*LANE_W + b])
       );
     end
@@ -567,37 +592,34 @@ module cpr_top
   logic block_rate;
 
   cpr_out_stage u_out_stage (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .tag_valid      (tag_valid),
-    .tag_rate       (tag_rate),
-    .lane_inn_valid (lane_inn_valid),
-    .lane_data      (lane_data),
-    .post_gain      (post_gain),
-    .post_noise     (post_noise),
-    .loop_busy      (loop_busy),
-    .upper_open     (upper_open),
-    .rail_fault     (rail_fault),
-    .clear_drop     (clear_drop),
-    .ctl_dl_wbank   (dl_wbank),
-    .ctl_dl_waddr   (dl_waddr),
-    .ctl_dl_rbank   (dl_rbank),
-    .ctl_dl_raddr   (dl_raddr),
-    .ctl_dl_re      (dl_re),
-    .ctl_fifo_we    (fifo_we),
-    .ctl_fifo_waddr (fifo_waddr),
-    .ctl_fifo_raddr (fifo_raddr),
-    .dm_valid       (dm_valid),
-    .dm_ready       (dm_ready),
-    .dm_data        (dm_data),
-    .dm_lanes       (dm_lanes),
-    .dm_gain        (dm_gain),
-    .dm_noise_var   (dm_noise_var),
-    .block_rate     (block_rate),
-    .drain_busy     (drain_busy),
-    .drop_sticky    (drop_sticky),
-    .drop_count     (drop_count)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .tag_valid       (tag_valid),
+    .tag_rate        (tag_rate),
+    .lane_inn_valid  (lane_inn_valid),
+    .lane_data       (lane_data),
+    .post_gain       (post_gain),
+    .post_noise      (post_noise),
+    .loop_busy       (loop_busy),
+    .upper_open_next (upper_open_next),
+    .rail_fault_next (rail_fault_next),
+    .data_open       (data_open),
+    .ctl_dl_rbank    (dl_rbank),
+    .ctl_dl_raddr    (dl_raddr),
+    .ctl_dl_re       (dl_re),
+    .ctl_fifo_we     (fifo_we),
+    .ctl_fifo_waddr  (fifo_waddr),
+    .ctl_fifo_raddr  (fifo_raddr),
+    .dm_valid        (dm_valid),
+    .dm_ready        (dm_ready),
+    .dm_data         (dm_data),
+    .dm_lanes        (dm_lanes),
+    .dm_gain         (dm_gain),
+    .dm_noise_var    (dm_noise_var),
+    .block_rate      (block_rate),
+    .drain_busy      (drain_busy),
+    .drop_next       (drop_next)
   );
 
   // ===========================================================================
@@ -611,8 +633,8 @@ module cpr_top
     .post_lanes     (post_lanes),
     .post_phase     (post_phase),
     .post_drift     (post_drift),
-    .post_gain      (post_gain),
-    .post_noise     (post_noise),
+    .post_gain      (log_gain),
+    .post_noise     (log_noise),
     .post_inn_phase (post_inn_phase),
     .post_inn_gain  (post_inn_gain),
     .block_rate     (block_rate),
