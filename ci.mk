@@ -118,13 +118,16 @@ equivalence-check-bad: build/cpr_lane/synth.v
 # Isolation of the switched lanes
 # ===========================================================================
 
-ci-isolation: build/cpr_top/synth.v build/cpr_lane/abstract.done
-	python3 scripts/check_isolation.py --netlist build/cpr_top/synth.v --block-lef build/cpr_lane/cpr_lane.lef
+# The routed netlist must keep each clamp as a cell of its own, with nothing
+# between the lane's pin and the clamp.
+ci-isolation: build/cpr_top/synth.v build/cpr_top/final.odb build/cpr_lane/abstract.done
+	python3 scripts/check_isolation.py --strict --netlist build/cpr_top/synth.v --block-lef build/cpr_lane/cpr_lane.lef
+	python3 scripts/check_isolation.py --strict --netlist build/cpr_top/final.v --block-lef build/cpr_lane/cpr_lane.lef
 
 # The check must fail this hand-made netlist, so this target passes only
 # when it does.
 isolation-check-bad:
-	@if python3 scripts/check_isolation.py --netlist tests/cases/bad_isolation.v \
+	@if python3 scripts/check_isolation.py --strict --netlist tests/cases/bad_isolation.v \
 	    --block-lef tests/cases/bad_isolation.lef --switched u_lane2; then \
 	  echo "the isolation check passed tests/cases/bad_isolation.v"; exit 1; \
 	else \

@@ -16,6 +16,31 @@ read_timing $::env(SDC_FILE)
 set_opt_config -keep_sizing_vt 1 -default_max_fanout $::env(MAX_FANOUT)
 
 # ===========================================================================
+# Clamps
+# ===========================================================================
+
+# Clamps and the nets from the switched lanes into them stay as built.
+# Repair had merged clamps into the gates behind them and put always-on
+# buffers on nets that are unknown while their rail is off.
+if {[info exists ::env(KEEP_CELLS)]} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $::env(KEEP_CELLS) {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setDoNotTouch 1
+        set net [[$inst findITerm $::env(KEEP_CELL_INPUT)] getNet]
+        if {$net ne "NULL"} {
+          $net setDoNotTouch 1
+        }
+        incr kept
+        break
+      }
+    }
+  }
+  puts "place: $kept clamps and their inputs kept"
+}
+
+# ===========================================================================
 # Regions
 # ===========================================================================
 

@@ -94,6 +94,7 @@ def main():
     parser.add_argument("--clamp", default="*u_clamp.u_cell")
     parser.add_argument("--clamp-input", default="A")
     parser.add_argument("--clamp-enable", default="B")
+    parser.add_argument("--strict", action="store_true", help="fail on any cell between a lane pin and its clamp")
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.block_lef, arguments.block)
@@ -155,6 +156,8 @@ def main():
                             continue
                         if any(fnmatch.fnmatchcase(load_master, pattern) for pattern in PASS_CELLS):
                             passes += 1
+                            if arguments.strict:
+                                problems.append(f"{port} passes {name} ({load_master}) before its clamp")
                             for out_pin in ("Y",):
                                 front.extend(load_pins.get(out_pin, []))
                             continue
