@@ -1053,13 +1053,24 @@ region. The main sizes are listed below. Lane and SRAM sizes are at N = 10.
 ====================== ===================== ===============================
 Item                   Size                  Origin
 ====================== ===================== ===============================
-lane strip             360.18 x 46.98 um     174 rows, just above the SRAM
+die                    467.32 x 202.50 um    run r29 onwards
+lane strip             383.08 x 46.98 um     174 rows, just above the SRAM
 delay-line SRAM        33.25 x 46.80 um      64 x 320, kit height
 SRAM channel           60 um                 FIFO and delay-line logic
-channel between lanes  4.05 um               limit 12 um
-west column            45 um                 input and feedback registers
-east strip             15 um                 clamps, skid buffer, ports
+channel between lanes  4.86 um               limit 12 um, track grid
+west column            62.21 um              input and feedback registers
+east strip             22.03 um              clamps, skid buffer, ports
 ====================== ===================== ===============================
+
+Lanes and SRAMs stand on multiples of 0.432 um in x and 2.16 um in y, the
+least common multiples of the site and the M5 pitch and of the row and the
+M4 pitch, so that their M4 pins lie on the top's tracks. The channels hold
+no rows. A net between the west column and the east strip therefore runs
+about 400 um in a channel with no repeater, so every such signal leaves a
+register and reaches one, and a register with loads on both sides has a
+copy on each side. The wider column and strip keep the top's logic at
+about 60% of their rows and leave the top's own core about 37% full, below
+the 63% of the plan.
 
 The west column holds the input registers along the west edge, the
 feedback registers at its middle, the EKF in its centre with the two
