@@ -1090,6 +1090,9 @@ module cpr_tb;
       if (power[0] && (power[2] || power[3] || power[4])) begin
         fail($sformatf("POWER %h: pwr_sw_iso high while lanes 2 and 3 are still active", power));
       end
+      if (!power[0] && !power[5]) begin
+        fail($sformatf("POWER %h: busy clear before the sequence to half rate raised pwr_sw_iso", power));
+      end
     end
     if ((power & 16'hFFFD) !== POWER_HALF) begin
       fail($sformatf("POWER %h after the sequence to half rate", power));
@@ -1116,6 +1119,9 @@ module cpr_tb;
     dipped = 1'b0;
     while ((power[5] || power[7] || !power[2]) && ring_period_count - start < 3 * UP_WAIT_RING) begin
       ring_read(REG_POWER, power);
+      if ((!power[2] || power[7]) && !power[5]) begin
+        fail($sformatf("POWER %h: busy clear before the return to full rate ended", power));
+      end
       if (power[2] && open_period < 0) begin
         open_period = ring_period_count;
         stable_from = (good_rise_period > start) ? good_rise_period : start;
@@ -1709,9 +1715,21 @@ module cpr_tb;
       end
     end
 
-    // Register widths
+    // Settings read back
+    // Each setting gets its own value, none of them its reset value, so
+    // a write that misses its register or lands in another one shows.
+    ring_write(REG_Q_PHASE, 16'h1357);
+    ring_write(REG_Q_DRIFT, 16'h2468);
     ring_write(REG_Q_GAIN, 16'h1234);
+    ring_write(REG_R_FLOOR, 16'h369C);
+    ring_write(REG_P_INIT, 16'h48AD);
+    expect_register(REG_Q_PHASE, 16'h1357, 16'hFFFF, "Q_PHASE");
+    expect_register(REG_Q_DRIFT, 16'h2468, 16'hFFFF, "Q_DRIFT");
     expect_register(REG_Q_GAIN, 16'h1234, 16'hFFFF, "Q_GAIN");
+    expect_register(REG_R_FLOOR, 16'h369C, 16'hFFFF, "R_FLOOR");
+    expect_register(REG_P_INIT, 16'h48AD, 16'hFFFF, "P_INIT");
+
+    // Register widths
     ring_write(REG_TRACE_ADDR, 16'hFFFF);
     expect_register(REG_TRACE_ADDR, 16'h07FF, 16'hFFFF, "TRACE_ADDR field width");
     expect_register(REG_CONTROL, 16'h0003, 16'hFFFF, "CONTROL");

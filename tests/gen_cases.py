@@ -70,6 +70,11 @@ RESET_SETTINGS = {"q_phase": 0x0040, "q_drift": 0x0001, "q_gain": 0x0010,
 # One DRIFT_INIT LSB is 16 phase units per block
 PRESET_UNITS = 16
 
+# Until the first update returns, block k of a segment is derotated at
+# exactly k times the preset. At these presets block 4 meets a carry pattern
+# in the position adders of lane 0 that random traffic seldom reaches.
+CARRY_PRESETS = (-1367, -2734)
+
 
 def field(value, low, width):
     return (int(value) & ((1 << width) - 1)) << low
@@ -321,6 +326,17 @@ def run_loop():
     plan.idle(40)
     plan.blocks(channel, 300)
     plan.idle(DRAIN)
+
+    # Phase carries
+    for preset in CARRY_PRESETS:
+        offset_hz = preset * PRESET_UNITS / PHASE_MOD * 1.175e9
+        settings = tracking_settings()
+        settings["drift_init"] = preset & 0xFFFF
+        plan.configure(settings, 0)
+        plan.segment()
+        plan.idle(8)
+        plan.blocks(stream(12, offset_hz=offset_hz), 24)
+        plan.idle(DRAIN)
     return plan
 
 
