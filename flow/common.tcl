@@ -84,6 +84,11 @@ proc corner_libs {corner} {
 
 proc read_timing {sdc} {
   read_sdc $sdc
+  # The mission constraints hold scan_en by case analysis, which leaves its
+  # tree with no slew to repair, while sign-off judges that slew in every mode.
+  if {[info exists ::env(FLOW_FREE_PORTS)]} {
+    unset_case_analysis [get_ports $::env(FLOW_FREE_PORTS)]
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -16,31 +16,6 @@ read_timing $::env(SDC_FILE)
 set_opt_config -keep_sizing_vt 1 -default_max_fanout $::env(MAX_FANOUT)
 
 # ===========================================================================
-# Clamps
-# ===========================================================================
-
-# Clamps and the nets from the switched lanes into them stay as built.
-# Repair had merged clamps into the gates behind them and put always-on
-# buffers on nets that are unknown while their rail is off.
-if {[info exists ::env(KEEP_CELLS)]} {
-  set kept 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach pattern $::env(KEEP_CELLS) {
-      if {[string match $pattern [$inst getName]]} {
-        $inst setDoNotTouch 1
-        set net [[$inst findITerm $::env(KEEP_CELL_INPUT)] getNet]
-        if {$net ne "NULL"} {
-          $net setDoNotTouch 1
-        }
-        incr kept
-        break
-      }
-    }
-  }
-  puts "place: $kept clamps and their inputs kept"
-}
-
-# ===========================================================================
 # Regions
 # ===========================================================================
 
@@ -301,10 +276,32 @@ if {[info exists ::env(LONG_NET_SPAN)]} {
 # Every switching port gets its own buffer, as sign-off asks
 buffer_ports -inputs -outputs
 
-estimate_parasitics -placement
+# Clamps and the nets from the switched lanes into them stay as built from
+# here on. Repair had merged clamps into the gates behind them and put
+# always-on buffers on nets that are unknown while their rail is off. The
+# port buffers come first, since a kept clamp that drives a port would
+# keep it from its buffer.
+if {[info exists ::env(KEEP_CELLS)]} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $::env(KEEP_CELLS) {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setDoNotTouch 1
+        set net [[$inst findITerm $::env(KEEP_CELL_INPUT)] getNet]
+        if {$net ne "NULL"} {
+          $net setDoNotTouch 1
+        }
+        incr kept
+        break
+      }
+    }
+  }
+  puts "place: $kept clamps and their inputs kept"
+}
 
-# scan_en is a constant in the mission mode, and its tree would keep all
-# its loads, but sign-off judges its slew in every mode
+# Ports held by case analysis get their trees repaired too, because sign-off
+# judges their slew in every mode
+estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 
