@@ -126,7 +126,7 @@ reason = "an outside pin from the board regulator, synchronized into ring_clk an
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_history.log_frozen", "u_out_stage.drain_busy", "u_out_stage.drop_sticky",
+from   = ["u_history.log_frozen", "u_out_stage.drain_busy", "u_ring.drop_sticky",
           "u_pwr_ctrl.clamp_request", "u_pwr_ctrl.clock_request", "u_pwr_ctrl.release_request",
           "u_pwr_ctrl.fault_sticky", "u_pwr_ctrl.rail_fault",
           "u_ring.accept_enable", "u_ring.acknowledge", "u_ring.transfer_request"]
@@ -142,7 +142,7 @@ scheme = "qualified"
 from   = ["u_ring.transfer_command", "u_ring.transfer_rate_half", "u_ring.transfer_rate_update",
           "u_ring.control_register", "u_ring.q_phase_register", "u_ring.q_drift_register",
           "u_ring.q_gain_register", "u_ring.r_floor_register", "u_ring.p_init_register",
-          "u_ring.access_data", "u_ring.trace_address_register"]
+          "u_ring.access_data", "u_ring.trace_address_register", "u_ring.drift_init_register"]
 reason = "ring registers held still while the core loads them under the synchronized transfer request"
 
 [[crossing]]
