@@ -29,3 +29,7 @@ r26,2026-12-24,cpr_top,place,-445.9,-42298.7,-6.5,,,,,,64728b4-dirty
 r27,2026-12-24,cpr_top,place,-309.2,-101701.3,-6.4,,,,,,642424a
 r28,2026-12-24,cpr_top,route,,,,0,,,,,642424a
 r29,2026-12-24,cpr_top,final,-239.4,-34475.6,6.1,0,0,66031,8927,46.2,a089243
+r30,2026-12-24,cpr_lane,signoff,26.5,0.0,13.3,0,0,,,,039dc26-dirty
+r31,2026-12-24,cpr_lane,final,19.1,0.0,13.5,0,0,60354,8448,64.5,d5c428a
+r32,2026-12-24,cpr_top,final,5.4,0.0,9.2,0,0,66263,9081,46.9,d5c428a
+r33,2026-12-24,cpr_top,final,-7.2,-1147.6,11.7,0,0,72927,9672,49.5,845df06

@@ -49,7 +49,8 @@ def main():
         for side, figure in (("setup", "wns_ps"), ("hold", "hold_ps")):
             slack = float(values.get(figure, "nan"))
             key = f"{arguments.level}:slack:{side}/{mode}/slow"
-            listed = [row for row in pending if fnmatch.fnmatchcase(key, row)]
+            # A row names a check, such as cpr_top:slack, or a part of it
+            listed = [row for row in pending if fnmatch.fnmatchcase(key, row) or key.startswith(row + ":")]
             if slack >= 0:
                 verdict = "PASS"
                 passed += 1
