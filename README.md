@@ -18,60 +18,77 @@ the top (`cpr_top`). Lanes 2 and 3 sit on the switched rail `VDD_SW` behind
 clamps in the always-on top. N is 10, so the design takes 40 symbols per
 cycle (47 GBd).
 
-![Routed lane partition, run r20](runs/cpr_lane_route.png)
+![Routed top with its four lanes, run r33](runs/cpr_top_route.png)
 
-The design is **not signed off**. The lane is routed with no router
-violation but misses setup, and the top is floorplanned with its two-rail
-grid but not routed. The table below gives each target against its latest
-measured figure.
+The design is **not signed off**. Both levels are routed with no router
+violation, and both levels' synthesized and routed netlists are proved equal
+to the RTL. The lane meets setup and hold. The top misses setup by 7.2 ps on
+two port paths. The lane's whole sign-off run (r31) passes every check but
+three: its power and drop checks stop on a locked limit that names the SRAM
+of N = 8, its control mutants are one short of the bar, and its scan-enable
+slew, which the flow now repairs. The top's whole run (r32, on the layout
+before the last flow changes) passed timing constraints, clocks, power, drop
+at the bump sites, LVS, equivalence, routing and the bench, and failed
+slack, crossings and electrical limits, which the flow and configuration
+changes since then address; its DRC did not finish. Whole runs of both
+levels on the present layouts were under way when these figures were taken.
+The figures come from the tree committed as f063513 unless a run is named
+(`runs/runs.csv`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.851 ns | lane routed WNS -165.4 ps (N = 10); top placed WNS -112.0 ps (N = 8) | r20, r16 |
-| Placed WNS, each level | -43 ps or better | lane +26.9 ps (N = 8); top -112.0 ps (N = 8) | r02, r16 |
-| Hold, slow and fast | 8 ps uncertainty met | lane +7.6 ps after routing | r20 |
-| Loop latency | 16 cycles | 15 cycles in the RTL (bench `test=loop`) | bench |
-| Throughput | 4N symbols per cycle | 32.0 at N = 8 (bench `test=workload`, before the bench regressed) | bench |
-| Lane utilization | about 63% | 64.8% | r20 |
-| Top utilization | about 63% | 47.5% (N = 8) | r16 |
-| SLVT share | at most 25% | lane 10.6%, top 13.7% placed (N = 8) | r02, r16 |
-| Channels between lanes | at most 12 um | 4.05 um | r16 |
-| Static IR drop, lane | 0.4% of supply | 2.61 mV (0.37%), estimate at the floorplan | r19 |
-| Static IR drop, top | 2.0% of supply | not measured; floorplan estimate up to 19.4 mV at taps | r21 |
-| Whole-design cells | about 290,000 | 192,238 synthesized at N = 8; N raised to 10 | r08 |
-| Isolation netlist check | no path around a clamp | not run yet | |
-| Four-state run with lanes 2 and 3 unknown | no always-on output unknown | not run yet | |
-
-The figures of runs r17 to r22 come from the working tree that was
-committed as 3602061, and those of runs r01 to r16 from the tree committed
-as 782e775 and 0754af5. Each run has its record under `runs/`, and
-`runs/runs.csv` lists them all.
+| Core clock, slow corner | 0.851 ns | lane +18.5 ps, top -7.2 ps on port paths (flow report) | r34, r33 |
+| Hold, fast corner | met with 8 ps uncertainty | lane +14.6 ps, top +11.7 ps | r34, r33 |
+| Flat timing, top with four lanes | met | setup -0.5 ps at 3 ends, hold met | r33 |
+| Loop latency | 16 cycles | 15 cycles (bench `test=loop`) | bench |
+| Throughput | 4N symbols per cycle | 40 (bench `test=workload`) | bench |
+| Lane utilization | about 63% | 64.1% routed | r34 |
+| Top utilization | about 63% | 49.5% of its own core routed | r33 |
+| Die | about 2:1 | 467.3 x 202.5 um (2.3:1) | r33 |
+| SLVT share | at most 25% | lane 7.7%, top 11.1% | r34, r33 |
+| Channels between lanes | at most 12 um | 4.86 um | r33 |
+| Static drop, top | 2.0% | pass at the bump sites (sign-off) | r32 |
+| Whole-design cells | about 290,000 | 255,047 synthesized (4 x 52,569 + 44,771) at N = 10 | r31, r32 |
+| Mutants | 26 of 30, 14 of 20 control | top 26 and 19; lane 28 and 13 | bench |
+| Coverage | 90% of lines and branches | pass at both levels | r31, r32 |
+| Equivalence | proved | lane and top, synthesized and routed | make equivalence |
+| Isolation | no path around a clamp | 770 lane outputs, each straight into its clamp | make ci |
+| Four-state runs | no always-on output unknown | isolation, control and rail-fault runs pass | make four-state |
+| Scan shift | every chain flushes | 8 lane chains, 41 top chains | make scan-shift |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface and review documents in `doc/`, with the bit-exact
   reference model in `model/` and its closed-loop runs.
-- RTL of every unit at full size, with the SRAMs, clock gates, synchronizers
-  and clamps behind their wrappers, lint-clean at N = 10.
-- The lane from RTL to a routed, router-clean database, GDS and per-corner
-  views, with its own grid and clock tree.
-- Constraints for every mode at each level, the UPF, the sign-off
-  configuration and CI.
+- RTL of every unit at N = 10. All ten bench runs match the model, in 7 s
+  of simulation.
+- Both levels from RTL to routed databases, merged GDS and the lane's views,
+  with their clock trees, the two-rail grid and a repair stage on the routed
+  database. The west column and the east strip of the top meet only through
+  registers, and the top's placement keeps each side's logic off the lanes.
+- The project's own checks: equivalence of every netlist, isolation of lanes
+  2 and 3, the four-state runs, scan shift through every chain, flat timing,
+  and the floorplan check. CI runs them all from a clean clone.
 
 Open (each listed in `signoff/pending`):
-- The testbench passes 2 of its 10 runs. The other 8 part from the model by
-  one LSB at the first load of new Kalman gains, in the full top only. The
-  datapath units with the four lanes match the model in a unit run, so the
-  cause lies between the top's integration and the bench's alignment.
-- Lane setup at N = 10 (phase of each position) and top setup (EKF logic
-  depth, lane-crossing wires once the channel rows were removed).
-- Equivalence of the last netlist against the RTL: CI's step calls a
-  `make equivalence` target that is not written yet, so it fails.
-- Top routing, GDS, views, sign-off of either level, scan shift simulation,
-  the isolation checks, flat timing and IR drop at the bump sites.
-- From reset the loop acquires a frequency offset of about 2 MHz, not 3 MHz.
-  The bench runs at 100 MHz offsets are judged bit-exact only.
+- The lane's power and drop checks stop because the locked limits give power
+  to the 64 x 256 SRAM of N = 8, while the lane holds a 64 x 320 SRAM at
+  N = 10.
+- The lane's control mutants: 13 of 20 caught, 14 needed. The survivors
+  change nothing at the ports, as `tb/README.rst` explains for each.
+- The top misses setup by 7.2 ps on the `dm_ready` and `eq_data` port paths,
+  and 21 pins on nets across the lanes are at or over the slew and load
+  limits after repair.
+- The top's own core is 49.5% full, not 63%, because its sides were widened
+  to keep its logic off the lanes.
+- At N = 10 the closed-loop model loses lock on one seed with no offset.
+- A block sent in the cycle before the settings transfer that starts
+  acceptance after a core reset is tagged with the rate before the transfer;
+  the bench's runs start with idle cycles and do not reach it.
+- The bench does not check the block in flight when the rail falls, so one
+  top mutant of the power control survives there.
+- RTL freeze is not declared.
 
 ## Building and testing
 
@@ -90,13 +107,19 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make place` | both levels synthesized, floorplanned and placed |
-| `make route gds abstract` | routed databases, GDS and the lane's views |
+| `make final gds abstract` | routed databases, GDS and the lane's views |
+| `make signoff` | every level rebuilt, signed off lane first, and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty, netlists, parasitics, SDC and UPF in `build/handoff` |
+| `make equivalence` | each level's synthesized and routed netlist proved equal to the RTL |
+| `make flat-timing` | the routed top with its four lanes, each mode and corner |
+| `make four-state` | four-state isolation, control and rail-fault runs |
+| `make scan-shift` | every scan chain of both routed netlists shifted |
 | `make pictures` | layout pictures |
 | `make macros` | the generated delay-line SRAM views |
 | `make lint` | RTL lint |
 
-Sign-off is run per level, for example
-`signoff run signoff/cpr_lane.toml --out build/signoff/cpr_lane`.
+Sign-off is run per level, lane first, for example
+`signoff run signoff/cpr_lane.toml`, which writes to `build/signoff/cpr_lane`.
 
 ## Layout of the repository
 
