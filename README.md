@@ -22,23 +22,20 @@ cycle (47 GBd).
 
 The design is **not signed off**. Both levels are routed with no router
 violation, and both levels' synthesized and routed netlists are proved equal
-to the RTL. The lane meets setup and hold. The top misses setup by 7.2 ps on
-two port paths. The lane's whole sign-off run (r31) passes every check but
-three: its power and drop checks stop on a locked limit that names the SRAM
-of N = 8, its control mutants are one short of the bar, and its scan-enable
-slew, which the flow now repairs. The top's whole run (r32, on the layout
-before the last flow changes) passed timing constraints, clocks, power, drop
-at the bump sites, LVS, equivalence, routing and the bench, and failed
-slack, crossings and electrical limits, which the flow and configuration
-changes since then address; its DRC did not finish. Whole runs of both
-levels on the present layouts were under way when these figures were taken.
-The figures come from the tree committed as f063513 unless a run is named
-(`runs/runs.csv`).
+to the RTL. The lane's whole sign-off run (r35) passes timing, electrical
+limits, DRC, LVS, equivalence, coverage, the gate-level runs and the bench;
+its power and drop checks stop on a locked limit that names the SRAM of
+N = 8, and its control mutants are one short of the bar. The top's whole run
+(r36) passes power, drop at the bump sites, LVS, equivalence, routing,
+coverage and the bench, and misses setup and hold on its port paths, the
+slew of nets that cross the lanes, and a reset crossing check in the half
+mode. The figures come from the tree committed as 6e8a3b2 unless a run is
+named (`runs/runs.csv`, `runs/signoff.csv`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.851 ns | lane +18.5 ps, top -7.2 ps on port paths (flow report) | r34, r33 |
-| Hold, fast corner | met with 8 ps uncertainty | lane +14.6 ps, top +11.7 ps | r34, r33 |
+| Core clock, slow corner | 0.851 ns | lane +26.1 ps signed off; top -17.0 ps at 834 ends on `eq_data` inputs (sign-off), -7.2 ps in the flow's report | r35, r36 |
+| Hold, fast corner | met with 8 ps uncertainty | lane met (sign-off); top -73.4 ps at 1,733 ends from `dm_ready` (sign-off), +11.7 ps in the flow's report | r35, r36 |
 | Flat timing, top with four lanes | met | setup -0.5 ps at 3 ends, hold met | r33 |
 | Loop latency | 16 cycles | 15 cycles (bench `test=loop`) | bench |
 | Throughput | 4N symbols per cycle | 40 (bench `test=workload`) | bench |
@@ -77,9 +74,13 @@ Open (each listed in `signoff/pending`):
   N = 10.
 - The lane's control mutants: 13 of 20 caught, 14 needed. The survivors
   change nothing at the ports, as `tb/README.rst` explains for each.
-- The top misses setup by 7.2 ps on the `dm_ready` and `eq_data` port paths,
-  and 21 pins on nets across the lanes are at or over the slew and load
-  limits after repair.
+- The top misses setup by 17.0 ps on the `eq_data` input paths and hold by
+  73.4 ps from `dm_ready` at the fast corner, in sign-off's reading of the
+  port budgets against the clock tree, which the flow's own report does not
+  share. 50 pins on nets across the lanes are over the slew limit, because
+  the channels hold no row for a repeater.
+- In the half mode, sign-off's reset check reads `rst_n` as reaching
+  registers around the reset synchronizer; the cause is not found yet.
 - The top's own core is 49.5% full, not 63%, because its sides were widened
   to keep its logic off the lanes.
 - At N = 10 the closed-loop model loses lock on one seed with no offset.
