@@ -27,9 +27,9 @@ limits, DRC, LVS, equivalence, coverage, the gate-level runs and the bench;
 its power and drop checks stop on a locked limit that names the SRAM of
 N = 8, and its control mutants are one short of the bar. The top's whole run
 (r36) passes power, drop at the bump sites, LVS, equivalence, routing,
-coverage and the bench, and misses setup and hold on its port paths, the
-slew of nets that cross the lanes, and a reset crossing check in the half
-mode. The figures come from the tree committed as 6e8a3b2 unless a run is
+coverage, the gate-level runs and the bench, and misses setup and hold on
+its port paths, the skew of its port registers, the slew of nets that cross
+the lanes, and a reset crossing check in the half mode. The figures come from the tree committed as 6e8a3b2 unless a run is
 named (`runs/runs.csv`, `runs/signoff.csv`).
 
 | Target | Limit | Measured | Run |
@@ -79,6 +79,8 @@ Open (each listed in `signoff/pending`):
   port budgets against the clock tree, which the flow's own report does not
   share. 50 pins on nets across the lanes are over the slew limit, because
   the channels hold no row for a repeater.
+- The clock reaches the top's port registers over a spread of 92 ps against
+  42.6 ps, the east strip's output registers later than the west column's.
 - In the half mode, sign-off's reset check reads `rst_n` as reaching
   registers around the reset synchronizer; the cause is not found yet.
 - The top's own core is 49.5% full, not 63%, because its sides were widened
