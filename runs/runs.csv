@@ -37,3 +37,4 @@ r34,2026-12-24,cpr_lane,final,18.5,0.0,14.6,0,0,59683,8371,64.1,845df06
 r33p,2026-12-24,cpr_top,place,29.5,0.0,-6.5,,,,,,845df06
 r34p,2026-12-24,cpr_lane,place,28.2,0.0,1.6,,,,,,845df06
 r35,2026-12-24,cpr_lane,signoff,26.1,0.0,14.6,0,0,52567,8371,64.1,6e8a3b2
+r36,2026-12-24,cpr_top,signoff,-17.0,,-73.4,0,0,44765,9672,49.5,6e8a3b2

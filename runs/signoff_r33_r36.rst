@@ -64,6 +64,7 @@ be driven by larger cells or given wider wires; neither was run here.
 4 Not Checked
 =============
 
-The top's DRC and its gate-level runs had not finished when these figures
-were taken. The top's reset crossing check fails in the half mode for a
-cause not found yet.
+The top's run passed 24 checks, among them DRC, LVS, power (34.9 mW),
+drop at the bump sites, mutants, coverage and the gate-level runs. Its
+port registers are clocked over a spread of 92 ps against 42.6 ps, and its
+reset crossing check fails in the half mode for a cause not found yet.

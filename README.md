@@ -26,8 +26,9 @@ to the RTL. The lane's whole sign-off run (r35) passes timing, electrical
 limits, DRC, LVS, equivalence, coverage, the gate-level runs and the bench;
 its power and drop checks stop on a locked limit that names the SRAM of
 N = 8, and its control mutants are one short of the bar. The top's whole run
-(r36) passes power, drop at the bump sites, LVS, equivalence, routing,
-coverage, the gate-level runs and the bench, and misses setup and hold on
+(r36) passes DRC, LVS, power (34.9 mW at the workload), drop at the bump
+sites, equivalence, routing, coverage, mutants, the gate-level runs and
+the bench, and misses setup and hold on
 its port paths, the skew of its port registers, the slew of nets that cross
 the lanes, and a reset crossing check in the half mode. The figures come from the tree committed as 6e8a3b2 unless a run is
 named (`runs/runs.csv`, `runs/signoff.csv`).
