@@ -29,20 +29,20 @@ package cpr_pkg;
 
   // Position weight per rate, round(2**16 / M)
   localparam int RECIP_W    = 16;
-  localparam int RECIP_FULL = (65536 + M_FULL / 2) / M_FULL;
-  localparam int RECIP_HALF = (65536 + M_HALF / 2) / M_HALF;
+  localparam int RECIP_FULL = ((1 << RECIP_W) + M_FULL / 2) / M_FULL;
+  localparam int RECIP_HALF = ((1 << RECIP_W) + M_HALF / 2) / M_HALF;
   localparam int STEP_W     = DRIFT_W + 13;  // signed drift times weight
 
   // ===== Delay line and output =====
   localparam int DL_DEPTH   = 64;           // words per bank
-  localparam int DL_AW      = 6;
+  localparam int DL_AW      = $clog2(DL_DEPTH);
   localparam int LAG        = 9;            // delay-line lag L, odd
   localparam int FIFO_DEPTH = 8;
   localparam int FIFO_AW    = 3;
 
   // ===== History =====
   localparam int HIST_DEPTH = 256;
-  localparam int HIST_AW    = 8;
+  localparam int HIST_AW    = $clog2(HIST_DEPTH);
   localparam int HIST_W     = 64;
 
   // ===== Scan =====

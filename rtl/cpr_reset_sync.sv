@@ -20,6 +20,19 @@ module cpr_reset_sync (
   end
 
   // Scan controls the reset from its pin, so test mode bypasses the stages.
-  assign rst_out_n = test_mode ? rst_in_n : release_stages[1];
+  // The select is a kit cell: built from gates, it gained a redundant term
+  // through which the pin reached the core around the stages in mission
+  // mode, where test_mode is 0.
+  logic mission_mode;
+
+  assign mission_mode = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (mission_mode),
+    .B2 (release_stages[1]),
+    .Y  (rst_out_n)
+  );
 
 endmodule
