@@ -89,6 +89,7 @@ proc read_timing {sdc} {
   if {[info exists ::env(FLOW_FREE_PORTS)]} {
     unset_case_analysis [get_ports $::env(FLOW_FREE_PORTS)]
   }
+  run_hook timing
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -103,8 +104,41 @@ proc read_timing_with_tree {sdc estimate} {
   uplevel #0 $estimate
   set ::clock_tree_built 1
   read_sdc $sdc
+  run_hook timing
   set_propagated_clock [all_clocks]
   uplevel #0 $estimate
+}
+
+# ===========================================================================
+# Repeater channels
+# ===========================================================================
+
+# The rows kept for repeaters in each channel of REPEATER_CHANNELS, as
+# {bottom top} in database units: clear of each lane's halo and, beside a
+# switched lane, of the gap around its VDD_SW metal
+proc repeater_bands {} {
+  set bands {}
+  if {![info exists ::env(REPEATER_CHANNELS)]} {
+    return $bands
+  }
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+  set gap_y  [expr {round(([lindex $::env(PDN_LANE_HALO) 1] + $::env(PDN_RAIL_GAP) / 2.0) * $dbu)}]
+  foreach {north south} $::env(REPEATER_CHANNELS) {
+    set north_box [[$block findInst $north] getBBox]
+    set south_box [[$block findInst $south] getBBox]
+    set top    [expr {[$north_box yMin] - $halo_y}]
+    set bottom [expr {[$south_box yMax] + $halo_y}]
+    if {$north in $::env(SWITCHED_BLOCKS)} {
+      set top [expr {[$north_box yMin] - $gap_y}]
+    }
+    if {$south in $::env(SWITCHED_BLOCKS)} {
+      set bottom [expr {[$south_box yMax] + $gap_y}]
+    }
+    lappend bands [list $bottom $top]
+  }
+  return $bands
 }
 
 # ===========================================================================

@@ -75,10 +75,12 @@ source $results/floorplan_place.tcl
 # Taps
 # ===========================================================================
 
-# Rows between the lanes lie in channels under the M8 straps of one rail
-# at most, and between the switched lanes under VDD_SW, so no cell there
-# could be fed. Only their parts in the west column and the east strip are
-# kept.
+# Rows over the lanes are cut at the lanes' edges, so that only their parts
+# in the west column and the east strip remain. The channels named in
+# REPEATER_CHANNELS keep their rows whole for the repeaters of the nets and
+# the clock that cross the lanes, clear of each lane's halo and, beside a
+# switched lane, of the gap around its VDD_SW metal. The channel between
+# the switched lanes gets none, since its grid is VDD_SW.
 if {[info exists ::env(BLOCK_MASTER)]} {
   set boxes {}
   foreach inst [$block getInsts] {
@@ -90,10 +92,25 @@ if {[info exists ::env(BLOCK_MASTER)]} {
   set right  [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
   set bottom [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
   set top    [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+
+  set repeater_bands [repeater_bands]
+
   set cut 0
+  set kept 0
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] < $bottom || [$box yMax] > $top} {
+      continue
+    }
+    set in_band 0
+    foreach band $repeater_bands {
+      lassign $band band_bottom band_top
+      if {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top} {
+        set in_band 1
+      }
+    }
+    if {$in_band} {
+      incr kept
       continue
     }
     set site   [$row getSite]
@@ -115,7 +132,7 @@ if {[info exists ::env(BLOCK_MASTER)]} {
     }
     incr cut
   }
-  puts "floorplan: $cut rows cut at the lanes"
+  puts "floorplan: $cut rows cut at the lanes, $kept kept whole for repeaters"
 }
 
 tapcell \

@@ -106,6 +106,106 @@ foreach keepout $keepouts {
 }
 
 # ===========================================================================
+# Repeater channels
+# ===========================================================================
+
+# A channel of repeater rows lies under an M8 strap of one rail only. The
+# grid there ends the other rail's M7 on a sliver of M8 that is cut to the
+# rows and joins nothing. The slivers go, and that rail's M7 runs on north
+# over the always-on lane to its next M8 strap, with a via of the size
+# used between the full straps.
+proc strap_box {sbox} {
+  list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+}
+
+foreach band [repeater_bands] {
+  set m8_width [expr {round($::env(PDN_M8_WIDTH) * $dbu)}]
+  lassign $band band_bottom band_top
+  foreach name {VDD VSS} {
+    set net    [$block findNet $name]
+    set swires [$net getSWires]
+    set swire  [lindex $swires 0]
+    set sboxes [concat {*}[lmap wire $swires {$wire getWires}]]
+    set straps   {}
+    set slivers  {}
+    set stubs    {}
+    set template ""
+    foreach sbox $sboxes {
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M7"} {
+          set height [expr {[$sbox yMax] - [$sbox yMin]}]
+          if {$template eq "" || $height > $template_height} {
+            set template $via
+            set template_height $height
+          }
+        }
+        continue
+      }
+      set layer [[$sbox getTechLayer] getName]
+      if {$layer eq "M8"} {
+        if {[$sbox yMax] - [$sbox yMin] >= $m8_width} {
+          lappend straps [strap_box $sbox]
+        } elseif {[$sbox yMin] >= $band_bottom && [$sbox yMax] <= $band_top} {
+          lappend slivers $sbox
+        }
+      } elseif {$layer eq "M7" && [$sbox yMin] >= $band_bottom - $m8_width && [$sbox yMax] <= $band_top} {
+        lappend stubs $sbox
+      }
+    }
+    if {![llength $slivers]} {
+      continue
+    }
+
+    # Vias onto a sliver go with it
+    set sliver_boxes [lmap sbox $slivers {strap_box $sbox}]
+    foreach sbox $sboxes {
+      if {![$sbox isVia]} continue
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      if {"M8" ni [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]} continue
+      foreach box $sliver_boxes {
+        lassign $box left bottom right top
+        if {[$sbox xCenter] >= $left && [$sbox xCenter] <= $right &&
+            [$sbox yCenter] >= $bottom && [$sbox yCenter] <= $top} {
+          odb::dbSBox_destroy $sbox
+          break
+        }
+      }
+    }
+    foreach sbox $slivers {
+      odb::dbSBox_destroy $sbox
+    }
+
+    # The next full strap of the rail north of the channel
+    set target ""
+    foreach box $straps {
+      lassign $box left bottom right top
+      if {$bottom >= $band_top && ($target eq "" || $bottom < [lindex $target 1])} {
+        set target $box
+      }
+    }
+    if {$target eq "" || $template eq ""} {
+      error "pdn: no $name strap north of the channel at [expr {$band_top / double($dbu)}] um"
+    }
+    lassign $target strap_left strap_bottom strap_right strap_top
+    set reached 0
+    foreach sbox $stubs {
+      lassign [strap_box $sbox] left bottom right top
+      set tech_layer [$sbox getTechLayer]
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire $tech_layer $left $bottom $right $strap_top STRIPE
+      odb::dbSBox_create $swire $template [expr {($left + $right) / 2}] \
+        [expr {($strap_bottom + $strap_top) / 2}] STRIPE
+      incr reached
+    }
+    puts "pdn: $name in the channel at [expr {$band_bottom / double($dbu)}] um reaches M8 by $reached M7 straps"
+  }
+}
+
+# ===========================================================================
 # Switched rail
 # ===========================================================================
 

@@ -180,6 +180,25 @@ if {[info exists ::env(PLACE_REGIONS)]} {
 }
 
 # ===========================================================================
+# Repeater channels
+# ===========================================================================
+
+# The repeater rows in the channels stay empty through global placement,
+# for the repeaters and clock buffers of the nets that cross the lanes.
+set channel_blockages {}
+set block [ord::get_db_block]
+foreach band [repeater_bands] {
+  lassign $band band_bottom band_top
+  set lane_boxes [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(BLOCK_MASTER)} continue
+    $inst getBBox
+  }]
+  set left  [tcl::mathfunc::min {*}[lmap box $lane_boxes {$box xMin}]]
+  set right [tcl::mathfunc::max {*}[lmap box $lane_boxes {$box xMax}]]
+  lappend channel_blockages [odb::dbBlockage_create $block $left $band_bottom $right $band_top]
+}
+
+# ===========================================================================
 # First placement and scan chains
 # ===========================================================================
 
@@ -212,9 +231,13 @@ foreach region $regions {
   odb::dbRegion_destroy $region
 }
 
-# Nets that cross the lanes run in the channels between them, where no
-# row holds a repeater. They keep to the upper horizontal layers, so that
-# the estimates, the repairs and the router agree on their wires.
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
+# Nets that cross the lanes run in the channels between them. They keep to
+# the upper horizontal layers, so that the estimates, the repairs and the
+# router agree on their wires.
 if {[info exists ::env(LONG_NET_SPAN)]} {
   set span [expr {round($::env(LONG_NET_SPAN) * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set long_nets {}
@@ -276,6 +299,93 @@ if {[info exists ::env(LONG_NET_SPAN)]} {
 # Every switching port gets its own buffer, as sign-off asks
 buffer_ports -inputs -outputs
 
+# ===========================================================================
+# Repeaters across the lanes
+# ===========================================================================
+
+# A net whose loads all lie across the lanes from its driver gets a chain of
+# repeaters along the nearest repeater channel, REPEATER_SPACING apart. The
+# nets between repeaters are kept from further repair, which else buffered
+# them every 10 to 35 um. The nets from the driver and into the loads stay
+# free, so that repair can size and buffer their ends.
+if {[info exists ::env(REPEATER_SPACING)]} {
+  set block   [ord::get_db_block]
+  set dbu     [$block getDbUnitsPerMicron]
+  set span    [expr {round($::env(LONG_NET_SPAN) * $dbu)}]
+  set spacing [expr {round($::env(REPEATER_SPACING) * $dbu)}]
+  set bands   [repeater_bands]
+  set chains  0
+  set repeaters 0
+  set mixed   0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getBTerms]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    set near 0
+    set load_x 0.0
+    set load_y 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) > $span / 2} {
+        lappend far $iterm
+        set load_x [expr {$load_x + $x}]
+        set load_y [expr {$load_y + $y}]
+      } else {
+        incr near
+      }
+    }
+    if {![llength $far]} continue
+    set load_x [expr {$load_x / [llength $far]}]
+    set load_y [expr {$load_y / [llength $far]}]
+    if {abs($load_x - $driver_x) <= $span} continue
+    if {$near} {
+      incr mixed
+      continue
+    }
+
+    # The channel nearest to the middle of the net
+    set middle [expr {($driver_y + $load_y) / 2.0}]
+    set channel_y ""
+    foreach band $bands {
+      set centre [expr {([lindex $band 0] + [lindex $band 1]) / 2.0}]
+      if {$channel_y eq "" || abs($centre - $middle) < abs($channel_y - $middle)} {
+        set channel_y $centre
+      }
+    }
+
+    set distance [expr {$load_x - $driver_x}]
+    set count    [expr {max(1, round(abs($distance) / $spacing) - 1)}]
+    set pins     [lmap iterm $far {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    set kept     {}
+    for {set step 1} {$step <= $count} {incr step} {
+      set x    [expr {($driver_x + $distance * $step / ($count + 1.0)) / $dbu}]
+      set name repeat_${chains}_${step}_
+      insert_buffer -buffer_cell $::env(LONG_NET_BUFFER) -load_pins $pins \
+        -location [list $x [expr {$channel_y / $dbu}]] -buffer_name $name -net_name $name
+      if {$step < $count} {
+        lappend kept [[lindex $far 0] getNet]
+      }
+      incr repeaters
+    }
+    foreach kept_net $kept {
+      $kept_net setDoNotTouch 1
+    }
+    incr chains
+  }
+  puts "place: $repeaters repeaters on $chains nets across the lanes, $mixed nets with near loads left to repair"
+}
+
 # Clamps and the nets from the switched lanes into them stay as built from
 # here on. Repair had merged clamps into the gates behind them and put
 # always-on buffers on nets that are unknown while their rail is off. The
@@ -287,9 +397,9 @@ if {[info exists ::env(KEEP_CELLS)]} {
     foreach pattern $::env(KEEP_CELLS) {
       if {[string match $pattern [$inst getName]]} {
         $inst setDoNotTouch 1
-        set net [[$inst findITerm $::env(KEEP_CELL_INPUT)] getNet]
-        if {$net ne "NULL"} {
-          $net setDoNotTouch 1
+        set iterm [$inst findITerm $::env(KEEP_CELL_INPUT)]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 1
         }
         incr kept
         break
