@@ -12,7 +12,7 @@ include tools/equivalence.mk
 SHELL := /bin/bash
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all synth floorplan pdn place cts grt route final gds abstract equivalence signoff handoff pictures test lint sim FORCE
+.PHONY: all synth floorplan pdn place cts grt route final gds abstract equivalence signoff handoff pictures test lint sim sim-files FORCE
 
 all: gds abstract
 
@@ -400,8 +400,10 @@ build/pictures/%_final.png: build/%/final.odb
 # Tests
 # ===========================================================================
 
-TB_FILES    ?= tb/files.f
-TB_TOP      ?= tb
+TB_DIR      ?= build/tb
+TB_FILES    := tb/cpr_tb_regulator.sv tb/cpr_tb.sv
+TB_TOP      ?= cpr_tb
+TB_TESTS    ?= workload loop half rate gaps reset sweep overflow rail ring
 SEED        ?= 1
 MODEL_FILES ?= $(sort $(wildcard macros/*.v)) $(wildcard tb/models/kit_cells.v)
 
@@ -410,8 +412,19 @@ test: lint sim
 lint:
 	verilator --lint-only -Wall --top-module cpr_top $(RTL_FILES) $(MODEL_FILES)
 
-sim:
-	$(SIM_RUN) -f $(TB_FILES) --top $(TB_TOP) --seed $(SEED)
+# Each run of the testbench must end with its pass line
+.NOTPARALLEL: sim
+sim: $(TB_TESTS:%=sim-%)
+
+sim-files:
+	@mkdir -p $(TB_DIR)
+	@printf '%s\n' $(MODEL_FILES) $(RTL_FILES) $(TB_FILES) > $(TB_DIR)/files.f
+
+$(TB_TESTS:%=sim-%): sim-%: sim-files
+	@echo "sim $*"
+	@$(SIM_RUN) $(SIM_OPTIONS) -f $(TB_DIR)/files.f --top $(TB_TOP) --seed $(SEED) +test=$* \
+	  > $(TB_DIR)/$*.log 2>&1 && [ "$$(tail -n 1 $(TB_DIR)/$*.log)" = "BENCH PASS" ] \
+	  || { tail -n 20 $(TB_DIR)/$*.log; echo "sim $* failed"; exit 1; }
 
 FORCE:
 
