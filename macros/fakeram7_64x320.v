@@ -14,13 +14,30 @@ module fakeram7_64x320 (
 
   reg [319:0] memory [0:63];
 
+  // Words written since power-up. The delay line reads a word only after
+  // it has written it, so a read of any other word is an error of the
+  // controls, whatever the read data then feeds. The first edge is not
+  // checked, since it samples controls that no reset has set yet.
+  reg [63:0] written;
+  reg        checked;
+
+  initial begin
+    written = 64'b0;
+    checked = 1'b0;
+  end
+
   // A read in the same cycle as a write to its word returns the old data.
   always @(posedge clk) begin
     if (ce_in) begin
-      if (we_in)
-        memory[addr_in] <= wd_in;
+      if (we_in) begin
+        memory[addr_in]  <= wd_in;
+        written[addr_in] <= 1'b1;
+      end else if (checked && written[addr_in] === 1'b0) begin
+        $error("fakeram7_64x320 %m: read of word %0d, never written", addr_in);
+      end
       rd_out <= memory[addr_in];
     end
+    checked <= 1'b1;
   end
 
 endmodule
