@@ -16,14 +16,18 @@ module fakeram7_64x320 (
 
   // Words written since power-up. The delay line reads a word only after
   // it has written it, so a read of any other word is an error of the
-  // controls, whatever the read data then feeds. The first edge is not
-  // checked, since it samples controls that no reset has set yet.
+  // controls, whatever the read data then feeds. Reads are checked from
+  // the sixteenth rising edge on, the least length of the core reset,
+  // because the controls may hold their power-up state until the reset
+  // has passed the top's reset registers.
+  localparam RESET_EDGES = 16;
+
   reg [63:0] written;
-  reg        checked;
+  integer    edges;
 
   initial begin
     written = 64'b0;
-    checked = 1'b0;
+    edges   = 0;
   end
 
   // A read in the same cycle as a write to its word returns the old data.
@@ -32,12 +36,13 @@ module fakeram7_64x320 (
       if (we_in) begin
         memory[addr_in]  <= wd_in;
         written[addr_in] <= 1'b1;
-      end else if (checked && written[addr_in] === 1'b0) begin
+      end else if (edges >= RESET_EDGES && written[addr_in] === 1'b0) begin
         $error("fakeram7_64x320 %m: read of word %0d, never written", addr_in);
       end
       rd_out <= memory[addr_in];
     end
-    checked <= 1'b1;
+    if (edges < RESET_EDGES)
+      edges <= edges + 1;
   end
 
 endmodule
