@@ -1064,13 +1064,18 @@ east strip             22.03 um              clamps, skid buffer, ports
 
 Lanes and SRAMs stand on multiples of 0.432 um in x and 2.16 um in y, the
 least common multiples of the site and the M5 pitch and of the row and the
-M4 pitch, so that their M4 pins lie on the top's tracks. The channels hold
-no rows. A net between the west column and the east strip therefore runs
-about 400 um in a channel with no repeater, so every such signal leaves a
-register and reaches one, and a register with loads on both sides has a
-copy on each side. The wider column and strip keep the top's logic at
-about 60% of their rows and leave the top's own core about 37% full, below
-the 63% of the plan.
+M4 pitch, so that their M4 pins lie on the top's tracks. A net between the
+west column and the east strip runs about 385 um, so every such signal
+leaves a register and reaches one, and a register with loads on both sides
+has a copy on each side. The channels between lanes 0 and 1 and between
+lanes 1 and 2 hold rows for repeaters on ``VDD``, clear of the lanes'
+halos and of the gap around the ``VDD_SW`` metal (14 and 10 rows). Each
+crossing net has two repeaters there, about 128 um apart, and the clock
+tree reaches the east strip through buffers there, so that the strip is
+clocked with the west column. The channel between lanes 2 and 3 lies
+under ``VDD_SW`` and holds no rows. The wider column and strip keep the
+top's logic at about 60% of their rows and leave the top's own core about
+half full, below the 63% of the plan.
 
 The west column holds the input registers along the west edge, the
 feedback registers at its middle, the EKF in its centre with the two
