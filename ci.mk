@@ -54,9 +54,9 @@ include tests/scan_shift.mk
 ci-sources-cpr_top: build/cpr_top/pdn.odb
 
 # Mutants run once the bench passes at that level, so that survivors show at
-# the first landing whose bench works.
+# the first landing whose bench works. Coverage joined at RTL freeze.
 ci-sources-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(CI_DIR)/sources/$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage --out $(CI_DIR)/sources/$*
 	@if python3 scripts/signoff_passed.py $(CI_DIR)/sources/$*/report.json bench; then \
 	  $(SIGNOFF) run signoff/$*.toml --only mutants --out $(CI_DIR)/mutants/$*; \
 	else \
