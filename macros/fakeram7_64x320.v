@@ -19,15 +19,19 @@ module fakeram7_64x320 (
   // controls, whatever the read data then feeds. Reads are checked from
   // the sixteenth rising edge on, the least length of the core reset,
   // because the controls may hold their power-up state until the reset
-  // has passed the top's reset registers.
+  // has passed the top's reset registers. The plusarg
+  // +sram_reads_unchecked turns the check off for runs that drive the
+  // controls with other data, such as scan shift.
   localparam RESET_EDGES = 16;
 
   reg [63:0] written;
   integer    edges;
+  reg        unchecked;
 
   initial begin
-    written = 64'b0;
-    edges   = 0;
+    written   = 64'b0;
+    edges     = 0;
+    unchecked = $test$plusargs("sram_reads_unchecked");
   end
 
   // A read in the same cycle as a write to its word returns the old data.
@@ -36,7 +40,7 @@ module fakeram7_64x320 (
       if (we_in) begin
         memory[addr_in]  <= wd_in;
         written[addr_in] <= 1'b1;
-      end else if (edges >= RESET_EDGES && written[addr_in] === 1'b0) begin
+      end else if (!unchecked && edges >= RESET_EDGES && written[addr_in] === 1'b0) begin
         $error("fakeram7_64x320 %m: read of word %0d, never written", addr_in);
       end
       rd_out <= memory[addr_in];

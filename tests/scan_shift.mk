@@ -24,7 +24,9 @@ SCAN_SHIFT_BAD_DIR   := $(SCAN_SHIFT_DIR)/bad
 scan_shift_macros = $(foreach macro,$($(1)_MACROS),macros/$(macro).v)
 scan_shift_blocks = $(foreach block,$($(1)_BOXES),$(SCAN_SHIFT_DIR)/$(block)/chains.json)
 
-SCAN_SHIFT_SIM = $(SIM_RUN) $(SIM_OPTIONS) --top $(SCAN_SHIFT_TOP)
+# Shifting drives the SRAMs' controls with scan data, so the delay-line
+# model's check of unwritten reads is off.
+SCAN_SHIFT_SIM = $(SIM_RUN) $(SIM_OPTIONS) --top $(SCAN_SHIFT_TOP) +sram_reads_unchecked
 
 .PHONY: scan-shift scan-shift-models scan-shift-check-bad \
         $(SCAN_SHIFT_LEVELS:%=scan-shift-%) $(SCAN_SHIFT_LEVELS:%=scan-shift-trace-%)
