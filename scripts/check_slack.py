@@ -48,9 +48,12 @@ def main():
         values = read_summary(summary)
         for side, figure in (("setup", "wns_ps"), ("hold", "hold_ps")):
             slack = float(values.get(figure, "nan"))
-            key = f"{arguments.level}:slack:{side}/{mode}/slow"
-            # A row names a check, such as cpr_top:slack, or a part of it
-            listed = [row for row in pending if fnmatch.fnmatchcase(key, row) or key.startswith(row + ":")]
+            # A row names sign-off's check, such as cpr_top:slack, or the
+            # flow's own figure, such as flow/cpr_top/setup, or a part of either
+            keys = (f"{arguments.level}:slack:{side}/{mode}/slow", f"flow/{arguments.level}/{side}/{mode}")
+            listed = [row for row in pending
+                      if any(fnmatch.fnmatchcase(key, row) or key.startswith(row + ":") or key.startswith(row + "/")
+                             for key in keys)]
             if slack >= 0:
                 verdict = "PASS"
                 passed += 1
