@@ -38,3 +38,7 @@ r33p,2026-12-24,cpr_top,place,29.5,0.0,-6.5,,,,,,845df06
 r34p,2026-12-24,cpr_lane,place,28.2,0.0,1.6,,,,,,845df06
 r35,2026-12-24,cpr_lane,signoff,26.1,0.0,14.6,0,0,52567,8371,64.1,6e8a3b2
 r36,2026-12-24,cpr_top,signoff,-17.0,,-73.4,0,0,44765,9672,49.5,6e8a3b2
+r37,2026-12-24,cpr_top,final,-4.8,-4.8,12.9,,0,70074,9536,48.9,f790a92
+r37p,2026-12-24,cpr_top,place,-1.6,-6.0,-10.0,,,,,,f790a92
+r38,2026-12-24,cpr_lane,signoff,26.1,0.0,14.6,0,0,52567,8371,64.1,1a1b6ae
+r39,2026-12-24,cpr_top,signoff,1.2,0.0,10.0,,0,42666,9536,48.9,63f4973

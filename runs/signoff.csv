@@ -18,16 +18,16 @@ cpr_top,bench_loop_latency_cycles,15
 cpr_top,bench_symbols_per_cycle,40
 cpr_top,bench_workload_end_ns,44478.4
 cpr_top,bench_workload_start_ns,42946.6
-cpr_top,cell_area_um2,9671.95
+cpr_top,cell_area_um2,9535.99
 cpr_top,core_area_um2,94631.5
 cpr_top,die_area_um2,94631.5
-cpr_top,excepted_endpoints,17791
+cpr_top,excepted_endpoints,7173
 cpr_top,exceptions,15
-cpr_top,hold_slack_ns,-0.073432
+cpr_top,hold_slack_ns,0.009957
 cpr_top,max_delays_ns,31.702
 cpr_top,period_ns,0.851
-cpr_top,power_mw,34.9354
-cpr_top,setup_slack_ns,-0.017036
-cpr_top,synth_cells,44765
-cpr_top,timed_endpoints,68604
-cpr_top,wire_length_um,425131
+cpr_top,power_mw,34.3067
+cpr_top,setup_slack_ns,0.001203
+cpr_top,synth_cells,42666
+cpr_top,timed_endpoints,68594
+cpr_top,wire_length_um,397243
