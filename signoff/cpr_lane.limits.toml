@@ -31,6 +31,7 @@ top_layer = "M6"
 [limits]
 ir_drop_pct = 0.4
 
-# SRAM power
+# Delay-line SRAM power. At N = 10 the SRAM is 64 x 320, counted at the
+# 4 mW of the 64 x 256 macro scaled by its width.
 [power]
-macro_mw.fakeram7_64x256 = 4.0
+macro_mw.fakeram7_64x320 = 5.0

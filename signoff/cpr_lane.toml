@@ -48,9 +48,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first placement"
-
-# ===== Power =====
-# The delay-line SRAM at N = 10 is 64 x 320. It is counted at the 4 mW of
-# the 64 x 256 macro scaled by its width.
-[power]
-macro_mw.fakeram7_64x320 = 5.0

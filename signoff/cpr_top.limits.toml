@@ -85,12 +85,19 @@ ir_drop_pct = 2.0
 [power]
 macro_mw.fakeram_256x64 = 3.0
 
-# Throughput at N = 8
+# Throughput, 4N symbols per cycle at N = 10
 [[goal]]
 figure = "bench_symbols_per_cycle"
-min    = 32
+min    = 40
 
 # Tracking loop latency
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max    = 16
+
+# Outline at 63% utilization. Cells and SRAMs of all levels: four lanes of
+# 8,371 um2 of cells and two 64 x 320 SRAMs of 41.56 x 46.80 um, and the
+# top's 9,536 um2 of cells and two 256 x 64 SRAMs, 59,985 um2 in all.
+[[goal]]
+figure = "die_area_um2"
+max    = 95300
