@@ -36,7 +36,7 @@ be the kit macro's 64, because the array width and the decoder come from
 that macro alone. Any bit count can be derived, and 128 to 320 bits
 (N = 4 to 10) were generated and passed the check of section 6. The views
 are rebuilt when the generator, the check, the model, the kit views or the
-kit's technology LEF change in content.
+kit's technology LEF or the cell library's site change in content.
 
 2 Ports and Operation
 =====================
@@ -114,23 +114,30 @@ whole number of tracks that holds its pins at one per track::
 
     H = 0.048 um x (P + 4)        for P > 971
 
-The width stays at the kit's 33.250 um for every bit count, because the
-word count and with it the decoder are the kit's. Up to 481 bits the
-footprint is thus the kit's 1556.1 um2 (section 5). The sizes across the
-accepted range of N are listed below, with the step between neighbouring
-pins and the smallest space between them.
+The width is the kit's 33.250 um up to 256 bits. A wider word keeps at
+least the bit pitch of the kit's 256-bit macros, 33.250 um / 256 =
+0.12988 um, since no macro of the kit stores a bit in less width. The width
+is that pitch times the bit count, rounded up to whole placement sites of
+0.054 um so that both edges of the macro stand on the site grid::
 
-==== ====== ====== ============ ============== ============ =========== ==============
-N    Bits   Pins   Height (um)  Step (um)      Space (um)   LEF (um2)   Liberty (um2)
-==== ====== ====== ============ ============== ============ =========== ==============
-4    128    265    46.800       0.144, 0.192   0.120        1556.1      758.7
-5    160    329    46.800       0.096, 0.144   0.072        1556.1      948.4
-6    192    393    46.800       0.096, 0.144   0.072        1556.1      1138.1
-7    224    457    46.800       0.096, 0.144   0.072        1556.1      1327.7
-8    256    521    46.800       0.048, 0.096   0.024        1556.1      1517.4
-9    288    585    46.800       0.048, 0.096   0.024        1556.1      1707.1
-10   320    649    46.800       0.048, 0.096   0.024        1556.1      1896.8
-==== ====== ====== ============ ============== ============ =========== ==============
+    Wd = 0.054 um x ceil(33.250 um x W / (256 x 0.054 um))     for W > 256
+
+The word count and with it the decoder are the kit's, so the decoder is
+counted at the kit's share of the width. The Liberty area is the LEF
+footprint. The sizes across the accepted range of N are listed below, with
+the step between neighbouring pins and the smallest space between them.
+
+==== ====== ====== ============ ============ ============== ============ ==============
+N    Bits   Pins   Width (um)   Height (um)  Step (um)      Space (um)   Area (um2)
+==== ====== ====== ============ ============ ============== ============ ==============
+4    128    265    33.250       46.800       0.144, 0.192   0.120        1556.1
+5    160    329    33.250       46.800       0.096, 0.144   0.072        1556.1
+6    192    393    33.250       46.800       0.096, 0.144   0.072        1556.1
+7    224    457    33.250       46.800       0.096, 0.144   0.072        1556.1
+8    256    521    33.250       46.800       0.048, 0.096   0.024        1556.1
+9    288    585    37.422       46.800       0.048, 0.096   0.024        1751.3
+10   320    649    41.580       46.800       0.048, 0.096   0.024        1945.9
+==== ====== ====== ============ ============ ============== ============ ==============
 
 3.3 Supplies and obstructions
 -----------------------------
@@ -168,14 +175,15 @@ other input capacitance             0.005 pF
 4.2 Area and power
 ------------------
 
-Area, leakage and the access energy of the word-wide inputs scale with the
-bit count, W / 256. The ``wd_in`` energy is per bit, so it is kept, and the
-bus total grows with the pin count. The values are compared below.
+Leakage and the access energy of the word-wide inputs scale with the bit
+count, W / 256. The ``wd_in`` energy is per bit, so it is kept, and the bus
+total grows with the pin count. The area is the footprint of section 3.2.
+The values are compared below.
 
 =============================== ============ ============ ==============
 Quantity                        64 x 256     64 x 320     Rule
 =============================== ============ ============ ==============
-Liberty area (um2)              1517.411     1896.76375   x W / 256
+Liberty area (um2)              1517.411     1945.944     LEF footprint
 Leakage (uW)                    128.900      161.125      x W / 256
 ``clk`` energy per edge (pJ)    1.345        1.68125      x W / 256
 ``addr_in``, ``we_in``,         0.013        0.01625      x W / 256
@@ -192,13 +200,10 @@ The figures of ``fakeram7_64x320`` are estimates. They rest on the kit's
 and flat tables, and no array behind either view was drawn or
 characterized. A real 320-bit word has longer word lines, so its read delay
 and clock energy would exceed the kit's values, which are kept unchanged.
-The linear scaling of area and power also ignores periphery that does not
-grow with the word. The LEF footprint stays the kit's while the Liberty
-area grows with the bit count, so from N = 9 the Liberty area exceeds the
-footprint (1896.8 against 1556.1 um2 at N = 10). A real 320-bit array
-would not fit the kit's outline, and the footprint is kept only to hold
-the floorplan to the kit's macro height. The one Liberty view serves every corner, as the kit's
-does, so the margin on SRAM arcs in the Embrasure-CPR Timing Constraints,
+The linear scaling of power also ignores periphery that does not grow with
+the word. The footprint rests on the bit pitch of the kit's 256-bit macros
+and was not drawn, so a real 320-bit array may need more or less width.
+The one Liberty view serves every corner, as the kit's does, so the margin on SRAM arcs in the Embrasure-CPR Timing Constraints,
 section 3, must cover this macro as well. There is no GDS, so layout checks
 see the macro only through its LEF.
 
@@ -216,6 +221,9 @@ runs it after every generation and removes views that fail.
   and bits, or the Liberty ``memory`` group disagrees with them.
 * A pin lies outside the outline or overlaps another pin on its layer.
 * ``VDD`` or ``VSS`` is missing from the LEF.
+* The Liberty area differs from the LEF footprint by more than
+  0.001 um2. A Liberty area of 1896.764 um2 against the 41.580 x 46.800 um
+  footprint was seen to fail.
 
 The check also holds every signal pin to the rules of its layer in the
 technology LEF and fails on the faults below.

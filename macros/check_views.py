@@ -212,7 +212,9 @@ def liberty_cells(path):
             memory = {}
             for group in children(cell, "memory"):
                 memory = {key: int(value) for key, value in group[2].items() if key.endswith("_width")}
-            cells.append({"name": cell[1][0], "library": library[1][0], "pins": pins, "memory": memory})
+            area = float(cell[2]["area"]) if "area" in cell[2] else None
+            cells.append({"name": cell[1][0], "library": library[1][0], "pins": pins, "memory": memory,
+                          "area": area})
     return cells
 
 
@@ -390,6 +392,11 @@ def main():
     else:
         check_geometry(macro, problems)
         check_pin_rules(macro, args.tech_lef, problems)
+
+        # Liberty area against the footprint, to the Liberty's 0.001 um2
+        footprint = macro["size"][0] * macro["size"][1] / 1e6
+        if cell["area"] is None or abs(cell["area"] - footprint) > 1e-3:
+            problems.append(f"Liberty area {cell['area']} um2 differs from the LEF footprint {footprint:.5f} um2")
 
     for problem in problems:
         print(f"MISMATCH {problem}")

@@ -275,6 +275,27 @@ def place_pins(plan, names, height):
     return placed
 
 
+def site_width(path):
+    """Width of the first core site of a cell library's LEF."""
+    site = None
+    for words in lef_statements(path):
+        if words[0] == "SITE" and site is None:
+            site = words[1]
+        elif site and words[0] == "SIZE":
+            return to_nm(words[1])
+    fail(f"no site in {path}")
+
+
+def fit_width(kit, kit_bits, bits, site):
+    """The kit's width, or the bits at the kit's own bit pitch rounded up
+    to whole sites, whichever is wider. No macro of the kit stores a bit in
+    less width than its 256-bit macros."""
+    needed = -(-kit.size[0] * bits // kit_bits)
+    if needed <= kit.size[0]:
+        return kit.size[0]
+    return -(-needed // site) * site
+
+
 def supply_stripes(kit, width, height):
     """Each supply pin's stripes at the kit's pitch and inset, over the new
     height, keeping every stripe that fits inside the macro."""
@@ -517,7 +538,7 @@ def rename(item, old, new):
 # ===========================================================================
 
 
-def derive_liberty(library, kit_name, name, kit_bits, bits, data_buses):
+def derive_liberty(library, kit_name, name, kit_bits, bits, data_buses, area):
     ratio = bits / kit_bits
     rename(library, kit_name, name)
 
@@ -543,9 +564,10 @@ def derive_liberty(library, kit_name, name, kit_bits, bits, data_buses):
     for memory in groups(cell, "memory"):
         set_value(memory, "word_width", str(bits))
 
-    # Area, leakage and the access energy of the word-wide inputs grow with
-    # the bit count. Data pins keep their energy per bit.
-    set_value(cell, "area", number(float(attribute(cell, "area").values[0]) * ratio))
+    # The area is the LEF footprint. Leakage and the access energy of the
+    # word-wide inputs grow with the bit count, and data pins keep their
+    # energy per bit.
+    set_value(cell, "area", number(area))
     leakage = attribute(cell, "cell_leakage_power")
     if leakage is not None:
         set_value(cell, "cell_leakage_power", number(float(leakage.values[0]) * ratio))
@@ -566,6 +588,7 @@ def main():
     parser.add_argument("--kit-lef", required=True)
     parser.add_argument("--kit-lib", required=True)
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--site-lef", required=True)
     parser.add_argument("--words", type=int, required=True)
     parser.add_argument("--bits", type=int, required=True)
     parser.add_argument("--out-dir", required=True)
@@ -596,13 +619,13 @@ def main():
 
     check_pin_pitch(plan, args.tech_lef)
     names = pin_order(plan, widths, buses)
-    width = kit.size[0]
+    width = fit_width(kit, kit_bits, args.bits, site_width(args.site_lef))
     height = fit_height(kit, plan, len(names))
     placed = place_pins(plan, names, height)
     stripes = supply_stripes(kit, width, height)
 
     library = read_liberty(args.kit_lib)
-    derive_liberty(library, kit.name, name, kit_bits, args.bits, data_buses)
+    derive_liberty(library, kit.name, name, kit_bits, args.bits, data_buses, width * height / NM_PER_UM ** 2)
 
     out_dir = Path(args.out_dir)
     out_dir.mkdir(parents=True, exist_ok=True)
