@@ -108,9 +108,13 @@ Blocks that were in lanes 2 and 3 when their clamps closed leave with
 those lanes marked absent.
 
 After a core reset the core ignores ``eq_valid`` until the ring has
-reloaded its rate and noise settings. STATUS.settings_loaded shows when
-that is done. It takes at most 24 ``ring_clk`` periods after ``rst_n``
-rises, provided ``ring_rst_n`` is high.
+reloaded its rate and noise settings. The reload loads at one rising edge
+of ``clk``, at most 24 ``ring_clk`` periods after ``rst_n`` rises provided
+``ring_rst_n`` is high, and STATUS.settings_loaded shows when it is done.
+A block sampled at that edge is ignored. Blocks sampled from the next edge
+on are taken in and carry the reloaded rate. A block sampled at an edge at
+which ``rst_n`` is low is ignored, and the blocks in flight when ``rst_n``
+falls are lost.
 
 3.2 Minimum lengths
 -------------------
@@ -423,6 +427,7 @@ FIFO full, no block taken           the arriving block is dropped in all lanes
 drop in the same cycle as a         the drop is counted after the clear, so STATUS.drop
 STATUS.drop clear                   and DROPS read 1
 rate change with blocks in flight   each block keeps the rate it was tagged with
+rate loaded as a block is sampled   the block carries the rate held before the load
 CONTROL write during a sequence     the sequence completes, then the write is acted on
 core reset during a core access     the access is answered with error status
 core reset during a settings        error status, and the core reloads every setting when

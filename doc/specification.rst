@@ -808,6 +808,18 @@ post_inn_gain      in    16    gain innovation, signed
 loop_busy          in    1     a valid block is past the input registers, up to ``post_``
 ================== ===== ===== ======================================================
 
+A block is accepted when ``accept_enable`` is 1 in the cycle in which the
+block is at the port, and it is tagged with ``rate_half`` of that same
+cycle. The west input registers take both beside ``eq_valid``, and
+``tag_valid`` is the AND of the registered ``eq_valid`` and
+``accept_enable``. A settings transfer that raises ``accept_enable`` or
+changes ``rate_half`` at a clock edge therefore acts first on the block at
+the port in the cycle after that edge. The block registered at that edge
+is ignored, or keeps the previous rate. A core reset clears
+``accept_enable`` and the west input registers at the first edge at which
+it is asserted, so the block registered at that edge is lost with the
+blocks in flight.
+
 The settings copy does not change while ``accept_enable`` is 1, except by
 a settings transfer.
 

@@ -331,7 +331,8 @@ class CprModel:
              rail_fault=0, update_hold=0, accept_enable=1):
         # The lane mask belongs to the block given in this call and acts at
         # its innovation clamps nine cycles later. rail_fault, update_hold
-        # and accept_enable act in this cycle.
+        # and accept_enable act in this cycle. The block given in this call
+        # is accepted only if accept_enable is 1 in the same call.
         settings = self.settings
         coef = self.active
         fault_mask = 0b0011 if rail_fault else 0b1111
@@ -343,7 +344,7 @@ class CprModel:
 
         # west input registers and block tag at c
         block = None
-        if self.west is not None and self.west["valid"] and accept_enable:
+        if self.west is not None and self.west["valid"]:
             block = self.west
         in_count = 1 if block is not None else 0
         busy = (in_count or self.in_flight or self.post_stage is not None
@@ -509,7 +510,7 @@ class CprModel:
 
         # clock edge
         self.west = None
-        if eq_valid:
+        if eq_valid and accept_enable:
             self.west = {"valid": 1, "words": unpack_words(eq_data_words),
                          "rate": settings["rate_half"], "mask": lane_present_mask}
         self.combine_in = next_in

@@ -50,6 +50,19 @@ def test_drift_preset():
     check("preset loaded into both chains", [drift for _, drift, _ in tracker.chain], [1 << 20] * 2)
 
 
+def test_acceptance():
+    words = [0] * model.SYMBOLS
+    tracker = model.CprModel({"rate_half": 1})
+    tracker.step(1, words, accept_enable=0)
+    tracker.settings["rate_half"] = 0
+    tracker.step(1, words)
+    tracker.settings["rate_half"] = 1
+    tracker.step(1, words)
+    tracker.drain()
+    check("blocks from the first accepting cycle, with its rate",
+          [block["rate"] for block in tracker.blocks_out], [0, 1])
+
+
 def test_division():
     check("gain division", model.divide(1, 2, 16, 17), 32768)
     check("saturated division", model.divide(5, 2, 16, 17), (1 << 17) - 1)
@@ -57,5 +70,5 @@ def test_division():
 
 if __name__ == "__main__":
     for test in (test_sine_table, test_derotation, test_slicer, test_state_update,
-                 test_drift_preset, test_division):
+                 test_drift_preset, test_acceptance, test_division):
         test()

@@ -26,18 +26,23 @@ module cpr_in_stage
   // ===== West input registers =====
 
   // Nothing stands in front of these registers, because the equalizer
-  // leaves only about 270 ps of the cycle.
+  // leaves only about 270 ps of the cycle. accept_enable is registered
+  // beside the block, so that a block is accepted and tagged by the
+  // settings of its own port cycle.
   logic               west_valid;
+  logic               west_accept;
   logic               west_rate;
   logic [BLOCK_W-1:0] west_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      west_valid <= 1'b0;
-      west_rate  <= 1'b0;
+      west_valid  <= 1'b0;
+      west_accept <= 1'b0;
+      west_rate   <= 1'b0;
     end else begin
-      west_valid <= eq_valid;
-      west_rate  <= rate_half;
+      west_valid  <= eq_valid;
+      west_accept <= accept_enable;
+      west_rate   <= rate_half;
     end
   end
 
@@ -47,7 +52,7 @@ module cpr_in_stage
 
   // ===== Block tag =====
 
-  assign tag_valid = west_valid & accept_enable;
+  assign tag_valid = west_valid & west_accept;
   assign tag_rate  = west_rate;
 
   // ===== Lane fan-out =====
