@@ -247,10 +247,15 @@ build/%/eco.odb: build/%/eco.stamp
 	$(call logged,eco,$(level_env) $(PNR_RUN) flow/eco.tcl)
 
 build/%/final.stamp: build/%/eco.odb FORCE
-	$(call update_stamp,$< $(FLOW_COMMON) flow/final.tcl,)
+	$(call update_stamp,$< $(FLOW_COMMON) flow/final.tcl flow/extract.tcl,)
+
+# Parasitics come from the open extractor that sign-off uses, read from
+# the final DEF (flow/extract.tcl).
+EXTRACT_RUN := openroad -exit -no_init -no_splash -threads $(THREADS)
 
 build/%/final.odb: build/%/final.stamp
 	$(call logged,final,$(level_env) $(PNR_RUN) flow/final.tcl)
+	$(call logged,extract,$(level_env) $(EXTRACT_RUN) flow/extract.tcl)
 
 build/%/final_reports.done: build/%/final.odb flow/report.tcl
 	$(call stage_reports,final)

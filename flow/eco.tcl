@@ -21,7 +21,7 @@ set_opt_config -keep_sizing_vt 1
 # margin, because sign-off reads the limit on its own extraction.
 repair_routed_timing \
   -rounds       $::env(ECO_ROUNDS) \
-  -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -setup_margin $::env(ECO_SETUP_MARGIN) \
   -hold_margin  $::env(HOLD_SLACK_MARGIN) \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
   -design_args  [list -slew_margin $::env(ECO_SLEW_MARGIN) -case_ports] \

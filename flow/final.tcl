@@ -16,12 +16,3 @@ global_connect
 save_stage final
 write_verilog $results/final.v
 write_verilog -include_pwr_gnd $results/final_power.v
-
-# ===========================================================================
-# Parasitics
-# ===========================================================================
-
-# Extraction drops the router's patches from the session, so it follows
-# the saved database.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/final.spef
