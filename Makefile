@@ -355,27 +355,117 @@ signoff: gds abstract
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_DIR)/$$level || failed=1; \
 	done; \
-	for step in ci-isolation four-state scan-shift flat-timing equivalence \
+	for step in ci-isolation upf-check four-state scan-shift flat-timing equivalence \
 	            $(foreach level,$(LEVELS),ci-floorplan-$(level)); do \
 	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; failed=1; }; \
 	done; \
 	test $$failed -eq 0
 
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_RUN     ?= $(shell git describe --always --dirty 2>/dev/null || echo unversioned)
+HANDOFF_CORNERS := slow typical fast
 
-# Views for chip integration: the top's GDS with the lanes merged, the
-# lane's abstract and timing views, netlists, parasitics and constraints
-handoff: gds abstract
-	@mkdir -p $(HANDOFF_DIR)
-	cp build/cpr_top/final.gds build/cpr_top/final.v build/cpr_top/final.spef $(HANDOFF_DIR)/
-	cp build/cpr_lane/final.gds $(HANDOFF_DIR)/cpr_lane.gds
-	cp build/cpr_lane/final.v $(HANDOFF_DIR)/cpr_lane.v
-	cp build/cpr_lane/final.spef $(HANDOFF_DIR)/cpr_lane.spef
-	cp build/cpr_lane/cpr_lane.lef build/cpr_lane/cpr_lane.slow.lib build/cpr_lane/cpr_lane.typical.lib \
-	  build/cpr_lane/cpr_lane.fast.lib $(HANDOFF_DIR)/
-	cp constraints/*.sdc upf/cpr_top.upf $(HANDOFF_DIR)/
-	@cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
-	@echo "hand-off views in $(HANDOFF_DIR)"
+# The kit's extraction rules hold one process corner, so every corner's
+# SPEF is the flow's final extraction.
+build/%/handoff/spef.done: build/%/final.odb
+	@mkdir -p build/$*/handoff
+	for corner in $(HANDOFF_CORNERS); do cp build/$*/final.spef build/$*/handoff/$*.$$corner.spef; done
+	@touch $@
+
+# Each mode's SDC is read on the routed level with the tree declared, and its
+# port budgets are written out against a reference pin, one file a corner.
+# The written SDC is then read alone and must give the same port slack.
+handoff_sdc_inputs = $(foreach mode,$($(1)_MODES),$(call mode_sdc,$(1),$(mode))) $(SDC_DIR)/$(1).common.sdc
+
+build/%/handoff/sdc.done: build/%/final.odb flow/handoff_sdc.tcl \
+                          scripts/compare_port_slack.py $$(call handoff_sdc_inputs,$$*)
+	@mkdir -p build/$*/handoff build/$*/logs
+	@for mode in $($*_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    base=build/$*/handoff/$*.$$mode.$$corner; \
+	    log=build/$*/logs/handoff_sdc_$${mode}_$$corner; \
+	    echo "$* handoff sdc $$mode $$corner"; \
+	    $(level_env) CORNER=$$corner READ_SDC=$(call mode_sdc,$*,$$mode) WRITE_SDC=$$base.sdc \
+	      PORT_SLACK=$$base.source.tsv $(PNR_RUN) flow/handoff_sdc.tcl > $$log.log 2>&1 \
+	      || { tail -n 20 $$log.log; exit 1; }; \
+	    $(level_env) CORNER=$$corner READ_SDC=$$base.sdc PORT_SLACK=$$base.resolved.tsv \
+	      $(PNR_RUN) flow/handoff_sdc.tcl > $$log.resolved.log 2>&1 \
+	      || { tail -n 20 $$log.resolved.log; exit 1; }; \
+	    python3 scripts/compare_port_slack.py --source $$base.source.tsv --resolved $$base.resolved.tsv \
+	      --sdc $$base.sdc || exit 1; \
+	  done; \
+	done
+	@touch $@
+
+# Views for chip integration, listed with their level, mode, corner and run
+# in manifest.csv. The power intent is handed off only once it agrees with
+# the routed top.
+handoff: gds abstract upf-check $(foreach level,$(LEVELS),build/$(level)/handoff/spef.done build/$(level)/handoff/sdc.done)
+	python3 scripts/handoff.py --build build --out $(HANDOFF_DIR) --run $(HANDOFF_RUN) \
+	  --block-modes $(cpr_lane_MODES) --top-modes $(cpr_top_MODES)
+
+# Outline, pin and bump tables of the integration notes, from the routed
+# levels and the run named by HANDOFF_RUN
+integration-tables: build/cpr_top/final.odb build/cpr_lane/abstract.done build/cpr_top/handoff/sdc.done
+	python3 scripts/integration_tables.py --top-def build/cpr_top/final.def --lane-def build/cpr_lane/final.def \
+	  --lane-lef build/cpr_lane/cpr_lane.lef --lef $(sort $(call sram_lefs,cpr_top) $(call sram_lefs,cpr_lane)) \
+	  --bumps build/cpr_top/feeds.tsv --switched $(call flow_setting,cpr_top,SWITCHED_BLOCKS) \
+	  --port-slack $(foreach corner,slow fast,build/cpr_top/handoff/cpr_top.func.$(corner).source.tsv) \
+	  --run $(HANDOFF_RUN) --out doc/integration_tables.rst
+
+# A copy of the lane's resolved SDC with the sym_data budget cut to 100 ps
+# must give other port slack, so this target passes only when it does.
+HANDOFF_BAD_SDC := build/cpr_lane/handoff/bad/cpr_lane.func.slow.sdc
+
+handoff-sdc-check-bad: build/cpr_lane/handoff/sdc.done
+	@mkdir -p $(dir $(HANDOFF_BAD_SDC))
+	@sed -E '/sym_data/ s/^set_input_delay [0-9.]+ (.*-max )/set_input_delay 100.0 \1/' \
+	  build/cpr_lane/handoff/cpr_lane.func.slow.sdc > $(HANDOFF_BAD_SDC)
+	@$(MAKE) --no-print-directory study-cpr_lane STUDY_STAGE=final CORNER=slow READ_SDC=$(HANDOFF_BAD_SDC) \
+	  SCRIPT=flow/handoff_sdc.tcl PORT_SLACK=$(HANDOFF_BAD_SDC:.sdc=.resolved.tsv) \
+	  > $(dir $(HANDOFF_BAD_SDC))handoff_sdc.log 2>&1 \
+	  || { tail -n 20 $(dir $(HANDOFF_BAD_SDC))handoff_sdc.log; exit 1; }
+	@if python3 scripts/compare_port_slack.py --source build/cpr_lane/handoff/cpr_lane.func.slow.source.tsv \
+	    --resolved $(HANDOFF_BAD_SDC:.sdc=.resolved.tsv) --sdc $(HANDOFF_BAD_SDC) > $(HANDOFF_BAD_SDC:.sdc=.txt); then \
+	  cat $(HANDOFF_BAD_SDC:.sdc=.txt); echo "the comparison passed $(HANDOFF_BAD_SDC)"; exit 1; \
+	elif grep -q "FAIL cpr_lane.func.slow.sdc: sym_data setup_ps" $(HANDOFF_BAD_SDC:.sdc=.txt); then \
+	  cat $(HANDOFF_BAD_SDC:.sdc=.txt); echo "the comparison failed $(HANDOFF_BAD_SDC) on sym_data, as it must"; \
+	else \
+	  echo "the comparison failed $(HANDOFF_BAD_SDC) without the sym_data difference"; exit 1; \
+	fi
+
+# ===========================================================================
+# Power intent
+# ===========================================================================
+
+UPF_LEVEL := cpr_top
+UPF_FILE  ?= upf/$(UPF_LEVEL).upf
+UPF_BAD   := tests/cases/bad_upf_clamp.upf
+
+# The layout tool reads the intent on the routed top, and its domains, supply
+# nets and isolation strategies are compared with the netlist.
+build/%/upf_check.rpt: build/%/final.odb FORCE
+	$(call logged,upf_check,$(level_env) UPF_FILE=$(UPF_FILE) UPF_REPORT=$@ $(PNR_RUN) flow/upf_check.tcl)
+	@tail -n 1 $@
+
+upf-check: build/$(UPF_LEVEL)/upf_check.rpt
+
+# The check must find lane 3's scan clamps outside every strategy of this
+# intent, so this target passes only when it does.
+build/%/upf_check_bad.rpt: build/%/final.odb FORCE
+	@mkdir -p build/$*/logs
+	@if $(level_env) UPF_FILE=$(UPF_BAD) UPF_REPORT=$@ $(PNR_RUN) flow/upf_check.tcl \
+	    > build/$*/logs/upf_check_bad.log 2>&1; then \
+	  echo "the UPF check passed $(UPF_BAD)"; exit 1; \
+	elif grep -q "not covered by any isolation strategy: u_lane3/scan_out" $@; then \
+	  echo "the UPF check failed $(UPF_BAD) on lane 3's scan clamps, as it must"; \
+	else \
+	  tail -n 20 build/$*/logs/upf_check_bad.log; echo "the UPF check stopped on $(UPF_BAD) without that finding"; exit 1; \
+	fi
+
+upf-check-bad: build/$(UPF_LEVEL)/upf_check_bad.rpt
+
+.PHONY: handoff-sdc-check-bad integration-tables upf-check upf-check-bad
 
 # ===========================================================================
 # Pictures

@@ -17,13 +17,16 @@ CI_STEPS := $(foreach level,$(CI_LEVELS),ci-sources-$(level)) \
             ci-flow \
             $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-slack-$(level)) \
             ci-isolation \
+            upf-check \
             four-state \
             scan-shift \
             ci-equivalence \
             floorplan-check-bad \
             isolation-check-bad \
             equivalence-check-bad \
-            scan-shift-check-bad
+            scan-shift-check-bad \
+            upf-check-bad \
+            handoff-sdc-check-bad
 
 .PHONY: ci ci-flow ci-isolation ci-equivalence floorplan-check-bad isolation-check-bad \
         equivalence-check-bad

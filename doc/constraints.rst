@@ -165,9 +165,13 @@ PD_ALWAYS_ON     VDD, VSS     ``cpr_top`` with ``u_lane0`` and ``u_lane1``
 PD_SWITCHED      VDD_SW, VSS  ``u_lane2`` and ``u_lane3``
 ================ ============ ================================================
 
-The isolation strategy covers every output of ``PD_SWITCHED`` with the
-clamps that the RTL already holds in the always-on top. They clamp to 0
-while ``u_pwr_ctrl/upper_iso_n`` is low. The board regulator switches
+Two isolation strategies cover every output of ``PD_SWITCHED`` with the
+clamps that the RTL already holds in the always-on top. Both clamp to 0
+while their signal is low: ``u_pwr_ctrl/upper_iso_n`` for ``inn_*`` and
+``scan_out``, and ``data_iso_n``, from the output stage's copy of the
+clamps-open register, for ``out_data``. ``make upf-check`` reads the
+intent on the routed top and compares it with the netlist
+(Embrasure-CPR Integration Notes, section 10). The board regulator switches
 ``VDD_SW``, so the intent has no power switch, and both rails run at the
 same voltage, so it has no level shifter.
 

@@ -38,15 +38,24 @@ add_pst_state half_rate -pst rail_states -state {ON  OFF GND}
 
 # ===== Isolation =====
 # Every output of a switched lane, scan outputs included, already passes a cpr_iso_and clamp in the
-# always-on top, so implementation adds no isolation cell. The clamps hold 0 while upper_iso_n is low,
-# and test_mode keeps upper_iso_n high so that the lanes' chains can shift.
+# always-on top, so implementation adds no isolation cell. The clamps hold 0 while their enable is low,
+# and test_mode keeps every enable high so that the lanes' chains can shift.
 set_isolation lane_clamps -domain PD_SWITCHED -applies_to outputs \
     -clamp_value 0 \
     -isolation_signal u_pwr_ctrl/upper_iso_n -isolation_sense low \
     -isolation_supply_set always_on \
     -location parent
 
-use_interface_cell lane_clamp_cells -strategy lane_clamps -domain PD_SWITCHED -lib_cells {AND2x2_ASAP7_75t_R}
+# The clamps of out_data stand in the east strip and take their enable from the output stage's own
+# copy of the clamps-open register, so that no enable net crosses the lanes.
+set_isolation lane_data_clamps -domain PD_SWITCHED -elements {u_lane2/out_data u_lane3/out_data} \
+    -clamp_value 0 \
+    -isolation_signal data_iso_n -isolation_sense low \
+    -isolation_supply_set always_on \
+    -location parent
+
+use_interface_cell lane_clamp_cells -strategy {lane_clamps lane_data_clamps} -domain PD_SWITCHED \
+    -lib_cells {AND2x2_ASAP7_75t_R}
 
 # ===== Level shifters =====
 # Both rails run at the same voltage.
