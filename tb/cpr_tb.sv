@@ -26,12 +26,13 @@ module cpr_tb;
   localparam logic [7:0] OP_LOOSE    = 8'h31;
   localparam logic [7:0] OP_END      = 8'h3F;
 
-  localparam int MARK_STEP       = 1;
-  localparam int MARK_CORE_RESET = 2;
-  localparam int MARK_RING_RESET = 3;
-  localparam int MARK_RAIL_DIP   = 4;
-  localparam int MARK_FREEZE     = 5;
-  localparam int MARK_BOTH_RESET = 6;
+  localparam int MARK_STEP         = 1;
+  localparam int MARK_CORE_RESET   = 2;
+  localparam int MARK_RING_RESET   = 3;
+  localparam int MARK_RAIL_DIP     = 4;
+  localparam int MARK_FREEZE       = 5;
+  localparam int MARK_BOTH_RESET   = 6;
+  localparam int MARK_STREAM_RESET = 7;
 
   // ===== Interface figures =====
   localparam int CORE_RESET_LOW  = 16;
@@ -111,6 +112,7 @@ module cpr_tb;
   logic [15:0] rail_off_delay;
   logic [15:0] rail_on_delay;
   logic        dip_request;
+  logic        fall_request;
   logic [15:0] dip_length;
   logic        rail_on;
   logic        dip_active;
@@ -123,6 +125,7 @@ module cpr_tb;
     .off_delay        (rail_off_delay),
     .on_delay         (rail_on_delay),
     .dip_request      (dip_request),
+    .fall_request     (fall_request),
     .dip_length       (dip_length),
     .pwr_sw_good      (pwr_sw_good),
     .rail_on          (rail_on),
@@ -162,11 +165,15 @@ module cpr_tb;
   logic               sent_dropped   [0:SENT_DEPTH-1];
   int                 sent_stim      [0:SENT_DEPTH-1];
   logic               sent_exact     [0:SENT_DEPTH-1];
+  logic               sent_early     [0:SENT_DEPTH-1];
   int                 stim_to_record [0:STIM_DEPTH-1];
   int                 stim_to_sent   [0:STIM_DEPTH-1];
   int                 sent_count;
   logic               entry_pending;
   int                 entry_index;
+  logic               early_stream;
+  int                 stream_first;
+  longint             stream_release;
 
   // ===== Output checks =====
   logic   exact;
@@ -468,6 +475,9 @@ module cpr_tb;
       if (engine_state == ENGINE_ARMED && cycle >= engine_start_cycle) begin
         engine_state = ENGINE_RUN;
         model_cycle = 0;
+        if (early_stream) begin
+          stop_early_stream();
+        end
       end
       check_state();
       drive_ready();
@@ -541,6 +551,12 @@ module cpr_tb;
       fail("dm_valid high while no block may leave");
     end
 
+    // Lanes 2 and 3 after a rail fault
+    if (dm_valid && fault_cycle >= 0 && cycle >= fault_cycle + KNOWN_AFTER && dm_lanes[3:2] != 2'b00) begin
+      fail($sformatf("dm_lanes %b in cycle %0d after the fall of pwr_sw_good in a rail fault",
+                     dm_lanes, cycle - fault_cycle));
+    end
+
     if (dm_valid && ($isunknown(dm_gain) || $isunknown(dm_noise_var))) begin
       fail("dm_gain or dm_noise_var unknown with dm_valid");
     end
@@ -605,6 +621,10 @@ module cpr_tb;
 
     // Block identity and contents
     slot = identify_block();
+    if (slot >= 0 && sent_early[slot]) begin
+      fail($sformatf("block sent in cycle A-%0d, before the first accepting cycle A, left the port with dm_lanes %b",
+                     engine_start_cycle - sent_cycle[slot], dm_lanes));
+    end
     if (slot >= 0) begin
       check_derotation(slot);
       if (exact && sent_exact[slot]) begin
@@ -670,8 +690,13 @@ module cpr_tb;
     return found % SENT_DEPTH;
   endfunction
 
+  // Blocks past c+13 when the rail fault arrives keep lanes 2 and 3 in the
+  // model, while the port clears them (Interface, section 8). Their lane
+  // data is checked against the model only where dm_lanes still holds it.
   function automatic void compare_model(input int slot);
-    logic [255:0] record;
+    logic [255:0]     record;
+    logic [LANES-1:0] model_lanes;
+    logic             lanes_match;
     int pointer;
     int carrier;
     pointer = stim_to_record[sent_stim[slot]];
@@ -683,13 +708,20 @@ module cpr_tb;
       first_exact_delivery = cycle;
     end
     record = expect_memory[OUTPUT_BASE + pointer];
-    if (dm_lanes !== record[35:32] || dm_gain !== record[51:36] || dm_noise_var !== record[67:52]) begin
+    model_lanes = record[35:32];
+    lanes_match = dm_lanes === model_lanes;
+    if (fault_cycle >= 0) begin
+      lanes_match = dm_lanes === (model_lanes & 4'b0011)
+                    || (lanes_match && cycle < fault_cycle + KNOWN_AFTER);
+    end
+    if (!lanes_match || dm_gain !== record[51:36] || dm_noise_var !== record[67:52]) begin
       fail($sformatf("output of stim block %0d: lanes %b gain %h noise %h, model lanes %b gain %h noise %h",
                      sent_stim[slot], dm_lanes, dm_gain, dm_noise_var, record[35:32], record[51:36], record[67:52]));
     end
     // Lane data
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_checksum(dm_data, lane) !== record[68 + 32 * lane +: 32]) begin
+      if (lane_checksum(dm_data, lane) !== record[68 + 32 * lane +: 32]
+          && (dm_lanes[lane] || fault_cycle < 0)) begin
         carrier = -1;
         for (int other = pointer - 12; other <= pointer + 12; other++) begin
           if (other >= 0 && carrier < 0
@@ -769,6 +801,7 @@ module cpr_tb;
     sent_dropped[slot] = 1'b0;
     sent_stim[slot] = stim_index;
     sent_exact[slot] = segment_exact && stim_index >= 0;
+    sent_early[slot] = early_stream;
     if (stim_index >= 0) begin
       stim_to_sent[stim_index] = slot;
     end
@@ -777,6 +810,16 @@ module cpr_tb;
     sent_count = sent_count + 1;
     eq_valid <= 1'b1;
     eq_data <= data;
+  endfunction
+
+  // The last blocks of the stream stay in the search window, so that one
+  // the core should have ignored is still recognized.
+  function automatic void stop_early_stream();
+    random_left = 0;
+    early_stream = 1'b0;
+    if (loose_next < sent_count - 4) begin
+      loose_next = sent_count - 4;
+    end
   endfunction
 
   function automatic void post_event(input int kind, input int value);
@@ -793,8 +836,19 @@ module cpr_tb;
       core_reset_left = core_reset_left - 1;
       if (core_reset_left == 0) begin
         rst_n <= 1'b1;
+        stream_release = cycle;
       end
     end
+  endfunction
+
+  // The fall is placed in this cycle, so the model knows the cycle in
+  // which the synchronizer sees it.
+  function automatic void start_rail_fault();
+    ready_mode = READY_LOW;
+    dip_length <= 16'd8;
+    fall_request <= 1'b1;
+    fault_cycle = cycle;
+    watch_upper_lanes = 1'b1;
   endfunction
 
   function automatic void start_core_reset();
@@ -878,8 +932,15 @@ module cpr_tb;
             program_counter = program_counter + 1;
           end
           OP_MARK: begin
-            if (record[15:8] == 8'(MARK_CORE_RESET) || record[15:8] == 8'(MARK_BOTH_RESET)) begin
+            if (record[15:8] == 8'(MARK_CORE_RESET) || record[15:8] == 8'(MARK_BOTH_RESET)
+                || record[15:8] == 8'(MARK_STREAM_RESET)) begin
               start_core_reset();
+            end
+            if (record[15:8] == 8'(MARK_STREAM_RESET)) begin
+              stream_first = sent_count;
+            end
+            if (record[15:8] == 8'(MARK_RAIL_DIP)) begin
+              start_rail_fault();
             end
             post_event(OP_MARK, int'(record[15:8]));
             program_counter = program_counter + 1;
@@ -1167,6 +1228,7 @@ module cpr_tb;
     longint release_first;
     longint release_second;
     longint accept_offset;
+    logic   streamed;
 
     finish_segment_outputs();
     state_pointer = field32(record, 8);
@@ -1174,6 +1236,7 @@ module cpr_tb;
     out_pointer = field32(record, 40);
     log_base = field32(record, 72);
     kappa = int'(record[119:104]);
+    streamed = record[120];
     out_end = segment_out_end(program_counter + 1);
     exact = 1'b0;
     segment_exact = 1'b0;
@@ -1211,11 +1274,17 @@ module cpr_tb;
     end
 
     // Second reset, same ring phase
+    // A streamed segment sends blocks through the reset up to the first
+    // accepting cycle, none of which may leave the port.
     release_second = cycle + 60;
     release_second = release_second + (phase_period - (release_second - release_first) % phase_period) % phase_period;
     edge_after(release_second - CORE_RESET_LOW - 1);
     rst_n <= 1'b0;
     no_output_expected = 1'b1;
+    if (streamed) begin
+      early_stream = 1'b1;
+      random_left = -1;
+    end
     edge_after(release_second - 1);
     rst_n <= 1'b1;
     @(posedge clk);
@@ -1352,13 +1421,14 @@ module cpr_tb;
 
   task automatic handle_mark(input int value, input longint at);
     case (value)
-      MARK_STEP:       mark_step(at);
-      MARK_CORE_RESET: mark_core_reset();
-      MARK_RING_RESET: mark_ring_reset();
-      MARK_RAIL_DIP:   mark_rail_dip();
-      MARK_FREEZE:     mark_freeze();
-      MARK_BOTH_RESET: mark_both_reset();
-      default:         fail($sformatf("unknown mark %0d", value));
+      MARK_STEP:         mark_step(at);
+      MARK_CORE_RESET:   mark_core_reset();
+      MARK_RING_RESET:   mark_ring_reset();
+      MARK_RAIL_DIP:     mark_rail_dip();
+      MARK_FREEZE:       mark_freeze();
+      MARK_BOTH_RESET:   mark_both_reset();
+      MARK_STREAM_RESET: mark_stream_reset();
+      default:           fail($sformatf("unknown mark %0d", value));
     endcase
   endtask
 
@@ -1393,6 +1463,7 @@ module cpr_tb;
     int status;
     int latency;
     logic [15:0] value;
+    expect_lanes_on = 1'b0;
     ring_take();
     @(posedge ring_clk);
     // Request during the reset
@@ -1443,17 +1514,30 @@ module cpr_tb;
     expect_register(REG_DROPS, 16'h0000, 16'hFFFF, "both resets");
   endtask
 
+  // After a ring reset alone the core keeps the full rate, so the reload
+  // after this reset changes it to the ring's half rate.
+  task automatic mark_stream_reset();
+    while (core_reset_left > 0) @(posedge clk);
+    if (!upper_lanes_gone) begin
+      fail("no block left with lanes 2 and 3 absent after the ring reset");
+    end
+    watch_upper_lanes = 1'b0;
+    upper_lanes_gone = 1'b0;
+    @(posedge clk);
+    no_output_expected = 1'b0;
+    zero_state_expected = 1'b0;
+    wait_settings_loaded("core reset in traffic");
+    expect_register(REG_POWER, POWER_HALF, 16'hFFFD, "reload after a ring reset");
+  endtask
+
   // ===== Rail fault =====
   task automatic mark_rail_dip();
     // Blocks wait at the port while the fault arrives
-    ready_mode = READY_LOW;
-    dip_length <= 16'd8;
-    dip_request <= 1'b1;
-    while (dip_active !== 1'b1) @(posedge clk);
-    fault_cycle = cycle;
-    dip_request <= 1'b0;
-    watch_upper_lanes = 1'b1;
     wait_cycles(12);
+    if (dip_active !== 1'b1) begin
+      fail("pwr_sw_good did not fall for the rail fault");
+    end
+    fall_request <= 1'b0;
     ready_mode = READY_HIGH;
     wait_ring(FAULT_FOLLOW + 4);
     expect_register(REG_STATUS, 16'h0002, 16'h0002, "rail fault");
@@ -1568,6 +1652,7 @@ module cpr_tb;
   task automatic test_rate();
     run_schedule();
     expect_register(REG_POWER, POWER_FULL, 16'hFFFF, "after the rate changes");
+    expect_register(REG_STATUS, 16'h0000, 16'h0012, "after the rail was switched off and on");
   endtask
 
   task automatic test_gaps();
@@ -1604,6 +1689,32 @@ module cpr_tb;
   task automatic test_reset();
     run_schedule();
     expect_register(REG_STATUS, 16'h0008, 16'h001F, "after the resets");
+  endtask
+
+  task automatic test_accept();
+    int     delivered;
+    longint first_sent;
+    expect_lanes_on = 1'b1;
+    expected_lanes = 4'b1111;
+    run_schedule();
+
+    // Blocks of the core reset in traffic
+    delivered = 0;
+    first_sent = -1;
+    for (int position = stream_first; position < sent_count; position++) begin
+      if (sent_delivered[position % SENT_DEPTH] >= 0) begin
+        delivered = delivered + 1;
+        if (first_sent < 0) begin
+          first_sent = sent_cycle[position % SENT_DEPTH];
+        end
+      end
+    end
+    if (stream_first < 0 || delivered == 0) begin
+      fail("no block sent from the core reset in traffic on left the port");
+    end else begin
+      $display("note: %0d of %0d blocks sent from the core reset in traffic left the port, the first sent %0d cycles after rst_n rose",
+               delivered, sent_count - stream_first, first_sent - stream_release);
+    end
   endtask
 
   task automatic test_overflow();
@@ -1654,6 +1765,7 @@ module cpr_tb;
 
     // Return of lanes 2 and 3
     watch_upper_lanes = 1'b0;
+    fault_cycle = -1;
     sequence_to_full(1'b0);
     ring_write(REG_STATUS, 16'h0003);
     expect_register(REG_STATUS, 16'h0000, 16'h0013, "STATUS after clearing the rail fault");
@@ -2012,6 +2124,9 @@ module cpr_tb;
     sent_count = 0;
     entry_pending = 1'b0;
     entry_index = 0;
+    early_stream = 1'b0;
+    stream_first = -1;
+    stream_release = -1;
     exact = 1'b0;
     drops_allowed = 1'b0;
     out_pointer = 0;
@@ -2097,6 +2212,7 @@ module cpr_tb;
       sent_dropped[i] = 1'b0;
       sent_stim[i] = -1;
       sent_exact[i] = 1'b0;
+      sent_early[i] = 1'b0;
     end
     for (int i = 0; i < RING_DEPTH; i++) begin
       ring_tx_word[i] = '0;
@@ -2126,6 +2242,7 @@ module cpr_tb;
     rail_off_delay = 16'd40;
     rail_on_delay = 16'd30;
     dip_request = 1'b0;
+    fall_request = 1'b0;
     dip_length = 16'd5;
   endtask
 
@@ -2191,6 +2308,7 @@ module cpr_tb;
       "overflow": test_overflow();
       "rail":     test_rail();
       "ring":     test_ring();
+      "accept":   test_accept();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -49,6 +49,7 @@ MARK_RING_RESET = 3
 MARK_RAIL_DIP = 4
 MARK_FREEZE = 5
 MARK_BOTH_RESET = 6
+MARK_STREAM_RESET = 7
 
 # Drain after the last block of a segment, longer than the port latency
 DRAIN = 48
@@ -61,6 +62,17 @@ UP_DIP_GAP_RING = 6600
 
 # Blocks sent during a core reset in mid-traffic and in the cycle after it
 RESET_BLOCKS = 16 + 2
+
+# A fall of pwr_sw_good in cycle m passes the two-flop synchronizer into
+# clk, so the update is held in m + 2 and the rail fault is latched from
+# m + 3 on. The block that a run places in c+12 in that cycle was sent 13
+# cycles earlier.
+FALL_SEEN = 2
+HOLD_BLOCK_AHEAD = 13
+
+# The core latch clears once the ring has followed the fault, within 6
+# ring_clk periods and a synchronizer. No block flows until then.
+FAULT_FOLLOW_RING = 12
 
 LOG_FIELDS = ("phase", "drift", "gain", "lanes", "rate", "inn_phase", "inn_amp", "noise", "inn_err")
 
@@ -121,6 +133,10 @@ class Plan:
         self.segment_stim = []
         self.out_seen = 0
         self.kappas = []
+        self.segment_cycle = 0
+        self.fall = None
+        self.followed = None
+        self.lane_mask = 0xF
 
     # ----- schedule -----
 
@@ -132,16 +148,20 @@ class Plan:
                              | field(s["r_floor"], 56, 16) | field(s["p_init"], 72, 16)
                              | field(rate_half, 88, 1) | field(s["drift_init"], 96, 16))
 
-    def segment(self):
+    def segment(self, streamed=False):
         self.close_segment()
         kappa = self.calibrate()
         self.kappas.append(kappa)
         self.model = CprModel(dict(self.settings))
         self.segment_stim = []
         self.out_seen = 0
+        self.segment_cycle = 0
+        self.fall = None
+        self.followed = None
+        self.lane_mask = 0xF
         self.schedule.append(field(OP_SEGMENT, 0, 8) | field(len(self.state), 8, 32)
                              | field(len(self.outputs), 40, 32) | field(len(self.logs), 72, 32)
-                             | field(kappa, 104, 16))
+                             | field(kappa, 104, 16) | field(streamed, 120, 1))
 
     def close_segment(self):
         if self.model is not None:
@@ -153,7 +173,11 @@ class Plan:
 
     def step(self, valid, index=None):
         words = self.stim[index][0] if valid else None
-        outputs = self.model.step(valid, words)
+        seen = None if self.fall is None else self.segment_cycle - self.fall - FALL_SEEN
+        latched = seen is not None and seen > 0 and self.followed is None
+        outputs = self.model.step(valid, words, lane_present_mask=self.lane_mask,
+                                  rail_fault=int(latched), update_hold=int(seen == 0))
+        self.segment_cycle += 1
         self.log(outputs.get("post"))
         phase = outputs["eq_phase"]
         drift = outputs["eq_drift"]
@@ -226,6 +250,14 @@ class Plan:
 
     def mark(self, identifier):
         self.schedule.append(field(OP_MARK, 0, 8) | field(identifier, 8, 8))
+
+    def rail_fall(self):
+        self.mark(MARK_RAIL_DIP)
+        self.fall = self.segment_cycle
+        self.lane_mask = 0b0011
+
+    def rail_followed(self):
+        self.followed = self.segment_cycle
 
     def loose(self):
         self.schedule.append(field(OP_LOOSE, 0, 8))
@@ -452,9 +484,36 @@ def run_rail():
     plan.segment()
     plan.idle(8)
     plan.blocks(channel, 300)
-    plan.mark(MARK_RAIL_DIP)
+    plan.idle(HOLD_BLOCK_AHEAD - FALL_SEEN - 1)
+    plan.rail_fall()
+    plan.idle(plan.ring_cycles(FAULT_FOLLOW_RING))
+    plan.rail_followed()
+    plan.blocks(channel, 300)
+    plan.idle(DRAIN)
+    return plan
+
+
+# The first segment streams random blocks through its core reset up to the
+# first accepting cycle, and its own blocks follow without a gap. Model cycle
+# 0 is that cycle, and the model accepts the block given in it with the
+# segment's full rate. After a ring reset alone the core keeps the full
+# rate, so the reload after the next core reset changes it to half rate.
+def run_accept():
+    plan = Plan("accept", ring_quarters=12, seed=21)
+    channel = stream(21, offset_hz=100e6)
+    plan.configure(tracking_settings(preset_hz=100e6), 0)
+    plan.segment(streamed=True)
+    plan.blocks(channel, 300)
+    plan.idle(DRAIN)
+
+    # ring reset alone, then a core reset in traffic
+    plan.mark(MARK_RING_RESET)
     plan.loose()
-    plan.blocks(channel, 300, loose=True)
+    plan.blocks(channel, 100, loose=True)
+    plan.idle(DRAIN, loose=True)
+    plan.configure(dict(RESET_SETTINGS, drift_init=drift_preset(100e6)), 1)
+    plan.mark(MARK_STREAM_RESET)
+    plan.blocks(channel, 200, rate_half=1, loose=True)
     plan.idle(DRAIN, loose=True)
     return plan
 
@@ -474,7 +533,7 @@ def run_ring():
 
 RUNS = {"workload": run_workload, "loop": run_loop, "half": run_half, "rate": run_rate,
         "gaps": run_gaps, "reset": run_reset, "sweep": run_sweep, "overflow": run_overflow,
-        "rail": run_rail, "ring": run_ring}
+        "rail": run_rail, "ring": run_ring, "accept": run_accept}
 
 
 def main():
