@@ -28,6 +28,7 @@ class Summary:
     flops: int = 0
     macros: list = field(default_factory=list)
     ports: list = field(default_factory=list)
+    regions: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -56,6 +57,8 @@ def read_summary(path):
                 summary.macros.append(Macro(fields[1], fields[2], float(fields[3]), float(fields[4])))
             elif fields[0] == "port":
                 summary.ports.append(fields[1])
+            elif fields[0] == "region":
+                summary.regions[fields[1]] = float(fields[2])
     return summary
 
 
@@ -137,10 +140,11 @@ def plan_lane(summary):
     die = (0.0, 0.0, core[2] + margin, core[3] + margin)
     plan = Plan(die=die, core=core)
 
-    # East SRAM flush with the core edge, pins west; west SRAM mirrored, pins
-    # east, so that both face the channel between them.
+    # East SRAM at the core edge, pins west; west SRAM mirrored, pins east,
+    # so that both face the channel between them. A margin east of the
+    # SRAM lets the output wires come down from M6 to the edge's pins.
     east, west = srams
-    east_x = snap(core[2] - east.width, site)
+    east_x = snap(core[2] - east.width - float(os.environ.get("SRAM_EAST_MARGIN", "0")), site)
     west_x = snap(east_x - channel - west.width, site)
     plan.macros.append((east.name, east_x, y0, "R0"))
     plan.macros.append((west.name, west_x, y0, "MY"))
@@ -152,9 +156,11 @@ def plan_lane(summary):
     if left_over:
         sys.exit(f"floorplan: no edge for lane ports {left_over[:8]}")
 
-    for port, y in spread(west_ports, die[1], die[3]):
+    # A row clear of each corner, so that no pin reads as on the north or
+    # south edge
+    for port, y in spread(west_ports, die[1] + row, die[3] - row):
         plan.pins.append((port, os.environ["PIN_LAYER_WEST"], die[0], y))
-    for port, y in spread(east_ports, die[1], die[3]):
+    for port, y in spread(east_ports, die[1] + row, die[3] - row):
         plan.pins.append((port, os.environ["PIN_LAYER_EAST"], die[2], y))
 
     core_area = core_width * core_height
@@ -204,17 +210,19 @@ def plan_top(summary):
     lane_pitch = snap_up(lane_height + setting("LANE_CHANNEL"), grid_y)
     channel = round(lane_pitch - lane_height, 4)
     edge = snap_up(setting("EDGE_MARGIN"), grid_y)
-    east_strip = snap_up(setting("EAST_STRIP"), site)
     core_height = round(2 * edge + (len(lanes) - 1) * lane_pitch + lane_height, 4)
 
-    # The west column takes what the top's own cells and SRAMs need at the
-    # target utilization, beyond the channels, the edge rows and the east
-    # strip, and never less than its least width.
+    # The west column and the east strip are sized from the cells that
+    # PLACE_REGIONS gives each side, at the target utilization. The west
+    # column holds the history SRAMs and every cell that no east pattern
+    # names. The least widths stay as floors.
     utilization = setting("CORE_UTILIZATION") / 100.0
     sram_area = sum(m.width * m.height for m in srams)
-    own_core = (summary.cell_area + sram_area) / utilization
-    fixed = (core_height - len(lanes) * lane_height) * lane_width + east_strip * core_height
-    west_column = snap_up(max(setting("WEST_COLUMN"), (own_core - fixed) / core_height), grid_x)
+    east_cells = summary.regions.get("east", 0.0)
+    west_cells = summary.cell_area - east_cells
+    east_strip = snap_up(max(setting("EAST_STRIP"), east_cells / utilization / core_height), site)
+    west_column = snap_up(max(setting("WEST_COLUMN"), (west_cells + sram_area) / utilization / core_height),
+                          grid_x)
     core_width = west_column + lane_width + east_strip
     x0 = y0 = margin
     core = (x0, y0, round(x0 + core_width, 4), round(y0 + core_height, 4))
@@ -278,15 +286,16 @@ def plan_top(summary):
     lanes_area = len(lanes) * lane_width * lane_height
     own_core = core_width * core_height - lanes_area
     plan.notes += [
-        ("Die", f"{die[2]:.3f} x {die[3]:.3f} um"),
+        ("Die", f"{die[2]:.3f} x {die[3]:.3f} um, {die[2] * die[3]:,.0f} um2, "
+                f"{die[2] / die[3]:.2f}:1"),
         ("Lane strip", f"{lane_width:.3f} x {lane_height:.3f} um"),
-        ("West column", f"{west_column:.3f} um"),
-        ("East strip", f"{east_strip:.3f} um"),
+        ("West column", f"{west_column:.3f} um, {west_cells:,.0f} um2 of cells"),
+        ("East strip", f"{east_strip:.3f} um, {east_cells:,.0f} um2 of cells"),
         ("Channel between lanes", f"{channel:.3f} um"),
         ("Cells after scan swap", f"{summary.cell_area:,.0f} um2"),
         ("SRAMs", f"{sram_area:,.0f} um2"),
         ("Own core", f"{own_core:,.0f} um2"),
-        ("Utilization", f"{100 * (summary.cell_area + sram_area) / own_core:.1f}%"),
+        ("Utilization", f"{100 * (summary.cell_area + sram_area) / own_core:.1f}% of the own core"),
     ]
     return plan
 

@@ -33,6 +33,17 @@ foreach lib [$db getLibs] {
   }
 }
 
+# Cells of each side that PLACE_REGIONS names, first match wins
+set region_rules {}
+if {[info exists ::env(PLACE_REGIONS)]} {
+  foreach {side patterns} $::env(PLACE_REGIONS) {
+    foreach pattern $patterns {
+      lappend region_rules $pattern $side
+    }
+  }
+}
+set region_area [dict create]
+
 set cell_area 0.0
 set flops     0
 foreach inst [$block getInsts] {
@@ -50,8 +61,20 @@ foreach inst [$block getInsts] {
     set width  [expr {[$master getWidth] / double($dbu)}]
   }
   set cell_area [expr {$cell_area + $width * $height}]
+  foreach {pattern side} $region_rules {
+    if {[string match $pattern [$inst getName]]} {
+      if {![dict exists $region_area $side]} {
+        dict set region_area $side 0.0
+      }
+      dict set region_area $side [expr {[dict get $region_area $side] + $width * $height}]
+      break
+    }
+  }
 }
 puts $channel "cells\t$cell_area\t$flops"
+dict for {side side_area} $region_area {
+  puts $channel "region\t$side\t$side_area"
+}
 
 foreach bterm [$block getBTerms] {
   puts $channel "port\t[$bterm getName]\t[$bterm getIoType]"
@@ -74,6 +97,60 @@ source $results/floorplan_place.tcl
 # ===========================================================================
 # Taps
 # ===========================================================================
+
+# The rows above the lane's SRAMs carry no cells. Their M2 to M4 tracks
+# take the output data east beside the M6 over the macros, and with cells
+# in them the strip over the east SRAM overflowed (run r41).
+if {[info exists ::env(SRAM_FREE_ROWS)] && $::env(SRAM_FREE_ROWS)} {
+  set halo  [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend spans [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+
+  set cut 0
+  foreach row [$block getRows] {
+    set box    [$row getBBox]
+    set site   [$row getSite]
+    set width  [$site getWidth]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set x      [$box xMin]
+    set y      [$box yMin]
+    set end    [$box xMax]
+    set pieces {}
+    set start  $x
+    foreach span $spans {
+      lassign $span low high
+      if {$high <= $start || $low >= $end} {
+        continue
+      }
+      lappend pieces [list $start $low]
+      set start [expr {$x + (($high - $x + $width - 1) / $width) * $width}]
+    }
+    if {![llength $pieces]} {
+      continue
+    }
+    lappend pieces [list $start $end]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $pieces {
+      lassign $piece low high
+      set sites [expr {($high - $low) / $width}]
+      if {$sites > 0} {
+        odb::dbRow_create $block ${name}_$index $site $low $y $orient HORIZONTAL $sites $width
+        incr index
+      }
+    }
+    incr cut
+  }
+  puts "floorplan: $cut rows cut over the SRAMs"
+}
+
 
 # Rows over the lanes are cut at the lanes' edges, so that only their parts
 # in the west column and the east strip remain. The channels named in

@@ -130,10 +130,12 @@ foreach band [repeater_bands] {
     set slivers  {}
     set stubs    {}
     set template ""
+    set upper_vias {}
     foreach sbox $sboxes {
       if {[$sbox isVia]} {
         set via [$sbox getBlockVia]
         if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M7"} {
+          lappend upper_vias [strap_box $sbox]
           set height [expr {[$sbox yMax] - [$sbox yMin]}]
           if {$template eq "" || $height > $template_height} {
             set template $via
@@ -191,14 +193,26 @@ foreach band [repeater_bands] {
       error "pdn: no $name strap north of the channel at [expr {$band_top / double($dbu)}] um"
     }
     lassign $target strap_left strap_bottom strap_right strap_top
+    # A stub that runs into an M7 strap of the lane grid meets the strap's
+    # own via there, and a second via would break the V7 spacing.
     set reached 0
     foreach sbox $stubs {
       lassign [strap_box $sbox] left bottom right top
       set tech_layer [$sbox getTechLayer]
       odb::dbSBox_destroy $sbox
       odb::dbSBox_create $swire $tech_layer $left $bottom $right $strap_top STRIPE
-      odb::dbSBox_create $swire $template [expr {($left + $right) / 2}] \
-        [expr {($strap_bottom + $strap_top) / 2}] STRIPE
+      set via_x [expr {($left + $right) / 2}]
+      set via_y [expr {($strap_bottom + $strap_top) / 2}]
+      set joined 0
+      foreach box $upper_vias {
+        lassign $box via_left via_bottom via_right via_top
+        if {$via_x >= $via_left && $via_x <= $via_right && $via_y >= $via_bottom && $via_y <= $via_top} {
+          set joined 1
+        }
+      }
+      if {!$joined} {
+        odb::dbSBox_create $swire $template $via_x $via_y STRIPE
+      }
       incr reached
     }
     puts "pdn: $name in the channel at [expr {$band_bottom / double($dbu)}] um reaches M8 by $reached M7 straps"

@@ -18,6 +18,8 @@ from pathlib import Path
 UTILIZATION_PCT = 63.0
 UTILIZATION_TOLERANCE_PCT = 5.0
 SLVT_MAX_PCT = 25.0
+ASPECT_RATIO = 2.0
+ASPECT_TOLERANCE = 0.2
 LANE_CHANNEL_MAX_UM = 12.0
 SRAM_PIN_CHANNEL_MIN_UM = 10.0
 EDGE_TOLERANCE_UM = 1.0
@@ -331,7 +333,9 @@ class Results:
         self.listed = 0
 
     def report(self, key, verdict, text):
-        if verdict == "PASS":
+        if verdict == "INFO":
+            pass
+        elif verdict == "PASS":
             self.passed += 1
         elif key in self.pending:
             self.listed += 1
@@ -390,11 +394,23 @@ def check_utilization(results, level, design, masters, sites, lane_design):
     cells, macros, blocks = cell_areas(design, masters)
     own = 100.0 * (cells + macros) / max(core - blocks, 1e-9)
     low, high = UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT, UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
-    verdict = "PASS" if low <= own <= high else "FAIL"
-    results.report(f"floorplan/{level}/utilization", verdict,
-                   f"{own:.1f}% of its own core ({cells:.0f} um2 of cells, {macros:.0f} um2 of SRAM, target {low:.0f} to {high:.0f}%)")
     if level != "cpr_top":
+        verdict = "PASS" if low <= own <= high else "FAIL"
+        results.report(f"floorplan/{level}/utilization", verdict,
+                       f"{own:.1f}% of its own core ({cells:.0f} um2 of cells, {macros:.0f} um2 of SRAM, "
+                       f"target {low:.0f} to {high:.0f}%)")
         return
+
+    # The top is held to the die's figure, which counts every level. Its own
+    # core, the die less the lanes, is reported only.
+    results.report(f"floorplan/{level}/own_utilization", "INFO",
+                   f"{own:.1f}% of its own core ({cells:.0f} um2 of cells, {macros:.0f} um2 of SRAM)")
+    die_width, die_height = design.die[2] - design.die[0], design.die[3] - design.die[1]
+    ratio = die_width / max(die_height, 1e-9)
+    verdict = "PASS" if abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE else "FAIL"
+    results.report(f"floorplan/{level}/aspect_ratio", verdict,
+                   f"{die_width:.3f} x {die_height:.3f} um, {ratio:.2f}:1 "
+                   f"(target {ASPECT_RATIO - ASPECT_TOLERANCE:.1f} to {ASPECT_RATIO + ASPECT_TOLERANCE:.1f})")
     lanes = [component for component in design.components.values() if component.master == "cpr_lane"]
     if lane_design is None:
         results.report(f"floorplan/{level}/die_utilization", "NOT-RUN", "no lane DEF was given")
