@@ -10,7 +10,12 @@ read_db $results/route.odb
 
 set extract [list extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 read_timing_with_tree $::env(SDC_FILE) $extract
-set_opt_config -keep_sizing_vt 1
+
+# The last repairs may swap a cell's Vt, which the earlier steps keep as
+# synthesis left it. A few stages of the combiner's scaling multiply missed
+# by up to 8 ps after routing with sizing and buffering alone (run r43),
+# and the SLVT share stays far under its limit.
+set_opt_config -keep_sizing_vt 0
 
 # ===========================================================================
 # Repair on extracted wires
@@ -25,7 +30,6 @@ repair_routed_timing \
   -hold_margin  $::env(HOLD_SLACK_MARGIN) \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
   -design_args  [list -slew_margin $::env(ECO_SLEW_MARGIN) -case_ports] \
-  -repair_args  [list -skip_vt_swap] \
   -route_args   [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
                       -top_routing_layer $::env(MAX_ROUTING_LAYER) \
                       -droute_end_iter $::env(DROUTE_ITERATIONS)]
