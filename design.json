@@ -73,7 +73,8 @@
       "+test=sweep",
       "+test=overflow",
       "+test=rail",
-      "+test=ring"
+      "+test=ring",
+      "+test=accept"
     ]
   },
   "spec": "doc/specification.rst",

@@ -175,6 +175,17 @@ module cpr_tb;
   int                 stream_first;
   longint             stream_release;
 
+  // Port edges of a streamed reset
+  logic               stream_edges_on;
+  logic               stream_edges_last;
+  logic               stream_reset_before;
+  int                 stream_edges;
+  int                 stream_reset_edges;
+  int                 stream_idle_edges;
+  logic               first_out_pending;
+  longint             first_out_offset;
+  logic [LANES-1:0]   first_out_lanes;
+
   // ===== Output checks =====
   logic   exact;
   logic   drops_allowed;
@@ -190,6 +201,7 @@ module cpr_tb;
   int     minimum_latency;
   logic   watch_upper_lanes;
   logic   upper_lanes_gone;
+  longint ring_reset_cycle;
   logic   expect_lanes_on;
   logic [LANES-1:0] expected_lanes;
   logic   no_output_expected;
@@ -472,11 +484,13 @@ module cpr_tb;
   // clear of the sampling edge in RTL and in zero-delay netlists alike.
   always @(negedge clk) begin
     if (clocks_running && !finished) begin
+      count_stream_edge();
       if (engine_state == ENGINE_ARMED && cycle >= engine_start_cycle) begin
         engine_state = ENGINE_RUN;
         model_cycle = 0;
         if (early_stream) begin
           stop_early_stream();
+          stream_edges_last = stream_edges_on;
         end
       end
       check_state();
@@ -487,6 +501,30 @@ module cpr_tb;
       drive_input();
     end
   end
+
+  // The edge before this fall of clk sampled eq_valid as it is now and rst_n
+  // as it was at the previous fall. Counting here avoids a race with the
+  // tasks that move rst_n on the rising edge, which the two simulators
+  // order differently.
+  function automatic void count_stream_edge();
+    logic reset_sampled;
+    reset_sampled = stream_reset_before;
+    stream_reset_before = rst_n !== 1'b1;
+    if (!stream_edges_on || (stream_edges == 0 && !reset_sampled)) begin
+      return;
+    end
+    stream_edges = stream_edges + 1;
+    if (reset_sampled) begin
+      stream_reset_edges = stream_reset_edges + 1;
+    end
+    if (eq_valid !== 1'b1) begin
+      stream_idle_edges = stream_idle_edges + 1;
+    end
+    if (stream_edges_last) begin
+      stream_edges_on = 1'b0;
+      stream_edges_last = 1'b0;
+    end
+  endfunction
 
   function automatic void check_state();
     if (!checks_on) begin
@@ -624,6 +662,16 @@ module cpr_tb;
     if (slot >= 0 && sent_early[slot]) begin
       fail($sformatf("block sent in cycle A-%0d, before the first accepting cycle A, left the port with dm_lanes %b",
                      engine_start_cycle - sent_cycle[slot], dm_lanes));
+    end
+    if (slot >= 0 && first_out_pending) begin
+      first_out_pending = 1'b0;
+      first_out_offset = sent_cycle[slot] - engine_start_cycle;
+      first_out_lanes = dm_lanes;
+    end
+    // Lanes 2 and 3 after a ring reset alone
+    if (slot >= 0 && ring_reset_cycle >= 0 && sent_cycle[slot] > ring_reset_cycle && dm_lanes[3:2] != 2'b00) begin
+      fail($sformatf("block sent %0d cycles after ring_rst_n fell left with dm_lanes %b",
+                     sent_cycle[slot] - ring_reset_cycle, dm_lanes));
     end
     if (slot >= 0) begin
       check_derotation(slot);
@@ -1284,6 +1332,8 @@ module cpr_tb;
     if (streamed) begin
       early_stream = 1'b1;
       random_left = -1;
+      stream_edges_on = 1'b1;
+      first_out_pending = 1'b1;
     end
     edge_after(release_second - 1);
     rst_n <= 1'b1;
@@ -1469,6 +1519,10 @@ module cpr_tb;
     // Request during the reset
     ring_rst_n <= 1'b0;
     ring_reset_start = ring_period_count;
+    // The watch starts with the reset, because the blocks that were in the
+    // lanes when the clamps closed can all leave before the reads below end.
+    ring_reset_cycle = cycle;
+    watch_upper_lanes = 1'b1;
     ring_push(request_word(0, 1'b0, REG_ID, 16'h0000));
     wait_ring(RING_RESET_LOW);
     ring_rst_n <= 1'b1;
@@ -1491,7 +1545,6 @@ module cpr_tb;
     current_half = 1'b1;
     log_freeze_bit = 1'b0;
     drift_preset = DRIFT_INIT_RESET;
-    watch_upper_lanes = 1'b1;
   endtask
 
   task automatic mark_both_reset();
@@ -1508,6 +1561,7 @@ module cpr_tb;
     end
     watch_upper_lanes = 1'b0;
     upper_lanes_gone = 1'b0;
+    ring_reset_cycle = -1;
     wait_settings_loaded("both resets");
     expect_register(REG_POWER, POWER_HALF, 16'hFFFD, "both resets");
     expect_register(REG_CONTROL, 16'h0001, 16'hFFFF, "both resets");
@@ -1523,6 +1577,7 @@ module cpr_tb;
     end
     watch_upper_lanes = 1'b0;
     upper_lanes_gone = 1'b0;
+    ring_reset_cycle = -1;
     @(posedge clk);
     no_output_expected = 1'b0;
     zero_state_expected = 1'b0;
@@ -1694,9 +1749,30 @@ module cpr_tb;
   task automatic test_accept();
     int     delivered;
     longint first_sent;
+    int     errors_before;
     expect_lanes_on = 1'b1;
     expected_lanes = 4'b1111;
     run_schedule();
+
+    // Streamed reset of the segment
+    errors_before = errors;
+    if (stream_edges == 0 || stream_edges_on) begin
+      fail("the streamed reset never reached its first accepting cycle");
+    end else if (stream_idle_edges != 0 || stream_edges - stream_reset_edges < 2) begin
+      fail($sformatf("eq_valid low at %0d of %0d edges from the fall of rst_n to cycle A, %0d of them after the release",
+                     stream_idle_edges, stream_edges, stream_edges - stream_reset_edges));
+    end
+    if (first_out_pending) begin
+      fail("no block left the port after the streamed reset");
+    end else if (first_out_offset != 0 || first_out_lanes !== 4'b1111) begin
+      fail($sformatf("first block out after the streamed reset was sent in cycle A%s%0d with dm_lanes %b, expected A and 1111",
+                     first_out_offset < 0 ? "-" : "+", first_out_offset < 0 ? -first_out_offset : first_out_offset,
+                     first_out_lanes));
+    end
+    if (errors == errors_before) begin
+      $display("note: eq_valid high at all %0d edges from the fall of rst_n to cycle A, %0d of them after the release, and the block of A left first with dm_lanes %b",
+               stream_edges, stream_edges - stream_reset_edges, first_out_lanes);
+    end
 
     // Blocks of the core reset in traffic
     delivered = 0;
@@ -2127,6 +2203,15 @@ module cpr_tb;
     early_stream = 1'b0;
     stream_first = -1;
     stream_release = -1;
+    stream_edges_on = 1'b0;
+    stream_edges_last = 1'b0;
+    stream_reset_before = 1'b0;
+    stream_edges = 0;
+    stream_reset_edges = 0;
+    stream_idle_edges = 0;
+    first_out_pending = 1'b0;
+    first_out_offset = 0;
+    first_out_lanes = '0;
     exact = 1'b0;
     drops_allowed = 1'b0;
     out_pointer = 0;
@@ -2141,6 +2226,7 @@ module cpr_tb;
     minimum_latency = -1;
     watch_upper_lanes = 1'b0;
     upper_lanes_gone = 1'b0;
+    ring_reset_cycle = -1;
     expect_lanes_on = 1'b0;
     expected_lanes = '0;
     no_output_expected = 1'b0;
