@@ -16,7 +16,9 @@ followed ordinary traffic, limits, errors and mode changes, and by
 recomputing its budgets. Each finding gives a failing case that was worked
 through the plan. The fix is now part of the specification. A second set of
 cases (R2) was found later by reading the plan and the requirements without
-running anything, and is entered in the same form.
+running anything, and is entered in the same form. A third set (R3) was
+found by reading the design at RTL freeze, with its layouts and sign-off
+reports, and each of its fixes names the finding in its commit.
 
 2 Findings
 ==========
@@ -163,3 +165,83 @@ testbench's test plan. A run marked as planned does not exist yet.
      - The fault is latched. Clamps stay closed and lanes 2 and 3 stay in
        reset until the ring runs the complete return sequence.
      - Bench rail-fault run with a 100 ns dip.
+   * - R3-2
+     - The generated 64 x 320 delay-line SRAM kept the 33.25 x 46.80 um
+       footprint of the kit's 64 x 256 macro, while its Liberty gave
+       1,896.8 um2. Eight of the ten SRAMs were understated in the lane,
+       the die and every utilization figure.
+     - serious
+     - A word wider than 256 bits keeps the 0.12988 um bit pitch of the
+       kit's 256-bit macros, rounded up to whole sites: 41.580 x 46.800 um
+       at N = 10. The Liberty area is the footprint (SRAM document,
+       section 3.2).
+     - The view check fails on a Liberty area that differs from the
+       footprint, seen with the old area. The lane's floorplan reads the
+       new footprint.
+   * - R3-3
+     - The die was 467.3 x 202.5 um (2.3:1), and the SRAMs of R3-2 would
+       have made it about 484 um long. The top's own core was 48.9% full,
+       because its sides had been widened to keep its logic off the lanes.
+     - serious
+     - Lanes of 192 rows (51.84 um) by 352.35 um, the top's column and
+       strip sized from their cells at 55%, the strip at least 20 um for
+       its wires. Die 432.0 x 220.3 um (1.96:1), 95,178 um2, 63.2% full
+       with every level's cells and SRAMs.
+     - The floorplan check holds the die's utilization (58 to 68%) and
+       aspect ratio (1.8 to 2.2) and reports the top's own core. Sign-off
+       holds the die area to its goal.
+   * - R3-4
+     - Sign-off counts a hardened block at its own run's power, and the
+       lane's run had none, so the top's 34.3 mW and its 1.06% drop left
+       out the four lanes. The top's power report lists u_lane0 to u_lane3
+       at 0 W.
+     - serious
+     - The grid was analysed at the floorplan with each lane at its
+       sign-off power of 34.6 mW. The top's estimated drop is 1.44% on
+       VDD, 1.31% on VDD_SW and 1.22% on VSS against 2.0%, and the lane's
+       sign-off drop is 0.22% against 0.4%, so the straps and bumps stand.
+     - The floorplan drop estimate of both levels with the lanes' power,
+       then sign-off's power and drop checks at the top once the lane's
+       run passes.
+   * - R3-5
+     - A block at the port in the cycle before the reload's settings
+       transfer landed was accepted with the rate before the transfer,
+       while the model tagged it with the new rate, and no bench run sent
+       a block in the first cycle after a core reset.
+     - serious
+     - A block is accepted when acceptance is on in its own port cycle and
+       takes that cycle's rate (Specification, section 5.4). The west input
+       registers take the acceptance flag beside ``eq_valid``.
+     - Model test of the acceptance rule, which fails on the old rule.
+       Bench reset run with ``eq_valid`` high through the core reset and
+       in the first cycles after it.
+   * - R3-6
+     - The bench did not check the block in flight when the rail falls,
+       so a power-control mutant that held the update off survived.
+     - minor
+     - The rail run drops ``pwr_sw_good`` in a chosen core cycle and stays
+       exact across the fault, and no block may leave with lanes 2 or 3
+       from the fifth edge after the fall.
+     - Bench rail run. Sign-off's mutants: 20 of 20 control mutants of the
+       top caught, against 19.
+   * - R3-7
+     - The flow's report of the routed top read -4.8 ps where sign-off
+       passed with +1.2 ps. The layout tool's extraction gave 14% more net
+       capacitance than the extractor that sign-off runs, and its delay of
+       some arcs differs by up to 7 ps.
+     - minor
+     - The final parasitics are extracted with the extractor and rules
+       that sign-off uses, from the final DEF, and the repair on the
+       routed database aims 5 ps over the bar.
+     - The flow's final reports of both levels and sign-off's slack check
+       on the same layouts.
+   * - R3-8
+     - The power intent gave the 640 ``out_data`` clamps of lanes 2 and 3
+       the enable ``upper_iso_n``, while they take ``data_iso_n`` from the
+       output stage.
+     - serious
+     - A second isolation strategy covers those clamps with their own
+       enable.
+     - The power intent check reads the UPF on the routed top and compares
+       every clamp's enable with the netlist. A UPF that leaves lane 3's
+       scan clamps out is seen to fail.

@@ -17,7 +17,7 @@ its east edge, and is controlled over a register ring on its north edge.
 The equalizer and the demapper run on ``clk``. The ring, the power switch
 handshake and every register run on ``ring_clk``. Scan enters and leaves on
 the south edge. The formats of symbols and state are those of the
-Embrasure-CPR Specification, section 1. All sizes below are at N = 8.
+Embrasure-CPR Specification, section 1. All sizes below are at N = 10.
 
 2 Ports
 =======
@@ -31,12 +31,12 @@ Port              Dir  Bits  Clock    Budget         Function
 clk               in   1                             core clock, 1.175 GHz
 rst_n             in   1     async                   core reset, active low
 eq_valid          in   1     clk      553 ps in      block valid
-eq_data           in   1024  clk      553 ps in      32 symbols, symbol s at bits 32s + 31:32s
+eq_data           in   1280  clk      553 ps in      40 symbols, symbol s at bits 32s + 31:32s
 eq_phase          out  20    clk      553 ps out     broadcast phase, fed back to the equalizer
 eq_drift          out  20    clk      553 ps out     broadcast drift
 dm_valid          out  1     clk      385 ps out     output block valid
 dm_ready          in   1     clk      385 ps in      demapper accepts the block
-dm_data           out  1024  clk      385 ps out     derotated symbols, layout of ``eq_data``
+dm_data           out  1280  clk      385 ps out     derotated symbols, layout of ``eq_data``
 dm_lanes          out  4     clk      385 ps out     lanes that carry data, bit l for lane l
 dm_gain           out  16    clk      385 ps out     a posteriori gain of the block, Q8.8
 dm_noise_var      out  16    clk      385 ps out     noise variance of the block, Q12.4
@@ -149,7 +149,7 @@ rate. ``dm_data`` bits of a lane whose ``dm_lanes`` bit is 0 are 0. A valid
 block with no lane present still leaves, with ``dm_lanes`` at 0.
 
 With ``dm_ready`` held at 1 the port delivers one block per cycle, so the
-full-rate stream leaves at 32 symbols per cycle. A block held in the west
+full-rate stream leaves at 40 symbols per cycle. A block held in the west
 input registers in cycle c (loop table of the Embrasure-CPR Specification,
 section 3.1) appears on the port in cycle c + 18 at the earliest.
 

@@ -19,8 +19,8 @@ fixed-point extended Kalman filter (EKF) over phase, drift and gain with a
 posteriori gain and noise variance, to the demapper. The chip carries four
 trackers, one per digital subcarrier.
 
-N is the number of symbol positions per lane, set in ``cpr_pkg``. It is 8,
-so the design takes 32 symbols per cycle, which is 37.6 GBd at 1.175 GHz.
+N is the number of symbol positions per lane, set in ``cpr_pkg``. It is 10,
+so the design takes 40 symbols per cycle, which is 47.0 GBd at 1.175 GHz.
 
 1.1 Blocks and symbols
 ----------------------
@@ -601,7 +601,7 @@ update, so the margin of the loop at N = 10 is thin and is open.
 4 Lane Ports and Timing
 =======================
 
-The lane ports are listed below at N = 8. A port cycle is the cycle in which
+The lane ports are listed below at N = 10. A port cycle is the cycle in which
 a signal is present at the lane's pins.
 
 =================== ===== ===== ==========================================
@@ -612,7 +612,7 @@ rst_n               in    1     synchronous reset, active low, from the top
 lane_index          in    2     tied lane number
 sym_valid           in    1     block valid
 sym_rate            in    1     block rate tag, 1 = half rate
-sym_data            in    256   the lane's 8 symbols
+sym_data            in    320   the lane's 10 symbols
 st_phase            in    20    broadcast phase
 st_step             in    33    broadcast drift times R
 st_gain             in    16    broadcast gain
@@ -628,7 +628,7 @@ inn_valid           out   1     innovation sums valid
 inn_phase           out   16    sum of im
 inn_amp             out   16    sum of re
 inn_err             out   24    sum of ep
-out_data            out   256   delayed symbols from the output FIFO
+out_data            out   320   delayed symbols from the output FIFO
 scan_en             in    1     scan shift enable
 scan_in             in    8     scan chain inputs
 scan_out            out   8     scan chain outputs

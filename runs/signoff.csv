@@ -3,17 +3,18 @@ cpr_lane,bench_loop_latency_cycles,15
 cpr_lane,bench_symbols_per_cycle,40
 cpr_lane,bench_workload_end_ns,44478.4
 cpr_lane,bench_workload_start_ns,42946.6
-cpr_lane,cell_area_um2,8370.93
-cpr_lane,core_area_um2,16386
-cpr_lane,die_area_um2,17996.9
+cpr_lane,cell_area_um2,8328.94
+cpr_lane,core_area_um2,16003.9
+cpr_lane,die_area_um2,18265.8
 cpr_lane,excepted_endpoints,0
 cpr_lane,exceptions,2
-cpr_lane,hold_slack_ns,0.014579
+cpr_lane,hold_slack_ns,0.012827
 cpr_lane,period_ns,0.851
-cpr_lane,setup_slack_ns,0.026075
-cpr_lane,synth_cells,52567
+cpr_lane,power_mw,34.7481
+cpr_lane,setup_slack_ns,0.02233
+cpr_lane,synth_cells,51868
 cpr_lane,timed_endpoints,31086
-cpr_lane,wire_length_um,425837
+cpr_lane,wire_length_um,397269
 cpr_top,bench_loop_latency_cycles,15
 cpr_top,bench_symbols_per_cycle,40
 cpr_top,bench_workload_end_ns,44478.4
