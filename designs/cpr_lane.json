@@ -5,6 +5,7 @@
     "rtl/cpr_lane.sv",
     "rtl/cpr_lane_phase.sv",
     "rtl/cpr_lane_derot.sv",
+    "rtl/cpr_lane_ring.sv",
     "rtl/cpr_lane_slicer.sv",
     "rtl/cpr_lane_sum.sv",
     "rtl/cpr_lane_delay.sv",

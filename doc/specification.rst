@@ -135,12 +135,38 @@ thresholds 0 and +-2g, with the gain g in Q8.8::
     d = -1   if -2 g <= 256 x < 0
     d = -3   if 256 x < -2 g
 
-2.5 Innovations and error power
+2.5 Ring class
+--------------
+
+The phase detector uses only the samples of the inner and outer rings of
+16QAM (``|d|^2`` = 2 and 18). Their points lie on the diagonals, so the signs
+of a sample's components give its point at any phase error below 45
+degrees, while a middle-ring point (``|d|^2`` = 10) is sliced wrongly from
+about 10 degrees on. The ring is found from the squared magnitude of the
+sample as it arrives, which does not depend on the phase. With the block's
+broadcast gain g in Q8.8::
+
+    m      = yI^2 + yQ^2
+    inner  = ceil(6 g^2 / 2^16)
+    outer  = ceil(14 g^2 / 2^16)
+    a      = 1   if m < inner
+           = 3   if m >= outer
+           = 0   otherwise
+    qI     = a if rI >= 0, else -a
+    qQ     = a if rQ >= 0, else -a
+
+The limits lie midway between the squared radii 2, 10 and 18 of the rings.
+The lane squares the gain at c+3, registers the limits and the magnitudes
+at c+4 and the class at c+5, and holds the class beside the decisions at
+c+6.
+
+2.6 Innovations and error power
 -------------------------------
 
-For each sample, with the decisions dI and dQ::
+For each sample, with the ring levels qI and qQ and the decisions dI and
+dQ::
 
-    im = rQ * dI - rI * dQ
+    im = rQ * qI - rI * qQ
     re = rI * dI + rQ * dQ
     gI = (g * dI + 128) >>> 8
     gQ = (g * dQ + 128) >>> 8
@@ -167,9 +193,9 @@ Cycle    Level  Stage
 c        top    west input registers; state registers (phase, drift, gain)
 c+1      top    symbol fan-out and broadcast registers beside the lanes
 c+2      lane   lane input registers (state, symbols, controls)
-c+3      lane   phase of each position
-c+4      lane   sine and cosine
-c+5      lane   derotated samples, written to the delay line
+c+3      lane   phase of each position; squared gain
+c+4      lane   sine and cosine; squared magnitudes and ring limits
+c+5      lane   derotated samples, written to the delay line; ring class
 c+6      lane   16QAM decisions
 c+7      lane   innovation and error power per sample
 c+8      lane   first adder-tree stage
@@ -217,12 +243,14 @@ to the 18-bit signed range::
 
 The phase innovation is in binary-angle units relative to the broadcast
 phase, zg is a gain in Q8.8, and e is the error power per sample in Q12.4.
-All three are zero for a block that is not measured. With the nominal
-``E|d|^2 = 10`` of 16QAM and n = 2NL samples, S_im is close to 10 g n sin(eps)
-for a residual phase eps and a gain g, and S_re is close to 10 g n. Y[L]
-is therefore about 2^44 / (40 pi N L G) for the gain G in Q8.8, which the
-gain unit computes once per interval (section 3.6), so no divider lies in
-the loop. Y[L] is the value in force when the block is summed, the cycle
+All three are zero for a block that is not measured. With n = 2NL
+samples, a residual phase eps and a gain g, S_re is close to 10 g n. Half
+of the samples enter S_im on average, at ``|q|^2`` = 2 or 18, so S_im is close
+to 5 g n sin(eps) for a phase error up to about 20 degrees, and it keeps
+rising to about 35 degrees. Y[L] is
+therefore about 2^44 / (20 pi N L G) for the gain G in Q8.8, which the gain
+unit computes once per interval (section 3.6), so no divider lies in the
+loop. Y[L] is the value in force when the block is summed, the cycle
 before c+12, because it is registered with the sums. The other weights are
 constants, listed below for N = 10.
 
@@ -313,14 +341,19 @@ thus a two-cycle recursion, and the two chains interleave. Block k - 1 is
 the previous valid block, however many invalid cycles lie between.
 
 The innovations are computed from the integer parts of the prior, where
-[y] is y >>> 8 and wrap18 keeps the low 18 bits as a signed value::
+[y] is y >>> 8 and wrap20 keeps the low 20 bits as a signed value::
 
-    a_p  = wrap18(z(k)   - [x_p + x_d])         a_g  = sat18(zg(k)   - [x_g])
-    nu_p = wrap18(z(k-1) - [x_p])               nu_g = sat18(zg(k-1) - [x_g])
+    a_p  = sat18(wrap20(z(k)   - [x_p + x_d]))  a_g  = sat18(zg(k)   - [x_g])
+    nu_p = sat18(wrap20(z(k-1) - [x_p]))        nu_g = sat18(zg(k-1) - [x_g])
 
-An innovation of an unmeasured block is zero. The phase innovations wrap at
-a quarter turn because a decision-directed measurement is known only to a
-quarter turn. The update is exact integer arithmetic on the 28-bit state::
+An innovation of an unmeasured block is zero. The phase innovations are
+limited to a quarter turn rather than wrapped at it. A measurement is known
+only to a quarter turn, but z already holds the broadcast phase, so in
+normal operation the difference is small and the limit does not act. A
+wrap at the quarter turn let the two chains settle a quarter turn apart,
+which no innovation could see, and the broadcast phase then alternated
+between two quadrants from block to block. The update is exact integer
+arithmetic on the 28-bit state::
 
     x_p(k+1) = (x_p + 2 x_d + ((C_a0 a_p + C_nu0 nu_p) >>> 8)) mod 2^28
     x_d(k+1) = (x_d + ((C_a1 a_p + C_nu1 nu_p) >>> 8)) mod 2^28
@@ -374,9 +407,8 @@ is then dropped. The broadcast drift follows in the next cycle. The copy
 of d and the drift reset to 0 with the core, so the reload after a core
 reset seeds the loop again. Phase and gain are not changed.
 
-The preset must lie within about 2 MHz of the true offset at 100 kHz
-linewidth and 16 dB, because the loop acquires no larger residual
-(section 3.8).
+The preset must lie within 8 MHz of the true offset at 100 kHz linewidth
+and 16 dB, because the loop acquires no larger residual (section 3.8).
 
 3.3.4 A posteriori outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -474,7 +506,7 @@ P22                             p_init x 2^12
 P01, P02, P12                   0
 f0, e0, b0                      0.5, 0.5, 0.25 (k_p = 1/2)
 f1, fg, b1, bg                  0
-Y[1]                            floor(Y_NUM / 8192) = 1708913
+Y[1]                            floor(Y_NUM / 8192) = 3417826
 =============================== =========================================
 
 3.6.1 Formats
@@ -504,8 +536,8 @@ scalar divisions give K.
 ~~~~~~~~~~~~~~
 
 One step runs the operations below in this order, with Y_NUM =
-round(2^41 x 113 / (1775 N)), which is 2^44 / (40 pi N) with pi taken as
-355 / 113 (13999415655 at N = 10).
+round(2^42 x 113 / (1775 N)), which is 2^44 / (20 pi N) with pi taken as
+355 / 113 (27998831310 at N = 10).
 
 === ========================================================================
 No  Operation
@@ -530,10 +562,13 @@ to 4. Step 8 uses the values from before each subtraction in the order
 written. Every coefficient is limited to the 18-bit signed range when it
 loads.
 
-R_p is the variance of z in phase units^2, s2 / (20 g^2 n) rad^2. R_g is
-the variance of zg in Q8.8 units^2, (0.32 G^2 + 3276.8 s2 / 16) / n, in
-which the first term comes from the spread of ``|d|^2`` over the n samples of a
-block. The drift gain is limited to 1/128, because the broadcast is
+R_p is the variance of z in phase units^2, s2 / (5 g^2 n) rad^2. That is
+twice what white noise alone gives the ring detector, which leaves room
+for the samples that noise moves across a ring limit. The spread of v is
+1.9 degrees rms at 16 dB, against 1.4 degrees from R_p (Closed-loop Runs
+of the Tracker Model, section 4.2). R_g is the variance of zg in Q8.8
+units^2, (0.32 G^2 + 3276.8 s2 / 16) / n, in which the first term comes
+from the spread of ``|d|^2`` over the n samples of a block. The drift gain is limited to 1/128, because the broadcast is
 predicted up to 14 blocks ahead and a larger drift gain lets the lane
 detector's gain error grow around the loop.
 
@@ -562,41 +597,58 @@ The bit-exact model of this section was run in closed loop on a random
 16QAM stream from reset, at N = 10, with p_init = 8192, q_drift = 1,
 q_gain = 4, r_floor = 16 and q_phase matched to the linewidth. A cycle slip
 is a change of the quarter turn on which the broadcast phase error sits,
-judged on a 256-block mean. The rms error is measured from block 10,000 to
-block 100,000 and is the error of the phase that derotated each block. The
-acquisition figure is the first block of a run of 64 blocks within 10
-degrees. The results of seed 1, and of seeds 2 and 3 where they are given,
-are listed below.
+judged on a 256-block mean and counted from the acquisition to the end of
+the run. The rms error is measured from block 10,000 to block 100,000 and
+is the error of the phase that derotated each block. The acquisition
+figure is the first block of a run of 64 blocks within 10 degrees. Each
+run takes 100,000 blocks, and the results are listed below, as a range
+where several seeds were run.
 
-=========== ====== ============== ============ ========= ================ ============
-Linewidth   SNR    Offset         Preset       Acquired  Rms (deg)        Slips
-=========== ====== ============== ============ ========= ================ ============
-100 kHz     16 dB  0              0            0         lost, 5.96, 5.86 lost, 1, 0
-100 kHz     16 dB  0, 5% gaps     0            0         5.80             1
-50 kHz      20 dB  0              0            0         3.64             0
-100 kHz     16 dB  3 MHz          0            never     lost             lost
-100 kHz     16 dB  3 MHz          3 MHz        0         lost, 5.96, 5.65 lost, 680, 0
-100 kHz     16 dB  3 MHz          2.4 MHz      15        6.32             10
-100 kHz     16 dB  20 MHz         20 MHz       0         lost, 5.96, 5.58 lost, 660, 0
-100 kHz     16 dB  20 MHz         16 MHz       never     lost             lost
-100 kHz     16 dB  100 MHz        100 MHz      0         lost, 5.96, 5.61 lost, 1, 0
-100 kHz     16 dB  100 MHz        80 MHz       7860      5.94             5947
-=========== ====== ============== ============ ========= ================ ============
+=========== ====== ============== ======== ====== ============ ============ ======
+Linewidth   SNR    Offset         Preset   Seeds  Acquired     Rms (deg)    Slips
+=========== ====== ============== ======== ====== ============ ============ ======
+100 kHz     16 dB  0              0        1-5    0-484        5.34-5.42    0
+100 kHz     16 dB  0, 5% gaps     0        1-5    0-484        5.22-5.30    0
+100 kHz     16 dB  0, half rate   0        1-2    0-39         5.48-5.50    0
+50 kHz      20 dB  0              0        1      0            3.72         0
+100 kHz     16 dB  2 MHz          0        1      653          5.36         0
+100 kHz     16 dB  3 MHz          0        1      654          5.34         0
+100 kHz     16 dB  8 MHz          0        1      1,223        5.35         0
+100 kHz     16 dB  20 MHz         0        1      never        lost         lost
+100 kHz     16 dB  3 MHz          3 MHz    1-3    0-74         5.34-5.43    0
+100 kHz     16 dB  3 MHz          2.4 MHz  1      15           5.34         0
+100 kHz     16 dB  20 MHz         20 MHz   1-3    0-73         5.34-5.43    0
+100 kHz     16 dB  20 MHz         16 MHz   1      822          5.34         0
+100 kHz     16 dB  100 MHz        100 MHz  1-3    31-314       5.34-5.42    0
+100 kHz     16 dB  100 MHz        80 MHz   1-3    never        lost         lost
+100 kHz     16 dB  0 to 100 MHz   0        1      484          5.55         0
+=========== ====== ============== ======== ====== ============ ============ ======
 
-The loop's limits come from the decision-directed lane detector, which is
-linear only to about 15 degrees, behind a prediction of up to 14 blocks.
-From reset it acquires a residual offset of about 2 MHz but not one of
-3 MHz or more, so the drift preset must come within about 2 MHz of the
-true offset. With the preset at the true offset, offsets of 3, 20 and
-100 MHz track as well as no offset. A larger drift gain early after reset
-does not widen the range: a larger initial drift covariance lost lock even
-without an offset. A ramp of 100 MHz over 90,000 blocks loses lock before
-its end, because the steady drift gain is near 0.005.
+The ramp runs over 90,000 blocks from block 5,000. The acquisition range
+was measured with runs of 20,000 blocks at 100 kHz and 16 dB, as listed
+below. The residual is the true offset less the preset.
 
-At N = 10 the loop loses lock without an offset in one of the three
-seeds, near block 8,000, where it had held at N = 8. The same happens
-without the preset and with the datapath as it was before the carry-save
-update, so the margin of the loop at N = 10 is thin and is open.
+=============== ============== ====== ========================================
+Preset          Residual       Seeds  Result
+=============== ============== ====== ========================================
+0               +-8 MHz        1-3    acquired within 1,382 blocks, no slip
+0               +9 MHz         1      acquired at block 1,020, no slip
+0               -9 MHz         1      never acquired
+0               +-9 MHz        2-3    never acquired
+0               +-10 MHz       1      never acquired
+100 MHz         +-6 MHz        1      acquired within 930 blocks, no slip
+100 MHz         +-8 MHz        1      acquired within 1,218 blocks, no slip
+100 MHz         +-10 MHz       1      never acquired
+=============== ============== ====== ========================================
+
+From reset the loop therefore acquires a static offset of up to 8 MHz,
+and with the drift preset a residual of up to 8 MHz. It does not acquire
+9 MHz on most seeds, nor 10 MHz on any seed run. With the
+preset at the true offset, offsets of 3, 20 and 100 MHz track as well as
+no offset. A ramp of 100 MHz over 90,000 blocks is tracked without a slip.
+Without an offset the loop also held without a slip at 14 dB and at
+150 kHz (seeds 1 to 3), and over 1,000,000 blocks on six runs of seeds 1
+to 5, three of them with 5% gaps.
 
 4 Lane Ports and Timing
 =======================

@@ -67,7 +67,10 @@ def run(blocks, linewidth_hz, offset_hz, snr_db, gap, seed, settle, settings, ra
     run_length = np.convolve(inside.astype(int), np.ones(64, dtype=int), mode="valid")
     locked = np.nonzero(run_length == 64)[0]
     acquire = int(locked[0]) if locked.size else -1
-    return rms, slips, acquire, model
+
+    # slips from the acquisition on, to catch a loss before the settle block
+    slips_locked = int(np.count_nonzero(np.diff(quadrant[acquire:]))) if acquire >= 0 else -1
+    return rms, slips, acquire, slips_locked, model
 
 
 def main():
@@ -89,9 +92,9 @@ def main():
     settings = {"q_phase": phase_settings(args.linewidth), "q_drift": args.q_drift, "q_gain": 4,
                 "r_floor": 16, "p_init": 8192, "drift_init": drift_preset(args.preset),
                 "rate_half": int(args.half)}
-    rms, slips, acquire, model = run(args.blocks, args.linewidth, args.offset, args.snr,
-                                     args.gap, args.seed, args.settle, settings, args.ramp,
-                                     args.ramp_start)
+    rms, slips, acquire, slips_locked, model = run(
+        args.blocks, args.linewidth, args.offset, args.snr, args.gap, args.seed, args.settle,
+        settings, args.ramp, args.ramp_start)
     print("settings  " + " ".join(f"{key}={value}" for key, value in settings.items()))
     print(f"channel   linewidth={args.linewidth:.0f} Hz offset={args.offset:.0f} Hz "
           f"ramp={args.ramp} blocks from {args.ramp_start} snr={args.snr:.1f} dB gap={args.gap:.2f} "
@@ -99,7 +102,7 @@ def main():
     print(f"blocks    {args.blocks}")
     print(f"acquire   {acquire} blocks")
     print(f"rms       {rms:.2f} degrees after block {args.settle}")
-    print(f"slips     {slips}")
+    print(f"slips     {slips} after block {args.settle}, {slips_locked} from acquisition")
 
 
 if __name__ == "__main__":

@@ -44,12 +44,17 @@ SCALE_W = 24
 
 # ===== Lane count constants =====
 
-PHASE_NUMERATOR = ((1 << 42) * 113 + 1775 * N) // (3550 * N)   # round(2^44 / (40 pi N)), pi = 355/113
+PHASE_NUMERATOR = ((1 << 43) * 113 + 1775 * N) // (3550 * N)   # round(2^44 / (20 pi N)), pi = 355/113
 GAIN_MEASURE = [((1 << 25) + 20 * N * count) // (40 * N * count) for count in range(1, 5)]
 ERROR_WEIGHT = [((1 << 20) + N * count) // (2 * N * count) for count in range(1, 5)]
 LANE_WEIGHT = [65536, 32768, 21845, 16384]
 GAIN_NOISE_A = ((1 << 22) + 50 * N) // (100 * N)     # round(0.32 * 2^18 / (2 N))
 GAIN_NOISE_B = ((1 << 29) + 10 * N) // (20 * N)      # round(204.8 * 2^18 / (2 N))
+
+# ===== Ring limits =====
+
+RING_INNER = 6                    # |y|^2 / g^2 between the inner and middle rings
+RING_OUTER = 14                   # and between the middle and outer rings
 
 # ===== Sine table =====
 
@@ -83,6 +88,18 @@ def sine(angle):
 
 def cosine(angle):
     return sine((np.asarray(angle, dtype=np.int64) + 256) & 1023)
+
+
+def ring_limits(gain):
+    """Squared-magnitude limits of the inner and outer rings, in input LSB^2."""
+    square = gain * gain
+    return ((RING_INNER * square + 65535) >> 16, (RING_OUTER * square + 65535) >> 16)
+
+
+def ring_level(real, imag, gain):
+    inner, outer = ring_limits(gain)
+    magnitude = np.asarray(real, dtype=np.int64) ** 2 + np.asarray(imag, dtype=np.int64) ** 2
+    return np.where(magnitude < inner, 1, np.where(magnitude >= outer, 3, 0))
 
 
 def slice_level(component, gain):
@@ -125,19 +142,23 @@ def lane_block(words, theta, omega, gain, rate_half):
 
     components = [signed_byte(words, shift) for shift in (0, 8, 16, 24)]
     rotated = []
+    levels = []
     for real, imag in ((components[0], components[1]), (components[2], components[3])):
         rotated.append(((real * cos_value + imag * sin_value + 128) >> 8,
                         (imag * cos_value - real * sin_value + 128) >> 8))
+        levels.append(ring_level(real, imag, gain))
 
     inn_phase = np.zeros(SYMBOLS, dtype=np.int64)
     inn_amp = np.zeros(SYMBOLS, dtype=np.int64)
     inn_err = np.zeros(SYMBOLS, dtype=np.int64)
-    for r_i, r_q in rotated:
+    for (r_i, r_q), level in zip(rotated, levels):
         d_i = slice_level(r_i, gain)
         d_q = slice_level(r_q, gain)
         g_i = (gain * d_i + 128) >> 8
         g_q = (gain * d_q + 128) >> 8
-        inn_phase += r_q * d_i - r_i * d_q
+        q_i = np.where(r_i >= 0, level, -level)
+        q_q = np.where(r_q >= 0, level, -level)
+        inn_phase += r_q * q_i - r_i * q_q
         inn_amp += r_i * d_i + r_q * d_q
         inn_err += (r_i - g_i) ** 2 + (r_q - g_q) ** 2
 
@@ -424,12 +445,12 @@ class CprModel:
             measure = (record["theta"] + record["phase_inn"]) & (PHASE_MOD - 1)
             prev_measure, prev_gain_meas, prev_measured = self.previous
             if measured:
-                ahead_phase = wrap_signed(measure - hf_phase, INNOVATION_W)
+                ahead_phase = saturate(wrap_signed(measure - hf_phase, PHASE_W), INNOVATION_W)
                 ahead_gain = saturate(record["gain_meas"] - h_gain, INNOVATION_W)
             else:
                 ahead_phase = ahead_gain = 0
             if prev_measured:
-                inn_phase = wrap_signed(prev_measure - h_phase, INNOVATION_W)
+                inn_phase = saturate(wrap_signed(prev_measure - h_phase, PHASE_W), INNOVATION_W)
                 inn_gain = saturate(prev_gain_meas - h_gain, INNOVATION_W)
             else:
                 inn_phase = inn_gain = 0

@@ -35,6 +35,23 @@ def test_slicer():
     check("slicer decisions", [int(x) for x in levels], [3, 1, 1, -1, -1, -3])
 
 
+def test_ring_class():
+    check("ring limits at gain 30", model.ring_limits(7680), (5400, 12600))
+    check("ring limits at gain 32", model.ring_limits(8192), (6144, 14336))
+    levels = model.ring_level([30, 90, 90, 0], [30, 30, 90, 73], 7680)
+    check("ring levels", [int(x) for x in levels], [1, 0, 3, 1])
+
+
+def test_ring_phase_term():
+    words = [0] * model.SYMBOLS
+    words[0] = 110 | (40 << 8)
+    lanes, _ = model.lane_block(words, 0, 0, 7680, 0)
+    check("outer-ring phase term", lanes[0][0], 3 * 40 - 3 * 110)
+    words[0] = 90 | (50 << 8)
+    lanes, _ = model.lane_block(words, 0, 0, 7680, 0)
+    check("middle ring left out", (lanes[0][0], lanes[0][1] > 0), (0, True))
+
+
 def test_state_update():
     prior = (1000 << 8, 10 << 8, 8192 << 8)
     phase, drift, gain = model.look_ahead_update(prior, (32768, 655, 0), (16384, 0, 0),
@@ -56,6 +73,7 @@ def test_division():
 
 
 if __name__ == "__main__":
-    for test in (test_sine_table, test_derotation, test_slicer, test_state_update,
+    for test in (test_sine_table, test_derotation, test_slicer, test_ring_class,
+                 test_ring_phase_term, test_state_update,
                  test_drift_preset, test_division):
         test()

@@ -45,7 +45,7 @@ module cpr_ekf_gain
   localparam int PRODUCT_SMALL_W = 20;
 
   localparam logic [P_W-1:0]    P_MAX          = '1;
-  localparam longint            PHASE_NUMERATOR = ((64'd1 << 42) * 113 + 1775 * N) / (3550 * N);
+  localparam longint            PHASE_NUMERATOR = ((64'd1 << 43) * 113 + 1775 * N) / (3550 * N);
   localparam logic [P_W-1:0]    NUMERATOR      = P_W'(PHASE_NUMERATOR);
   localparam logic [FACTOR_W-1:0] THIRD        = 24'd21845;
   localparam logic [FACTOR_W-1:0] NOISE_A      = FACTOR_W'(((1 << 22) + 50 * N) / (100 * N));

@@ -233,17 +233,15 @@ module cpr_ekf_state
   // Broadcast state of each block in flight
   // ===========================================================================
 
-  // Only the quarter turn of the phase is needed, because the innovations
-  // that it enters keep 18 bits.
-  logic [BCAST_DELAY-1:0][INNOVATION_W-1:0] bcast_phase_pipe;
+  logic [BCAST_DELAY-1:0][PHASE_W-1:0]      bcast_phase_pipe;
   logic [BCAST_DELAY-1:0][GAIN_W-1:0]       bcast_gain_pipe;
 
   always_ff @(posedge clk) begin
-    bcast_phase_pipe <= {bcast_phase_pipe[BCAST_DELAY-2:0], state_phase[INNOVATION_W-1:0]};
+    bcast_phase_pipe <= {bcast_phase_pipe[BCAST_DELAY-2:0], state_phase};
     bcast_gain_pipe  <= {bcast_gain_pipe[BCAST_DELAY-2:0], state_gain};
   end
 
-  logic [INNOVATION_W-1:0] block_phase;
+  logic [PHASE_W-1:0]      block_phase;
   logic [GAIN_W-1:0]       block_gain;
 
   assign block_phase = bcast_phase_pipe[BCAST_DELAY-1];
@@ -292,12 +290,12 @@ module cpr_ekf_state
   carry_save_t        prior_phase;
   carry_save_t        prior_drift;
   carry_save_t        prior_gain;
-  logic [INNOVATION_W-1:0] measure;
+  logic [PHASE_W-1:0]  measure;
 
   assign prior_phase = chain_phase[select];
   assign prior_drift = chain_drift[select];
   assign prior_gain  = chain_gain[select];
-  assign measure     = block_phase + INNOVATION_W'(scaled_phase);
+  assign measure     = block_phase + PHASE_W'(scaled_phase);
 
   // The integer parts [x_p] and [x_p + x_d] are the integer parts of the
   // words plus the carry out of their fractions.
@@ -315,28 +313,29 @@ module cpr_ekf_state
   assign gain_low  = (FRACTION+1)'(prior_gain.sum[FRACTION-1:0]) + (FRACTION+1)'(prior_gain.carry[FRACTION-1:0])
                      + (FRACTION+1)'(prior_gain.carry_in);
 
-  logic [INNOVATION_W-1:0]     previous_measure;
+  logic [PHASE_W-1:0]          previous_measure;
   logic signed [MEASURE_W-1:0] previous_gain;
   logic                        previous_measured;
 
-  // Phase innovations keep the low 18 bits, a quarter turn, because a
-  // decision-directed measurement is known only to a quarter turn.
-  logic [INNOVATION_W-1:0]     ahead_phase_wide;
-  logic [INNOVATION_W-1:0]     inn_phase_wide;
+  // Phase innovations are taken over the whole turn and limited to a
+  // quarter turn. A wrap at the quarter turn would let the two chains settle
+  // a quarter turn apart, which no measurement can see.
+  logic [PHASE_W-1:0]          ahead_phase_wide;
+  logic [PHASE_W-1:0]          inn_phase_wide;
   logic signed [PHASE_W-1:0]   prior_gain_whole;
   logic signed [PHASE_W:0]     ahead_gain_wide;
   logic signed [PHASE_W:0]     inn_gain_wide;
 
   assign ahead_phase_wide = measure
-                            - prior_phase.sum[FRACTION +: INNOVATION_W]
-                            - prior_phase.carry[FRACTION +: INNOVATION_W]
-                            - prior_drift.sum[FRACTION +: INNOVATION_W]
-                            - prior_drift.carry[FRACTION +: INNOVATION_W]
-                            - INNOVATION_W'(ahead_low[FRACTION+1:FRACTION]);
+                            - prior_phase.sum[FRACTION +: PHASE_W]
+                            - prior_phase.carry[FRACTION +: PHASE_W]
+                            - prior_drift.sum[FRACTION +: PHASE_W]
+                            - prior_drift.carry[FRACTION +: PHASE_W]
+                            - PHASE_W'(ahead_low[FRACTION+1:FRACTION]);
   assign inn_phase_wide   = previous_measure
-                            - prior_phase.sum[FRACTION +: INNOVATION_W]
-                            - prior_phase.carry[FRACTION +: INNOVATION_W]
-                            - INNOVATION_W'(phase_low[FRACTION]);
+                            - prior_phase.sum[FRACTION +: PHASE_W]
+                            - prior_phase.carry[FRACTION +: PHASE_W]
+                            - PHASE_W'(phase_low[FRACTION]);
   assign prior_gain_whole = prior_gain.sum[STATE_W-1:FRACTION] + prior_gain.carry[STATE_W-1:FRACTION]
                             + PHASE_W'(gain_low[FRACTION]);
   assign ahead_gain_wide  = (PHASE_W+1)'(scaled_gain) - (PHASE_W+1)'(prior_gain_whole);
@@ -421,9 +420,9 @@ module cpr_ekf_state
                       + STATE_W'({prior_drift.carry_in, 1'b0});
       base_drift   <= preset_load ? preset_drift : resolve(prior_drift);
       base_gain    <= resolve(prior_gain);
-      ahead_phase  <= measured ? ahead_phase_wide : '0;
+      ahead_phase  <= measured ? limit(signed'({ahead_phase_wide[PHASE_W-1], ahead_phase_wide})) : '0;
       ahead_gain   <= measured ? limit(ahead_gain_wide) : '0;
-      inn_phase    <= previous_measured ? inn_phase_wide : '0;
+      inn_phase    <= previous_measured ? limit(signed'({inn_phase_wide[PHASE_W-1], inn_phase_wide})) : '0;
       inn_gain     <= previous_measured ? limit(inn_gain_wide) : '0;
       ahead_coef_phase <= measured ? f0_digits : '0;
       ahead_coef_drift <= measured ? f1_digits[DRIFT_DIGITS-1:0] : '0;

@@ -120,6 +120,19 @@ module cpr_lane
     .saturated   (derotated_word)
   );
 
+  // ===== Ring class =====
+
+  logic ring_inner [SAMPLES];
+  logic ring_outer [SAMPLES];
+
+  cpr_lane_ring u_ring (
+    .clk     (clk),
+    .gain    (in_gain),
+    .symbols (angle_symbols),
+    .inner   (ring_inner),
+    .outer   (ring_outer)
+  );
+
   // ===== Slicer and sums =====
 
   logic signed [DEROT_W+1:0] phase_term     [SAMPLES];
@@ -131,6 +144,8 @@ module cpr_lane
     .gain           (derot_gain),
     .derotated_i    (derotated_i),
     .derotated_q    (derotated_q),
+    .ring_inner     (ring_inner),
+    .ring_outer     (ring_outer),
     .phase_term     (phase_term),
     .amplitude_term (amplitude_term),
     .power_term     (power_term)

@@ -10,6 +10,8 @@ module cpr_lane_slicer
   input  logic [GAIN_W-1:0]         gain,
   input  logic signed [DEROT_W-1:0] derotated_i    [SAMPLES],
   input  logic signed [DEROT_W-1:0] derotated_q    [SAMPLES],
+  input  logic                      ring_inner     [SAMPLES],
+  input  logic                      ring_outer     [SAMPLES],
   output logic signed [DEROT_W+1:0] phase_term     [SAMPLES],
   output logic [DEROT_W+1:0]        amplitude_term [SAMPLES],
   output logic [2*DEROT_W-1:0]      power_term     [SAMPLES]
@@ -79,17 +81,34 @@ module cpr_lane_slicer
     localparam int I = 2 * k;
     localparam int Q = 2 * k + 1;
 
-    logic signed [2:0] decision_i;
-    logic signed [2:0] decision_q;
+    logic signed [2:0]         decision_i;
+    logic signed [2:0]         decision_q;
+    logic signed [DEROT_W+1:0] quadrant_term;
+    logic signed [DEROT_W+1:0] ring_term;
 
     assign decision_i = {value[I][DEROT_W-1], value[I][DEROT_W-1] ^ outer[I], 1'b1};
     assign decision_q = {value[Q][DEROT_W-1], value[Q][DEROT_W-1] ^ outer[Q], 1'b1};
 
-    // Each decision has the sign of its component. The two products of the
-    // phase term therefore share a sign and it stays within 12 bits, and the
-    // amplitude term is never negative.
+    // The phase term takes only the inner and outer rings, whose points lie
+    // on the diagonals, so it uses the signs of the components alone and
+    // holds its slope well beyond the 16QAM decision range. Three times the
+    // term stays within 12 bits, since |rI| + |rQ| is below 260.
+    assign quadrant_term = (value[I][DEROT_W-1] ? -(DEROT_W+2)'(value[Q]) : (DEROT_W+2)'(value[Q]))
+                         - (value[Q][DEROT_W-1] ? -(DEROT_W+2)'(value[I]) : (DEROT_W+2)'(value[I]));
+
+    always_comb begin
+      if (ring_inner[k])
+        ring_term = quadrant_term;
+      else if (ring_outer[k])
+        ring_term = (quadrant_term <<< 1) + quadrant_term;
+      else
+        ring_term = '0;
+    end
+
+    // Each decision has the sign of its component, so the amplitude term is
+    // never negative.
     always_ff @(posedge clk) begin
-      phase_term[k]     <= value[Q] * decision_i - value[I] * decision_q;
+      phase_term[k]     <= ring_term;
       amplitude_term[k] <= value[I] * decision_i + value[Q] * decision_q;
       power_term[k]     <= error[I] * error[I] + error[Q] * error[Q];
     end
