@@ -165,6 +165,25 @@ testbench's test plan. A run marked as planned does not exist yet.
      - The fault is latched. Clamps stay closed and lanes 2 and 3 stay in
        reset until the ring runs the complete return sequence.
      - Bench rail-fault run with a 100 ns dip.
+   * - R3-1
+     - At N = 10, 100 kHz and 16 dB with no offset, the model lost lock on
+       seeds 1, 4 and 5 and slipped once on seed 2, and from reset it did
+       not acquire 2 MHz, so DR-1 was not closed. The 16QAM
+       decision-directed detector's output peaks at 11 degrees of error
+       and falls to zero near 25 degrees, while the 15-block prediction
+       leaves about 5.4 degrees rms. Normalizing by the block's decision
+       energy did not help. Innovations that wrapped at a quarter turn also
+       let the two look-ahead chains settle a quarter turn apart.
+     - serious
+     - The lane's phase sum takes only inner-ring and outer-ring samples,
+       classed from the input magnitude (Specification, section 2.5), and
+       phase innovations are limited after a 20-bit wrap (section 3.3.1).
+       The loop stays at 15 cycles.
+     - Closed-loop runs of the tracker model, sections 2, 4 and 5: seeds 1
+       to 5 with and without 5% gaps over 100,000 blocks with no slip, and
+       the acquisition ranges. Bench runs ``test=half`` and ``test=rate``
+       fail with the quarter-turn wrap, ``test=workload`` with a shifted
+       ring limit. Model tests of the ring class and phase term.
    * - R3-2
      - The generated 64 x 320 delay-line SRAM kept the 33.25 x 46.80 um
        footprint of the kit's 64 x 256 macro, while its Liberty gave
