@@ -42,3 +42,16 @@ r37,2026-12-24,cpr_top,final,-4.8,-4.8,12.9,,0,70074,9536,48.9,f790a92
 r37p,2026-12-24,cpr_top,place,-1.6,-6.0,-10.0,,,,,,f790a92
 r38,2026-12-24,cpr_lane,signoff,26.1,0.0,14.6,0,0,52567,8371,64.1,1a1b6ae
 r39,2026-12-24,cpr_top,signoff,1.2,0.0,10.0,,0,42666,9536,48.9,63f4973
+r40,2026-12-25,cpr_top,final,-4.8,-4.8,12.9,,0,70074,9536,48.9,9ca7a53
+r40s,2026-12-25,cpr_top,signoff-slack,1.2,0.0,10.0,,,,,,9ca7a53
+r41,2026-12-25,cpr_lane,route,,,,14,11985,,,,f52d6b7-dirty
+r41t,2026-12-25,cpr_top,route,,,,335,,,,,13af6c2-dirty
+r42,2026-12-25,cpr_top,route,,,,,,,,,279c78e-dirty
+r43,2026-12-25,cpr_top,final,-7.6,-35.0,8.1,0,0,,9335,48.6,279c78e-dirty
+r44,2026-12-25,cpr_top,final,6.2,0.0,8.1,0,0,69790,9641,49.9,62e0cac
+r44l,2026-12-25,cpr_lane,final,22.4,0.0,12.8,0,0,,8329,67.9,62e0cac
+r45,2026-12-25,cpr_lane,signoff,22.3,0.0,12.8,0,0,51868,8329,67.9,f3a4592
+r46,2026-12-25,cpr_top,signoff-partial,,,,,,,,,f3a4592
+r48,2026-12-25,cpr_top,floorplan,,,,,,,,,a01c92f-dirty
+r49,2026-12-25,cpr_top,final,4.8,0.0,8.2,0,0,,9964,53.1,a01c92f
+r49l,2026-12-25,cpr_lane,final,25.3,0.0,11.6,0,0,,9280,71.7,a01c92f
