@@ -299,6 +299,23 @@ if {[info exists ::env(LONG_NET_SPAN)]} {
 # Every switching port gets its own buffer, as sign-off asks
 buffer_ports -inputs -outputs
 
+# The nets between the ports and their buffers stay as made here. Repair on
+# the routed lane of run r49 put logic straight onto rst_n beside its
+# buffer. Clock ports are left to the tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  $net setDoNotTouch 1
+}
+
 # ===========================================================================
 # Repeaters across the lanes
 # ===========================================================================
