@@ -25,11 +25,12 @@ including every port of ``cpr_top``, runs on ``VDD``. The chip sees one
 block with always-on ports, its bumps on three rails and two board signals
 (``pwr_sw_iso`` and ``pwr_sw_good``) for the regulator of ``VDD_SW``.
 
-The outline, pin and bump tables below are included from
+The figures of these notes are those of the layouts of run r49. The
+outline, pin, bump and port slack tables are included from
 ``doc/integration_tables.rst``, which ``make integration-tables`` writes
-from the routed top, the lane's abstract and the bump sites of the build.
-Its header names the run and commit, and the target is run again after
-every new layout.
+from the routed top, the lane's abstract, the bump sites and the hand-off
+constraints. Its header names the run and commit, and the target is run
+again after every new layout.
 
 2 Outline
 =========
@@ -43,10 +44,18 @@ The block, the lane and the SRAMs have the sizes below.
    :start-after: .. outline start
    :end-before: .. outline end
 
-The die target is about 2:1, long east to west, within 95,300 um2. The
+The lane is 192 rows (51.84 um) high, so the four lanes and the three
+channels of 4.32 um between them give a die height of 220.32 um. The die
+width is the west column (56.160 um), the lane (355.266 um) and the east
+strip (20.034 um), 431.46 um in all. The die is 1.96:1, long east to west,
+and its 95,059 um2 lie within the area goal of 95,300 um2.
+
+Each lane holds the ring detector of the Embrasure-CPR Specification,
+section 2.5, which added 8.5% to the lane's cells (7,615 to 8,262 um2 after
+the scan swap). The lane grew in length to take them (section 13). The
 delay-line SRAM ``fakeram7_64x320`` is generated from the kit's 64 x 256
-macro (Embrasure-CPR Delay-Line SRAM, section 1), so its size, and with it
-the lane's, is an estimate.
+macro at 41.58 x 46.80 um (Embrasure-CPR Delay-Line SRAM, section 3.2), so
+its size, and with it the lane's, is an estimate.
 
 2.2 Placement
 -------------
@@ -59,9 +68,16 @@ so the switched rail covers one region.
    :start-after: .. placement start
    :end-before: .. placement end
 
-The spaces around the lanes are listed below. The channels between lanes
-0 and 1 and between lanes 1 and 2 hold repeater rows on ``VDD``. The
-channel between lanes 2 and 3 lies under ``VDD_SW`` and holds no rows.
+The two delay-line SRAMs of a lane face each other across a channel of
+60 um at the lane's east end. The east SRAM stands 1.026 um in from the
+lane's east edge, one halo rounded to the site grid, where the output
+wires come down to the pins. The rows over both SRAMs hold no cells and
+are left to those wires.
+
+The channel between lanes 0 and 1 holds 11 repeater rows on ``VDD`` and
+the channel between lanes 1 and 2 holds 8. The channel between lanes 2
+and 3 lies under ``VDD_SW`` and holds no rows. The spaces around the lanes
+are listed below.
 
 .. include:: integration_tables.rst
    :start-after: .. margins start
@@ -90,8 +106,9 @@ groups of 320 bits.
 -------------
 
 The lane's abstract (``cpr_lane.lef``) is needed only to read the top's
-DEF or to time the block flat. Its pins are listed below. The west edge
-faces the top's west column on M4, and the east edge the east strip on M6.
+DEF. The lane has 476 pins on its west edge, facing the top's west column,
+and 335 on its east edge, facing the east strip, all on M4. They are listed
+below in lane coordinates.
 
 .. include:: integration_tables.rst
    :start-after: .. lane pins start
@@ -104,20 +121,24 @@ faces the top's west column on M4, and the east edge the east strip on M6.
 -------------------
 
 The block has three rails: ``VDD`` (always on, 0.70 V), ``VDD_SW``
-(lanes 2 and 3, 0.70 V, switched off by the board regulator at half rate)
-and ``VSS``. The top has no supply pins of its own. Its M8 and M9 mesh of
-1.6 um straps at 8 um is fed from bump sites on M9, 16 um pads on a 50 um
-grid with power and ground alternating in both directions. A power site
-over lane 2 or 3 feeds ``VDD_SW``. The sites of each rail are counted
-below.
+(lanes 2 and 3, 0.70 V, turned off by the board at half rate) and ``VSS``.
+The top has no supply pins of its own. M7 straps 1.088 um wide every
+10.8 um meet the lanes' M6 supply pins, and M8 and M9 carry a mesh of
+1.8 um straps with one strap of each rail every 8 um. The mesh is fed from
+bump sites on M9, 16 um pads on a 40 um grid of 11 columns and 5 rows,
+with one column over the east strip and the rows centred on the die. Power
+and ground alternate in both directions, and a power site whose centre
+lies over lanes 2 and 3 or the channel between them feeds ``VDD_SW``. The
+sites of each rail are counted below.
 
 .. include:: integration_tables.rst
    :start-after: .. bumps start
    :end-before: .. bumps end
 
 The exact sites are handed off as ``cpr_top.bumps.tsv`` (section 12), and
-the package must connect every one of them. Each lane takes its supply from the top's M7
-straps on its own M6 supply pins, listed below.
+the package must connect every one of them. Each lane takes its supply
+from the top's M7 straps on its own M6 supply pins. The pins stop about
+2 um short of the lane's east edge and are listed below.
 
 .. include:: integration_tables.rst
    :start-after: .. lane supply start
@@ -127,20 +148,19 @@ straps on its own M6 supply pins, listed below.
 --------
 
 The static drop of the block from its bumps to the cells is limited to
-2.4% of the supply at the workload power (3% at 1.25 times that power),
-shared between the levels as follows.
+2.4% of the supply at the workload power, which is 3% at 1.25 times that
+power. The levels share it as shown below.
 
-========== ============= ============================================
-Level      Share         Result
-========== ============= ============================================
-top        2.0% (14 mV)  1.06% on VDD and VSS at sign-off (run r39)
-lane       0.4% (2.8 mV) 2.61 mV estimated at the floorplan (run r19),
-                         sign-off check open
-========== ============= ============================================
+========== ============== =========== ================================================
+Level      Limit          Measured    Run
+========== ============== =========== ================================================
+top        2.0% (14 mV)   see README
+lane       0.4% (2.8 mV)  0.22%       r45, on the layout before the ring detector
+========== ============== =========== ================================================
 
-The drop ahead of the bumps belongs to the chip and the package. A lane
-draws about 30.7 mW and the top 151.3 mW in all at the workload, by the
-floorplan estimate (Power Grid and Bumps, Runs r19 to r22, section 3).
+A lane drew 34.75 mW at the workload in the same sign-off run (r45). The
+top's grid was sized with each lane counted at that power. The drop ahead
+of the bumps belongs to the chip and the package.
 
 5 Clocks
 ========
@@ -191,9 +211,9 @@ Ports             Clock     Budget     Use by the chip
 ================= ========= ========== ====================================
 
 Every minimum delay is 0, so the block meets hold with no delay outside
-it. The slack of the routed block against these
-budgets is listed below, with ``none`` where no path is timed (the resets
-are not checked for hold).
+it. The slack of the routed top of run r49 against these budgets, as
+timed in the hand-off of run 186fa2b, is listed below in ps, with
+``none`` where no path is timed (the resets are not checked for hold).
 
 .. include:: integration_tables.rst
    :start-after: .. port slack start
@@ -206,11 +226,22 @@ A block is one ``clk`` cycle with ``eq_valid`` at 1, and symbol s lies at
 ``eq_data`` bits 32s + 31 to 32s (Embrasure-CPR Specification, section 1).
 The block has no ready signal and takes one block per cycle. ``eq_phase``
 and ``eq_drift`` are registers that carry the phase and drift for the block
-that is in the west input registers in the same cycle. The equalizer must
-hold ``eq_valid`` low while the block changes rate and until
-STATUS.settings_loaded reads 1 after a core reset, and software should
-write the equalizer's frequency estimate to DRIFT_INIT before traffic
-starts, within about 2 MHz of the true offset.
+that is in the west input registers in the same cycle.
+
+A block is accepted when the settings are loaded in the cycle in which the
+block is at the port, and it takes the rate of that same cycle
+(Embrasure-CPR Specification, section 5.4). After a core reset the block
+ignores ``eq_valid`` until the ring has reloaded the rate and settings.
+The reload acts at one rising edge of ``clk``, at most 24 ``ring_clk``
+periods after ``rst_n`` rises while ``ring_rst_n`` is high. The block
+sampled at that edge is ignored, and blocks from the next edge on are taken
+in with the reloaded rate (Embrasure-CPR Interface, section 3.1).
+STATUS.settings_loaded reads 1 once the reload is done.
+
+The equalizer must hold ``eq_valid`` low while the block changes rate
+(section 8). Software should write the equalizer's frequency estimate to
+DRIFT_INIT before traffic starts, within 8 MHz of the true offset
+(Embrasure-CPR Specification, section 3.3.3).
 
 6.3 Demapper
 ------------
@@ -240,11 +271,11 @@ Reset           Minimum low time        Clears
 =============== ======================= =======================================
 
 After ``rst_n`` rises the block reloads its rate and settings from the
-ring, within 24 ``ring_clk`` periods while ``ring_rst_n`` is high, and
-ignores ``eq_valid`` until then. A ring reset alone closes the clamps of
-lanes 2 and 3, stops their clocks, holds them in reset and raises
-``pwr_sw_iso``, while the core keeps its rate. What each reset alone does
-at the ports is given in the Embrasure-CPR Interface, section 3.
+ring as described in section 6.2. A ring reset alone closes the clamps of
+lanes 2 and 3, stops their clocks, holds them in reset, raises
+``pwr_sw_iso`` and clears the rail fault latch, while the core keeps its
+rate. What each reset alone does at the ports is given in the
+Embrasure-CPR Interface, section 3.1.
 
 8 Half Rate and the Switched Rail
 =================================
@@ -260,7 +291,9 @@ Software stops the equalizer stream and writes CONTROL.rate_half = 1. The
 sequencer then gives the core the half rate, waits until
 no full-rate block is left (the demapper must keep ``dm_ready`` up), closes
 the clamps of lanes 2 and 3, stops their clocks, holds their resets and
-raises ``pwr_sw_iso``. Only then may the board turn ``VDD_SW`` off.
+raises ``pwr_sw_iso``. Only then may the board turn ``VDD_SW`` off. This
+write runs the sequence from any state, so it also sets the core to half
+rate after a ring reset or a rail fault.
 
 8.2 Return to full rate
 -----------------------
@@ -272,7 +305,8 @@ waits until ``pwr_sw_good`` has been 1 without a break for 4096
 clocks, releases their resets, opens the clamps if ``pwr_sw_good`` is still
 1 and gives the core the full rate. If ``pwr_sw_good`` falls before the
 clamps open, the wait starts again. POWER.busy reads 0 when a sequence is
-done.
+done. A CONTROL write made while a sequence runs is acted on when that
+sequence ends, with the rate_half value that the register then holds.
 
 The board must keep the rules below (Embrasure-CPR Interface, section
 7.3).
@@ -289,11 +323,22 @@ The board must keep the rules below (Embrasure-CPR Interface, section
 A fall of ``pwr_sw_good`` while the clamps are open, or asked to open, is
 a rail fault. The core sees it through its own synchronizer on ``clk``,
 closes the clamps, stops and resets lanes 2 and 3, marks them absent in
-every block in flight and latches STATUS.rail_fault and POWER.fault.
-``dm_data`` of lanes 2 and 3 may be unknown in blocks taken in the first
-four ``clk`` cycles after the fall, and every demapper output is known from
-the fifth rising edge of ``clk``. The latch holds whatever ``pwr_sw_good``
-does next, and the lanes return only through the sequence of section 8.2.
+every block in flight and latches STATUS.rail_fault and POWER.fault. The
+fault also freezes the history log.
+
+Blocks already in the port buffer lose lanes 2 and 3 as well.
+Their ``dm_lanes`` bits 3:2 clear and their data in those lanes becomes 0
+while ``dm_valid`` stays 1. ``dm_lanes``, ``eq_phase`` and ``eq_drift``
+never go unknown. ``dm_data`` of lanes 2 and 3 may be unknown in blocks
+taken in the first four ``clk`` cycles after the fall, and every demapper
+output is known from the fifth rising edge of ``clk``.
+
+The latch holds whatever ``pwr_sw_good`` does next. The ring side follows
+within 6 ``ring_clk`` periods and leaves lanes 2 and 3 clamped, stopped and
+in reset, with ``pwr_sw_iso`` at 0, and the core keeps its rate. The lanes
+return only through a write of CONTROL.rate_half = 0, which runs the
+sequence of section 8.2 from its start (Embrasure-CPR Interface,
+section 8).
 
 9 Test
 ======
@@ -365,9 +410,10 @@ whose function clamps to the stated value at the stated sense and whose
 enable comes from the registers of the named signal. ``make
 upf-check-bad`` runs the same check on ``tests/cases/bad_upf_clamp.upf``,
 which leaves ``u_lane3/scan_out`` out of the strategies, and passes only
-when the check finds those 8 outputs uncovered. The open OpenROAD build
-cannot read this intent, because its ``read_upf`` lacks the supply port,
-net and set commands.
+when the check finds those 8 outputs uncovered. On the routed top of run
+r49 the first agrees with the design and the second finds the 8 outputs.
+OpenROAD's own ``read_upf`` cannot read this intent, because it lacks the
+``upf_version`` and supply port commands.
 
 11 Keep-outs and Layers
 =======================
@@ -390,7 +436,8 @@ is left between the block's cells and its edge.
 ``manifest.csv``, which gives for each file its view, level, mode and
 corner, whether it is an estimate and why, its source in the build, the
 run name (``HANDOFF_RUN``, by default ``git describe``), the commit and its
-SHA-256. The views are listed below.
+SHA-256. The hand-off of run 186fa2b, made from the layouts of run r49,
+holds 36 views, 9 of them marked as estimates. The views are listed below.
 
 ======================================= ============================================================
 Files                                   View
@@ -408,10 +455,11 @@ Files                                   View
 ======================================= ============================================================
 
 Each Liberty view is written in a session with that corner alone, from the
-lane's func SDC without its ``set_driving_cell`` lines. The kit's
-extraction rules hold one process corner, so the three SPEF files of a
-level are copies of the flow's final extraction, which is made with the
-extractor that sign-off uses.
+lane's func SDC without its ``set_driving_cell`` lines. The parasitics are
+extracted from the final DEF by OpenROAD's extractor with the kit's rules,
+which is the extraction that sign-off makes. The kit's rules hold one
+process corner, so the three SPEF files of a level are copies of that one
+extraction.
 
 12.2 Estimates
 --------------
@@ -449,30 +497,31 @@ pin chosen can differ between corners, so there is one file per corner.
 To show that these are the same budgets, each written SDC is read alone in
 a new session on the same database, and the worst setup and hold slack
 through every group of ports must equal, to 1 fs, the slack found with the
-mode's own SDC. In the hand-off of run 9ca7a53-dirty all 21 files (lane
-func and shift, top func, half and shift, each at three corners) passed. The comparison also fails when the
-written file still calls the procedure. ``make handoff-sdc-check-bad``
-cuts the ``sym_data`` budget of the lane's func SDC at the slow corner to
-100 ps and passes only when the comparison fails there. In run
-9ca7a53-dirty the setup slack of ``sym_data`` moved from 272.518 ps to
-470.368 ps, by exactly the 197.85 ps taken off.
+mode's own SDC. The comparison also fails when the written file still
+calls the procedure. In the hand-off of run 186fa2b all 15 files passed
+(lane func and shift, top func, half and shift, each at three corners).
+``make handoff-sdc-check-bad`` cuts the ``sym_data`` budget of the lane's
+func SDC at the slow corner to 100 ps and passes only when the comparison
+fails there. In run 186fa2b the setup slack of ``sym_data`` moved from
+277.538 ps to 475.388 ps, by the 197.85 ps taken off.
 
 13 Open Items
 =============
 
-The items below are open. The first five are listed in ``signoff/pending``.
+One item is listed in ``signoff/pending``. The lane's own core is 71.7%
+full after routing against about 63% (run r49). The die's area goal was set
+from the cell areas before the ring detector was added, and the lane takes
+that growth so that the die stays within the goal, 67.4% full with the
+routed cells.
 
-* The lane's power and drop checks stop on the locked power entry of the
-  64 x 256 SRAM, so the top's check of its levels stays open.
-* At N = 10 the closed-loop model loses lock on one of three seeds.
-* The top's own core is 48.9% full against about 63%.
-* A block sent in the cycle before the settings transfer that starts
-  acceptance after a core reset takes the earlier rate tag.
-* The flow's own report of the routed top misses setup by 4.8 ps at one
-  end, where sign-off passes.
-* The die and lane outlines and the delay-line SRAM size are being
-  changed, so the tables of sections 2 to 4 and 6.1 must be written again
-  with ``make integration-tables`` and the views with ``make handoff``.
-* The SRAMs have no layout and no slow or fast timing views.
+The items below are estimates or were measured before the final layouts.
+
+* ``fakeram7_64x320`` is generated from the kit's 64 x 256 macro, so its
+  footprint and timing, and the lane outline around it, are estimates.
+* Both SRAMs have a typical timing view only, which the constraints derate
+  by 10% each way, and neither has a layout.
+* The lane's drop and power of section 4.2 come from run r45, on the
+  layout before the ring detector. The top's drop and the sign-off results
+  of the final layouts are given in the README.
 * The chip's package and the drop ahead of the bumps are not part of these
   notes.
