@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set iterm [$inst findITerm $::env(SRAM_CLOCK_PIN)]
-  lappend sram_clocks $iterm
+  lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
   $iterm disconnect
 }
 
@@ -40,7 +40,35 @@ clock_tree_synthesis \
   -max_skew        $::env(CTS_MAX_SKEW) \
   -apply_ndr       root_only
 
-# Each SRAM clock pin joins the leaf net whose driver stands nearest to it
+# The net at the top of a leaf's tree, through buffers and inverters
+proc tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return [$net getName]
+    }
+    set net [lindex $inputs 0]
+  }
+  return [$net getName]
+}
+
+# Each SRAM clock pin joins the nearest leaf of its own clock's tree. With
+# any leaf allowed, the history SRAMs took a leaf of ring_clk, which stood
+# nearer (run r51, caught by equivalence).
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -56,23 +84,30 @@ foreach net [$block getNets] {
     }
   }
   if {$flops > 0 && $driver ne ""} {
-    lappend leaves [list $net {*}[$driver getLocation]]
+    lappend leaves [list $net [tree_root $net] {*}[$driver getLocation]]
   }
 }
 
-foreach iterm $sram_clocks {
+foreach sram_clock $sram_clocks {
+  lassign $sram_clock iterm root
   lassign [$iterm getAvgXY] found x y
   set best ""
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf net leaf_root leaf_x leaf_y
+    if {$leaf_root ne $root} {
+      continue
+    }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    error "cts: no leaf of $root for [[$iterm getInst] getName]"
+  }
   $iterm connect $best
-  puts "cts: [[$iterm getInst] getName] clocked from [$best getName]"
+  puts "cts: [[$iterm getInst] getName] clocked from [$best getName] of $root"
 }
 
 detailed_placement

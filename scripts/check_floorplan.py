@@ -669,7 +669,7 @@ def buffered_loads(connectivity, net):
     while nets and len(found) < 100000:
         for instance, pin in connectivity.loads(nets.pop()):
             master = connectivity.master_of(instance)
-            if pin == "A" and master and master.name.startswith(("BUF", "HB", "INV")):
+            if pin == "A" and master and master.name.startswith(("BUF", "HB", "INV", "CKINV")):
                 output = connectivity.output_net(instance)
                 if output:
                     nets.append(output)
