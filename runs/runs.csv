@@ -55,3 +55,7 @@ r46,2026-12-25,cpr_top,signoff-partial,,,,,,,,,f3a4592
 r48,2026-12-25,cpr_top,floorplan,,,,,,,,,a01c92f-dirty
 r49,2026-12-25,cpr_top,final,4.8,0.0,8.2,0,0,,9964,53.1,a01c92f
 r49l,2026-12-25,cpr_lane,final,25.3,0.0,11.6,0,0,,9280,71.7,a01c92f
+r50,2026-12-25,cpr_lane,signoff-power,,,,,,,,,a01c92f
+r51,2026-12-25,cpr_top,final,3.0,0.0,7.3,0,0,68778,9577,51.3,6f93621
+r51l,2026-12-25,cpr_lane,final,19.7,0.0,10.0,0,0,,9197,71.3,6f93621
+r52,2026-12-25,cpr_top,final,4.3,0.0,10.3,0,0,,,,73fd962

@@ -1,11 +1,11 @@
 ..
    ---------------------------------------------------------------------------
-   closure_r40_r49.rst
+   closure_r40_r52.rst
    Outline, grid and timing closure after RTL freeze
    ---------------------------------------------------------------------------
 
 ==================================================
-Closure After RTL Freeze, Runs r40 to r49
+Closure After RTL Freeze, Runs r40 to r52
 ==================================================
 
 1 Runs
@@ -15,7 +15,7 @@ Run r40 rebuilt the layouts of runs r34 and r37 from commit 9ca7a53 and
 read them with sign-off's power, drop and slack checks alone. Runs r41 to
 r44 laid out the new outline, r45 signed off the lane and r46 read the
 top's slack, clocks, electrical limits, power, drop and goals on r44's
-layouts. Runs r48 and r49 laid out the design with the ring detector. Each
+layouts. Runs r48 to r52 laid out the design with the ring detector. Each
 run is ``make gds abstract`` with eight threads, and sign-off runs use four.
 The table of all runs is ``runs/runs.csv``.
 
@@ -123,9 +123,66 @@ Setup, flow, lane / top   +22.4 / +6.2 ps    +25.3 / +4.8 ps
 Hold, flow, lane / top    +12.8 / +8.1 ps    +11.6 / +8.2 ps
 ========================= ================== ==================
 
-6 Not Run
+6 Electrical Limits and Bumps (r50, r51)
+========================================
+
+The first release run (rel1, commit a01c92f) failed the lane's electrical
+check on the layout of r49, which r45 had passed on r44, and was stopped
+there::
+
+   fail slew/func/SS: 30 pins over; worst rebuffer3651/A 0.3496 ns (at most 0.32)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+The 30 pins hang on one BUFx2 with 44 fF of load, where the layout tool's
+repair had read no fault, and repair on the routed database had put an
+AND2 and an inverter on ``rst_n`` beside its buffer. The nets from the
+ports to their buffers are now kept from repair, and the last repair aims
+25% under the slew limit. The lane of r51 passes sign-off's electrical and
+slack checks, and so does the top's electrical check.
+
+Run r50 read the lane's power on r49 at 36.0 mW. The top's drop check of
+r50 passed at 31.3 mW, because the lane's run of r50 was partial and the
+lanes were counted at 0 W, so it decided nothing. The bumps moved from 40
+to 35 um for r51, which brought the estimated VSS drop from 7.3 to 6.7 mV
+and VDD_SW from 5.7 to 3.6 mV, with VDD near 9 mV in both.
+
+========================= ================== ==================
+Figure                    r49                r51
+========================= ================== ==================
+Setup, flow, lane / top   +25.3 / +4.8 ps    +19.7 / +3.0 ps
+Hold, flow, lane / top    +11.6 / +8.2 ps    +10.0 / +7.3 ps
+Lane, own core routed     71.7%              71.3%
+Die, routed cells         67.4%              66.6%
+Bump sites VDD/SW/VSS     19 / 9 / 27        24 / 15 / 39
+========================= ================== ==================
+
+7 SRAM Clocks (r52)
+===================
+
+A clean-clone CI run on r51 failed two steps. Equivalence of the routed
+top found a difference at ``u_history.u_state_log.u_macro.clk``: the clock
+tree step hangs each SRAM clock pin on the nearest leaf net after the
+tree is built, and with the new outline the nearest leaf of the history
+SRAMs belonged to ``ring_clk``. Each pin now joins the nearest leaf of the
+tree that starts at the net it left. The floorplan check called chain 7
+of the top unstitched, because repair had put a CKINVDCx20 on the chain's
+path from ``scan_in[7]`` and the check followed BUF, HB and INV cells
+only, while the scan shift through the same chain passed. The check now
+follows CKINV cells as well.
+
+============================= ============================ ====================
+Figure                        r51                          r52
+============================= ============================ ====================
+History SRAM clock            leaf of ``ring_clk``         leaf of ``clk``
+Routed top against the RTL    not equivalent               proved equal
+Setup, hold, top (flow)       +3.0 ps, +7.3 ps             +4.3 ps, +10.3 ps
+============================= ============================ ====================
+
+The lane's layout of r52 is that of r51, DEF for DEF.
+
+8 Not Run
 =========
 
-The estimates of section 4 were not repeated on the final grid with the
-lanes' final power. Flat timing, equivalence, the four-state and scan
+The estimates of sections 4 and 6 were not repeated with the lanes'
+final power of run r51. Flat timing, equivalence, the four-state and scan
 runs of these layouts are part of the sign-off run recorded in the README.
