@@ -256,7 +256,7 @@ proc source_cone {net {depth 0}} {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_register [$inst getMaster]] || $depth > 12} {
+    if {[is_register [$inst getMaster]] || $depth > 64} {
       lappend found [$inst getName]
       continue
     }
