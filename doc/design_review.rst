@@ -202,10 +202,10 @@ testbench's test plan. A run marked as planned does not exist yet.
        have made it about 484 um long. The top's own core was 48.9% full,
        because its sides had been widened to keep its logic off the lanes.
      - serious
-     - Lanes of 192 rows (51.84 um) by 352.35 um, the top's column and
-       strip sized from their cells at 55%, the strip at least 20 um for
-       its wires. Die 432.0 x 220.3 um (1.96:1), 95,178 um2, 63.2% full
-       with every level's cells and SRAMs.
+     - Lanes of 192 rows (51.84 um) by 355.27 um, the top's column and
+       strip sized from their cells at 58%, the strip at least 20 um for
+       its wires. Die 431.46 x 220.32 um (1.96:1), 95,059 um2, 66.6% full
+       with every level's routed cells and SRAMs.
      - The floorplan check holds the die's utilization (58 to 68%) and
        aspect ratio (1.8 to 2.2) and reports the top's own core. Sign-off
        holds the die area to its goal.
@@ -215,13 +215,15 @@ testbench's test plan. A run marked as planned does not exist yet.
        out the four lanes. The top's power report lists u_lane0 to u_lane3
        at 0 W.
      - serious
-     - The grid was analysed at the floorplan with each lane at its
-       sign-off power of 34.6 mW. The top's estimated drop is 1.44% on
-       VDD, 1.31% on VDD_SW and 1.22% on VSS against 2.0%, and the lane's
-       sign-off drop is 0.22% against 0.4%, so the straps and bumps stand.
-     - The floorplan drop estimate of both levels with the lanes' power,
-       then sign-off's power and drop checks at the top once the lane's
-       run passes.
+     - With each lane at its sign-off power of 34.7 mW, sign-off read
+       2.4%, 2.6% and 2.8% on VDD, VDD_SW and VSS against 2.0% (run r46).
+       The floorplan estimate now takes the lanes' power and sign-off's
+       resistance of M8 and M9. Bumps stand on a 30 um pitch, M7 is at
+       its widest legal 0.64 um and M8 and M9 1.8 um, which brings the
+       estimate from 12.1, 10.7 and 10.9 mV to 9.1, 3.4 and 5.5 mV.
+     - The floorplan drop estimate of the top with the lanes' power, and
+       sign-off's power and drop checks at the top, which count each lane
+       at its own run's power once that run passes.
    * - R3-5
      - A block at the port in the cycle before the reload's settings
        transfer landed was accepted with the rate before the transfer,

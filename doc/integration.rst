@@ -25,7 +25,7 @@ including every port of ``cpr_top``, runs on ``VDD``. The chip sees one
 block with always-on ports, its bumps on three rails and two board signals
 (``pwr_sw_iso`` and ``pwr_sw_good``) for the regulator of ``VDD_SW``.
 
-The figures of these notes are those of the layouts of run r51 unless
+The figures of these notes are those of the layouts of run r54 unless
 another run is named. The
 outline, pin, bump and port slack tables are included from
 ``doc/integration_tables.rst``, which ``make integration-tables`` writes
@@ -123,10 +123,10 @@ below in lane coordinates.
 
 The block has three rails: ``VDD`` (always on, 0.70 V), ``VDD_SW``
 (lanes 2 and 3, 0.70 V, turned off by the board at half rate) and ``VSS``.
-The top has no supply pins of its own. M7 straps 1.088 um wide every
+The top has no supply pins of its own. M7 straps 0.64 um wide every
 10.8 um meet the lanes' M6 supply pins, and M8 and M9 carry a mesh of
 1.8 um straps with one strap of each rail every 8 um. The mesh is fed from
-bump sites on M9, 16 um pads on a 35 um grid of 13 columns and 6 rows,
+bump sites on M9, 16 um pads on a 30 um grid,
 with one column over the east strip and the rows centred on the die. Power
 and ground alternate in both directions, and a power site whose centre
 lies over lanes 2 and 3 or the channel between them feeds ``VDD_SW``. The
@@ -512,7 +512,7 @@ fails there. In run 186fa2b the setup slack of ``sym_data`` moved from
 One item is listed in ``signoff/pending``. The lane's own core is 71.3%
 full after routing against about 63% (run r51). The die's area goal was set
 from the cell areas before the ring detector was added, and the lane takes
-that growth so that the die stays within the goal, 66.6% full with the
+that growth so that the die stays within the goal, 67.0% full with the
 routed cells.
 
 The items below are estimates or were measured before the final layouts.

@@ -59,3 +59,8 @@ r50,2026-12-25,cpr_lane,signoff-power,,,,,,,,,a01c92f
 r51,2026-12-25,cpr_top,final,3.0,0.0,7.3,0,0,68778,9577,51.3,6f93621
 r51l,2026-12-25,cpr_lane,final,19.7,0.0,10.0,0,0,,9197,71.3,6f93621
 r52,2026-12-25,cpr_top,final,4.3,0.0,10.3,0,0,,,,73fd962
+r53,2026-12-25,cpr_top,final,2.0,0.0,9.9,0,0,,,,f5f4145
+r53s,2026-12-25,cpr_top,signoff,1.7,0.0,9.9,0,169,42623,10002,,f5f4145
+r54,2026-12-25,cpr_top,final,4.0,0.0,10.4,0,0,,,,27f00af
+rel2t,2026-12-25,cpr_top,signoff,3.6,0.0,10.4,0,0,42623,10002,53.0,27f00af
+rel2l,2026-12-25,cpr_lane,signoff,19.8,0.0,10.0,0,0,56674,9147,71.3,6f93621

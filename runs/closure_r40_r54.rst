@@ -1,11 +1,11 @@
 ..
    ---------------------------------------------------------------------------
-   closure_r40_r52.rst
+   closure_r40_r54.rst
    Outline, grid and timing closure after RTL freeze
    ---------------------------------------------------------------------------
 
 ==================================================
-Closure After RTL Freeze, Runs r40 to r52
+Closure After RTL Freeze, Runs r40 to r54
 ==================================================
 
 1 Runs
@@ -15,7 +15,7 @@ Run r40 rebuilt the layouts of runs r34 and r37 from commit 9ca7a53 and
 read them with sign-off's power, drop and slack checks alone. Runs r41 to
 r44 laid out the new outline, r45 signed off the lane and r46 read the
 top's slack, clocks, electrical limits, power, drop and goals on r44's
-layouts. Runs r48 to r52 laid out the design with the ring detector. Each
+layouts. Runs r48 to r54 laid out the design with the ring detector. Each
 run is ``make gds abstract`` with eight threads, and sign-off runs use four.
 The table of all runs is ``runs/runs.csv``.
 
@@ -180,7 +180,37 @@ Setup, hold, top (flow)       +3.0 ps, +7.3 ps             +4.3 ps, +10.3 ps
 
 The lane's layout of r52 is that of r51, DEF for DEF.
 
-8 Not Run
+8 Test Mode Tree, M7 Width and Bumps (r53, r54)
+===============================================
+
+The top's sign-off of r52 found 14 pins at 0.39 ns against 0.32 ns
+behind the INVx1 that inverts ``test_mode`` for the reset synchronizers'
+selects. The flow's timing held ``test_mode`` by case analysis and saw no
+slew there. ``test_mode`` is now left free in the flow's timing, as
+``scan_en`` was, and the top of r53 passed sign-off's electrical check.
+
+The top's sign-off of r53 then passed every check but DRC, which found
+the 1.088 um M7 straps over the 0.64 um that M7.W.2 allows::
+
+   fail rule/M7.W.2: 169 of 'Max. horizontal width of M7 : 640nm' at (14.14, 108.90) in cpr_top
+
+Its drop, with each lane counted at its own run's power, was 1.66% on
+VDD, 1.81% on VDD_SW and 1.85% on VSS. M7 went to 0.64 um and the bumps
+to a 30 um pitch for r54, from the estimates below (run r54, no layout).
+
+================================ ========= ========= =========
+Grid, estimated drop (mV)        VDD       VDD_SW    VSS
+================================ ========= ========= =========
+M7 1.088 um, 35 um bumps (r53)   9.0       3.6       6.7
+M7 0.64 um, 35 um bumps          9.5       3.9       7.3
+M7 0.64 um, 30 um bumps (r54)    9.1       3.4       5.5
+================================ ========= ========= =========
+
+The power intent check also failed on r53, because its walk back from a
+clamp enable stopped after 12 gates, in the repaired ``test_mode`` tree.
+The walk now goes 64 gates deep.
+
+9 Not Run
 =========
 
 The estimates of sections 4 and 6 were not repeated with the lanes'

@@ -18,89 +18,125 @@ the top (`cpr_top`). Lanes 2 and 3 sit on the switched rail `VDD_SW` behind
 clamps in the always-on top. N is 10, so the design takes 40 symbols per
 cycle (47 GBd).
 
-![Routed top with its four lanes, run r37](runs/cpr_top_route.png)
+![Routed top with its four lanes, run r54](runs/cpr_top_route.png)
 
-The design is **not signed off**, because the locked limits give the lane's
-delay-line SRAM the power of the 64 x 256 macro of N = 8 while the lane
-holds a 64 x 320 macro at N = 10, so the lane's power and drop checks stop
-and the top's check of its levels stays open. Every other check of the
-lane's whole run (r38) and the top's (r39) passes: 25 of the lane's checks and 28 of the top's, among them timing in every mode and corner, clocks, electrical limits, crossings, DRC, LVS, equivalence, coverage, mutants, the gate-level runs and the bench, and at the top power (34.3 mW at the workload) and drop at the bump sites. RTL freeze is
-declared (below). The figures come from runs r37 to r39 on the tree committed as
-63f4973, whose RTL, constraints and layouts are those of the present
-commit, unless another run is named (`runs/runs.csv`, `runs/signoff.csv`, the run records in
-`runs/`).
+The design is **not signed off** at the top. The lane passes sign-off
+(SIGNOFF PASS, run rel2-lane on the layout of run r51, which the final
+build reproduces DEF for DEF). The top's final sign-off (run rel2-top on
+the layout of run r54, commit 27f00af) passed 27 of its 28 checks, among
+them timing in every mode and corner, clocks, crossings, DRC, LVS,
+equivalence, power with each lane counted, drop, mutants, coverage,
+levels and the goals, and failed the electrical check: 35 pins of the
+`scan_en` tree read 0.34 ns against the 0.32 ns slew limit. That miss is
+listed in `signoff/pending`, with two misses of the project's own checks:
+the lane's own core is 71.3% full after routing against about 63%, and
+flat timing of the top with its four lanes reads -11.6 ps inside lane 0
+at the slow corner, where the lane's own sign-off passes. The figures
+below come from those runs unless another run is named (`runs/runs.csv`,
+`runs/signoff.csv`, `runs/release_1_0.rst`, the run records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.851 ns | lane +26.1 ps, top +1.2 ps (sign-off) | r38, r39 |
-| Hold, fast corner | met with 8 ps uncertainty | lane +14.6 ps, top +10.0 ps (sign-off) | r38, r39 |
-| Port registers' clock spread | 42.6 ps | top 16.1 ps | r39 |
-| Flat timing, top with four lanes | met | met in all 12 mode and corner sessions | r37 |
-| Loop latency | 16 cycles | 15 cycles (bench `test=loop`) | bench |
-| Throughput | 4N symbols per cycle | 40 (bench `test=workload`) | bench |
-| Lane utilization | about 63% | 64.1% routed | r34 |
-| Top utilization | about 63% | 48.9% of its own core routed | r37 |
-| Die | about 2:1 | 467.3 x 202.5 um (2.3:1) | r37 |
-| SLVT share | at most 25% | lane 7.7%, top 9.7% | r34, r37 |
-| Channels between lanes | at most 12 um | 4.86 um | r37 |
-| Static drop, top | 2.0% | 1.06% on VDD and VSS at the bump sites (sign-off) | r39 |
-| Whole-design cells | about 290,000 | 252,934 synthesized (4 x 52,567 + 42,666) at N = 10 | r38, r39 |
-| Mutants | 26 of 30, 14 of 20 control | top 26 and 19; lane 28 and 15 | r39, r38 |
-| Coverage | 90% of lines and branches | top 97.9% of lines, 97.1% of branches; lane pass | r39, r38 |
-| Equivalence | proved | lane and top, synthesized and routed | make equivalence |
-| Isolation | no path around a clamp | 770 lane outputs, each straight into its clamp | make ci |
-| Four-state runs | no always-on output unknown | isolation, control and rail-fault runs pass | make four-state |
-| Scan shift | every chain flushes | 8 lane chains, 41 top chains | make scan-shift |
+| Core clock, slow corner | 0.851 ns | lane +19.8 ps, top +3.6 ps (sign-off) | rel2 |
+| Hold, fast corner | met with 8 ps uncertainty | lane +10.0 ps, top +10.4 ps (sign-off) | rel2 |
+| Port registers' clock spread | 42.6 ps | lane 15.3 ps, top 15.5 ps | rel2 |
+| Flat timing, top with four lanes | met | met in 10 of 12 sessions; -11.6 ps at the slow corner in func and half at 6 and 4 ends inside lane 0 (listed) | rel2 |
+| Loop latency | 16 cycles | 15 cycles (bench `test=loop`) | rel2 |
+| Throughput | 40 symbols per cycle (4N) | 40 (bench `test=workload`) | rel2 |
+| Closed-loop lock at N = 10 | no slip, seeds 1 to 5, with and without 5% gaps | 0 slips, 5.22 to 5.42 degrees rms over 100,000 blocks | model record |
+| Die area | at most 95,300 um2 | 431.46 x 220.32 um = 95,059 um2 | rel2 |
+| Outline | about 2:1 | 1.96:1 | r54 |
+| Utilization | about 63% | die 67.0% with routed cells; lane 71.3% (listed), top 53.0% of their own cores | r54 |
+| SLVT share | at most 25% | lane 7.1%, top 7.8% | r54 |
+| Channels between lanes | at most 12 um | 4.32 um | r54 |
+| Static drop | top 2.0%, lane 0.4% | top 1.52% VDD, 1.58% VDD_SW, 1.81% VSS, lane 0.22% | rel2 |
+| Power at the workload | | lane 35.8 mW, whole design 177.5 mW | rel2 |
+| Whole-design cells | about 290,000 | 269,319 synthesized (4 x 56,674 + 42,623) | rel2 |
+| Mutants | 85% of 30, 70% of 20 control | lane 27 and 15, top 26 of 30 | rel2 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 97.9%, 97.1% | rel2 |
+| Equivalence | proved | both levels, synthesized and routed | rel2 own checks |
+| Isolation | no path around a clamp | 770 lane outputs, each straight into its clamp | rel2 own checks |
+| Power intent | UPF matches the netlist | 2 strategies, 770 clamps | rel2 own checks |
+| Four-state runs | no always-on output unknown | isolation, control and rail-fault runs pass | rel2 own checks |
+| Scan shift | every chain flushes | 8 lane chains, 41 top chains | rel2 own checks |
+
+## Static drop per rail
+
+Sign-off analyses each level's grid on its own. The table below adds the
+top's drop and the drop of a lane on the same rail, and scales the sum by
+1.25 for a workload 25% above the bench's, against the 3% that the supply
+leaves to the block.
+
+| Rail | Top | Lane on the rail | Sum | Sum at 1.25x | Limit | Run |
+|---|---|---|---|---|---|---|
+| `VDD` | 1.52% | 0.22% (lanes 0, 1) | 1.74% | 2.18% | 3% | rel2 |
+| `VDD_SW` | 1.58% | 0.22% (lanes 2, 3) | 1.80% | 2.25% | 3% | rel2 |
+| `VSS` | 1.81% | 0.22% | 2.03% | 2.53% | 3% | rel2 |
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface and review documents in `doc/`, with the bit-exact
-  reference model in `model/` and its closed-loop runs.
-- RTL of every unit at N = 10. All ten bench runs match the model.
-- Both levels from RTL to routed databases, merged GDS and the lane's views,
-  with their clock trees, the two-rail grid and a repair stage on the routed
-  database. The west column and the east strip of the top meet only through
-  registers, and the nets and the clock between them cross in two channels
-  of repeater rows.
-- Sign-off of the top's timing, clocks, electrical limits and crossings
-  (run r39), and of every check of the lane but its power and drop (r38).
-- The project's own checks: equivalence of every netlist, isolation of lanes
-  2 and 3, the four-state runs, scan shift through every chain, flat timing,
-  and the floorplan check. CI runs them all from a clean clone, with
-  coverage since RTL freeze.
+- Specification, interface, integration and review documents in `doc/`,
+  with the bit-exact reference model in `model/` and its closed-loop runs
+  (`runs/model_closed_loop.rst`), which hold lock on every seed run at
+  N = 10 with the ring detector.
+- RTL of every unit at N = 10. All eleven testbench runs match the model.
+- Both levels from RTL to routed databases with no router violation, the
+  merged GDS, the lane's views and the hand-off views (`make handoff`).
+- Sign-off of the lane (SIGNOFF PASS), every check of the top's sign-off
+  but its electrical limits, and the project's own checks:
+  equivalence of every netlist, isolation of lanes 2 and 3, the power
+  intent check, the four-state runs, scan shift through every chain, and
+  flat timing and the floorplan check but for the two misses below. CI
+  runs them from a clean clone.
+- The findings of the review at RTL freeze, R3-1 to R3-8 in
+  `doc/design_review.rst`, each with its fix and the test or run that
+  covers it.
 
-Open (each listed in `signoff/pending`):
-- The lane's power and drop checks stop because the locked limits give power
-  to the 64 x 256 SRAM of N = 8, while the lane holds a 64 x 320 SRAM at
-  N = 10. The top's check of its levels stays open with them.
-- The flow's own report of the routed top reads -4.8 ps at one end, where
-  sign-off's timing of the same layout passes with +1.2 ps.
-- The top's own core is 48.9% full, not 63%, because its sides were widened
-  to keep its logic off the lanes.
-- At N = 10 the closed-loop model loses lock on one seed with no offset.
-- A block sent in the cycle before the settings transfer that starts
-  acceptance after a core reset is tagged with the rate before the transfer;
-  the bench's runs start with idle cycles and do not reach it.
+Open (listed in `signoff/pending`):
+- The top's electrical check: 35 pins of the `scan_en` tree at 0.34 ns
+  against 0.32 ns. The layout tool's repair reads lower slews than
+  sign-off at heavy loads, and its 25% margin did not cover this tree.
+- The lane's own core is 71.3% full after routing. Routing, timing and
+  drop pass at that density.
+- Flat timing of the routed top with its four routed lanes reads -11.6 ps
+  at the slow corner in func and half, at 6 and 4 ends inside lane 0's
+  phase unit. The lane's own sign-off passes setup with +19.8 ps. In the
+  flat run the lane's tree shows 24.1 ps of skew between the two
+  registers after the common-path credit, and its cause is not found.
 
-Known weaknesses of the tests, not in `signoff/pending` since the checks
-pass:
-- The bench does not check the block in flight when the rail falls, so one
-  top mutant of the power control survives there.
-- Five of the lane's 20 control mutants survive. Four change the delay
-  line's writes in the first four cycles after reset, which are overwritten
-  before any read, and one widens the read bank select, which changes
-  nothing while the write bank is the other bank (`tb/README.rst`, section
-  5.4).
+Known weaknesses, not in `signoff/pending` since the checks pass:
+- The generated delay-line SRAM and the history SRAM have typical views
+  only, and the delay-line SRAM's footprint rests on the kit's bit pitch,
+  so figures that touch them are estimates (`doc/macros.rst`, section 5).
+- The layout tool reads some cell delays a few ps slower and heavily
+  loaded slews lower than sign-off. The repair on the routed database aims
+  5 ps over the setup bar and 25% under the slew limit for that reason
+  (`runs/closure_r40_r54.rst`).
+- Five of the lane's 20 control mutants survive, two of them proved
+  equivalent, and three of the top's 30 (`tb/README.rst`, section 5).
+- The ring detector's output is noisier than the full detector's at zero
+  error (1.89 against 0.68 degrees rms), which costs 0.08 degrees at 50 kHz
+  and 20 dB.
 
 ## RTL freeze
 
-RTL freeze is declared at the commit that carries this section. The RTL is
-the one signed off in runs r38 and r39, with coverage of 90% of lines and
-branches or more at both levels. From here on an RTL change needs a reason
-from a report, a review finding or a failing test, named in its commit. The
-rate tag of a block at the first transfer after a core reset, listed above,
-is such a finding.
+RTL freeze was declared at commit 719427c. Two RTL changes followed, each
+for a review finding named in its commit (doc/design_review.rst, R3-1 and
+R3-5): the lane's ring detector with limited phase innovations, and the
+acceptance of a block by the settings of its own port cycle. Coverage stays
+above 90% of lines and branches at both levels.
+
+## Release
+
+Release 1.0 is not made, because the top is not signed off. The release
+run was prepared from a clean clone of the tree with an empty `build/`
+(commit 6f93621), brought to commit 27f00af in the same clone by three
+layout fixes of the top, which left the lane's layout unchanged, DEF for
+DEF. The lane's sign-off and the top's ran there with `--record`, and the
+project's own checks of `make signoff` ran on the same layouts.
+`runs/release_1_0.rst` records the verdicts, the figures and what was not
+run. `signoff run --release` was run at neither level.
 
 ## Building and testing
 
@@ -121,14 +157,16 @@ Other targets:
 | `make place` | both levels synthesized, floorplanned and placed |
 | `make final gds abstract` | routed databases, GDS and the lane's views |
 | `make signoff` | every level rebuilt, signed off lane first, and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty, netlists, parasitics, SDC and UPF in `build/handoff` |
+| `make handoff` | the hand-off views with their manifest in `build/handoff` (doc/integration.rst) |
+| `make integration-tables` | the outline, pin and bump tables of the integration notes |
+| `make upf-check` | the power intent read on the routed top and compared with the netlist |
 | `make equivalence` | each level's synthesized and routed netlist proved equal to the RTL |
 | `make flat-timing` | the routed top with its four lanes, each mode and corner |
 | `make four-state` | four-state isolation, control and rail-fault runs |
 | `make scan-shift` | every scan chain of both routed netlists shifted |
+| `make test` | RTL lint and the eleven testbench runs |
 | `make pictures` | layout pictures |
 | `make macros` | the generated delay-line SRAM views |
-| `make lint` | RTL lint |
 
 Sign-off is run per level, lane first, for example
 `signoff run signoff/cpr_lane.toml`, which writes to `build/signoff/cpr_lane`.
@@ -138,11 +176,11 @@ Sign-off is run per level, lane first, for example
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `model/` | bit-exact reference model and channel model |
+| `model/` | bit-exact reference model, channel model and closed-loop runs |
 | `tb/`, `tests/` | top-level testbench, generated cases and their generator |
 | `constraints/`, `upf/` | SDC by level and mode, power intent |
 | `flow/`, `tools/` | layout stages and settings; tool commands and versions |
 | `macros/` | delay-line SRAM view generator and SRAM models |
 | `signoff/`, `design.json`, `designs/` | sign-off configuration and open items |
-| `doc/` | specification, interface, constraints, macros, review findings |
+| `doc/` | specification, interface, constraints, macros, integration, review findings |
 | `runs/` | run table, run records and pictures |
