@@ -104,6 +104,9 @@ proc read_timing_with_tree {sdc estimate} {
   uplevel #0 $estimate
   set ::clock_tree_built 1
   read_sdc $sdc
+  if {[info exists ::env(FLOW_FREE_PORTS)]} {
+    unset_case_analysis [get_ports $::env(FLOW_FREE_PORTS)]
+  }
   run_hook timing
   set_propagated_clock [all_clocks]
   uplevel #0 $estimate
