@@ -25,7 +25,7 @@ including every port of ``cpr_top``, runs on ``VDD``. The chip sees one
 block with always-on ports, its bumps on three rails and two board signals
 (``pwr_sw_iso`` and ``pwr_sw_good``) for the regulator of ``VDD_SW``.
 
-The figures of these notes are those of the layouts of run r54 unless
+The figures of these notes are those of the layouts of run r55 unless
 another run is named. The
 outline, pin, bump and port slack tables are included from
 ``doc/integration_tables.rst``, which ``make integration-tables`` writes
@@ -212,8 +212,8 @@ Ports             Clock     Budget     Use by the chip
 ================= ========= ========== ====================================
 
 Every minimum delay is 0, so the block meets hold with no delay outside
-it. The slack of the routed top of run r51 against these budgets, as
-timed in the hand-off of run f22be20, is listed below in ps, with
+it. The slack of the routed top of run r55 against these budgets, as
+timed in the hand-off of run r55, is listed below in ps, with
 ``none`` where no path is timed (the resets are not checked for hold).
 
 .. include:: integration_tables.rst
@@ -509,11 +509,13 @@ fails there. In run 186fa2b the setup slack of ``sym_data`` moved from
 13 Open Items
 =============
 
-One item is listed in ``signoff/pending``. The lane's own core is 71.3%
-full after routing against about 63% (run r51). The die's area goal was set
-from the cell areas before the ring detector was added, and the lane takes
-that growth so that the die stays within the goal, 67.0% full with the
-routed cells.
+Two items are listed in ``signoff/pending``. The lane's own core is 71.1%
+full after routing against about 63% (run r55). The die's area goal was
+set from the cell areas before the ring detector was added, and the lane
+takes that growth so that the die stays within the goal, 66.7% full with
+the routed cells. Flat timing of the top with its four lanes reads
+-20.1 ps at the slow corner inside lane 0, where the lane's own sign-off
+passes; a chip team that times the block flat will see these ends.
 
 The items below are estimates or were measured before the final layouts.
 

@@ -210,7 +210,20 @@ The power intent check also failed on r53, because its walk back from a
 clamp enable stopped after 12 gates, in the repaired ``test_mode`` tree.
 The walk now goes 64 gates deep.
 
-9 Not Run
+9 Free Ports After the Second Reading (r54, r55)
+================================================
+
+The top's sign-off of r54 found 35 pins of the ``scan_en`` tree at
+0.34 ns against 0.32 ns, where the flow read 11 ps at the same pins. The
+flow's timing frees ``scan_en`` and ``test_mode`` from their case
+analysis when it first reads a mode's SDC, but reads the SDC again once
+the clock tree stands, which set the case analysis once more, so every
+repair after the tree saw those trees as constant. The ports are now
+freed after both readings. Both levels of r55 pass sign-off, the lane at
++25.6 ps setup and +8.9 ps hold and the top at +2.5 ps and +5.7 ps; flat
+timing of the top reads -20.1 ps inside lane 0 (listed).
+
+10 Not Run
 =========
 
 The estimates of sections 4 and 6 were not repeated with the lanes'

@@ -1,92 +1,94 @@
 ..
    ---------------------------------------------------------------------------
    release_1_0.rst
-   Sign-off run of release 1.0
+   Sign-off runs of release 1.0
    ---------------------------------------------------------------------------
 
-==============================
-Release 1.0 Sign-off, Run rel2
-==============================
+================================
+Release 1.0 Sign-off, Run r55
+================================
 
-1 Run
-=====
+1 Runs
+======
 
-The release was signed off in a clean clone of the tree with an empty
-``build/``. ``make signoff THREADS=8`` started there on commit 6f93621: it
-built both levels and ran the lane's sign-off, which failed its record
-check alone, because the figures recorded in ``runs/signoff.csv`` were
-those of the lane before the ring detector. The lane was signed off again
-with ``--record`` on the same layout. The top was then brought in the same
-clone to commit 73fd962, f5f4145 and 27f00af by three layout fixes (the
-SRAM clock leaves, the test_mode tree, the M7 width and bump pitch), each
-followed by ``make gds abstract``, which left the lane's layout unchanged,
-DEF for DEF. The top's final sign-off ran with ``--record`` on the layout
-of commit 27f00af (run r54). The project's own checks of ``make signoff``
-ran on the layouts of r53 and again on r54, as listed in section 3.
+The release layouts (run r55) were built and signed off in a clean clone
+of commit da07285 with an empty ``build/``, with the change to
+``flow/common.tcl`` of commit 63c310e applied, so that every build input was
+that commit's. ``make gds abstract THREADS=8`` built both levels, then
+``signoff run signoff/cpr_lane.toml -j 8 --record`` and
+``signoff run signoff/cpr_top.toml -j 8 --record`` ran, lane first, and
+the project's own checks of ``make signoff`` ran on the same layouts.
+
+Two earlier attempts, run rel1 and rel2, did not sign off. Run rel1
+(commit a01c92f) stopped when the lane's electrical check failed (port
+buffer and slew, run r49). In run rel2 (commit 6f93621, brought to 27f00af
+in the same clone) the lane passed, and the top failed in turn on the
+test_mode tree's slew (r52), on the M7 width rule (r53) and on the
+scan_en tree's slew (r54). The slew misses had one cause: the flow's
+timing read the SDC a second time once the clock tree stood, which set
+the case analysis on ``scan_en`` and ``test_mode`` again, so the repair
+never saw the slew of their trees. The second read now frees them too
+(``runs/closure_r40_r54.rst`` has the other faults).
 
 2 Verdicts
 ==========
 
-The verdict line of each level is listed below. The top's electrical
-check found 35 pins of the ``scan_en`` tree over the slew limit::
+The verdict line of each level is listed below.
 
-   fail slew/func/SS: 35 pins over; worst u_ekf_state.newest_phase[20]$_SDFFE_PP0P_/SE 0.3405 ns (at most 0.32)
-
-The earlier top runs of the same clone failed on the test_mode tree's
-slew (r52) and on the M7 width rule (r53), and passed the electrical
-check on r53.
-
-=========== ========= ======================================================
-Level       Commit    Verdict
-=========== ========= ======================================================
-cpr_lane    6f93621   SIGNOFF PASS cpr_lane: 26 passed (run with --record)
-cpr_top     27f00af   SIGNOFF FAIL cpr_top: 27 passed; failed: electrical
-=========== ========= ======================================================
+=========== ==================================================================
+Level       Verdict
+=========== ==================================================================
+cpr_lane    SIGNOFF PASS cpr_lane: 26 passed
+cpr_top     SIGNOFF PASS cpr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+=========== ==================================================================
 
 The figures of each target are listed below, from the runs' reports.
 
-================================ ================== ==================== ====================
-Figure                           Limit              cpr_lane             cpr_top
-================================ ================== ==================== ====================
-Setup slack, slow corner         0                  +19.8 ps             +3.6 ps
-Hold slack, fast corner          0                  +10.0 ps             +10.4 ps
-Port registers' clock spread     42.6 ps            15.3 ps              15.5 ps
-Power at the workload                               35.8 mW              177.5 mW
-Static drop                      0.4% / 2.0%        0.22%                1.52% VDD, 1.58% VDD_SW, 1.81% VSS
-Mutants, all                     85%                27 of 30             26 of 30
-Mutants, control                 70%                15 of 20             20 of 20
-Coverage, lines and branches     90%                100%, 100%           97.9%, 97.1%
-Throughput                       40 per cycle       40                   40
-Loop latency                     16 cycles          15                   15
-Die area                         95,300 um2                              95,059 um2
-Synthesized cells                                   56,674               42,623
-================================ ================== ==================== ====================
+================================ ================== ============== ====================
+Figure                           Limit              cpr_lane       cpr_top
+================================ ================== ============== ====================
+Setup slack, slow corner         0                  +25.6 ps       +2.5 ps
+Hold slack, fast corner          0                  +8.9 ps        +5.7 ps
+Port registers' clock spread     42.6 ps            16.5 ps        29.6 ps
+Power at the workload                               35.8 mW        177.4 mW
+Static drop, VDD                 0.4% / 2.0%        0.22%          1.52%
+Static drop, VDD_SW              2.0%                              1.58%
+Static drop, VSS                 0.4% / 2.0%        0.22%          1.81%
+Mutants, all                     85%                27 of 30       26 of 30
+Mutants, control                 70%                15 of 20       20 of 20
+Coverage, lines and branches     90%                100%, 100%     97.9% and 97.1%
+Throughput                       40 per cycle       40             40
+Loop latency                     16 cycles          15             15
+Die area                         95,300 um2                        95,059 um2
+Synthesized cells                                   56,674         42,623
+================================ ================== ============== ====================
 
 3 Own Checks
 ============
 
-The project's own checks of ``make signoff`` gave the results below.
+The project's own checks of ``make signoff`` on the layouts of r55 gave
+the results below.
 
-====================== ========== ==============================================
-Check                  Layout     Result
-====================== ========== ==============================================
-Equivalence            r53        both levels, synthesized and routed, proved
-Isolation              r53        770 lane outputs, each straight into its clamp
-Power intent           r53        both strategies agree with the netlist
-Four-state runs        r53        isolation, control and rail-fault runs pass
-Scan shift             r53        every chain of both levels flushes
-Floorplan check        r53        pass, with the lane's own core listed (71.3%)
-Flat timing            r53        -11.6 ps at the slow corner in func and half,
-                                  inside lane 0, listed; the other 10 pass
-All of the above     r54        the same results; flat timing -11.6 ps at 6
-                                  and 4 ends, listed
-====================== ========== ==============================================
+====================== ==============================================
+Check                  Result
+====================== ==============================================
+Equivalence            both levels, synthesized and routed, proved
+Isolation              770 lane outputs, each straight into its clamp
+Power intent           both strategies agree with the netlist
+Four-state runs        isolation, control and rail-fault runs pass
+Scan shift             every chain of both levels flushes
+Floorplan check        pass, with the lane's own core listed (71.1%)
+Flat timing            10 of 12 sessions pass; -20.1 ps at the slow
+                       corner in func and half inside lane 0, listed
+====================== ==============================================
+
+``make handoff`` wrote 36 views, 9 of them marked as estimates, from the
+same layouts (run r55), and ``make integration-tables`` refreshed the
+integration notes' tables from them.
 
 4 Not Run
 =========
 
 ``signoff run --release`` was not run at either level, so the release bars
-are unchecked. The top is not signed off, so release 1.0 is not made.
-``make handoff`` wrote its 36 views, 9 marked as estimates, from the
-layouts of r54 in the same clone (run rel2-27f00af), and ``make
-integration-tables`` refreshed the integration notes' tables from them.
+are unchecked. CI last ran from a clean clone on commit da07285 (20 of 20
+steps), before the change to ``flow/common.tcl``.

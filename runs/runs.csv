@@ -62,5 +62,7 @@ r52,2026-12-25,cpr_top,final,4.3,0.0,10.3,0,0,,,,73fd962
 r53,2026-12-25,cpr_top,final,2.0,0.0,9.9,0,0,,,,f5f4145
 r53s,2026-12-25,cpr_top,signoff,1.7,0.0,9.9,0,169,42623,10002,,f5f4145
 r54,2026-12-25,cpr_top,final,4.0,0.0,10.4,0,0,,,,27f00af
-rel2t,2026-12-25,cpr_top,signoff,3.6,0.0,10.4,0,0,42623,10002,53.0,27f00af
 rel2l,2026-12-25,cpr_lane,signoff,19.8,0.0,10.0,0,0,56674,9147,71.3,6f93621
+r54s,2026-12-25,cpr_top,signoff,3.6,0.0,10.4,0,0,42623,10002,53.0,27f00af
+r55l,2026-12-25,cpr_lane,signoff,25.6,0.0,8.9,0,0,56674,9122,71.1,63c310e
+r55,2026-12-25,cpr_top,signoff,2.5,0.0,5.7,0,0,42623,,52.1,63c310e

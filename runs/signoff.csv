@@ -3,32 +3,32 @@ cpr_lane,bench_loop_latency_cycles,15
 cpr_lane,bench_symbols_per_cycle,40
 cpr_lane,bench_workload_end_ns,44478.4
 cpr_lane,bench_workload_start_ns,42946.6
-cpr_lane,cell_area_um2,9146.63
+cpr_lane,cell_area_um2,9121.71
 cpr_lane,core_area_um2,16155.1
 cpr_lane,die_area_um2,18417
 cpr_lane,excepted_endpoints,0
 cpr_lane,exceptions,2
-cpr_lane,hold_slack_ns,0.009987
+cpr_lane,hold_slack_ns,0.008948
 cpr_lane,period_ns,0.851
-cpr_lane,power_mw,35.844
-cpr_lane,setup_slack_ns,0.019756
+cpr_lane,power_mw,35.8339
+cpr_lane,setup_slack_ns,0.025644
 cpr_lane,synth_cells,56674
 cpr_lane,timed_endpoints,32970
-cpr_lane,wire_length_um,428156
+cpr_lane,wire_length_um,427509
 cpr_top,bench_loop_latency_cycles,15
 cpr_top,bench_symbols_per_cycle,40
 cpr_top,bench_workload_end_ns,44478.4
 cpr_top,bench_workload_start_ns,42946.6
-cpr_top,cell_area_um2,9786.9
+cpr_top,cell_area_um2,9610.64
 cpr_top,core_area_um2,95059.3
 cpr_top,die_area_um2,95059.3
 cpr_top,excepted_endpoints,7179
 cpr_top,exceptions,15
-cpr_top,hold_slack_ns,0.010369
+cpr_top,hold_slack_ns,0.005675
 cpr_top,max_delays_ns,31.702
 cpr_top,period_ns,0.851
-cpr_top,power_mw,177.526
-cpr_top,setup_slack_ns,0.003582
+cpr_top,power_mw,177.448
+cpr_top,setup_slack_ns,0.002482
 cpr_top,synth_cells,42623
 cpr_top,timed_endpoints,68756
-cpr_top,wire_length_um,398177
+cpr_top,wire_length_um,400210

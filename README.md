@@ -18,42 +18,39 @@ the top (`cpr_top`). Lanes 2 and 3 sit on the switched rail `VDD_SW` behind
 clamps in the always-on top. N is 10, so the design takes 40 symbols per
 cycle (47 GBd).
 
-![Routed top with its four lanes, run r54](runs/cpr_top_route.png)
+![Routed top with its four lanes, run r55](runs/cpr_top_route.png)
 
-The design is **not signed off** at the top. The lane passes sign-off
-(SIGNOFF PASS, run rel2-lane on the layout of run r51, which the final
-build reproduces DEF for DEF). The top's final sign-off (run rel2-top on
-the layout of run r54, commit 27f00af) passed 27 of its 28 checks, among
-them timing in every mode and corner, clocks, crossings, DRC, LVS,
-equivalence, power with each lane counted, drop, mutants, coverage,
-levels and the goals, and failed the electrical check: 35 pins of the
-`scan_en` tree read 0.34 ns against the 0.32 ns slew limit. That miss is
-listed in `signoff/pending`, with two misses of the project's own checks:
-the lane's own core is 71.3% full after routing against about 63%, and
-flat timing of the top with its four lanes reads -11.6 ps inside lane 0
-at the slow corner, where the lane's own sign-off passes. The figures
+The design is signed off at both levels: the lane's sign-off (run r55l)
+and the top's (run r55), both on the layouts of run r55, built from the
+inputs of commit 63c310e in a clean clone with an empty `build/`, gave
+SIGNOFF PASS, and the project's own checks of the same layouts pass but
+for two listed misses. The lane's own core is 71.1% full after routing
+against about 63%, because the die's area goal was set before the ring
+detector added 8.5% to each lane, and flat timing of the top with its four
+lanes reads -20.1 ps inside lane 0 at the slow corner, where the lane's
+own sign-off passes. Both are listed in `signoff/pending`. The figures
 below come from those runs unless another run is named (`runs/runs.csv`,
 `runs/signoff.csv`, `runs/release_1_0.rst`, the run records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.851 ns | lane +19.8 ps, top +3.6 ps (sign-off) | rel2 |
-| Hold, fast corner | met with 8 ps uncertainty | lane +10.0 ps, top +10.4 ps (sign-off) | rel2 |
-| Port registers' clock spread | 42.6 ps | lane 15.3 ps, top 15.5 ps | rel2 |
-| Flat timing, top with four lanes | met | met in 10 of 12 sessions; -11.6 ps at the slow corner in func and half at 6 and 4 ends inside lane 0 (listed) | rel2 |
-| Loop latency | 16 cycles | 15 cycles (bench `test=loop`) | rel2 |
-| Throughput | 40 symbols per cycle (4N) | 40 (bench `test=workload`) | rel2 |
+| Core clock, slow corner | 0.851 ns | lane +25.6 ps, top +2.5 ps (sign-off) | r55 |
+| Hold, fast corner | met with 8 ps uncertainty | lane +8.9 ps, top +5.7 ps (sign-off) | r55 |
+| Port registers' clock spread | 42.6 ps | lane 16.5 ps, top 29.6 ps | r55 |
+| Flat timing, top with four lanes | met | met in 10 of 12 sessions; -20.1 ps at the slow corner in func and half at 5 and 3 ends inside lane 0 (listed) | r55 |
+| Loop latency | 16 cycles | 15 cycles (bench `test=loop`) | r55 |
+| Throughput | 40 symbols per cycle (4N) | 40 (bench `test=workload`) | r55 |
 | Closed-loop lock at N = 10 | no slip, seeds 1 to 5, with and without 5% gaps | 0 slips, 5.22 to 5.42 degrees rms over 100,000 blocks | model record |
-| Die area | at most 95,300 um2 | 431.46 x 220.32 um = 95,059 um2 | rel2 |
-| Outline | about 2:1 | 1.96:1 | r54 |
-| Utilization | about 63% | die 67.0% with routed cells; lane 71.3% (listed), top 53.0% of their own cores | r54 |
-| SLVT share | at most 25% | lane 7.1%, top 7.8% | r54 |
-| Channels between lanes | at most 12 um | 4.32 um | r54 |
-| Static drop | top 2.0%, lane 0.4% | top 1.52% VDD, 1.58% VDD_SW, 1.81% VSS, lane 0.22% | rel2 |
-| Power at the workload | | lane 35.8 mW, whole design 177.5 mW | rel2 |
-| Whole-design cells | about 290,000 | 269,319 synthesized (4 x 56,674 + 42,623) | rel2 |
-| Mutants | 85% of 30, 70% of 20 control | lane 27 and 15, top 26 of 30 | rel2 |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 97.9%, 97.1% | rel2 |
+| Die area | at most 95,300 um2 | 431.46 x 220.32 um = 95,059 um2 | r55 |
+| Outline | about 2:1 | 1.96:1 | r55 |
+| Utilization | about 63% | die 66.7% with routed cells; lane 71.1% (listed), top 52.1% of their own cores | r55 |
+| SLVT share | at most 25% | lane 7.2%, top 8.4% | r55 |
+| Channels between lanes | at most 12 um | 4.32 um | r55 |
+| Static drop | top 2.0%, lane 0.4% | top 1.52% VDD, 1.58% VDD_SW, 1.81% VSS, lane 0.22% | r55 |
+| Power at the workload | | lane 35.8 mW, whole design 177.4 mW | r55 |
+| Whole-design cells | about 290,000 | 269,319 synthesized (4 x 56,674 + 42,623) | r55 |
+| Mutants | 85% of 30, 70% of 20 control | lane 27 and 15, top 26 of 30 and 20 of 20 | r55 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 97.9% and 97.1% | r55 |
 | Equivalence | proved | both levels, synthesized and routed | rel2 own checks |
 | Isolation | no path around a clamp | 770 lane outputs, each straight into its clamp | rel2 own checks |
 | Power intent | UPF matches the netlist | 2 strategies, 770 clamps | rel2 own checks |
@@ -69,9 +66,9 @@ leaves to the block.
 
 | Rail | Top | Lane on the rail | Sum | Sum at 1.25x | Limit | Run |
 |---|---|---|---|---|---|---|
-| `VDD` | 1.52% | 0.22% (lanes 0, 1) | 1.74% | 2.18% | 3% | rel2 |
-| `VDD_SW` | 1.58% | 0.22% (lanes 2, 3) | 1.80% | 2.25% | 3% | rel2 |
-| `VSS` | 1.81% | 0.22% | 2.03% | 2.53% | 3% | rel2 |
+| `VDD` | 1.52% | 0.22% (lanes 0, 1) | 1.74% | 2.18% | 3% | r55 |
+| `VDD_SW` | 1.58% | 0.22% (lanes 2, 3) | 1.80% | 2.25% | 3% | r55 |
+| `VSS` | 1.81% | 0.22% | 2.03% | 2.53% | 3% | r55 |
 
 ## What is closed and what is open
 
@@ -83,8 +80,7 @@ Closed:
 - RTL of every unit at N = 10. All eleven testbench runs match the model.
 - Both levels from RTL to routed databases with no router violation, the
   merged GDS, the lane's views and the hand-off views (`make handoff`).
-- Sign-off of the lane (SIGNOFF PASS), every check of the top's sign-off
-  but its electrical limits, and the project's own checks:
+- Sign-off of both levels (SIGNOFF PASS) and the project's own checks:
   equivalence of every netlist, isolation of lanes 2 and 3, the power
   intent check, the four-state runs, scan shift through every chain, and
   flat timing and the floorplan check but for the two misses below. CI
@@ -94,15 +90,12 @@ Closed:
   covers it.
 
 Open (listed in `signoff/pending`):
-- The top's electrical check: 35 pins of the `scan_en` tree at 0.34 ns
-  against 0.32 ns. The layout tool's repair reads lower slews than
-  sign-off at heavy loads, and its 25% margin did not cover this tree.
-- The lane's own core is 71.3% full after routing. Routing, timing and
+- The lane's own core is 71.1% full after routing. Routing, timing and
   drop pass at that density.
-- Flat timing of the routed top with its four routed lanes reads -11.6 ps
-  at the slow corner in func and half, at 6 and 4 ends inside lane 0's
-  phase unit. The lane's own sign-off passes setup with +19.8 ps. In the
-  flat run the lane's tree shows 24.1 ps of skew between the two
+- Flat timing of the routed top with its four routed lanes reads -20.1 ps
+  at the slow corner in func and half, at 5 and 3 ends inside lane 0's
+  phase unit. The lane's own sign-off passes setup with +25.6 ps. In the
+  flat run the lane's tree shows 22.4 ps of skew between the two
   registers after the common-path credit, and its cause is not found.
 
 Known weaknesses, not in `signoff/pending` since the checks pass:
@@ -127,16 +120,17 @@ R3-5): the lane's ring detector with limited phase innovations, and the
 acceptance of a block by the settings of its own port cycle. Coverage stays
 above 90% of lines and branches at both levels.
 
-## Release
+## Release 1.0
 
-Release 1.0 is not made, because the top is not signed off. The release
-run was prepared from a clean clone of the tree with an empty `build/`
-(commit 6f93621), brought to commit 27f00af in the same clone by three
-layout fixes of the top, which left the lane's layout unchanged, DEF for
-DEF. The lane's sign-off and the top's ran there with `--record`, and the
-project's own checks of `make signoff` ran on the same layouts.
-`runs/release_1_0.rst` records the verdicts, the figures and what was not
-run. `signoff run --release` was run at neither level.
+Release 1.0 is commit 63c310e with the layouts of run r55. Its
+sign-off ran in a clean clone of that commit with an empty `build/`:
+`make gds abstract`, then `signoff run signoff/cpr_lane.toml --record` and
+`signoff run signoff/cpr_top.toml --record`, which both gave SIGNOFF PASS,
+and the project's own checks of `make signoff`, which pass with the two
+listed misses above. `make handoff` wrote the hand-off views from the same
+layouts. `runs/release_1_0.rst` records the verdicts, the figures, the
+earlier release attempts and what was not run. `signoff run --release`
+was not run at either level, so the release bars are unchecked.
 
 ## Building and testing
 
