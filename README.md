@@ -51,11 +51,11 @@ below come from those runs unless another run is named (`runs/runs.csv`,
 | Whole-design cells | about 290,000 | 269,319 synthesized (4 x 56,674 + 42,623) | r55 |
 | Mutants | 85% of 30, 70% of 20 control | lane 27 and 15, top 26 of 30 and 20 of 20 | r55 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 97.9% and 97.1% | r55 |
-| Equivalence | proved | both levels, synthesized and routed | rel2 own checks |
-| Isolation | no path around a clamp | 770 lane outputs, each straight into its clamp | rel2 own checks |
-| Power intent | UPF matches the netlist | 2 strategies, 770 clamps | rel2 own checks |
-| Four-state runs | no always-on output unknown | isolation, control and rail-fault runs pass | rel2 own checks |
-| Scan shift | every chain flushes | 8 lane chains, 41 top chains | rel2 own checks |
+| Equivalence | proved | both levels, synthesized and routed | r55 own checks |
+| Isolation | no path around a clamp | 770 lane outputs, each straight into its clamp | r55 own checks |
+| Power intent | UPF matches the netlist | 2 strategies, 770 clamps | r55 own checks |
+| Four-state runs | no always-on output unknown | isolation, control and rail-fault runs pass | r55 own checks |
+| Scan shift | every chain flushes | 8 lane chains, 41 top chains | r55 own checks |
 
 ## Static drop per rail
 
