@@ -25,3 +25,19 @@ proc hook_timing {} {
     set_signoff_aim -placed
   }
 }
+
+# ===========================================================================
+# Inputs that switch together
+# ===========================================================================
+
+# laypnr's timer by default gives a gate whose inputs switch together a
+# delay of their own (set_joint_inputs 1). Sign-off's static timing times
+# each input alone. Flat timing judges with each input alone and reads the
+# joint figure beside it.
+proc hook_inputs_alone {} {
+  set_joint_inputs 0
+}
+
+proc hook_inputs_joint {} {
+  set_joint_inputs 1
+}
