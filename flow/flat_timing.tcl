@@ -100,6 +100,14 @@ set_propagated_clock [all_clocks]
 rename all_registers {}
 rename all_registers_of_design all_registers
 
+# Timing settings as in every other session, and each input of a gate timed
+# alone, as sign-off's static timing times it. The router's timer otherwise
+# gives inputs that switch together a delay of their own, which on the flat
+# top of run r55 added 58 ps to a path of lane 0 and 0.9 ps to the same path
+# in the lane alone (runs/flat_timing_r55.rst).
+run_hook timing
+run_hook inputs_alone
+
 # The lane's delay-line SRAM has a typical view only. Its derate is in the
 # lane's constraints, which the top's do not include. An empty list would
 # derate every cell, so it is checked first.
@@ -156,6 +164,19 @@ foreach side {max min} {
   set lane_slack($side) [expr {$path eq "" ? "-" : [format %.1f [get_property $path slack]]}]
 }
 
+# The joint reading beside the verdict, where the timer has one
+set joint [dict create setup_wns_joint_ps - setup_failing_ends_joint - hold_wns_joint_ps - lane_setup_wns_joint_ps -]
+if {[llength [info procs hook_inputs_joint]]} {
+  run_hook inputs_joint
+  set path [lindex [find_timing_paths -path_delay max -to $lane_ends -group_path_count 1 -sort_by_slack] 0]
+  set joint [dict create \
+    setup_wns_joint_ps       [format %.1f [worst_slack -max]] \
+    setup_failing_ends_joint [failing_ends max] \
+    hold_wns_joint_ps        [format %.1f [worst_slack -min]] \
+    lane_setup_wns_joint_ps  [expr {$path eq "" ? "-" : [format %.1f [get_property $path slack]]}]]
+  run_hook inputs_alone
+}
+
 set summary [open $base.tsv w]
 puts $summary "mode\t$mode"
 puts $summary "corner\t$corner"
@@ -171,6 +192,9 @@ puts $summary "hold_start\t$hold_start"
 puts $summary "hold_end\t$hold_end"
 puts $summary "lane_setup_wns_ps\t$lane_slack(max)"
 puts $summary "lane_hold_wns_ps\t$lane_slack(min)"
+dict for {key value} $joint {
+  puts $summary "$key\t$value"
+}
 foreach scope $scopes {
   puts $summary "unannotated_$scope\t[dict get $missing $scope]"
 }

@@ -18,8 +18,14 @@ COLUMNS = [
     "hold_wns_ps", "hold_tns_ps", "hold_failing_ends",
     "lane_setup_wns_ps", "lane_hold_wns_ps",
     "setup_start", "setup_end", "hold_start", "hold_end",
+    "setup_wns_joint_ps", "setup_failing_ends_joint", "hold_wns_joint_ps", "lane_setup_wns_joint_ps",
     "spef", "seconds",
 ]
+
+# Figures of the reading where inputs that switch together have a delay of
+# their own, which sign-off's static timing does not give. They are shown
+# and tabled, and not judged.
+JOINT = ["setup_wns_joint_ps", "setup_failing_ends_joint", "hold_wns_joint_ps", "lane_setup_wns_joint_ps"]
 
 # Figures of the flow's own report against the flat ones, the worse corner
 # of each side
@@ -99,6 +105,12 @@ def main():
                 note = f" (listed as {covered[0]})" if verdict == "PENDING" else ""
                 print(f"{verdict:<8}{arguments.level} {mode} {corner} {side} slack {shown}, "
                       f"{values.get(f'{side}_failing_ends', '-')} failing ends{note}")
+            joint = [values.get(key, "-") for key in JOINT]
+            if all(value == "-" for value in joint):
+                print(f"note: {arguments.level} {mode} {corner} has no reading with joint inputs")
+            else:
+                print(f"note: {arguments.level} {mode} {corner} with joint inputs (not judged): setup {joint[0]} ps "
+                      f"at {joint[1]} ends, hold {joint[2]} ps, lanes' setup {joint[3]} ps")
 
     summary = Path(arguments.summary) if arguments.summary else runs / "summary.tsv"
     summary.parent.mkdir(parents=True, exist_ok=True)
