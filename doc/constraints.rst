@@ -192,6 +192,14 @@ derate that the lane's common SDC gives it. The port budgets are counted
 from the mean clock arrival at the top's own registers, as at sign-off, and
 the lanes' registers are not part of that mean.
 
+The session takes the same timing settings as every other session of the
+flow, and times each input of a gate alone, as sign-off's static timing
+does. The router's timer can also give inputs that switch together a
+delay of their own. That reading is taken after the reports, tabled and
+printed, and not judged: on the layouts of run r55 it put 58 ps on a path
+inside lane 0 that the same timer reads at +37.2 ps in the lane alone
+(``runs/flat_timing_r55.rst``).
+
 8.1 Results
 -----------
 
@@ -210,6 +218,10 @@ Column                   Content
 ``lane_setup_wns_ps``    worst slack at the registers and SRAMs inside the lanes
 ``setup_start``          start of the worst path
 ``setup_end``            end of the worst path
+``setup_wns_joint_ps``   worst slack with inputs that switch together given a
+                         delay of their own; ``setup_failing_ends_joint``,
+                         ``hold_wns_joint_ps`` and ``lane_setup_wns_joint_ps``
+                         alike (not judged)
 ``spef``                 parasitics read, the top's first
 ``seconds``              time of the session after start-up
 ======================== ===========================================================

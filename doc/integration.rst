@@ -509,13 +509,18 @@ fails there. In run 186fa2b the setup slack of ``sym_data`` moved from
 13 Open Items
 =============
 
-Two items are listed in ``signoff/pending``. The lane's own core is 71.1%
+One item is listed in ``signoff/pending``. The lane's own core is 71.1%
 full after routing against about 63% (run r55). The die's area goal was
 set from the cell areas before the ring detector was added, and the lane
 takes that growth so that the die stays within the goal, 66.7% full with
-the routed cells. Flat timing of the top with its four lanes reads
--20.1 ps at the slow corner inside lane 0, where the lane's own sign-off
-passes; a chip team that times the block flat will see these ends.
+the routed cells.
+
+Flat timing of the top with its four lanes passes in every mode and at
+both corners when each input of a gate is timed alone, as sign-off times
+it. A timer that gives inputs switching together a delay of their own
+reads -20.1 ps at the slow corner at 5 ends inside lane 0's phase unit,
+in func and half (``runs/flat_timing_r55.rst``); a chip team that times
+the block flat with such a timer will see these ends.
 
 The items below are estimates or were measured before the final layouts.
 

@@ -66,3 +66,7 @@ rel2l,2026-12-25,cpr_lane,signoff,19.8,0.0,10.0,0,0,56674,9147,71.3,6f93621
 r54s,2026-12-25,cpr_top,signoff,3.6,0.0,10.4,0,0,42623,10002,53.0,27f00af
 r55l,2026-12-25,cpr_lane,signoff,25.6,0.0,8.9,0,0,56674,9122,71.1,63c310e
 r55,2026-12-25,cpr_top,signoff,2.5,0.0,5.7,0,0,42623,,52.1,63c310e
+r56l,2026-12-25,cpr_lane,final,16.4,0.0,10.1,0,0,,8965,70.1,c098d0c-dirty
+r57l,2026-12-25,cpr_lane,final,17.6,0.0,12.7,0,0,,8943,67.3,c098d0c-dirty
+r57,2026-12-25,cpr_top,final,7.0,0.0,8.8,0,60,,9975,61.8,c098d0c-dirty
+r58,2026-12-25,cpr_top,final,-127.0,-10727.5,1.1,0,0,,9566,59.6,c098d0c-dirty
