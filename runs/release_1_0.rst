@@ -92,3 +92,34 @@ integration notes' tables from them.
 ``signoff run --release`` was not run at either level, so the release bars
 are unchecked. CI last ran from a clean clone on commit da07285 (20 of 20
 steps), before the change to ``flow/common.tcl``.
+
+5 Release Bars
+==============
+
+The flat-timing miss of section 3 came from the router timer's delay for
+inputs that switch together, which sign-off does not give, and not from
+the lanes' clock tree (``runs/flat_timing_r55.rst``). Commit c098d0c has
+flat timing time each input alone and table the joint reading. Its flow
+settings changed by one hook, so both levels were laid out again in a
+clean clone of it with eight threads: the DEF, the netlists and the lane's
+views equal those of r55, and the GDS shapes too (only the header dates of
+the GDS and SPEF files differ).
+
+On those layouts ``signoff run signoff/cpr_lane.toml -j 8 --release`` and
+``signoff run signoff/cpr_top.toml -j 8 --release`` ran, lane first:
+
+=========== ==================================================================
+Level       Verdict
+=========== ==================================================================
+cpr_lane    SIGNOFF PASS cpr_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+cpr_top     SIGNOFF PASS cpr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+=========== ==================================================================
+
+The record check, which a release run adds, found every figure equal to
+``runs/signoff.csv`` (18 items at the lane, 19 at the top). The lock check
+is not applicable in the clone, which has no locked set beside it;
+``signoff lock`` in the working copy gave LOCK PASS (0 of 2 locked files
+missing or changed). The own checks of ``make
+signoff`` that followed passed, flat timing in 12 of 12 sessions, and the
+floorplan check but for the lane's utilization, which stays listed after
+three attempts (``runs/lane_utilization_r55_r58.rst``).
