@@ -23,7 +23,8 @@ cycle (47 GBd).
 The design is signed off at both levels: the lane's sign-off (run r55l)
 and the top's (run r55), both on the layouts of run r55, built from the
 inputs of commit 63c310e in a clean clone with an empty `build/`, gave
-SIGNOFF PASS, and the project's own checks of the same layouts pass but
+SIGNOFF PASS, and again with the release bars on the same layouts rebuilt
+from commit c098d0c. The project's own checks of those layouts pass but
 for one listed miss: the lane's own core is 71.1% full after routing
 against about 63%, because the die's area goal was set before the ring
 detector added 8.5% to each lane. Three attempts to bring it into the band
