@@ -29,7 +29,7 @@ top_layer = "M6"
 
 # Static drop, the lane share of 2.4% at the workload power
 [limits]
-ir_drop_pct = 0.4
+ir_drop_pct = 0.3
 
 # Delay-line SRAM power. At N = 10 the SRAM is 64 x 320, counted at the
 # 4 mW of the 64 x 256 macro scaled by its width.

@@ -76,10 +76,11 @@ top_layer        = "M7"
 top_supply_layer = "M9"
 
 # Static drop. 3% at 1.25 times the workload power is 2.4% at the
-# workload power, because the drop scales with current. The top takes
-# 2.0% and each lane 0.4%, since the drops of the levels add.
+# workload power, because the drop scales with current. The drops of the
+# levels add: the top takes 2.1% and each lane 0.3%, since the lane read
+# 0.22% at release 1.0.
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.1
 
 # SRAM power
 [power]
@@ -95,9 +96,11 @@ min    = 40
 figure = "bench_loop_latency_cycles"
 max    = 16
 
-# Outline at 63% utilization. Cells and SRAMs of all levels: four lanes of
-# 8,371 um2 of cells and two 64 x 320 SRAMs of 41.56 x 46.80 um, and the
-# top's 9,536 um2 of cells and two 256 x 64 SRAMs, 59,985 um2 in all.
+# Outline at 63% utilization. Routed cells and SRAMs of all levels at
+# release 1.0: four lanes of 9,172 um2 of cells and two 64 x 320 SRAMs of
+# 41.58 x 46.80 um, and the top's 9,748 um2 of cells and two 256 x 64
+# SRAMs, 63,408 um2 in all. The lane's ring detector, added after RTL
+# freeze, made the earlier figure of 59,985 um2 too small.
 [[goal]]
 figure = "die_area_um2"
-max    = 95300
+max    = 100650
