@@ -418,6 +418,12 @@ integration-tables: build/cpr_top/final.odb build/cpr_lane/abstract.done build/c
 	  --port-slack $(foreach corner,slow fast,build/cpr_top/handoff/cpr_top.func.$(corner).source.tsv) \
 	  --run $(HANDOFF_RUN) --out doc/integration_tables.rst
 
+# Timing exceptions of the top with the endpoints that sign-off found under
+# each, from the last whole sign-off run of the top
+exception-table:
+	python3 scripts/exception_table.py --timing build/signoff/cpr_top/timing --modes $(cpr_top_MODES) \
+	  --run $(HANDOFF_RUN) --commit $(shell git rev-parse --short HEAD) --out doc/constraints_exceptions.rst
+
 # A copy of the lane's resolved SDC with the sym_data budget cut to 100 ps
 # must give other port slack, so this target passes only when it does.
 HANDOFF_BAD_SDC := build/cpr_lane/handoff/bad/cpr_lane.func.slow.sdc
@@ -470,7 +476,7 @@ build/%/upf_check_bad.rpt: build/%/final.odb FORCE
 
 upf-check-bad: build/$(UPF_LEVEL)/upf_check_bad.rpt
 
-.PHONY: handoff-sdc-check-bad integration-tables upf-check upf-check-bad
+.PHONY: handoff-sdc-check-bad integration-tables exception-table upf-check upf-check-bad
 
 # ===========================================================================
 # Pictures

@@ -58,7 +58,7 @@ rail off.
 
 Every clock carries a setup uncertainty of 25 ps and a hold uncertainty of
 8 ps in every mode. Cell and net delays are derated by 5% early and late.
-The SRAM macros have a typical timing view only, so ``fakeram7_64x256`` and
+The SRAM macros have a typical timing view only, so ``fakeram7_64x320`` and
 ``fakeram_256x64`` are derated by 10% each way instead. Every input is
 driven by ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
 
