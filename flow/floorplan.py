@@ -186,6 +186,24 @@ TOP_NORTH = [r"ring_clk", r"ring_rst_n", r"ring_in_.*", r"ring_out_.*", r"pwr_.*
 TOP_SOUTH = [r"scan_en", r"test_mode", r"scan_in", r"scan_out"]
 
 
+def scan_bits_by_region():
+    """Scan port bits of each region's chains, in the order that the
+    stitcher takes them: the top's own chains hold the lowest bits."""
+    if "SCAN_REGION_CHAINS" not in os.environ:
+        return {}
+    regions = re.findall(r"(\w+)\s+\{([^}]*)\}", os.environ["SCAN_REGION_CHAINS"])
+    bits, next_bit = {}, 0
+    for spec in os.environ["SCAN_CHAINS"].split():
+        root, _ = spec.split(":")
+        for region, specs in regions:
+            for item in specs.split():
+                name, count = item.split(":")
+                if name == root:
+                    bits.setdefault(region, []).extend(range(next_bit, next_bit + int(count)))
+                    next_bit += int(count)
+    return bits
+
+
 def lane_number(name):
     digits = re.findall(r"\d+", name)
     return int(digits[-1]) if digits else 0
@@ -263,6 +281,16 @@ def plan_top(summary):
     west_middle = matching(summary.ports, TOP_WEST_MIDDLE, taken)
     east_middle = matching(summary.ports, TOP_EAST_MIDDLE, taken)
     north = matching(summary.ports, TOP_NORTH, taken)
+
+    # Scan ports of the east strip's chains at the east end of the south
+    # edge, the rest under the west column
+    east_bits = scan_bits_by_region().get("east", [])
+    east_scan = {f"{os.environ[bus]}[{bit}]" for bus in ("SCAN_IN", "SCAN_OUT") for bit in east_bits}
+    south_east = sorted((port for port in summary.ports if port in east_scan),
+                        key=lambda port: (bus_index(port)[0], -bus_index(port)[1]))
+    if len(south_east) != len(east_scan):
+        sys.exit(f"floorplan: scan ports {sorted(east_scan - set(south_east))} are missing")
+    taken.update(south_east)
     south = matching(summary.ports, TOP_SOUTH, taken)
     left_over = [p for p in summary.ports if p not in taken]
     if left_over:
@@ -282,6 +310,8 @@ def plan_top(summary):
         plan.pins.append((port, vertical, x, die[3]))
     for port, x in spread(south, x0, lane_x):
         plan.pins.append((port, vertical, x, die[1]))
+    for port, x in spread(south_east, round(lane_x + lane_width, 4), core[2]):
+        plan.pins.append((port, vertical, x, die[1]))
 
     lanes_area = len(lanes) * lane_width * lane_height
     own_core = core_width * core_height - lanes_area
@@ -292,6 +322,7 @@ def plan_top(summary):
         ("West column", f"{west_column:.3f} um, {west_cells:,.0f} um2 of cells"),
         ("East strip", f"{east_strip:.3f} um, {east_cells:,.0f} um2 of cells"),
         ("Channel between lanes", f"{channel:.3f} um"),
+        ("East scan bits", ", ".join(str(bit) for bit in east_bits) or "none"),
         ("Cells after scan swap", f"{summary.cell_area:,.0f} um2"),
         ("SRAMs", f"{sram_area:,.0f} um2"),
         ("Own core", f"{own_core:,.0f} um2"),

@@ -82,6 +82,7 @@ proc driver_insts {inst} {
 }
 
 set regions {}
+set side_of [dict create]
 if {[info exists ::env(PLACE_REGIONS)]} {
   set block [ord::get_db_block]
   set lane_boxes [lmap inst [$block getInsts] {
@@ -101,7 +102,6 @@ if {[info exists ::env(PLACE_REGIONS)]} {
       lappend rules $pattern $side
     }
   }
-  set side_of [dict create]
   set free {}
   foreach inst [$block getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
@@ -203,9 +203,11 @@ foreach band [repeater_bands] {
 # ===========================================================================
 
 # A quick placement gives the flops their places, the chains follow them,
-# and the timed placement below starts afresh with the chains in.
+# and the timed placement below starts afresh with the chains in. At the
+# top each chain takes the flops of one region, as the regions above
+# assign them.
 global_placement -density $::env(PLACE_DENSITY) -skip_io
-stitch_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_STRIPE)
+stitch_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_STRIPE) $side_of
 save_stage place_stitched
 
 # ===========================================================================

@@ -224,9 +224,56 @@ proc output_net {inst} {
 # Stitching
 # ===========================================================================
 
-# Flops of one clock root are ordered along vertical stripes, up one stripe
-# and down the next, and the path is cut into chains of equal length.
-proc stitch_scan_chains {chains stripe} {
+# Chains of each region for one clock root, as a list of region and count.
+# Without SCAN_REGION_CHAINS every chain of the root takes its flops from
+# anywhere ("").
+proc region_chains {root count} {
+  if {![info exists ::env(SCAN_REGION_CHAINS)]} {
+    return [list "" $count]
+  }
+  set groups {}
+  set total 0
+  foreach {region specs} $::env(SCAN_REGION_CHAINS) {
+    foreach spec $specs {
+      lassign [split $spec :] spec_root number
+      if {$spec_root eq $root} {
+        lappend groups $region $number
+        incr total $number
+      }
+    }
+  }
+  if {$total != $count} {
+    error "scan: SCAN_REGION_CHAINS gives $root $total chains, SCAN_CHAINS $count"
+  }
+  return $groups
+}
+
+# The x span of the west column or the east strip, from the lanes' outlines
+proc region_span {region} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set lane_boxes [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(BLOCK_MASTER)} continue
+    $inst getBBox
+  }]
+  switch -- $region {
+    west    { return [list [$core xMin] [tcl::mathfunc::min {*}[lmap box $lane_boxes {$box xMin}]]] }
+    east    { return [list [tcl::mathfunc::max {*}[lmap box $lane_boxes {$box xMax}]] [$core xMax]] }
+    default { error "scan: no span for region '$region'" }
+  }
+}
+
+proc port_in_span {bterm span} {
+  set box [$bterm getBBox]
+  lassign $span low high
+  return [expr {[$box xMin] >= $low && [$box xMax] <= $high}]
+}
+
+# Flops of one clock root and region are ordered along vertical stripes, up
+# one stripe and down the next, and the path is cut into chains of equal
+# length. Each region's chains take their free scan ports in bit order, and
+# those ports must lie on the die edge beside that region.
+proc stitch_scan_chains {chains stripe {side_of {}}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set width [expr {int($stripe * $dbu)}]
@@ -243,60 +290,82 @@ proc stitch_scan_chains {chains stripe} {
 
   foreach spec $chains {
     lassign [split $spec :] root count
+    set groups [region_chains $root $count]
+    set placed 0
 
-    set points {}
-    foreach inst [array names clock_of] {
-      if {$clock_of($inst) ne $root} {
-        continue
-      }
-      set box    [$inst getBBox]
-      set column [expr {[$box xMin] / $width}]
-      set y      [expr {[$box yMin]}]
-      if {$column % 2} {
-        set y [expr {-$y}]
-      }
-      lappend points [list $column $y $inst]
-    }
-    set path {}
-    foreach point [lsort -integer -index 0 [lsort -integer -index 1 $points]] {
-      lappend path [lindex $point 2]
-    }
-    if {[llength $path] < $count} {
-      error "scan: $root has [llength $path] flops for $count chains"
-    }
-
-    set length [expr {double([llength $path]) / $count}]
-    for {set chain 0} {$chain < $count} {incr chain} {
-      set first [expr {int(round($chain * $length))}]
-      set last  [expr {int(round(($chain + 1) * $length)) - 1}]
-      set flops [lrange $path $first $last]
-
-      # End on the latest flop that may end a chain
-      for {set k [expr {[llength $flops] - 1}]} {$k >= 0} {incr k -1} {
-        if {[may_end_chain [lindex $flops $k] $root clock_of]} {
-          break
+    foreach {region number} $groups {
+      set points {}
+      foreach inst [array names clock_of] {
+        if {$clock_of($inst) ne $root} {
+          continue
         }
+        if {$region ne "" && (![dict exists $side_of $inst] || [dict get $side_of $inst] ne $region)} {
+          continue
+        }
+        set box    [$inst getBBox]
+        set column [expr {[$box xMin] / $width}]
+        set y      [expr {[$box yMin]}]
+        if {$column % 2} {
+          set y [expr {-$y}]
+        }
+        lappend points [list $column $y $inst]
       }
-      if {$k < 0} {
-        error "scan: chain $chain of $root has no flop that may end it"
+      set path {}
+      foreach point [lsort -integer -index 0 [lsort -integer -index 1 $points]] {
+        lappend path [lindex $point 2]
       }
-      set flops [concat [lreplace $flops $k $k] [list [lindex $flops $k]]]
+      if {[llength $path] < $number} {
+        error "scan: $root has [llength $path] flops in region '$region' for $number chains"
+      }
+      incr placed [llength $path]
 
-      if {$port >= [llength $scan_in] || $port >= [llength $scan_out]} {
-        error "scan: too few free scan ports for [join $chains]"
-      }
-      set in_bterm  [lindex $scan_in $port]
-      set out_bterm [lindex $scan_out $port]
-      incr port
+      set length [expr {double([llength $path]) / $number}]
+      for {set chain 0} {$chain < $number} {incr chain} {
+        set first [expr {int(round($chain * $length))}]
+        set last  [expr {int(round(($chain + 1) * $length)) - 1}]
+        set flops [lrange $path $first $last]
 
-      set net [port_net [$in_bterm getName]]
-      foreach inst $flops {
-        [$inst findITerm SI] connect $net
-        set net [output_net $inst]
+        # End on the latest flop that may end a chain
+        for {set k [expr {[llength $flops] - 1}]} {$k >= 0} {incr k -1} {
+          if {[may_end_chain [lindex $flops $k] $root clock_of]} {
+            break
+          }
+        }
+        if {$k < 0} {
+          error "scan: chain $chain of $root in region '$region' has no flop that may end it"
+        }
+        set flops [concat [lreplace $flops $k $k] [list [lindex $flops $k]]]
+
+        if {$port >= [llength $scan_in] || $port >= [llength $scan_out]} {
+          error "scan: too few free scan ports for [join $chains]"
+        }
+        set in_bterm  [lindex $scan_in $port]
+        set out_bterm [lindex $scan_out $port]
+        incr port
+        if {$region ne ""} {
+          foreach bterm [list $in_bterm $out_bterm] {
+            if {![port_in_span $bterm [region_span $region]]} {
+              error "scan: [$bterm getName] lies outside region '$region' of its chain"
+            }
+          }
+        }
+
+        set net [port_net [$in_bterm getName]]
+        foreach inst $flops {
+          [$inst findITerm SI] connect $net
+          set net [output_net $inst]
+        }
+        connect_scan_out $out_bterm $net
+        puts [format "scan: %-8s %-5s chain %d  %5d flops  %s -> %s, last %s" $root \
+          [expr {$region eq "" ? "-" : $region}] $chain [llength $flops] \
+          [$in_bterm getName] [$out_bterm getName] [[lindex $flops end] getName]]
       }
-      connect_scan_out $out_bterm $net
-      puts [format "scan: %-8s chain %d  %5d flops  %s -> %s, last %s" $root $chain [llength $flops] \
-        [$in_bterm getName] [$out_bterm getName] [[lindex $flops end] getName]]
+    }
+
+    # Every flop of the root must lie in one of its regions
+    set total [llength [lsearch -all -exact [lmap inst [array names clock_of] {set clock_of($inst)}] $root]]
+    if {$placed != $total} {
+      error "scan: [expr {$total - $placed}] flops of $root lie outside the regions of its chains"
     }
   }
 
