@@ -22,14 +22,15 @@ CI_STEPS := $(foreach level,$(CI_LEVELS),ci-sources-$(level)) \
             scan-shift \
             ci-equivalence \
             floorplan-check-bad \
+            scan-regions-check-bad \
             isolation-check-bad \
             equivalence-check-bad \
             scan-shift-check-bad \
             upf-check-bad \
             handoff-sdc-check-bad
 
-.PHONY: ci ci-flow ci-isolation ci-equivalence floorplan-check-bad isolation-check-bad \
-        equivalence-check-bad
+.PHONY: ci ci-flow ci-isolation ci-equivalence floorplan-check-bad scan-regions-check-bad \
+        isolation-check-bad equivalence-check-bad
 
 # Every step runs, and the summary line counts them.
 ci:
@@ -99,6 +100,26 @@ floorplan-check-bad:
 	  echo "the floorplan check passed tests/cases/bad_floorplan.def"; exit 1; \
 	else \
 	  echo "the floorplan check failed tests/cases/bad_floorplan.def, as it must"; \
+	fi
+
+# The scan check must fail this hand-made top, whose chain 6 reaches into
+# the west column and whose chain 7 ends on a west pin, on the regions of
+# its chains alone, so this target passes only when it does.
+SCAN_REGIONS_BAD := tests/cases/bad_scan_regions.def
+
+scan-regions-check-bad: build/cpr_lane/abstract.done
+	@mkdir -p $(CI_DIR)
+	@if python3 scripts/check_floorplan.py --level cpr_top --def $(SCAN_REGIONS_BAD) \
+	    --lef $(call floorplan_lefs,cpr_top) --pending /dev/null > $(CI_DIR)/scan_regions_bad.txt; then \
+	  echo "the floorplan check passed $(SCAN_REGIONS_BAD)"; exit 1; \
+	fi
+	@if grep -Eq '^PASS +floorplan/cpr_top/scan_chains ' $(CI_DIR)/scan_regions_bad.txt \
+	    && grep -Eq '^FAIL +floorplan/cpr_top/scan_regions .*chain 6 reaches into the west column' $(CI_DIR)/scan_regions_bad.txt \
+	    && grep -Eq '^FAIL +floorplan/cpr_top/scan_regions .*scan_out\[7\] .* lies beside the west column' $(CI_DIR)/scan_regions_bad.txt; then \
+	  grep -E 'floorplan/cpr_top/scan_' $(CI_DIR)/scan_regions_bad.txt; \
+	  echo "the floorplan check failed $(SCAN_REGIONS_BAD) on the regions of its chains, as it must"; \
+	else \
+	  cat $(CI_DIR)/scan_regions_bad.txt; echo "the floorplan check failed $(SCAN_REGIONS_BAD) without those findings"; exit 1; \
 	fi
 
 # ===========================================================================

@@ -23,6 +23,7 @@ ASPECT_TOLERANCE = 0.2
 LANE_CHANNEL_MAX_UM = 12.0
 SRAM_PIN_CHANNEL_MIN_UM = 10.0
 EDGE_TOLERANCE_UM = 1.0
+REGION_REACH_UM = 5.0
 
 LEVELS = {
     "cpr_lane": {
@@ -40,6 +41,7 @@ LEVELS = {
             ("scan_*", "S"), ("test_mode", "S"),
         ],
         "chains": {"clk": list(range(8)), "ring_clk": [8]},
+        "chain_regions": {"west": [0, 1, 2, 3, 4, 8], "east": [5, 6, 7]},
         "lane_chains": {f"u_lane{lane}": list(range(9 + 8 * lane, 17 + 8 * lane)) for lane in range(4)},
         "lane_buses": ["eq_data", "dm_data"],
         "lane_bits": 320,
@@ -737,6 +739,71 @@ def check_scan(results, level, design, masters, target):
     results.report(key, "FAIL" if problems else "PASS", summary + (f": {'; '.join(problems[:4])}" if problems else ""))
 
 
+REGION_NAMES = {"west": "west column", "east": "east strip", "lanes": "lane strips"}
+
+
+def region_of(x, west_edge, east_edge):
+    """The region of a point: west of the lanes, east of them, or among them.
+    Legalization leaves a few registers in the mouths of the channels
+    between lanes, so each region reaches REGION_REACH_UM past the lanes'
+    edge."""
+    if x <= west_edge + REGION_REACH_UM:
+        return "west"
+    if x >= east_edge - REGION_REACH_UM:
+        return "east"
+    return "lanes"
+
+
+def check_scan_regions(results, level, design, masters, target):
+    key = f"floorplan/{level}/scan_regions"
+    lanes = [outline(component, masters["cpr_lane"]) for component in design.components.values()
+             if component.master == "cpr_lane" and "cpr_lane" in masters]
+    if len(lanes) != 4:
+        results.report(key, "NOT-RUN", f"{len(lanes)} lane blocks placed, or no lane LEF")
+        return
+    if not design.nets:
+        results.report(key, "NOT-RUN", "the DEF holds no nets")
+        return
+    west_edge = min(box[0] for box in lanes)
+    east_edge = max(box[2] for box in lanes)
+    connectivity = Connectivity(design, masters)
+
+    problems, lengths = [], {}
+    for region, chains in target["chain_regions"].items():
+        for chain in chains:
+            start, end = design.pins.get(f"scan_in[{chain}]"), design.pins.get(f"scan_out[{chain}]")
+            if start is None or end is None:
+                problems.append(f"chain {chain} has no scan_in or scan_out pin")
+                continue
+            flops, _ = follow_chain(connectivity, start.net)
+            if not flops:
+                problems.append(f"chain {chain} is not stitched")
+                continue
+            lengths.setdefault(region, []).append(len(flops))
+            found = {}
+            for flop in flops:
+                box = outline(design.components[flop], connectivity.master_of(flop))
+                found.setdefault(region_of((box[0] + box[2]) / 2, west_edge, east_edge), []).append(flop)
+            for other, names in sorted(found.items()):
+                if other != region:
+                    problems.append(f"chain {chain} reaches into the {REGION_NAMES[other]} at {names[0]} "
+                                    f"({len(names)} of its flip-flops)")
+            for pin in (start, end):
+                if pin.position is None:
+                    problems.append(f"{pin.name} is not placed")
+                    continue
+                side = region_of(pin.position[0], west_edge, east_edge)
+                if side != region:
+                    problems.append(f"{pin.name} of a chain of the {REGION_NAMES[region]} lies beside the "
+                                    f"{REGION_NAMES[side]}")
+
+    summary = "; ".join(f"{len(counts)} chains of {min(counts)} to {max(counts)} flip-flops in the {REGION_NAMES[region]}"
+                        for region, counts in lengths.items())
+    results.report(key, "FAIL" if problems else "PASS",
+                   (summary or "no chain traced") + (f": {'; '.join(problems[:4])}" if problems else
+                                                     ", each with its pins beside it"))
+
+
 # ===========================================================================
 # Main
 # ===========================================================================
@@ -777,6 +844,8 @@ def main():
     check_layers(results, arguments.level, design, settings, target)
     check_slvt(results, arguments.level, design, masters, arguments.netlist)
     check_scan(results, arguments.level, design, masters, target)
+    if "chain_regions" in target:
+        check_scan_regions(results, arguments.level, design, masters, target)
 
     if results.listed:
         print(f"{results.listed} misses of {arguments.level} are listed in {arguments.pending}")
