@@ -782,6 +782,61 @@ class Design:
 
 
 # ===========================================================================
+# Placement
+# ===========================================================================
+
+REGION_NAMES = {"west": "west column", "east": "east strip", "blocks": "block strips", "core": "core"}
+
+# Legalization leaves a few registers in the mouths of the channels between
+# the blocks, so each side reaches this far past the blocks' edge.
+REGION_REACH_UM = 5.0
+
+
+def block_widths(paths, names):
+    """Widths of the hardened blocks from their LEF views."""
+    widths = {}
+    for path in paths:
+        for name, width in re.findall(r"^MACRO (\S+)\s.*?^\s*SIZE ([\d.]+) BY", Path(path).read_text(),
+                                      re.S | re.M):
+            if name in names:
+                widths[name] = float(width)
+    missing = sorted(set(names) - set(widths))
+    if missing:
+        raise TraceError(f"no LEF gives the size of {', '.join(missing)}")
+    return widths
+
+
+def read_regions(path, lef_paths, blocks):
+    """Region of each placed cell of a DEF: west of the hardened blocks, east
+    of them or among them, or the core where the level has no block."""
+    text = Path(path).read_text()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    start, end = text.find("\nCOMPONENTS "), text.find("\nEND COMPONENTS")
+    if not units or start < 0 or end < 0:
+        raise TraceError(f"{path} holds no units or no COMPONENTS section")
+    scale = float(units.group(1))
+    places = {}
+    for name, master, x in re.findall(r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) -?\d+ \)",
+                                      text[start:end], re.M):
+        places[name.replace("\\", "")] = (master, int(x) / scale)
+    spans = [(x, master) for master, x in places.values() if master in blocks]
+    if not spans:
+        return {name: "core" for name in places}
+    widths = block_widths(lef_paths, {master for _, master in spans})
+    west_edge = min(x for x, _ in spans)
+    east_edge = max(x + widths[master] for x, master in spans)
+    regions = {}
+    for name, (master, x) in places.items():
+        if x <= west_edge + REGION_REACH_UM:
+            regions[name] = "west"
+        elif x >= east_edge - REGION_REACH_UM:
+            regions[name] = "east"
+        else:
+            regions[name] = "blocks"
+    return regions
+
+
+# ===========================================================================
 # Tracing
 # ===========================================================================
 
@@ -832,6 +887,7 @@ def trace(arguments):
 
     design = Design(module, cells, blocks)
     design.propagate(fixed)
+    regions = read_regions(arguments.def_file, arguments.lef, blocks) if arguments.def_file else {}
 
     scan_in_bits = module.bits(arguments.scan_in)
     scan_out_bits = set(module.bits(arguments.scan_out))
@@ -841,8 +897,8 @@ def trace(arguments):
     ends = {}
 
     for scan_in in sorted(scan_in_bits, key=bit_index):
-        chain = {"scan_in": scan_in, "scan_out": None, "clock": None, "flops": 0, "inversions": 0,
-                 "first": None, "last": None, "blocks": []}
+        chain = {"scan_in": scan_in, "scan_out": None, "clock": None, "region": None, "flops": 0,
+                 "inversions": 0, "first": None, "last": None, "blocks": []}
         net = scan_in
         try:
             while True:
@@ -870,6 +926,8 @@ def trace(arguments):
                         raise TraceError(f"{item.name} on the chain from {scan_in} is clocked on "
                                          f"{cell.clocked_on}, and only rising-edge chains are simulated")
                     clock_stage(chain, design.clock_root(item.bits.get("CLK", "'x")), item.name)
+                    if regions:
+                        region_stage(chain, regions.get(item.name.lstrip("\\").rstrip()), item.name)
                     chain["flops"] += 1
                     chain["inversions"] += int(stage_inversion(cell))
                     chain["first"] = chain["first"] or item.name
@@ -888,6 +946,8 @@ def trace(arguments):
                 owner[stage] = scan_in
                 clock = instance.bits.get(inner["clock"], "'x")
                 clock_stage(chain, design.clock_root(clock), stage)
+                if regions:
+                    region_stage(chain, instance.name, stage)
                 chain["flops"] += inner["flops"]
                 chain["inversions"] += inner["inversions"]
                 chain["blocks"].append({"instance": instance.name, "scan_in": pin,
@@ -948,6 +1008,15 @@ def clock_stage(chain, root, name):
     chain["clock"] = root
 
 
+def region_stage(chain, region, name):
+    if region is None:
+        raise TraceError(f"{name} on the chain from {chain['scan_in']} is not placed in the DEF")
+    if chain["region"] not in (None, region):
+        raise TraceError(f"chain from {chain['scan_in']} moves from {REGION_NAMES.get(chain['region'], chain['region'])} "
+                         f"to {REGION_NAMES.get(region, region)} at {name}")
+    chain["region"] = region
+
+
 def bit_index(bit):
     match = re.search(r"\[(\d+)\]$", bit)
     return (bit[:match.start()], int(match.group(1))) if match else (bit, -1)
@@ -964,8 +1033,8 @@ def stage_name(stage):
 
 def print_table(record):
     print(f"{record['top']}: {len(record['chains'])} chains traced in {record['netlist']}")
-    print(f"{'chain':>5}  {'scan in':<13} {'scan out':<13} {'clock':<9} {'flops':>6} {'inversions':>10}  "
-          f"polarity  through")
+    print(f"{'chain':>5}  {'scan in':<13} {'scan out':<13} {'clock':<9} {'region':<11} {'flops':>6} "
+          f"{'inversions':>10}  polarity  through")
     for index, chain in enumerate(record["chains"]):
         through = ", ".join(block["instance"] for block in chain["blocks"]) or "-"
         if chain.get("error"):
@@ -973,7 +1042,8 @@ def print_table(record):
         else:
             polarity = "inverted" if chain["invert"] else "true"
         print(f"{index:>5}  {chain['scan_in']:<13} {str(chain['scan_out'] or '-'):<13} "
-              f"{str(chain['clock'] or '-'):<9} {chain['flops']:>6} {chain['inversions']:>10}  "
+              f"{str(chain['clock'] or '-'):<9} {str(chain.get('region') or '-'):<11} {chain['flops']:>6} "
+              f"{chain['inversions']:>10}  "
               f"{polarity:<8}  {through}")
 
 
@@ -1055,6 +1125,8 @@ def bench(arguments):
             ("CHAIN_INVERSIONS", [chain["inversions"] for chain in chains]),
             ("CHAIN_INVERT", [int(chain["invert"]) for chain in chains])):
         lines.append(f"  localparam int {label:<16} [CHAINS] = '{{{', '.join(str(value) for value in values)}}};")
+    regions = ", ".join(f'"{chain.get("region") or "-"}"' for chain in chains)
+    lines.append(f"  localparam string CHAIN_REGION [CHAINS] = '{{{regions}}};")
     lines.append("endpackage")
     lines.append("")
 
@@ -1201,6 +1273,8 @@ def main():
     command.add_argument("--lib", nargs="+", required=True, help="Liberty files of the cells")
     command.add_argument("--model", nargs="*", default=[], help="Verilog models of the macros")
     command.add_argument("--block", nargs="*", default=[], help="traces of hardened blocks")
+    command.add_argument("--def", dest="def_file", help="placed DEF, for the region of each chain")
+    command.add_argument("--lef", nargs="*", default=[], help="LEF views of the hardened blocks")
     command.add_argument("--scan-in", default="scan_in")
     command.add_argument("--scan-out", default="scan_out")
     command.add_argument("--out", required=True)

@@ -105,14 +105,15 @@ module scan_shift_tb;
     // ===========================================================================
 
     failed = 0;
-    $display("chain  scan in       scan out       flops  inversions  compared  wrong  unknown  result");
+    $display("chain  scan in       scan out      region     flops  inversions  compared  wrong  unknown  result");
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (mismatches[chain] > 0 || unknown[chain] > 0 || compared[chain] <= CYCLES / 2)
         failed++;
       port_in  = $sformatf("scan_in[%0d]", CHAIN_IN[chain]);
       port_out = $sformatf("scan_out[%0d]", CHAIN_OUT[chain]);
-      $display("%5d  %s%s%s%s%6d  %10d  %8d  %5d  %7d  %s",
+      $display("%5d  %s%s%s%s%s%s%6d  %10d  %8d  %5d  %7d  %s",
                chain, port_in, spaces(14 - port_in.len()), port_out, spaces(14 - port_out.len()),
+               CHAIN_REGION[chain], spaces(10 - CHAIN_REGION[chain].len()),
                CHAIN_FLOPS[chain], CHAIN_INVERSIONS[chain], compared[chain], mismatches[chain],
                unknown[chain], (mismatches[chain] > 0 || unknown[chain] > 0) ? "FAIL" : "pass");
     end

@@ -51,16 +51,20 @@ scan-shift-models:
 # The top takes the lane's chain table for its lane instances
 scan-shift-trace-cpr_top: scan-shift-trace-cpr_lane
 
-# The netlist is copied first, so that the trace and the run see the same
-# one while the layout is rebuilt.
+# The netlist and its DEF are copied first, so that the trace and the run
+# see the same layout while it is rebuilt. The DEF gives each chain its
+# region, and a chain whose flops lie both west and east of the lanes fails
+# the trace.
 $(SCAN_SHIFT_LEVELS:%=scan-shift-trace-%): scan-shift-trace-%: scan-shift-models
 	@echo "scan-shift trace $*"
 	@mkdir -p $(SCAN_SHIFT_DIR)/$*
 	@rm -f $(SCAN_SHIFT_DIR)/$*/chains.json
 	@test -f build/$*/final.v || { echo "scan-shift: build/$*/final.v is missing"; exit 1; }
-	@cp build/$*/final.v $(SCAN_SHIFT_DIR)/$*/final.v
+	@test -f build/$*/final.def || { echo "scan-shift: build/$*/final.def is missing"; exit 1; }
+	@cp build/$*/final.v build/$*/final.def $(SCAN_SHIFT_DIR)/$*/
 	@$(SCAN_SHIFT_SCRIPT) trace --netlist $(SCAN_SHIFT_DIR)/$*/final.v --top $* \
 	  --sdc $(call mode_sdc,$*,shift) --lib $(SLOW_LIB_FILES) \
+	  --def $(SCAN_SHIFT_DIR)/$*/final.def --lef $($*_BLOCK_LEFS) \
 	  --model $(SCAN_SHIFT_MODELS) $(call scan_shift_macros,$*) \
 	  --block $(call scan_shift_blocks,$*) --out $(SCAN_SHIFT_DIR)/$*/chains.json \
 	  > $(SCAN_SHIFT_DIR)/$*/trace.log 2>&1 \
