@@ -86,7 +86,9 @@ other ``scan_in``,     ``clk``        10% of the period, in and out
 
 The scan budget is 85 ps at full rate and 1 ns in shift mode. The chains
 are timed at full rate as well, because the scan multiplexers stay in the
-functional paths.
+functional paths. Every chain of the top ends on a ``scan_out`` pin beside
+its own registers, because a wire across the lanes does not fit the
+full-rate budget (run r58, Embrasure-CPR Integration Notes, section 9).
 
 5 Lane Boundary
 ===============

@@ -347,22 +347,28 @@ section 8).
 Scan shifts at 100 MHz on both clocks with ``scan_en`` and ``test_mode``
 at 1. ``test_mode`` holds the clamps of lanes 2 and 3 open, opens the lane
 clock gates and bypasses the reset synchronizers, so ``VDD_SW`` must be on
-during test. The chains and their rails are listed below.
+during test. The chains, their rails and their lengths in run r62s are
+listed below.
 
-=========== =================== ========= ========
-Chains      Domain              Clock     Rail
-=========== =================== ========= ========
-0 to 7      ``cpr_top``         clk       VDD
-8           ``cpr_top``         ring_clk  VDD
-9 to 16     ``u_lane0``         clk       VDD
-17 to 24    ``u_lane1``         clk       VDD
-25 to 32    ``u_lane2``         clk       VDD_SW
-33 to 40    ``u_lane3``         clk       VDD_SW
-=========== =================== ========= ========
+=========== =============================== ========= ======== ==============
+Chains      Domain                          Clock     Rail     Flip-flops
+=========== =============================== ========= ======== ==============
+0 to 4      ``cpr_top``, west column        clk       VDD      1,357 to 1,358
+5 to 7      ``cpr_top``, east strip         clk       VDD      1,005
+8           ``cpr_top``, west column        ring_clk  VDD      293
+9 to 16     ``u_lane0``                     clk       VDD      965 to 966
+17 to 24    ``u_lane1``                     clk       VDD      965 to 966
+25 to 32    ``u_lane2``                     clk       VDD_SW   965 to 966
+33 to 40    ``u_lane3``                     clk       VDD_SW   965 to 966
+=========== =============================== ========= ======== ==============
 
 Each chain lies within one rail and one clock, and none ends on the first
-stage of a synchronizer. ``scan_en`` and ``test_mode`` must be 0 in
-mission mode, where the constraints hold them by case analysis.
+stage of a synchronizer. Each of the top's own chains also keeps to the
+registers of one region. The ``scan_in`` and ``scan_out`` pins of chains 5
+to 7 lie at the east end of the south edge, under the east strip, and all
+other scan pins under the west column, so no scan path crosses the lanes.
+``scan_en`` and ``test_mode`` must be 0 in mission mode, where the
+constraints hold them by case analysis.
 
 10 Power Intent
 ===============

@@ -70,3 +70,6 @@ r56l,2026-12-25,cpr_lane,final,16.4,0.0,10.1,0,0,,8965,70.1,c098d0c-dirty
 r57l,2026-12-25,cpr_lane,final,17.6,0.0,12.7,0,0,,8943,67.3,c098d0c-dirty
 r57,2026-12-25,cpr_top,final,7.0,0.0,8.8,0,60,,9975,61.8,c098d0c-dirty
 r58,2026-12-25,cpr_top,final,-127.0,-10727.5,1.1,0,0,,9566,59.6,c098d0c-dirty
+r60s,2026-12-25,cpr_top,grt,-27.2,-836.2,7.4,,,70594,9581,51.3,18a476d
+r61s,2026-12-25,cpr_top,final,-2.9,-3.0,8.6,,0,72939,9749,52.1,18a476d-dirty
+r62s,2026-12-25,cpr_top,final,-2.9,-3.0,8.6,,0,72939,9749,52.1,c53279b
