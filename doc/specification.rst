@@ -734,16 +734,17 @@ and ``test_mode`` at 1).
 
 Each reset is asserted asynchronously and released synchronously by a
 ``cpr_reset_sync``, and every flip-flop behind a synchronizer uses a
-synchronous reset, because the kit's scan flip-flop has none. In test mode
-each synchronizer passes its input straight through. The three
+synchronous reset, because the kit's scan flip-flop has none. The one
+exception is the output stage's reset register (section 5.1.1). In test
+mode each synchronizer passes its input straight through. The three
 synchronizers and the logic that each one clears are listed below.
 
 ======================== ============== ========= =====================================================
 Instance                 Input          Clock     Clears
 ======================== ============== ========= =====================================================
-``u_core_reset_sync``    ``rst_n``      clk       datapath, output flow, history pointers, settings
-                                                  copy, lanes 0 and 1, and through power control
-                                                  lanes 2 and 3
+``u_core_reset_sync``    ``rst_n``      clk       datapath, output flow (through its reset register),
+                                                  history pointers, settings copy, lanes 0 and 1,
+                                                  and through power control lanes 2 and 3
 ``u_ring_reset_sync``    ``ring_rst_n`` ring_clk  ring node, ring registers, sequencer, every
                                                   synchronizer into ``ring_clk``
 ``u_ring_core_sync``     ``ring_rst_n`` clk       core side of the ring handshake, every synchronizer
@@ -755,6 +756,72 @@ The core reset never clears the core side of the handshake, the lane power
 controls or the rail-fault latch. What each reset alone does at the ports,
 and the minimum lengths, are given in the Embrasure-CPR Interface,
 section 3.
+
+5.1.1 Output stage reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cpr_out_stage`` lies in the east strip, across the die from
+``u_core_reset_sync`` in the west column (section 9). It takes the
+synchronized core reset into one register of its own, ``stage_release``,
+which loads 1 and whose asynchronous clear is the synchronized core reset.
+The stage reset is therefore asserted with the core reset and released
+one ``clk`` edge after it, and the stage's registers take their
+synchronous reset from this register in the east strip. Its input is
+already synchronous to ``clk``, so it is no synchronizer. Like the
+synchronizers' stages it is a kit flip-flop with clear, and it stays off
+the scan chains. In test mode a kit ``AO22`` select, ``u_reset_bypass``,
+which the layout flow keeps, passes ``rst_n`` from the pin around the
+register, as the synchronizers pass their inputs. The select takes the pin
+rather than the synchronized core reset, which equals it in test mode, so
+that no path from ``u_core_reset_sync`` reaches the stage's registers
+through the select where the flow times ``test_mode`` free. The stage then
+leaves reset with the rest of the core, and the read slot runs 11 behind
+the write slot, which does no harm because test mode carries no traffic.
+``test_mode`` is static (Interface, section 2): a change of it could pulse
+the core reset through the selects and clear the register.
+
+As the stage leaves reset a cycle late, each of its registers that counts
+cycles starts one step further on. That is the delay-line read slot alone,
+which resets to -11 so that it runs 12 behind the write slot from the
+first cycle in which both count (section 7.1). The other registers follow
+the tags of blocks. In the cycle after the core reset no block is in
+flight and every input of the stage holds its reset value, so a register
+held in reset for that cycle ends it as it would have been. What the ring
+samples stays on the core reset. The registers of the output stage take
+the resets listed below.
+
+============================================ ======== ==========================================================
+Registers                                    Reset    Reason
+============================================ ======== ==========================================================
+stage reset register ``stage_release``       core     makes the stage reset; cleared asynchronously, input 1
+read slot                                    stage    counts cycles; resets to -11 to run 12 behind the write
+                                                      slot, which leaves reset with the core
+valid, rate and lanes tags, ``ctl_dl_re``    stage    follow the tags of blocks, and no block is in flight in
+                                                      the cycle after the core reset
+write pointer, ``ctl_fifo_we``,              stage    follow the valid tag
+``ctl_fifo_waddr``, FIFO write tags
+``drop_next``                                stage    follows the valid tag. The ring node registers the drop
+                                                      again on the core reset, and the ring samples only the
+                                                      drop sticky there
+queue presence bits                          stage    written only with a block
+commit and read pointers, read valid flags,  stage    follow the FIFO, which is empty after the core reset
+read entries, ``ctl_fifo_raddr``
+``dm_valid``, skid valid, port and skid      stage    follow the reads, and none arrives in the cycle after
+presence bits                                         the core reset
+``drain_busy``                               core     crosses to ``ring_clk``. On the stage reset it would fall
+                                                      an edge later, and the sequencer could leave
+                                                      ``down_drain`` a ring cycle later (design review R4-4)
+clamps-open and rail-fault copies,           none     load the next value of power control in every cycle,
+``data_open``                                         ring reset included (section 6.1)
+write entries, queue gain and variance,      none     data, loaded only under a valid tag or flag
+port and skid data, ``dm_gain``,
+``dm_noise_var``
+============================================ ======== ==========================================================
+
+In simulation, assertions in the RTL hold the read slot exactly 12 behind
+the write slot in every cycle from the first after the stage reset, and
+``drain_busy`` at 0 in the cycle after the first edge at which the core
+reset is released.
 
 5.2 Synchronizers
 -----------------
@@ -990,7 +1057,8 @@ lie on the lanes' west edge, is a register of the top in the west column.
 ``cpr_out_stage`` drives the ports on the east edge. A 7-bit write slot
 counts every cycle from the core reset. Its bit 0 is the bank and bits 6:1 the
 word, and it is given with the block in port cycle P = c + 1. A read slot
-counts in the same way, 12 behind, and is given in port cycle R = c + 13
+counts in the same way from the output stage's reset, a cycle later, from
+-11 (section 5.1.1). It runs 12 behind, and is given in port cycle R = c + 13
 with ``ctl_dl_re`` set when the block is valid. The delay line then returns
 the block written at the edge that ends P + 4 at the edge that ends
 P + 13, which is L = 9 cycles later, on the bank opposite to the write at

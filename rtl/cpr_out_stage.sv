@@ -8,7 +8,9 @@ module cpr_out_stage
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   rst_pin_n,
   input  logic                   scan_en,
+  input  logic                   test_mode,
 
   input  logic                   tag_valid,
   input  logic                   tag_rate,
@@ -44,8 +46,48 @@ module cpr_out_stage
   localparam int QUEUE_TAG   = 13;
   localparam int POST_TAG    = 15;
   localparam int READ_OFFSET = LAG + 3;
+  localparam int READ_RESET  = READ_OFFSET - 1;
   localparam int SLOT_W      = DL_AW + 1;
   localparam int POINTER_W   = FIFO_AW + 1;
+
+  // ===========================================================================
+  // Stage reset
+  // ===========================================================================
+
+  // rst_n is the synchronized core reset from the west column. One register
+  // here, cleared by it asynchronously, releases the stage's own reset one
+  // clock after it, so that the registers below take their reset from the
+  // east strip and not across the die. Its input is already synchronous to
+  // clk, so it is no synchronizer, and it stays a kit flop with clear and
+  // off the scan chains, as the synchronizers' stages do. drain_busy, which
+  // the ring samples, stays on rst_n (specification, section 5.1.1).
+  logic stage_release;
+  logic stage_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      stage_release <= 1'b0;
+    else
+      stage_release <= 1'b1;
+  end
+
+  // Test mode bypasses the register as it bypasses the reset synchronizers,
+  // with a kit select that the flow keeps (KEEP_CELLS), so that scan drives
+  // the stage's reset from the pin. The select takes the pin itself, which
+  // rst_n equals in test mode, so that no path from the west column's
+  // synchronizer reaches the stage's registers through it when the flow
+  // times test_mode free.
+  logic mission_mode;
+
+  assign mission_mode = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_reset_bypass (
+    .A1 (test_mode),
+    .A2 (rst_pin_n),
+    .B1 (mission_mode),
+    .B2 (stage_release),
+    .Y  (stage_rst_n)
+  );
 
   // ===========================================================================
   // Power control copies
@@ -68,11 +110,13 @@ module cpr_out_stage
 
   // The read slot runs 12 behind the write slot of the top, because a lane
   // writes a block 4 cycles after its ports and reads 1 cycle after them.
+  // The write slot leaves reset with rst_n and this one a cycle later, so
+  // it starts one step further on, at -11, to stay 12 behind.
   logic [SLOT_W-1:0] read_slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      read_slot <= SLOT_W'(-READ_OFFSET);
+    if (!stage_rst_n)
+      read_slot <= SLOT_W'(-READ_RESET);
     else
       read_slot <= read_slot + 1'b1;
   end
@@ -93,7 +137,7 @@ module cpr_out_stage
   assign upper_mask = {{2{upper_open}}, 2'b11};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!stage_rst_n) begin
       valid_tag <= '0;
       rate_tag  <= '0;
       ctl_dl_re <= 1'b0;
@@ -128,7 +172,7 @@ module cpr_out_stage
   assign block_write = valid_tag[QUEUE_TAG] & !block_drop;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!stage_rst_n) begin
       write_pointer  <= '0;
       ctl_fifo_we    <= 1'b0;
       ctl_fifo_waddr <= '0;
@@ -146,7 +190,7 @@ module cpr_out_stage
   logic [FIFO_AW-1:0]          write_entry [QUEUE_TAG+1:POST_TAG];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!stage_rst_n) begin
       drop_next <= 1'b0;
       write_tag <= '0;
     end else begin
@@ -170,7 +214,7 @@ module cpr_out_stage
   logic [NOISE_W-1:0] queue_noise [FIFO_DEPTH];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!stage_rst_n) begin
       for (int e = 0; e < FIFO_DEPTH; e++)
         queue_lanes[e] <= '0;
     end else begin
@@ -213,7 +257,7 @@ module cpr_out_stage
   assign issue  = (read_pointer != write_pointer) & !skid_valid & !refuse;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!stage_rst_n) begin
       commit_pointer <= '0;
       read_pointer   <= '0;
       read_valid_1   <= 1'b0;
@@ -265,7 +309,7 @@ module cpr_out_stage
   assign fault_mask = {{2{!rail_fault}}, 2'b11};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!stage_rst_n) begin
       dm_valid   <= 1'b0;
       skid_valid <= 1'b0;
       main_lanes <= '0;
@@ -334,7 +378,9 @@ module cpr_out_stage
   // ===========================================================================
 
   // The loop flag covers the blocks behind the west input registers only,
-  // so a block in those registers counts here at either rate.
+  // so a block in those registers counts here at either rate. The flag
+  // stays on rst_n: on the stage reset it would fall one edge later, and
+  // the power sequencer could leave its drain wait a ring cycle later.
   logic full_rate_in_flight;
 
   assign full_rate_in_flight = |(valid_tag & ~rate_tag[QUEUE_TAG:1]);
@@ -345,5 +391,22 @@ module cpr_out_stage
     else
       drain_busy <= tag_valid | loop_busy | full_rate_in_flight | (write_pointer != commit_pointer);
   end
+
+  // Nothing is in flight in the cycle after a core reset, so the flag falls
+  // at the first edge at which rst_n is 1 (design review R4-4).
+`ifndef SYNTHESIS
+  logic reset_at_edge;
+
+  // A checker's flag, known from the start, so it is no always_ff
+  initial reset_at_edge = 1'b0;
+
+  always @(posedge clk)
+    reset_at_edge <= !rst_n;
+
+  a_drain_release : assert property (
+    @(posedge clk) disable iff (test_mode)
+    rst_n && reset_at_edge |=> !drain_busy
+  ) else $error("drain_busy did not fall at the first edge after the core reset");
+`endif
 
 endmodule

@@ -45,7 +45,11 @@ module cpr_top
   // Resets
   // ===========================================================================
 
+  // The synchronized core reset is a synchronous reset everywhere but at
+  // the output stage's reset register, which it clears asynchronously.
+  // verilator lint_off SYNCASYNCNET
   logic core_rst_n;
+  // verilator lint_on SYNCASYNCNET
   logic ring_sync_rst_n;
   logic ring_core_rst_n;
 
@@ -391,7 +395,8 @@ module cpr_top
 
   // The write slot drives pins on the lanes' west edge, so it is kept here
   // in the west column rather than with the read slot in the output stage.
-  // Both count every cycle from the core reset and stay 12 apart.
+  // Both count every cycle and stay 12 apart: the write slot from the core
+  // reset, the read slot from the output stage's reset a cycle later.
   logic [DL_AW:0] write_slot;
 
   always_ff @(posedge clk) begin
@@ -594,7 +599,9 @@ module cpr_top
   cpr_out_stage u_out_stage (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .rst_pin_n       (rst_n),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .tag_valid       (tag_valid),
     .tag_rate        (tag_rate),
     .lane_inn_valid  (lane_inn_valid),
@@ -621,6 +628,35 @@ module cpr_top
     .drain_busy      (drain_busy),
     .drop_next       (drop_next)
   );
+
+  // In every cycle after the first edge at which the core reset is
+  // released, when the output stage has left its own reset as well, the
+  // read slot runs exactly 12 behind the write slot.
+  // At 13 the read would meet the write on one single-port bank in every
+  // cycle, and the write would take the port (design review R4-2). The
+  // check waits for a reset seen at a clock edge, since nothing is known
+  // before. Test mode releases both slots together, and carries no traffic.
+`ifndef SYNTHESIS
+  localparam int SLOT_LAG = LAG + 3;
+
+  logic           core_reset_seen;
+  logic [DL_AW:0] slot_distance;
+
+  // A checker's flag, known from the start, so it is no always_ff
+  initial core_reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_rst_n)
+      core_reset_seen <= 1'b1;
+  end
+
+  assign slot_distance = write_slot - {dl_raddr, dl_rbank};
+
+  a_slot_distance : assert property (
+    @(posedge clk) disable iff (!core_rst_n || !core_reset_seen || test_mode)
+    $past(core_rst_n) |-> slot_distance == (DL_AW + 1)'(SLOT_LAG)
+  ) else $error("delay-line read slot %0d behind the write slot, not %0d", slot_distance, SLOT_LAG);
+`endif
 
   // ===========================================================================
   // History
