@@ -18,7 +18,9 @@ through the plan. The fix is now part of the specification. A second set of
 cases (R2) was found later by reading the plan and the requirements without
 running anything, and is entered in the same form. A third set (R3) was
 found by reading the design at RTL freeze, with its layouts and sign-off
-reports, and each of its fixes names the finding in its commit.
+reports, and each of its fixes names the finding in its commit. A fourth
+set (R4) belongs to release 1.1, whose changes come after the freeze, and
+is entered in the same way.
 
 2 Findings
 ==========
@@ -266,3 +268,38 @@ testbench's test plan. A run marked as planned does not exist yet.
      - The power intent check reads the UPF on the routed top and compares
        every clamp's enable with the netlist. A UPF that leaves lane 3's
        scan clamps out is seen to fail.
+   * - R4-2
+     - The output stage takes its reset from a register of its own in the
+       east strip, released one cycle after the core reset, to take the
+       reset crossing of runs r55 and r58 off the die. With the read slot
+       still reset to -12 it then runs 13 behind the write slot, which
+       stays on the core reset in the west column. The read meets the
+       write on the same single-port bank in every cycle, the write takes
+       the port, and ``dm_data`` is wrong from the first block after any
+       core reset.
+     - serious
+     - The read slot resets to -11 under the stage reset. Every other
+       register of the stage follows the tags of blocks and keeps its reset
+       value (specification, section 5.1.1). An assertion in ``cpr_top``
+       holds the read slot exactly 12 behind the write slot in every cycle
+       after the stage reset.
+     - Every bench run. With the read slot at -12, all 11 runs fail in the
+       project simulator, at the ports (the workload run with 2,152
+       errors, the first an output block that is none of the blocks sent)
+       and by the assertion from the first cycle after the stage reset. In
+       Verilator the assertion stops all 11.
+   * - R4-4
+     - ``drain_busy`` resets to 1 and falls at the first edge after the
+       core reset. On the stage reset of R4-2 it would fall one edge later,
+       and a ``ring_clk`` edge in between would let the power sequencer
+       leave ``down_drain`` one ring cycle later, so that ``pwr_sw_iso``
+       rises 10 ns later during a core reset in the power-down sequence.
+     - minor
+     - ``drain_busy``, like every status that the ring samples, stays on
+       the synchronized core reset. An assertion in ``cpr_out_stage`` holds
+       it at 0 after the first edge at which the core reset is released.
+     - The assertion, in every bench run. With ``drain_busy`` on the stage
+       reset it stops all 11 runs in the project simulator and in
+       Verilator. No run sees it at the ports, since none resets the core
+       during a power-down sequence, and the bench of release 1.0 is
+       locked.
