@@ -360,7 +360,7 @@ signoff: gds abstract
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_DIR)/$$level || failed=1; \
 	done; \
-	for step in ci-isolation upf-check four-state scan-shift flat-timing equivalence \
+	for step in ci-isolation upf-check four-state scan-shift flat-timing equivalence path-regions \
 	            $(foreach level,$(LEVELS),ci-floorplan-$(level)); do \
 	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; failed=1; }; \
 	done; \
@@ -417,6 +417,15 @@ integration-tables: build/cpr_top/final.odb build/cpr_lane/abstract.done build/c
 	  --bumps build/cpr_top/feeds.tsv --switched $(call flow_setting,cpr_top,SWITCHED_BLOCKS) \
 	  --port-slack $(foreach corner,slow fast,build/cpr_top/handoff/cpr_top.func.$(corner).source.tsv) \
 	  --run $(HANDOFF_RUN) --out doc/integration_tables.rst
+
+# The top's worst setup ends by start and end region. Neither a scan output
+# nor the core reset synchronizer may start or end one of the 100 worst.
+path-regions: build/cpr_top/final_reports.done build/cpr_lane/abstract.done
+	@for mode in func half; do \
+	  echo "== $$mode"; \
+	  python3 scripts/path_regions.py --def build/cpr_top/final.def --lane-lef build/cpr_lane/cpr_lane.lef \
+	    --paths build/cpr_top/reports/final_$$mode.paths.tsv --count 100 --forbid '^scan_out' 'u_core_reset_sync' || exit 1; \
+	done
 
 # Timing exceptions of the top with the endpoints that sign-off found under
 # each, from the last whole sign-off run of the top
@@ -476,7 +485,7 @@ build/%/upf_check_bad.rpt: build/%/final.odb FORCE
 
 upf-check-bad: build/$(UPF_LEVEL)/upf_check_bad.rpt
 
-.PHONY: handoff-sdc-check-bad integration-tables exception-table upf-check upf-check-bad
+.PHONY: handoff-sdc-check-bad integration-tables exception-table path-regions upf-check upf-check-bad
 
 # ===========================================================================
 # Pictures
