@@ -73,3 +73,4 @@ r58,2026-12-25,cpr_top,final,-127.0,-10727.5,1.1,0,0,,9566,59.6,c098d0c-dirty
 r60s,2026-12-25,cpr_top,grt,-27.2,-836.2,7.4,,,70594,9581,51.3,18a476d
 r61s,2026-12-25,cpr_top,final,-2.9,-3.0,8.6,,0,72939,9749,52.1,18a476d-dirty
 r62s,2026-12-25,cpr_top,final,-2.9,-3.0,8.6,,0,72939,9749,52.1,c53279b
+r63l,2026-12-25,cpr_lane,signoff,32.9,0.0,11.1,0,0,56674,9198,67.2,3899432

@@ -3,18 +3,18 @@ cpr_lane,bench_loop_latency_cycles,15
 cpr_lane,bench_symbols_per_cycle,40
 cpr_lane,bench_workload_end_ns,44478.4
 cpr_lane,bench_workload_start_ns,42946.6
-cpr_lane,cell_area_um2,9121.71
-cpr_lane,core_area_um2,16155.1
-cpr_lane,die_area_um2,18417
+cpr_lane,cell_area_um2,9198.19
+cpr_lane,core_area_um2,17342
+cpr_lane,die_area_um2,19603.9
 cpr_lane,excepted_endpoints,0
 cpr_lane,exceptions,2
-cpr_lane,hold_slack_ns,0.008948
+cpr_lane,hold_slack_ns,0.011091
 cpr_lane,period_ns,0.851
-cpr_lane,power_mw,35.8339
-cpr_lane,setup_slack_ns,0.025644
+cpr_lane,power_mw,35.7288
+cpr_lane,setup_slack_ns,0.032899
 cpr_lane,synth_cells,56674
 cpr_lane,timed_endpoints,32970
-cpr_lane,wire_length_um,427509
+cpr_lane,wire_length_um,432235
 cpr_top,bench_loop_latency_cycles,15
 cpr_top,bench_symbols_per_cycle,40
 cpr_top,bench_workload_end_ns,44478.4
