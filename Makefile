@@ -168,9 +168,15 @@ build/%/pdn.stamp: build/%/floorplan.odb FORCE
 build/%/pdn.odb: build/%/pdn.stamp
 	$(call logged,pdn,$(level_env) $(PNR_RUN) flow/pdn.tcl)
 
-# Drop estimate of the floorplanned grid, which sized the M8 and M9 straps
+# Drop estimate of the floorplanned grid, which sized the M7 to M9 straps.
+# It runs in the analyzer that sign-off runs, from the grid's DEF, because
+# the router's own analysis spreads a block's current along its pins where
+# sign-off takes it in at the middle and the west end of each pin, and read
+# a third of sign-off's drop on the routed top of run r55.
+IR_RUN := openroad -exit -no_init -no_splash -threads $(THREADS)
+
 build/%/ir_estimate.done: build/%/pdn.odb flow/ir_estimate.tcl
-	$(call logged,ir_estimate,$(level_env) $(PNR_RUN) flow/ir_estimate.tcl)
+	$(call logged,ir_estimate,$(level_env) $(IR_RUN) flow/ir_estimate.tcl)
 	@grep -E '^ir:|IR drop|Worst|Average' build/$*/logs/ir_estimate.log || true
 	@touch $@
 
