@@ -69,7 +69,7 @@ def points_under(straps, x, y, half, step):
 def top_sites(args, die, components):
     """Sites on the bump pitch, with one column over the east strip and the
     rows centred on the die. Power and ground alternate in both directions,
-    and a power site over a switched lane feeds the switched rail."""
+    and a power site over the switched lanes feeds the switched rail."""
     width, height = read_size(args.lef, args.block)
     lanes = sorted((c for c in components.items() if c[1][0] == args.block), key=lambda c: c[0])
     if not lanes:
@@ -80,20 +80,30 @@ def top_sites(args, die, components):
             max(b[2] for b in switched), max(b[3] for b in switched))
 
     pitch = args.pitch
+    half = args.pad / 2
     east_column = (lane_east + die[2]) / 2
-    first_x = east_column - pitch * math.floor((east_column - die[0]) / pitch)
-    columns = [first_x + pitch * k for k in range(int((die[2] - first_x) / pitch) + 1)]
-    rows_count = int((die[3] - die[1]) / pitch)
+    first_x = east_column - pitch * math.floor((east_column - die[0] - half) / pitch)
+    columns = [first_x + pitch * k for k in range(int((die[2] - half - first_x) / pitch) + 1)]
+
+    # Every row whose pads fit on the die, so that the edge rows of the west
+    # column and the east strip have bumps of their own
+    rows_count = int((die[3] - die[1] - args.pad) / pitch) + 1
     first_y = (die[1] + die[3]) / 2 - pitch * (rows_count - 1) / 2
     rows = [first_y + pitch * k for k in range(rows_count)]
 
+    # A power pad that reaches over the rail gap would stand on both rails,
+    # so its site stays empty.
     sites = []
     for i, x in enumerate(columns):
         for j, y in enumerate(rows):
+            inside = area[0] <= x - half and x + half <= area[2] and area[1] <= y - half and y + half <= area[3]
+            touches = x + half > area[0] and x - half < area[2] and y + half > area[1] and y - half < area[3]
             if (i + j) % 2:
                 net = args.ground
-            elif area[0] <= x <= area[2] and area[1] <= y <= area[3]:
+            elif inside:
                 net = args.switched_net
+            elif touches:
+                continue
             else:
                 net = args.power
             sites.append((net, x, y))

@@ -73,7 +73,7 @@ if {[info exists ::env(SWITCHED_BLOCKS)]} {
     -halo $::env(PDN_LANE_HALO) -grid_over_boundary
   add_pdn_stripe -grid lanes -layer M7 -nets {VDD VSS} \
     -width $::env(PDN_M7_WIDTH) -spacing $::env(PDN_M7_SPACING) \
-    -pitch $::env(PDN_M7_PITCH) -offset $::env(PDN_M7_OFFSET)
+    -pitch $::env(PDN_LANE_M7_PITCH) -offset $::env(PDN_LANE_M7_OFFSET)
   add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $::env(PDN_M6_M7_CUT_PITCH)
   add_pdn_connect -grid lanes -layers {M7 M8}
 }
@@ -118,6 +118,70 @@ proc strap_box {sbox} {
   list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
 }
 
+# Where no M8 strap of a rail reaches into a channel at all, pdngen leaves
+# that rail's channel straps without M7. New M7 straps then run from the
+# rail's M6 strap in the channel north to its next M8 strap, on the core
+# grid's M7 places, and skip any place within a pitch of other M7 metal.
+proc bridge_channel {block name swire band_top straps rail_m6 lower_template upper_template} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set tech  [[$block getDataBase] getTech]
+  set layer [$tech findLayer M7]
+  set width [expr {round($::env(PDN_M7_WIDTH) * $dbu)}]
+  set clear [expr {round(($::env(PDN_M7_WIDTH) + $::env(PDN_M7_SPACING)) * $dbu)}]
+  set pitch [expr {round($::env(PDN_M7_PITCH) * $dbu)}]
+  set first [expr {round($::env(PDN_M7_OFFSET) * $dbu)}]
+  if {$name eq "VSS"} {
+    set first [expr {$first + $clear}]
+  }
+
+  set target ""
+  foreach box $straps {
+    if {[lindex $box 1] >= $band_top && ($target eq "" || [lindex $box 1] < [lindex $target 1])} {
+      set target $box
+    }
+  }
+  if {$target eq "" || ![llength $rail_m6] || $lower_template eq "" || $upper_template eq ""} {
+    error "pdn: $name has no M6 strap, M8 strap or via to bridge the channel below [expr {$band_top / double($dbu)}] um"
+  }
+  lassign $target strap_left strap_bottom strap_right strap_top
+
+  set others {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach wire [$net getSWires] {
+      foreach sbox [$wire getWires] {
+        if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M7"} {
+          lappend others [strap_box $sbox]
+        }
+      }
+    }
+  }
+
+  set bridged 0
+  foreach m6 $rail_m6 {
+    lassign $m6 left bottom right top
+    set via_y [expr {($bottom + $top) / 2}]
+    for {set x [expr {$first + $pitch * int(ceil(($left - $first) / double($pitch)))}]} \
+        {$x + $width / 2 <= $right} {incr x $pitch} {
+      set free 1
+      foreach box $others {
+        lassign $box other_left other_bottom other_right other_top
+        set center [expr {($other_left + $other_right) / 2}]
+        if {abs($center - $x) < $clear && $other_bottom < $strap_top && $other_top > $bottom} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} continue
+      odb::dbSBox_create $swire $layer [expr {$x - $width / 2}] $bottom [expr {$x + $width / 2}] $strap_top STRIPE
+      odb::dbSBox_create $swire $lower_template $x $via_y STRIPE
+      odb::dbSBox_create $swire $upper_template $x [expr {($strap_bottom + $strap_top) / 2}] STRIPE
+      incr bridged
+    }
+  }
+  puts "pdn: $name in the channel below [expr {$band_top / double($dbu)}] um reaches M8 by $bridged new M7 straps"
+}
+
 foreach band [repeater_bands] {
   set m8_width [expr {round($::env(PDN_M8_WIDTH) * $dbu)}]
   lassign $band band_bottom band_top
@@ -130,10 +194,15 @@ foreach band [repeater_bands] {
     set slivers  {}
     set stubs    {}
     set template ""
+    set lower_template ""
     set upper_vias {}
+    set rail_m6 {}
     foreach sbox $sboxes {
       if {[$sbox isVia]} {
         set via [$sbox getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M6"} {
+          set lower_template $via
+        }
         if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M7"} {
           lappend upper_vias [strap_box $sbox]
           set height [expr {[$sbox yMax] - [$sbox yMin]}]
@@ -153,9 +222,20 @@ foreach band [repeater_bands] {
         }
       } elseif {$layer eq "M7" && [$sbox yMin] >= $band_bottom - $m8_width && [$sbox yMax] <= $band_top} {
         lappend stubs $sbox
+      } elseif {$layer eq "M6" && [$sbox yMin] >= $band_bottom && [$sbox yMax] <= $band_top} {
+        lappend rail_m6 [strap_box $sbox]
       }
     }
     if {![llength $slivers]} {
+      set crossing 0
+      foreach box $straps {
+        if {[lindex $box 1] < $band_top && [lindex $box 3] > $band_bottom} {
+          set crossing 1
+        }
+      }
+      if {!$crossing} {
+        bridge_channel $block $name $swire $band_top $straps $rail_m6 $lower_template $template
+      }
       continue
     }
 
@@ -252,6 +332,34 @@ if {[info exists ::env(SWITCHED_BLOCKS)]} {
     lassign $box left bottom right top
     expr {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top}
   }
+  proc overlaps {box other} {
+    lassign $box left bottom right top
+    lassign $other other_left other_bottom other_right other_top
+    expr {$right > $other_left && $left < $other_right && $top > $other_bottom && $bottom < $other_top}
+  }
+  proc contains {box other} {
+    lassign $box left bottom right top
+    lassign $other other_left other_bottom other_right other_top
+    expr {$other_left >= $left && $other_right <= $right && $other_bottom >= $bottom && $other_top <= $top}
+  }
+
+  # The gap runs along the sides of the area that face VDD metal. A side
+  # on the die edge has none.
+  set die    [$block getDieArea]
+  set outer  [list [expr {$x0 - $half}] [expr {$y0 - $half}] [expr {$x1 + $half}] [expr {$y1 + $half}]]
+  set core   [list [expr {$x0 + $half}] [expr {$y0 + $half}] [expr {$x1 - $half}] [expr {$y1 - $half}]]
+  foreach index {0 1} edge [list [$die xMin] [$die yMin]] {
+    if {[lindex $outer $index] <= $edge} {
+      lset outer $index $edge
+      lset core $index $edge
+    }
+  }
+  foreach index {2 3} edge [list [$die xMax] [$die yMax]] {
+    if {[lindex $outer $index] >= $edge} {
+      lset outer $index $edge
+      lset core $index $edge
+    }
+  }
 
   set always_wire   [odb::dbSWire_create $always_net ROUTED]
   set switched_wire [odb::dbSWire_create $switched_net ROUTED]
@@ -285,21 +393,25 @@ if {[info exists ::env(SWITCHED_BLOCKS)]} {
       }
       set in_area [inside $x $y [list $x0 $y0 $x1 $y1]]
 
-      # Vias go with the metal they join, and those in the gap go
+      # Vias go with the metal they join. An M8 or M9 via whose pads reach
+      # into the gap goes, since its strap is cut there, and so does a via
+      # onto M8 off the lanes, whose M7 stays on VDD.
       if {[$sbox isVia]} {
-        if {!$in_area} {
-          continue
-        }
-        set core [inside $x $y [list [expr {$x0 + $half}] [expr {$y0 + $half}] \
-                                     [expr {$x1 - $half}] [expr {$y1 - $half}]]]
-        if {$layer eq "M9" && $core} {
-          set target $switched_wire
-        } elseif {$on_lane && $core} {
-          set target $switched_wire
-        } elseif {$layer eq "M7" && !$on_lane} {
-          continue
+        set via_box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        if {$layer eq "M7"} {
+          if {!$in_area || !$on_lane} {
+            continue
+          }
+          set target [expr {[inside $x $y $core] ? $switched_wire : ""}]
         } else {
-          set target ""
+          if {![overlaps $via_box $outer]} {
+            continue
+          }
+          set inner [contains $core $via_box]
+          if {$layer eq "M8"} {
+            set inner [expr {$inner && $on_lane}]
+          }
+          set target [expr {$inner ? $switched_wire : ""}]
         }
         if {$target ne ""} {
           lassign [$sbox getViaXY] via_x via_y
@@ -312,39 +424,46 @@ if {[info exists ::env(SWITCHED_BLOCKS)]} {
         continue
       }
 
-      # Straps are cut at the area's edges, the inner part on VDD_SW. A strap
-  # whose middle lies in the gap stays on VDD.
+      # Straps are cut at the gap, the inner part on VDD_SW and the outer
+      # parts on VDD. A strap that reaches into the gap keeps only its outer
+      # parts, so that no metal of either rail stands in the gap.
       set tech_layer [$sbox getTechLayer]
       set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
       lassign $box left bottom right top
+      lassign $outer outer_left outer_bottom outer_right outer_top
+      lassign $core core_left core_bottom core_right core_top
       if {$layer eq "M7"} {
         if {!$on_lane} {
           continue
         }
         odb::dbSBox_create $switched_wire $tech_layer $left $bottom $right $top STRIPE
       } elseif {$layer eq "M9"} {
-        if {$x < $x0 + $half || $x > $x1 - $half || $top < $y0 || $bottom > $y1} {
+        if {![overlaps $box $outer]} {
           continue
         }
-        odb::dbSBox_create $switched_wire $tech_layer $left [expr {max($bottom, $y0 + $half)}] \
-          $right [expr {min($top, $y1 - $half)}] STRIPE
-        if {$bottom < $y0 - $half} {
-          odb::dbSBox_create $always_wire $tech_layer $left $bottom $right [expr {$y0 - $half}] STRIPE
+        if {$left >= $core_left && $right <= $core_right} {
+          odb::dbSBox_create $switched_wire $tech_layer $left [expr {max($bottom, $core_bottom)}] \
+            $right [expr {min($top, $core_top)}] STRIPE
         }
-        if {$top > $y1 + $half} {
-          odb::dbSBox_create $always_wire $tech_layer $left [expr {$y1 + $half}] $right $top STRIPE
+        if {$bottom < $outer_bottom} {
+          odb::dbSBox_create $always_wire $tech_layer $left $bottom $right $outer_bottom STRIPE
+        }
+        if {$top > $outer_top} {
+          odb::dbSBox_create $always_wire $tech_layer $left $outer_top $right $top STRIPE
         }
       } else {
-        if {$y < $y0 + $half || $y > $y1 - $half || $right < $x0 || $left > $x1} {
+        if {![overlaps $box $outer]} {
           continue
         }
-        odb::dbSBox_create $switched_wire $tech_layer [expr {max($left, $x0 + $half)}] $bottom \
-          [expr {min($right, $x1 - $half)}] $top STRIPE
-        if {$left < $x0 - $half} {
-          odb::dbSBox_create $always_wire $tech_layer $left $bottom [expr {$x0 - $half}] $top STRIPE
+        if {$bottom >= $core_bottom && $top <= $core_top} {
+          odb::dbSBox_create $switched_wire $tech_layer [expr {max($left, $core_left)}] $bottom \
+            [expr {min($right, $core_right)}] $top STRIPE
         }
-        if {$right > $x1 + $half} {
-          odb::dbSBox_create $always_wire $tech_layer [expr {$x1 + $half}] $bottom $right $top STRIPE
+        if {$left < $outer_left} {
+          odb::dbSBox_create $always_wire $tech_layer $left $bottom $outer_left $top STRIPE
+        }
+        if {$right > $outer_right} {
+          odb::dbSBox_create $always_wire $tech_layer $outer_right $bottom $right $top STRIPE
         }
       }
       odb::dbSBox_destroy $sbox
@@ -379,7 +498,7 @@ save_stage pdn
 if {[info exists ::env(SWITCHED_BLOCKS)]} {
   exec python3 flow/bumps.py --def $results/pdn.def --level top \
     --lef {*}$::env(MACRO_LEF_FILES) --block $::env(BLOCK_MASTER) --switched {*}$::env(SWITCHED_BLOCKS) \
-    --top-layer M9 --pitch $::env(BUMP_PITCH) --pad $::env(BUMP_PAD) --volts $::env(SUPPLY_VOLTS) \
+    --top-layer $::env(BUMP_LAYER) --pitch $::env(BUMP_PITCH) --pad $::env(BUMP_PAD) --volts $::env(SUPPLY_VOLTS) \
     --out $results/feeds >@ stdout 2>@ stderr
 } else {
   exec python3 flow/bumps.py --def $results/pdn.def --level lane \
