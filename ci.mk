@@ -22,13 +22,14 @@ CI_STEPS := $(foreach level,$(CI_LEVELS),ci-sources-$(level)) \
             scan-shift \
             ci-equivalence \
             floorplan-check-bad \
+            bump-check-bad \
             isolation-check-bad \
             equivalence-check-bad \
             scan-shift-check-bad \
             upf-check-bad \
             handoff-sdc-check-bad
 
-.PHONY: ci ci-flow ci-isolation ci-equivalence floorplan-check-bad isolation-check-bad \
+.PHONY: ci ci-flow ci-isolation ci-equivalence floorplan-check-bad bump-check-bad isolation-check-bad \
         equivalence-check-bad
 
 # Every step runs, and the summary line counts them.
@@ -85,7 +86,7 @@ ci-slack-%:
 
 floorplan_lefs = $(TECH_LEF) $(SC_LEF) $(sort $(call macro_lefs,$(1)) $(call macro_lefs,cpr_lane))
 
-ci-floorplan-cpr_top: CHECK_LANE_DEF = --lane-def build/cpr_lane/$(CI_STAGE_cpr_lane).def
+ci-floorplan-cpr_top: CHECK_LANE_DEF = --lane-def build/cpr_lane/$(CI_STAGE_cpr_lane).def --bumps build/cpr_top/feeds.tsv
 
 ci-floorplan-%:
 	python3 scripts/check_floorplan.py --level $* --def build/$*/$(CI_STAGE_$*).def \
@@ -99,6 +100,17 @@ floorplan-check-bad:
 	  echo "the floorplan check passed tests/cases/bad_floorplan.def"; exit 1; \
 	else \
 	  echo "the floorplan check failed tests/cases/bad_floorplan.def, as it must"; \
+	fi
+
+# The bump check must fail these sites on the 30 um grid of release 1.0,
+# so this target passes only when the pitch line fails.
+bump-check-bad:
+	@if python3 scripts/check_floorplan.py --level cpr_top --def tests/cases/bad_bumps.def \
+	    --lef $(call floorplan_lefs,cpr_top) --settings flow/cpr_top.cfg --bumps tests/cases/bad_bumps.tsv \
+	    --pending /dev/null | grep -E '^FAIL +floorplan/cpr_top/bump_pitch'; then \
+	  echo "the floorplan check failed the bumps of tests/cases/bad_bumps.tsv, as it must"; \
+	else \
+	  echo "the floorplan check passed the 30 um bumps of tests/cases/bad_bumps.tsv"; exit 1; \
 	fi
 
 # ===========================================================================

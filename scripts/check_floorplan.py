@@ -23,6 +23,9 @@ ASPECT_TOLERANCE = 0.2
 LANE_CHANNEL_MAX_UM = 12.0
 SRAM_PIN_CHANNEL_MIN_UM = 10.0
 EDGE_TOLERANCE_UM = 1.0
+BUMP_PITCH_UM = 50.0
+BUMP_TOLERANCE_UM = 0.01
+BUMP_RAILS = {"power": "VDD", "switched": "VDD_SW", "ground": "VSS"}
 
 LEVELS = {
     "cpr_lane": {
@@ -366,6 +369,108 @@ def read_settings(path):
         if found and found.group(2):
             settings[found.group(1)] = found.group(2).strip("\"'{} ")
     return settings
+
+
+# ===========================================================================
+# Bumps
+# ===========================================================================
+
+
+def read_bumps(path):
+    """Sites of a bump list written with the power grid: net, x and y in um."""
+    sites = []
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#") or words[0] == "net":
+            continue
+        if len(words) < 3:
+            raise ValueError(f"unreadable bump line: {line}")
+        sites.append((words[0], float(words[1]), float(words[2])))
+    return sites
+
+
+def grid_steps(values):
+    coordinates = sorted({round(value, 3) for value in values})
+    return [upper - lower for lower, upper in zip(coordinates, coordinates[1:])]
+
+
+def check_bumps(results, level, design, masters, settings, path):
+    keys = [f"floorplan/{level}/{name}" for name in ("bump_pitch", "bump_interleave", "bump_rails")]
+    if not path or not Path(path).exists():
+        for key in keys:
+            results.report(key, "NOT-RUN", f"no bump list {path or '(none given)'}")
+        return
+    try:
+        sites = read_bumps(path)
+    except ValueError as error:
+        for key in keys:
+            results.report(key, "NOT-RUN", str(error))
+        return
+    if not sites:
+        for key in keys:
+            results.report(key, "NOT-RUN", f"{path} lists no bump")
+        return
+
+    # Pitch in both directions
+    columns = grid_steps(x for _, x, _ in sites)
+    rows = grid_steps(y for _, _, y in sites)
+    steps = columns + rows
+    off = [step for step in steps if abs(step - BUMP_PITCH_UM) > BUMP_TOLERANCE_UM]
+    if not columns or not rows:
+        verdict, text = "FAIL", f"{len(sites)} sites do not span a grid"
+    else:
+        verdict = "FAIL" if off else "PASS"
+        text = (f"{len(columns) + 1} columns and {len(rows) + 1} rows, steps of {min(steps):.3f} to "
+                f"{max(steps):.3f} um (exactly {BUMP_PITCH_UM:g})")
+    results.report(keys[0], verdict, text)
+
+    # Power and ground alternate along every row and column
+    rails = BUMP_RAILS
+    column_index = {x: k for k, x in enumerate(sorted({round(x, 3) for _, x, _ in sites}))}
+    row_index = {y: k for k, y in enumerate(sorted({round(y, 3) for _, _, y in sites}))}
+    parity = {"ground": set(), "power": set()}
+    for net, x, y in sites:
+        kind = "ground" if net == rails["ground"] else "power"
+        parity[kind].add((column_index[round(x, 3)] + row_index[round(y, 3)]) % 2)
+    alternate = len(parity["ground"]) == 1 and len(parity["power"]) == 1 and parity["ground"] != parity["power"]
+    ground_count = sum(1 for site in sites if site[0] == rails["ground"])
+    results.report(keys[1], "PASS" if alternate else "FAIL",
+                   f"{ground_count} ground and {len(sites) - ground_count} power sites"
+                   + (" alternating" if alternate else " not alternating in rows and columns"))
+
+    # Each power site on the rail of the metal under its pad
+    block = settings.get("BLOCK_MASTER", "cpr_lane")
+    switched_names = settings.get("SWITCHED_BLOCKS", "").split()
+    if block not in masters or not switched_names or not settings.get("BUMP_PAD"):
+        results.report(keys[2], "NOT-RUN", f"no LEF of {block}, or no SWITCHED_BLOCKS or BUMP_PAD in the settings")
+        return
+    pad = float(settings["BUMP_PAD"])
+    lanes = {name: outline(component, masters[block]) for name, component in design.components.items()
+             if component.master == block}
+    missing = [name for name in switched_names if name not in lanes]
+    if missing:
+        results.report(keys[2], "NOT-RUN", f"switched blocks {', '.join(missing)} are not placed")
+        return
+    switched = [lanes[name] for name in switched_names]
+    area = (min(box[0] for box in switched), min(box[1] for box in switched),
+            max(box[2] for box in switched), max(box[3] for box in switched))
+    half = pad / 2
+    faults = []
+    for net, x, y in sites:
+        if net == rails["ground"]:
+            continue
+        inside = area[0] <= x - half and x + half <= area[2] and area[1] <= y - half and y + half <= area[3]
+        touches = x + half > area[0] and x - half < area[2] and y + half > area[1] and y - half < area[3]
+        if net == rails["switched"] and not inside:
+            faults.append(f"{net} at ({x:.1f}, {y:.1f}) beyond the switched lanes")
+        elif net == rails["power"] and touches:
+            faults.append(f"{net} at ({x:.1f}, {y:.1f}) over the switched lanes")
+        elif net not in (rails["power"], rails["switched"]):
+            faults.append(f"unknown net {net} at ({x:.1f}, {y:.1f})")
+    counts = {net: sum(1 for site in sites if site[0] == net) for net in rails.values()}
+    results.report(keys[2], "FAIL" if faults else "PASS",
+                   ", ".join(f"{count} {net}" for net, count in counts.items())
+                   + f", {pad:g} um pads" + (f": {len(faults)} faults, first {faults[0]}" if faults else ""))
 
 
 # ===========================================================================
@@ -751,6 +856,7 @@ def main():
     parser.add_argument("--netlist", help="netlist for the SLVT share when the DEF has no cells")
     parser.add_argument("--lane-def", help="placed lane DEF, for the die utilization at the top")
     parser.add_argument("--pending", default="signoff/pending", help="list of known misses")
+    parser.add_argument("--bumps", help="bump sites of the top, as the power grid step writes them")
     arguments = parser.parse_args()
 
     target = LEVELS[arguments.level]
@@ -774,6 +880,7 @@ def main():
     if arguments.level == "cpr_top":
         check_lane_buses(results, arguments.level, design, masters, target)
         check_channels(results, arguments.level, design, masters)
+        check_bumps(results, arguments.level, design, masters, settings, arguments.bumps)
     check_layers(results, arguments.level, design, settings, target)
     check_slvt(results, arguments.level, design, masters, arguments.netlist)
     check_scan(results, arguments.level, design, masters, target)
