@@ -288,6 +288,27 @@ testbench's test plan. A run marked as planned does not exist yet.
        errors, the first an output block that is none of the blocks sent)
        and by the assertion from the first cycle after the stage reset. In
        Verilator the assertion stops all 11.
+   * - R4-3
+     - The die's area goal of 95,300 um2 was set from the cell areas
+       before the ring detector added 8.5% to each lane, so that the lane
+       stood at 71.1% of its own core after routing (run r55), and within
+       that goal no outline brought it inside 58 to 68% with the top
+       closed (runs r56l to r58). A first restatement from sign-off's cell
+       areas (63,070 um2) would have given 100,100 um2, while the floorplan
+       check counts 63,408 um2, so the die would have read 63.3%. At
+       447 x 224 um with the west column and the east strip kept, a lane
+       strip on the 2.16 um grid holds its 13,064 um2 at 66.6 to 67.0%, not
+       the 63 to 66% first planned.
+     - serious
+     - The goal is 100,650 um2, 63% of the floorplan check's count. The
+       lane keeps 192 rows and is synthesized at 62% of its core, which
+       makes it 378.16 um long. The west column, the east strip (20 um)
+       and the channels (4.32 um) keep their widths. The die is
+       454.79 x 220.32 um, and the lane is planned at 66 to 68% of its
+       strip.
+     - The floorplan check (die at 63.8% with every level's routed cells,
+       lane 67.2% of its own core, inside 58 to 68%) and sign-off's
+       die-area goal, on the layouts of the release 1.1 run.
    * - R4-4
      - ``drain_busy`` resets to 1 and falls at the first edge after the
        core reset. On the stage reset of R4-2 it would fall one edge later,

@@ -1176,44 +1176,62 @@ ends the action.
 9 Floorplan
 ===========
 
-The die is about 2:1, long east to west. Each level is placed at about 63%
-of its own core, because a level that is fuller than the die average will
-not close. The four lanes lie as horizontal strips, ``u_lane0`` in the
-north and ``u_lane3`` in the south, so that the switched rail covers one
-region. The main sizes are listed below. Lane and SRAM sizes are at N = 10.
+The die is about 2:1, long east to west, and is sized at about 63% of the
+routed cells and SRAMs of every level. The four lanes lie as horizontal
+strips, ``u_lane0`` in the north and ``u_lane3`` in the south, so that the
+switched rail covers one region. The main sizes are listed below, at N = 10
+and from run r63.
 
 ====================== ===================== ===============================
 Item                   Size                  Origin
 ====================== ===================== ===============================
-die                    467.32 x 202.50 um    run r29 onwards
-lane strip             383.08 x 46.98 um     174 rows, just above the SRAM
-delay-line SRAM        33.25 x 46.80 um      64 x 320, kit height
+die                    454.79 x 220.32 um    100,199 um2, 2.06:1
+lane strip             378.16 x 51.84 um     192 rows, 62% after synthesis
+delay-line SRAM        41.58 x 46.80 um      64 x 320, written rule
 SRAM channel           60 um                 FIFO and delay-line logic
-channel between lanes  4.86 um               limit 12 um, track grid
-west column            62.21 um              input and feedback registers
-east strip             22.03 um              clamps, skid buffer, ports
+channel between lanes  4.32 um               limit 12 um, track grid
+west column            56.59 um              cells at 58%, least 40 um
+east strip             20.03 um              its wires, least 20 um
 ====================== ===================== ===============================
+
+The sizes follow from the area goal of at most 100,650 um2, which is 63%
+of the 63,408 um2 of routed cells and SRAMs of every level at release 1.0
+(four lanes of 9,172 um2 of cells and two 64 x 320 SRAMs each, and the
+top's 9,748 um2 of cells and two 256 x 64 SRAMs). The lane keeps 192 rows,
+which leave 18 rows over its 46.8 um SRAMs, so the die is
+4 x 51.84 + 3 x 4.32 = 220.32 um high and the goal leaves 456.8 um of
+width. The west column is sized from the top's west cells and the east
+strip from its wires, which take the 335 east pins of each lane and the
+1,280 bits of ``dm_data`` (at 12 um the router left shorts, run r41). The
+lane takes the rest of the width. Synthesized at 62% of its core it is
+378.16 um long, and it holds its routed cells and SRAMs at 67.2%, inside
+the band of 58 to 68% in which a level closes. The die holds 63.8% of its
+area in routed cells and SRAMs of every level. The top's own core is about
+half full (52.0%), because the west column and the east strip are sized by
+their wires and pins rather than by their cells.
 
 Lanes and SRAMs stand on multiples of 0.432 um in x and 2.16 um in y, the
 least common multiples of the site and the M5 pitch and of the row and the
 M4 pitch, so that their M4 pins lie on the top's tracks. A net between the
-west column and the east strip runs about 385 um, so every such signal
+west column and the east strip runs about 400 um, so every such signal
 leaves a register and reaches one, and a register with loads on both sides
 has a copy on each side. The channels between lanes 0 and 1 and between
 lanes 1 and 2 hold rows for repeaters on ``VDD``, clear of the lanes'
-halos and of the gap around the ``VDD_SW`` metal (14 and 10 rows). Each
-crossing net has two repeaters there, about 128 um apart, and the clock
-tree reaches the east strip through buffers there, so that the strip is
-clocked with the west column. The channel between lanes 2 and 3 lies
-under ``VDD_SW`` and holds no rows. The wider column and strip keep the
-top's logic at about 60% of their rows and leave the top's own core about
-half full, below the 63% of the plan.
+halos and of the gap around the ``VDD_SW`` metal. Each net that crosses the
+lanes has two repeaters there, and the clock tree reaches the east strip
+through buffers there, so that the strip is clocked with the west column.
+The channel between lanes 2 and 3 lies under ``VDD_SW`` and holds no rows.
+The output stage in the east strip takes its reset from a register of its
+own there (section 5.1.1), so that no reset net crosses the die to its
+registers.
 
 The west column holds the input registers along the west edge, the
 feedback registers at its middle, the EKF in its centre with the two
-history SRAMs, the ring node and power control at its north end, and scan
-routing at its south end. The east strip holds the clamps of the lane data,
-the skid buffer and the demapper port registers. The ``eq_data`` bits of
+history SRAMs, the ring node and power control at its north end, and the
+scan pins of its chains and of the lanes at its south end. The east strip
+holds the clamps of the lane data, the output stage with its skid buffer
+and the demapper port registers, and the scan pins of its own chains at
+the east end of the south edge. The ``eq_data`` bits of
 lane l lie on the west edge across lane l's rows, and the ``dm_data`` bits
 on the east edge in the same way. Lanes route on M1 to M6 with their supply
 pins on M6. The top routes on M1 to M7, and M8 and M9 carry a mesh of each
@@ -1223,8 +1241,12 @@ rail, fed by bumps at a 50 um pitch interleaved per rail.
 =======
 
 Scan chains are stitched by location after the first placement, each
-within one rail and one clock. A lane has 8 chains, the ``clk`` domain of
-the top 8 and the ``ring_clk`` domain 1. Shift runs at 100 MHz on both
+within one rail, one clock and one region. A lane has 8 chains, the ``clk``
+domain of the top 8 and the ``ring_clk`` domain 1. Of the top's ``clk``
+chains, 5 lie in the west column and 3 in the east strip, which holds
+3,015 of its 9,802 ``clk`` registers, and the east strip's chains take
+``scan_in`` and ``scan_out`` bits 5 to 7 at the east end of the south edge,
+so that no chain crosses the die. Shift runs at 100 MHz on both
 clocks with ``scan_en`` and ``test_mode`` at 1. No chain ends on a
 synchronizer's first stage, and ``test_mode`` holds the clamps open so that
 the chains of lanes 2 and 3 can be shifted.
