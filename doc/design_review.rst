@@ -18,7 +18,9 @@ through the plan. The fix is now part of the specification. A second set of
 cases (R2) was found later by reading the plan and the requirements without
 running anything, and is entered in the same form. A third set (R3) was
 found by reading the design at RTL freeze, with its layouts and sign-off
-reports, and each of its fixes names the finding in its commit.
+reports, and each of its fixes names the finding in its commit. The fourth
+set (R4) holds the layout settings and the hand-off against the
+specification.
 
 2 Findings
 ==========
@@ -266,3 +268,17 @@ testbench's test plan. A run marked as planned does not exist yet.
      - The power intent check reads the UPF on the routed top and compares
        every clamp's enable with the netlist. A UPF that leaves lane 3's
        scan clamps out is seen to fail.
+   * - R4-1
+     - The specification sets the supply bumps at a 50 um pitch, but the
+       top's layout settings placed them at 30 um and the integration notes
+       handed off 16 um pads on a 30 um grid, with the difference listed
+       nowhere. A package built to the specification misses most of the
+       handed-off sites, and the grid had been sized for bumps that the
+       package does not give.
+     - serious
+     - Bumps at 50 um, and the top's M7 to M9 sized at that pitch from a
+       drop estimate that matches sign-off (specification 6.4).
+     - The floorplan check holds the pitch, the alternation and the rail
+       of every site, and fails the 30 um sites of release 1.0
+       (``make bump-check-bad``). Sign-off's power and drop checks of run
+       r61g.

@@ -124,13 +124,15 @@ below in lane coordinates.
 The block has three rails: ``VDD`` (always on, 0.70 V), ``VDD_SW``
 (lanes 2 and 3, 0.70 V, turned off by the board at half rate) and ``VSS``.
 The top has no supply pins of its own. M7 straps 0.64 um wide every
-10.8 um meet the lanes' M6 supply pins, and M8 and M9 carry a mesh of
-1.8 um straps with one strap of each rail every 8 um. The mesh is fed from
-bump sites on M9, 16 um pads on a 30 um grid,
-with one column over the east strip and the rows centred on the die. Power
-and ground alternate in both directions, and a power site whose centre
-lies over lanes 2 and 3 or the channel between them feeds ``VDD_SW``. The
-sites of each rail are counted below.
+5.5043 um meet the lanes' M6 supply pins, and M8 and M9 carry a mesh of
+1.8 um straps with one strap of each rail every 5.6 um. The mesh is fed
+from bump sites on M9, 16 um pads on a 50 um grid in five rows, with one
+column over the east strip and the rows centred on the die. Power and
+ground alternate in both directions. A power site whose pad lies wholly
+over lanes 2 and 3 feeds ``VDD_SW``, every other power site feeds
+``VDD``, and the power sites of the middle row over the lanes, which would
+stand over the gap between the rails, are left empty. The sites of each
+rail are counted below.
 
 .. include:: integration_tables.rst
    :start-after: .. bumps start
@@ -152,16 +154,17 @@ The static drop of the block from its bumps to the cells is limited to
 2.4% of the supply at the workload power, which is 3% at 1.25 times that
 power. The levels share it as shown below.
 
-========== ============== =========== ================================================
-Level      Limit          Measured    Run
-========== ============== =========== ================================================
-top        2.0% (14 mV)   see README
-lane       0.4% (2.8 mV)  0.22%       r45, on the layout before the ring detector
-========== ============== =========== ================================================
+========== ================ =========== ================================================
+Level      Limit            Measured    Run
+========== ================ =========== ================================================
+top        2.1% (14.7 mV)   1.89%       r61g, VDD_SW, lanes at 35.8 mW
+lane       0.3% (2.1 mV)    0.22%       r55, release 1.0
+========== ================ =========== ================================================
 
-A lane drew 34.75 mW at the workload in the same sign-off run (r45). The
-top's grid was sized with each lane counted at that power. The drop ahead
-of the bumps belongs to the chip and the package.
+A lane drew 35.8 mW at the workload at sign-off (run r55). The top's grid
+was sized at the 50 um bump pitch with each lane counted at that power
+(Embrasure-CPR Specification, section 6.4). The drop ahead of the bumps
+belongs to the chip and the package.
 
 5 Clocks
 ========

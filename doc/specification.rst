@@ -978,6 +978,40 @@ The output flow clears the lane 2 and 3 presence bits of every block in
 flight while the clamps are closed, and of the two port buffer entries
 while ``rail_fault`` is 1 (section 7).
 
+6.4 Supply grid and bumps
+-------------------------
+
+The package sets the supply bumps on a 50 um grid, with 16 um pads on M9.
+One column of sites stands over the east strip and the columns step west
+from it, and five rows are centred on the die. Power and ground sites
+alternate along every row and column. A power site whose pad lies wholly
+over lanes 2 and 3 feeds ``VDD_SW``, and every other power site feeds
+``VDD``, so the west column and the east strip take ``VDD`` over their
+whole height. The middle row stands over the gap between the rails, and its
+power sites over the lanes stay empty.
+
+The top's share of the static drop is 2.1% of the supply (14.7 mV) at the
+workload power, with each lane counted at its own sign-off power. The
+drop is analysed with a lane's current taken in at the middle and the west
+end of each of its M6 supply pins, so the lane grid's M7 straps stand on
+those points, and the M8 and M9 mesh spreads the current to the bumps,
+which lie up to 50 um apart along a rail. The straps of each rail are
+given below.
+
+========= =========== ========= ======================================================
+Layer     Width (um)  Pitch     Placement
+========= =========== ========= ======================================================
+M7, lane  0.64        5.5043    on the lanes' M6 pins, first ``VDD`` strap 0.45 um into
+                                the lane, ``VSS`` 0.896 um east of each ``VDD`` strap
+M7, top   0.64        10.8      on the top's own M6 straps, over the whole core
+M8        1.8         5.6       one strap of each rail per pitch, 1.0 um apart
+M9        1.8         5.6       one strap of each rail per pitch, 1.0 um apart
+========= =========== ========= ======================================================
+
+The ``VDD_SW`` metal on M7 to M9 covers lanes 2 and 3 and the channel
+between them. A gap of 2.0 um separates it from the ``VDD`` metal, and no
+strap or via pad of either rail stands in the gap.
+
 7 Output Flow
 =============
 
@@ -1149,7 +1183,7 @@ the skid buffer and the demapper port registers. The ``eq_data`` bits of
 lane l lie on the west edge across lane l's rows, and the ``dm_data`` bits
 on the east edge in the same way. Lanes route on M1 to M6 with their supply
 pins on M6. The top routes on M1 to M7, and M8 and M9 carry a mesh of each
-rail, fed by bumps at a 50 um pitch interleaved per rail.
+rail, fed by bumps at a 50 um pitch interleaved per rail (section 6.4).
 
 10 Test
 =======
