@@ -18,6 +18,35 @@ read_timing_with_tree $::env(SDC_FILE) $extract
 set_opt_config -keep_sizing_vt 0
 
 # ===========================================================================
+# Clock leaves
+# ===========================================================================
+
+# Sign-off holds every clock pin to 60 ps of slew at the typical corner. A
+# buffer that drives clock pins over CLOCK_SINK_SLEW at the slow corner
+# takes the SLVT cell of the same size, which keeps its place and its
+# wires, and the repair below then sees the earlier arrivals of its
+# registers.
+if {[info exists ::env(CLOCK_SINK_SLEW)]} {
+  array set leaf_master {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $::env(CLOCK_SINK_SLEW)} {
+      continue
+    }
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[$iterm isOutputSignal] && [regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} flavour]} {
+        set leaf_master([$driver getName]) $flavour
+      }
+    }
+  }
+  foreach name [lsort [array names leaf_master]] {
+    replace_cell [get_cells $name] $leaf_master($name)
+  }
+  puts "eco: [array size leaf_master] clock buffers over $::env(CLOCK_SINK_SLEW) ps of sink slew take SLVT cells"
+}
+
+# ===========================================================================
 # Repair on extracted wires
 # ===========================================================================
 
