@@ -321,7 +321,7 @@ testbench's test plan. A run marked as planned does not exist yet.
        and the channels (4.32 um) keep their widths. The die is
        454.79 x 220.32 um, and the lane is planned at 66 to 68% of its
        strip.
-     - The floorplan check (die at 63.8% with every level's routed cells,
+     - The floorplan check (die at 63.5% with every level's routed cells,
        lane 67.2% of its own core, inside 58 to 68%) and sign-off's
        die-area goal, on the layouts of the release 1.1 run.
    * - R4-4

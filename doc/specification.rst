@@ -1214,7 +1214,7 @@ The die is about 2:1, long east to west, and is sized at about 63% of the
 routed cells and SRAMs of every level. The four lanes lie as horizontal
 strips, ``u_lane0`` in the north and ``u_lane3`` in the south, so that the
 switched rail covers one region. The main sizes are listed below, at N = 10
-and from run r63.
+and from run r65.
 
 ====================== ===================== ===============================
 Item                   Size                  Origin
@@ -1239,9 +1239,9 @@ strip from its wires, which take the 335 east pins of each lane and the
 1,280 bits of ``dm_data`` (at 12 um the router left shorts, run r41). The
 lane takes the rest of the width. Synthesized at 62% of its core it is
 378.16 um long, and it holds its routed cells and SRAMs at 67.2%, inside
-the band of 58 to 68% in which a level closes. The die holds 63.8% of its
+the band of 58 to 68% in which a level closes. The die holds 63.5% of its
 area in routed cells and SRAMs of every level. The top's own core is about
-half full (52.0%), because the west column and the east strip are sized by
+half full (50.9%), because the west column and the east strip are sized by
 their wires and pins rather than by their cells.
 
 Lanes and SRAMs stand on multiples of 0.432 um in x and 2.16 um in y, the
