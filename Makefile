@@ -361,10 +361,13 @@ SIGNOFF_DIR ?= build/signoff
 # since the top's check of its levels reads the lane's run, and the
 # project's own checks follow. Every step runs, and any failure fails the
 # target at the end.
+# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: gds abstract
 	@failed=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_DIR)/$$level || failed=1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_DIR)/$$level $(SIGNOFF_FLAGS) || failed=1; \
 	done; \
 	for step in ci-isolation upf-check four-state scan-shift flat-timing equivalence path-regions \
 	            $(foreach level,$(LEVELS),ci-floorplan-$(level)); do \

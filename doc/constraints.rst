@@ -155,6 +155,41 @@ maximum delay from ``pwr_sw_good`` to       all     the board's asynchronous rai
 The maximum delays ignore clock latency. No clock groups and no false paths
 other than the hold ones above are used.
 
+6.1 Endpoints Under Each Exception
+----------------------------------
+
+The top's sign-off counts the timing endpoints that each path exception
+covers in each mode at the slow corner. The counts of the release run are
+listed below, as ``make exception-table`` writes them from sign-off's
+audit of the constraints.
+
+.. include:: constraints_exceptions.rst
+   :start-after: .. exceptions start
+   :end-before: .. exceptions end
+
+In func and half the reset exceptions cover only the stages of the reset
+synchronizers and the output stage's reset register, which the core reset
+clears asynchronously through the synchronizer's clear, and the crossings
+cover only the synchronizers' first stages and the held data that a
+synchronized request qualifies. In shift,
+``test_mode`` bypasses the synchronizers, so ``rst_n`` reaches the
+synchronous reset of each of the top's registers that has one, and the
+reset bound of one core period covers those registers in place of a port
+budget. With ``scan_en`` at 1 every register loads from its scan input, so
+none of these paths is captured in shift, and the bound is no wider than
+its reason. The reason given for each exception in the SDC is listed below.
+
+.. include:: constraints_exceptions.rst
+   :start-after: .. reasons start
+   :end-before: .. reasons end
+
+Case analysis holds the pins below in each mode. It removes paths rather
+than bounding them, so sign-off counts no endpoints under it.
+
+.. include:: constraints_exceptions.rst
+   :start-after: .. cases start
+   :end-before: .. cases end
+
 7 Power Intent
 ==============
 
@@ -200,7 +235,8 @@ does. The router's timer can also give inputs that switch together a
 delay of their own. That reading is taken after the reports, tabled and
 printed, and not judged: on the layouts of run r55 it put 58 ps on a path
 inside lane 0 that the same timer reads at +37.2 ps in the lane alone
-(``runs/flat_timing_r55.rst``).
+(``runs/flat_timing_r55.rst``). On the layouts of run r65 it reads
++11.2 ps inside the lanes where each input alone reads +35.0 ps.
 
 8.1 Results
 -----------
