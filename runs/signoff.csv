@@ -19,16 +19,16 @@ cpr_top,bench_loop_latency_cycles,15
 cpr_top,bench_symbols_per_cycle,40
 cpr_top,bench_workload_end_ns,44478.4
 cpr_top,bench_workload_start_ns,42946.6
-cpr_top,cell_area_um2,9610.64
-cpr_top,core_area_um2,95059.3
-cpr_top,die_area_um2,95059.3
-cpr_top,excepted_endpoints,7179
+cpr_top,cell_area_um2,9546.91
+cpr_top,core_area_um2,100199
+cpr_top,die_area_um2,100199
+cpr_top,excepted_endpoints,7185
 cpr_top,exceptions,15
-cpr_top,hold_slack_ns,0.005675
+cpr_top,hold_slack_ns,0.010742
 cpr_top,max_delays_ns,31.702
 cpr_top,period_ns,0.851
-cpr_top,power_mw,177.448
-cpr_top,setup_slack_ns,0.002482
-cpr_top,synth_cells,42623
-cpr_top,timed_endpoints,68756
-cpr_top,wire_length_um,400210
+cpr_top,power_mw,177.078
+cpr_top,setup_slack_ns,0.005755
+cpr_top,synth_cells,42643
+cpr_top,timed_endpoints,68761
+cpr_top,wire_length_um,399954
