@@ -25,8 +25,8 @@ including every port of ``cpr_top``, runs on ``VDD``. The chip sees one
 block with always-on ports, its bumps on three rails and two board signals
 (``pwr_sw_iso`` and ``pwr_sw_good``) for the regulator of ``VDD_SW``.
 
-The figures of these notes are those of the layouts of run r55 unless
-another run is named. The
+The figures of these notes are those of the layouts of run r64 (release
+1.1) unless another run is named. The
 outline, pin, bump and port slack tables are included from
 ``doc/integration_tables.rst``, which ``make integration-tables`` writes
 from the routed top, the lane's abstract, the bump sites and the hand-off
@@ -47,13 +47,15 @@ The block, the lane and the SRAMs have the sizes below.
 
 The lane is 192 rows (51.84 um) high, so the four lanes and the three
 channels of 4.32 um between them give a die height of 220.32 um. The die
-width is the west column (56.160 um), the lane (355.266 um) and the east
-strip (20.034 um), 431.46 um in all. The die is 1.96:1, long east to west,
-and its 95,059 um2 lie within the area goal of 95,300 um2.
+width is the west column (56.592 um), the lane (378.162 um) and the east
+strip (20.034 um), 454.788 um in all. The die is 2.06:1, long east to west,
+and its 100,199 um2 lie within the area goal of 100,650 um2, which is 63%
+of the routed cells and SRAMs of every level at release 1.0.
 
 Each lane holds the ring detector of the Embrasure-CPR Specification,
 section 2.5, which added 8.5% to the lane's cells (7,615 to 8,262 um2 after
-the scan swap). The lane grew in length to take them (section 13). The
+the scan swap). The lane grew in length to take them, and stands at 67.2%
+of its own core after routing. The
 delay-line SRAM ``fakeram7_64x320`` is generated from the kit's 64 x 256
 macro at 41.58 x 46.80 um (Embrasure-CPR Delay-Line SRAM, section 3.2), so
 its size, and with it the lane's, is an estimate.
@@ -157,12 +159,13 @@ power. The levels share it as shown below.
 ========== ================ =========== ================================================
 Level      Limit            Measured    Run
 ========== ================ =========== ================================================
-top        2.1% (14.7 mV)   1.89%       r61g, VDD_SW, lanes at 35.8 mW
-lane       0.3% (2.1 mV)    0.22%       r55, release 1.0
+top        2.1% (14.7 mV)   1.96%       r65, VDD_SW, lanes at 35.7 mW
+lane       0.3% (2.1 mV)    0.22%       r63l, release 1.1
 ========== ================ =========== ================================================
 
-A lane drew 35.8 mW at the workload at sign-off (run r55). The top's grid
-was sized at the 50 um bump pitch with each lane counted at that power
+A lane drew 35.7 mW at the workload at sign-off (run r63l), against
+35.8 mW at release 1.0 (run r55). The top's grid was sized at the 50 um
+bump pitch with each lane counted at the power of release 1.0
 (Embrasure-CPR Specification, section 6.4). The drop ahead of the bumps
 belongs to the chip and the package.
 
@@ -215,8 +218,8 @@ Ports             Clock     Budget     Use by the chip
 ================= ========= ========== ====================================
 
 Every minimum delay is 0, so the block meets hold with no delay outside
-it. The slack of the routed top of run r55 against these budgets, as
-timed in the hand-off of run r55, is listed below in ps, with
+it. The slack of the routed top of run r65 against these budgets, as
+timed in the hand-off of run r65, is listed below in ps, with
 ``none`` where no path is timed (the resets are not checked for hold).
 
 .. include:: integration_tables.rst
@@ -518,27 +521,23 @@ fails there. In run 186fa2b the setup slack of ``sym_data`` moved from
 13 Open Items
 =============
 
-One item is listed in ``signoff/pending``. The lane's own core is 71.1%
-full after routing against about 63% (run r55). The die's area goal was
-set from the cell areas before the ring detector was added, and the lane
-takes that growth so that the die stays within the goal, 66.7% full with
-the routed cells.
+Nothing is listed in ``signoff/pending``. The lane stands at 67.2% of its
+own core after routing and the die at 63.5% with the routed cells and
+SRAMs of every level, within the area goal of 100,650 um2.
 
 Flat timing of the top with its four lanes passes in every mode and at
 both corners when each input of a gate is timed alone, as sign-off times
 it. A timer that gives inputs switching together a delay of their own
-reads -20.1 ps at the slow corner at 5 ends inside lane 0's phase unit,
-in func and half (``runs/flat_timing_r55.rst``); a chip team that times
-the block flat with such a timer will see these ends.
+reads less slack inside the lanes (+11.2 ps against +35.0 ps at the
+slow corner, run r65). At release 1.0 that reading was -20.1 ps at 5 ends
+inside lane 0 (``runs/flat_timing_r55.rst``); a chip team that times the
+block flat with such a timer should expect a lower figure than sign-off's.
 
-The items below are estimates or were measured before the final layouts.
+The items below are estimates.
 
 * ``fakeram7_64x320`` is generated from the kit's 64 x 256 macro, so its
   footprint and timing, and the lane outline around it, are estimates.
 * Both SRAMs have a typical timing view only, which the constraints derate
   by 10% each way, and neither has a layout.
-* The lane's drop and power of section 4.2 come from run r45, on the
-  layout before the ring detector. The top's drop and the sign-off results
-  of the final layouts are given in the README.
 * The chip's package and the drop ahead of the bumps are not part of these
   notes.

@@ -74,3 +74,7 @@ r60s,2026-12-25,cpr_top,grt,-27.2,-836.2,7.4,,,70594,9581,51.3,18a476d
 r61s,2026-12-25,cpr_top,final,-2.9,-3.0,8.6,,0,72939,9749,52.1,18a476d-dirty
 r62s,2026-12-25,cpr_top,final,-2.9,-3.0,8.6,,0,72939,9749,52.1,c53279b
 r63l,2026-12-25,cpr_lane,signoff,32.9,0.0,11.1,0,0,56674,9198,67.2,3899432
+r63,2026-12-25,cpr_top,final,8.3,0.0,8.7,,0,72811,9784,52.0,3899432
+r64,2026-12-25,cpr_top,signoff,5.8,0.0,10.7,,0,42643,9547,50.9,5473991
+r65l,2026-12-25,cpr_lane,signoff,32.9,0.0,11.1,0,0,56674,9198,67.2,aad8171
+r65,2026-12-25,cpr_top,signoff,5.8,0.0,10.7,,0,42643,9547,50.9,aad8171
