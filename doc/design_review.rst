@@ -299,7 +299,7 @@ testbench's test plan. A run marked as planned does not exist yet.
        holds the read slot exactly 12 behind the write slot in every cycle
        after the stage reset.
      - Every bench run. With the read slot at -12, all 11 runs fail in the
-       project simulator, at the ports (the workload run with 2,152
+       simulator, at the ports (the workload run with 2,152
        errors, the first an output block that is none of the blocks sent)
        and by the assertion from the first cycle after the stage reset. In
        Verilator the assertion stops all 11.
@@ -335,7 +335,7 @@ testbench's test plan. A run marked as planned does not exist yet.
        the synchronized core reset. An assertion in ``cpr_out_stage`` holds
        it at 0 after the first edge at which the core reset is released.
      - The assertion, in every bench run. With ``drain_busy`` on the stage
-       reset it stops all 11 runs in the project simulator and in
+       reset it stops all 11 runs in the simulator and in
        Verilator. No run sees it at the ports, since none resets the core
        during a power-down sequence, and the bench of release 1.0 is
        locked.
