@@ -18,60 +18,59 @@ the top (`cpr_top`). Lanes 2 and 3 sit on the switched rail `VDD_SW` behind
 clamps in the always-on top. N is 10, so the design takes 40 symbols per
 cycle (47 GBd).
 
-![Routed top with its four lanes, run r55](runs/cpr_top_route.png)
+![Routed top with its four lanes, run r65](runs/cpr_top_route.png)
 
-The design is signed off at both levels: the lane's sign-off (run r55l)
-and the top's (run r55), both on the layouts of run r55, built from the
-inputs of commit 63c310e in a clean clone with an empty `build/`, gave
-SIGNOFF PASS, and again with the release bars on the same layouts rebuilt
-from commit c098d0c. The project's own checks of those layouts pass but
-for one listed miss: the lane's own core is 71.1% full after routing
-against about 63%, because the die's area goal was set before the ring
-detector added 8.5% to each lane. Three attempts to bring it into the band
-within that goal missed (`runs/lane_utilization_r55_r58.rst`), and it is
-listed in `signoff/pending`. Flat timing of the top with its four lanes
-passes in every mode and at both corners with each gate input timed alone,
-as sign-off times it (`runs/flat_timing_r55.rst`). The figures below come
-from those runs unless another run is named (`runs/runs.csv`,
-`runs/signoff.csv`, `runs/release_1_0.rst`, the run records in `runs/`).
+Release 1.1 is signed off at both levels. It brings the supply bumps back
+to the specified 50 um pitch, lays the die out at 63% of the routed cells
+and SRAMs of every level, and removes the two classes of paths across the
+die on which release 1.0 closed (`runs/release_1_1.rst`). A clean clone
+with an empty `build/` laid out both levels (run r65) and gave
+SIGNOFF PASS at `cpr_lane` (run r65l) and `cpr_top` (run r65) with `make
+signoff`, the project's own checks passing, and again with `signoff run
+--release` at both levels on the same layouts. Nothing is listed in
+`signoff/pending`. The figures below come from those runs unless another
+run is named (`runs/runs.csv`, `runs/signoff.csv`, the run records in
+`runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.851 ns | lane +25.6 ps, top +2.5 ps (sign-off) | r55 |
-| Hold, fast corner | met with 8 ps uncertainty | lane +8.9 ps, top +5.7 ps (sign-off) | r55 |
-| Port registers' clock spread | 42.6 ps | lane 16.5 ps, top 29.6 ps | r55 |
-| Flat timing, top with four lanes | met | met in 12 of 12 sessions: setup +2.7 ps, inside the lanes +25.6 ps, hold +5.7 ps; with the router's delay for inputs that switch together, -20.1 ps at 5 ends inside lane 0 (not judged) | r55, scripts of c098d0c |
-| Loop latency | 16 cycles | 15 cycles (bench `test=loop`) | r55 |
-| Throughput | 40 symbols per cycle (4N) | 40 (bench `test=workload`) | r55 |
+| Core clock, slow corner | 0.851 ns | lane +32.9 ps, top +5.8 ps (sign-off) | r65l, r65 |
+| Hold, fast corner | met with 8 ps uncertainty | lane +11.1 ps, top +10.7 ps (sign-off) | r65l, r65 |
+| Port registers' clock spread | 42.6 ps | top 14.4 ps | r65 |
+| Clock-pin slew, typical corner | 60 ps | top 54.9 ps | r65 |
+| Flat timing, top with four lanes | met | met in 12 of 12 sessions: setup +5.8 ps, inside the lanes +35.0 ps, hold +10.7 ps; with the router's delay for inputs that switch together, inside the lanes +11.2 ps (not judged) | r65 |
+| Worst setup ends of the top | no scan output or core reset synchronizer among the 100 worst | none; all 100 from `eq_data` into the west column's input registers | r65 |
+| Loop latency | 16 cycles | 15 cycles (bench `test=loop`) | r65 |
+| Throughput | 40 symbols per cycle (4N) | 40 (bench `test=workload`) | r65 |
 | Closed-loop lock at N = 10 | no slip, seeds 1 to 5, with and without 5% gaps | 0 slips, 5.22 to 5.42 degrees rms over 100,000 blocks | model record |
-| Die area | at most 95,300 um2 | 431.46 x 220.32 um = 95,059 um2 | r55 |
-| Outline | about 2:1 | 1.96:1 | r55 |
-| Utilization | about 63% | die 66.7% with routed cells; lane 71.1% (listed, three attempts), top 52.1% of their own cores | r55 to r58 |
-| SLVT share | at most 25% | lane 7.2%, top 8.4% | r55 |
-| Channels between lanes | at most 12 um | 4.32 um | r55 |
-| Static drop | top 2.0%, lane 0.4% | top 1.52% VDD, 1.58% VDD_SW, 1.81% VSS, lane 0.22% | r55 |
-| Power at the workload | | lane 35.8 mW, whole design 177.4 mW | r55 |
-| Whole-design cells | about 290,000 | 269,319 synthesized (4 x 56,674 + 42,623) | r55 |
-| Mutants | 85% of 30, 70% of 20 control | lane 27 and 15, top 26 of 30 and 20 of 20 | r55 |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 97.9% and 97.1% | r55 |
-| Equivalence | proved | both levels, synthesized and routed | r55 own checks |
-| Isolation | no path around a clamp | 770 lane outputs, each straight into its clamp | r55 own checks |
-| Power intent | UPF matches the netlist | 2 strategies, 770 clamps | r55 own checks |
-| Four-state runs | no always-on output unknown | isolation, control and rail-fault runs pass | r55 own checks |
-| Scan shift | every chain flushes | 8 lane chains, 41 top chains | r55 own checks |
+| Die area | at most 100,650 um2 | 454.788 x 220.32 um = 100,199 um2 | r65 |
+| Outline | about 2:1 | 2.06:1 | r65 |
+| Utilization | about 63% (58 to 68%) | die 63.5% with every level's routed cells; lane 67.2% of its own core; top 50.9% of its own | r65l, r65 |
+| Bump pitch | 50 um, interleaved per rail | 50 um; 13 `VDD`, 7 `VDD_SW`, 22 `VSS` sites with 16 um pads | r65 |
+| SLVT share | at most 25% | lane 7.4%, top 8.7% | r65l, r65 |
+| Channels between lanes | at most 12 um | 4.32 um | r65 |
+| Static drop | top 2.1%, lane 0.3% | top 1.31% `VDD`, 1.96% `VDD_SW`, 1.48% `VSS`; lane 0.22% | r65l, r65 |
+| Power at the workload | | lane 35.7 mW, whole design 177.1 mW | r65l, r65 |
+| Whole-design cells | about 290,000 | 269,339 synthesized (4 x 56,674 + 42,643) | r65 |
+| Mutants | 85% of 30, 70% of 20 control | lane 27 and 15, top 26 of 30 and 20 of 20 | r65l, r65 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 97.9% and 97.1% | r65l, r65 |
+| Equivalence | proved | both levels, synthesized and routed | r65 own checks |
+| Isolation | no path around a clamp | 770 lane outputs, each straight into its clamp | r65 own checks |
+| Power intent | UPF matches the netlist | 2 strategies, 770 clamps | r65 own checks |
+| Four-state runs | no always-on output unknown | isolation, control and rail-fault runs pass | r65 own checks |
+| Scan shift | every chain flushes | 8 lane chains, 41 top chains, each top chain within one region | r65 own checks |
 
 ## Static drop per rail
 
-Sign-off analyses each level's grid on its own. The table below adds the
-top's drop and the drop of a lane on the same rail, and scales the sum by
-1.25 for a workload 25% above the bench's, against the 3% that the supply
-leaves to the block.
+The drop of the levels adds, so each rail of the top is listed below with
+the drop inside the lane on that rail, their sum at the workload power and
+the sum at 1.25 times that power, which the specification holds to 3%.
 
 | Rail | Top | Lane on the rail | Sum | Sum at 1.25x | Limit | Run |
 |---|---|---|---|---|---|---|
-| `VDD` | 1.52% | 0.22% (lanes 0, 1) | 1.74% | 2.18% | 3% | r55 |
-| `VDD_SW` | 1.58% | 0.22% (lanes 2, 3) | 1.80% | 2.25% | 3% | r55 |
-| `VSS` | 1.81% | 0.22% | 2.03% | 2.53% | 3% | r55 |
+| `VDD` | 1.31% | 0.22% (lanes 0, 1) | 1.53% | 1.91% | 3% | r65, r65l |
+| `VDD_SW` | 1.96% | 0.22% (lanes 2, 3) | 2.18% | 2.72% | 3% | r65, r65l |
+| `VSS` | 1.48% | 0.22% | 1.70% | 2.12% | 3% | r65, r65l |
 
 ## What is closed and what is open
 
@@ -80,45 +79,42 @@ Closed:
   with the bit-exact reference model in `model/` and its closed-loop runs
   (`runs/model_closed_loop.rst`), which hold lock on every seed run at
   N = 10 with the ring detector.
-- RTL of every unit at N = 10. All eleven testbench runs match the model.
+- RTL of every unit at N = 10. All eleven runs of the testbench, locked at
+  release 1.0, pass on the RTL of release 1.1.
 - Both levels from RTL to routed databases with no router violation, the
   merged GDS, the lane's views and the hand-off views (`make handoff`).
-- Sign-off of both levels (SIGNOFF PASS) and the project's own checks:
-  equivalence of every netlist, isolation of lanes 2 and 3, the power
-  intent check, the four-state runs, scan shift through every chain, flat
-  timing of the top with its four lanes, and the floorplan check but for
-  the miss below. CI runs them from a clean clone.
-- The findings of the review at RTL freeze, R3-1 to R3-8 in
-  `doc/design_review.rst`, each with its fix and the test or run that
-  covers it.
+- Sign-off of both levels (SIGNOFF PASS, also with the release bars) and
+  the project's own checks: equivalence of every netlist, isolation of
+  lanes 2 and 3, the power intent check, the four-state runs, scan shift
+  through every chain, flat timing of the top with its four lanes, the
+  worst setup ends by region and the floorplan check, which holds the
+  bump pitch and each site's rail. CI runs them from a clean clone.
+- The findings R3-1 to R3-8 and R4-1 to R4-4 in `doc/design_review.rst`,
+  each with its fix and the test or run that covers it.
 
-Open (listed in `signoff/pending`):
-- The lane's own core is 71.1% full after routing, against the band of 58
-  to 68% of the floorplan check. Routing, timing and drop pass at that
-  density. Within the die's area goal each lane needs about 800 um2 more,
-  which the top's own core can't give: the west column is 71.8% full, the
-  channels hold the repeater rows and the rail gap, and the east strip is
-  as narrow as its wires allow. Spending the lane's slack for area (r56l)
-  reached 70.1%; narrower channels and east strip with longer lanes
-  (r57, r58) reached 67.3% in the lane, but the top's paths across the die
-  then missed setup by up to 127 ps. Both levels keep the layouts of r55
-  (`runs/lane_utilization_r55_r58.rst`).
+Open: nothing is listed in `signoff/pending`.
 
 Known weaknesses, not in `signoff/pending` since the checks pass:
+- The top's setup margin at sign-off is +5.8 ps, on the `eq_data`
+  inputs into the west column's registers, against a port budget.
 - The router's timer can give inputs of a gate that switch together a
   delay of their own, which sign-off's static timing does not. With it,
-  flat timing reads -20.1 ps at the slow corner at 5 ends inside lane 0's
-  phase unit in func and 3 in half, where the same timer reads the lane
-  alone at +37.2 ps on the worst path; why it finds the inputs switching
-  together only in the flat run was not traced (`runs/flat_timing_r55.rst`).
-  Flat timing judges with each input alone and tables the joint reading.
+  flat timing reads +11.2 ps inside the lanes where each input alone
+  reads +35.0 ps. At release 1.0 that reading was -20.1 ps; why the
+  timer finds inputs switching together in the flat run and not in the
+  lane alone was not traced (`runs/flat_timing_r55.rst`).
+- Nothing at the ports of the locked testbench shows `drain_busy` released
+  a cycle late (R4-4), since no run resets the core during a power-down
+  sequence. An assertion in the RTL covers it.
 - The generated delay-line SRAM and the history SRAM have typical views
   only, and the delay-line SRAM's footprint rests on the kit's bit pitch,
   so figures that touch them are estimates (`doc/macros.rst`, section 5).
 - The layout tool reads some cell delays a few ps slower and heavily
   loaded slews lower than sign-off. The repair on the routed database aims
   5 ps over the setup bar and 25% under the slew limit for that reason
-  (`runs/closure_r40_r54.rst`).
+  (`runs/closure_r40_r54.rst`), and the flow's extraction read 67 ps of
+  clock slew at the slow corner where sign-off read 83 ps on two leaves
+  (run r64).
 - Five of the lane's 20 control mutants survive, two of them proved
   equivalent, and three of the top's 30 (`tb/README.rst`, section 5).
 - The ring detector's output is noisier than the full detector's at zero
@@ -127,36 +123,31 @@ Known weaknesses, not in `signoff/pending` since the checks pass:
 
 ## RTL freeze
 
-RTL freeze was declared at commit 719427c. Two RTL changes followed, each
-for a review finding named in its commit (doc/design_review.rst, R3-1 and
-R3-5): the lane's ring detector with limited phase innovations, and the
-acceptance of a block by the settings of its own port cycle. Coverage stays
-above 90% of lines and branches at both levels.
+RTL freeze was declared at commit 719427c. Three RTL changes followed, each
+for a review finding named in its commit (doc/design_review.rst): the
+lane's ring detector with limited phase innovations (R3-1), the acceptance
+of a block by the settings of its own port cycle (R3-5), and, in release
+1.1, the output stage's own reset register in the east strip with the
+delay line's read slot starting one step further on (R4-2, R4-4, runs r55
+and r58). Coverage stays above 90% of lines and branches at both levels.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 63c310e with the layouts of run r55. Its
-sign-off ran in a clean clone of that commit with an empty `build/`:
-`make gds abstract`, then `signoff run signoff/cpr_lane.toml --record` and
-`signoff run signoff/cpr_top.toml --record`, which both gave SIGNOFF PASS,
-and the project's own checks of `make signoff`. `make handoff` wrote the
-hand-off views from the same layouts. `runs/release_1_0.rst` records the
-verdicts, the figures and the earlier release attempts.
-
-Commit c098d0c changed the flow's settings files (a router hook) and the
-flat-timing scripts, not the design. In a clean clone of it, `make gds
-abstract THREADS=8` rebuilt both levels with the same DEF, netlists and
-lane views as run r55, and GDS whose shapes equal r55's (only the dates in
-the GDS and SPEF headers differ). On those layouts `signoff run
-signoff/cpr_lane.toml --release` and `signoff run signoff/cpr_top.toml
---release`, lane first, gave SIGNOFF PASS with the release bars (lane 27
-checks, top 29, the record check among them, which found every figure
-equal to `runs/signoff.csv`). The project's own checks of `make signoff`
-then passed on the same layouts (isolation, power intent, four-state,
-scan shift, flat timing in 12 of 12 sessions, equivalence of both levels'
-synthesized and routed netlists, and the floorplan check but for the
-listed lane utilization). The later commits change documents and run
+Release 1.1 is commit f88379d with the layouts of run r65. In a clean
+clone of commit aad8171 with an empty `build/`, `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` laid out both levels, gave SIGNOFF PASS at
+`cpr_lane` and `cpr_top` with the project's own checks passing, and wrote
+the figures of both levels to `runs/signoff.csv`. Commit f88379d adds that
+file alone. `signoff run --release` then gave SIGNOFF PASS at both levels
+on the same layouts, with the record check finding every figure equal to
+the file. `runs/release_1_1.rst` records the verdicts and sets every
+figure against release 1.0. The later commits change documents and run
 records only.
+
+Release 1.0 is commit 63c310e with the layouts of run r55, recorded in
+`runs/release_1_0.rst`. Its bumps stood at 30 um, its lane at 71.1% of
+its own core, and its top closed at +2.5 ps on paths from the core reset
+synchronizer across the die.
 
 ## Building and testing
 
@@ -176,11 +167,13 @@ Other targets:
 |---|---|
 | `make place` | both levels synthesized, floorplanned and placed |
 | `make final gds abstract` | routed databases, GDS and the lane's views |
-| `make signoff` | every level rebuilt, signed off lane first, and the project's own checks |
+| `make signoff` | every level rebuilt, signed off lane first, and the project's own checks (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`) |
 | `make handoff` | the hand-off views with their manifest in `build/handoff` (doc/integration.rst) |
 | `make integration-tables` | the outline, pin and bump tables of the integration notes |
 | `make upf-check` | the power intent read on the routed top and compared with the netlist |
 | `make equivalence` | each level's synthesized and routed netlist proved equal to the RTL |
+| `make path-regions` | the top's 100 worst setup ends by start and end region |
+| `make exception-table` | the exceptions' endpoints from the top's last sign-off run |
 | `make flat-timing` | the routed top with its four lanes, each mode and corner |
 | `make four-state` | four-state isolation, control and rail-fault runs |
 | `make scan-shift` | every scan chain of both routed netlists shifted |
