@@ -516,17 +516,32 @@ Covariance entries are 48-bit unsigned integers with eight bits below the
 state LSB squared. Adds saturate at 2^48 - 1 and subtractions stop at 0.
 A product is (a x b) >> s, saturated at 2^48 - 1. A quotient
 div(a, b, s, w) is floor(a 2^s / b) when that is below 2^w and 2^w - 1
-otherwise, so a zero divisor saturates. The settings scale as follows.
+otherwise, so a zero divisor saturates. The settings scale and reset as
+follows.
 
-=========== ========================= ======================================
-Setting     Added each step           Meaning of one LSB
-=========== ========================= ======================================
-q_phase     q_phase x 2^18            2^10 phase units^2 per block
-q_drift     q_drift                   2^-8 (phase units per block)^2
-q_gain      q_gain x 2^4              2^-4 (Q8.8 gain)^2 per block
-r_floor     floor of s2               noise variance in Q12.4 (LSB^2)
-p_init      see the reset table       initial covariance
-=========== ========================= ======================================
+=========== ========================= ====================================== =======
+Setting     Added each step           Meaning of one LSB                     Reset
+=========== ========================= ====================================== =======
+q_phase     q_phase x 2^18            2^10 phase units^2 per block           14544
+q_drift     q_drift                   2^-8 (phase units per block)^2         1
+q_gain      q_gain x 2^4              2^-4 (Q8.8 gain)^2 per block           4
+r_floor     floor of s2               noise variance in Q12.4 (LSB^2)        16
+p_init      see the reset table       initial covariance                     8192
+=========== ========================= ====================================== =======
+
+For a linewidth dv, q_phase is the phase variance that the laser adds over
+one block, 2 pi dv T rad^2 with T the 0.851 ns cycle, taken in units of
+2^10 phase units^2 and rounded. A block spans one cycle at either rate, so
+the value depends on neither N nor the rate.
+
+The reset values are the settings of the closed-loop runs at 100 kHz
+linewidth (section 3.8), and hold from release 1.2. Releases 1.0 and 1.1
+reset the five settings to 64, 1, 16, 256 and 4096 in the order of the
+table. Release 1.2 is built by an ECO on the routed top of release 1.1,
+whose frozen RTL still holds the old constants, and the ECO's RTL patch
+(``eco/noise_defaults/rtl.patch``) holds the new ones. The ring registers
+and their reset values in hexadecimal are given in the Embrasure-CPR
+Interface, section 6.2.
 
 Because P starts diagonal and neither F nor Q couples the gain to the
 phase, P02 and P12 stay zero. S = H P H^T + R is then diagonal, and two
@@ -595,7 +610,8 @@ after its own update, and ``dm_noise_var`` of the block takes it from
 
 The bit-exact model of this section was run in closed loop on a random
 16QAM stream from reset, at N = 10, with p_init = 8192, q_drift = 1,
-q_gain = 4, r_floor = 16 and q_phase matched to the linewidth. A cycle slip
+q_gain = 4, r_floor = 16 and q_phase set for the linewidth as in section
+3.6.1 (7272 at 50 kHz, 14544 at 100 kHz and 21816 at 150 kHz). A cycle slip
 is a change of the quarter turn on which the broadcast phase error sits,
 judged on a 256-block mean and counted from the acquisition to the end of
 the run. The rms error is measured from block 10,000 to block 100,000 and
@@ -895,6 +911,21 @@ settings transfers leave the core rate alone, which keeps the full rate
 after a ring reset alone until software runs a sequence. The synchronized
 settings-loaded flag resets to 1 in the ring, so a ring reset alone never
 starts a reload.
+
+The core copies of the five noise settings reset with the core to the
+same constants as their ring registers, but the reset value of a copy is
+never used. The copies feed only the gain unit. It takes q_phase, q_drift,
+q_gain and r_floor in cycle 0 of a gain interval, whose counter runs only
+while ``accept_enable`` is 1. Its covariance follows p_init while
+``accept_enable`` is 0 and is loaded once more in the first accepting
+cycle, from the p_init loaded at the edge that raised ``accept_enable``
+(section 3.6). That is the edge at which the settings transfer loads
+every copy, so the unit only uses loaded values. Ring reads of the
+settings return the ring registers. No simulation, gate-level run or
+mutant can therefore see the reset value of a copy, and equivalence of
+the netlist with the RTL alone covers those bits. The copies keep the
+ring registers' constants so that each setting has one reset constant
+(design review R5-4).
 
 5.4 Datapath controls
 ---------------------
