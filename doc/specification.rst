@@ -536,12 +536,12 @@ the value depends on neither N nor the rate.
 
 The reset values are the settings of the closed-loop runs at 100 kHz
 linewidth (section 3.8), and hold from release 1.2. Releases 1.0 and 1.1
-reset the five settings to 64, 1, 16, 256 and 4096 in the order of the
-table. Release 1.2 is built by an ECO on the routed top of release 1.1,
-whose frozen RTL still holds the old constants, and the ECO's RTL patch
-(``eco/noise_defaults/rtl.patch``) holds the new ones. The ring registers
-and their reset values in hexadecimal are given in the Embrasure-CPR
-Interface, section 6.2.
+reset q_phase, q_gain, r_floor and p_init to other values, listed in the
+Embrasure-CPR Integration Notes, section 7. Release 1.2 is built by an ECO
+on the routed top of release 1.1, whose frozen RTL still holds the old
+constants, and the ECO's RTL patch (``eco/noise_defaults/rtl.patch``)
+holds the new ones. The ring registers and their reset values in
+hexadecimal are given in the Embrasure-CPR Interface, section 6.2.
 
 Because P starts diagonal and neither F nor Q couples the gain to the
 phase, P02 and P12 stay zero. S = H P H^T + R is then diagonal, and two
