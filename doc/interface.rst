@@ -262,7 +262,7 @@ as 0 and ignore writes.
 ============ ======= ================ ====== ========= =====================================================
 Register     Bits    Field            Access Reset     Function
 ============ ======= ================ ====== ========= =====================================================
-ID           15:0    id               RO     0xC9E8    0xC9E0 plus N
+ID           15:0    id               RO     0xC9EA    0xC9E0 plus N
 CONTROL      0       rate_half        RW     1         1 selects half rate, a write starts the sequencer
 CONTROL      1       log_freeze       RW     0         1 stops history logging
 POWER        0       iso              RO     1         state of ``pwr_sw_iso``
@@ -273,11 +273,11 @@ POWER        4       released         RO     0         resets of lanes 2 and 3 r
 POWER        5       busy             RO     0         a power sequence is running or pending
 POWER        6       fault            RO     0         lanes 2 and 3 held off after a rail fault
 POWER        7       core_half        RO     1         rate sent to the core by the sequencer
-Q_PHASE      15:0    q_phase          RW     0x0040    phase process noise
+Q_PHASE      15:0    q_phase          RW     0x38D0    phase process noise
 Q_DRIFT      15:0    q_drift          RW     0x0001    drift process noise
-Q_GAIN       15:0    q_gain           RW     0x0010    gain process noise
-R_FLOOR      15:0    r_floor          RW     0x0100    floor of the measurement noise
-P_INIT       15:0    p_init           RW     0x1000    initial diagonal of the covariance
+Q_GAIN       15:0    q_gain           RW     0x0004    gain process noise
+R_FLOOR      15:0    r_floor          RW     0x0010    floor of the measurement noise
+P_INIT       15:0    p_init           RW     0x2000    initial diagonal of the covariance
 DRIFT_INIT   15:0    drift_init       RW     0         signed drift preset, 16 phase units per block per LSB
 STATUS       0       drop             W1C    0         a block was dropped
 STATUS       1       rail_fault       W1C    0         ``pwr_sw_good`` fell with the clamps open
@@ -296,11 +296,14 @@ TRACE_DATA   15:0    data             RO     0         word at TRACE_ADDR
 A new DRIFT_INIT value replaces the drift of the tracker when its transfer
 loads, and the reload after a core reset loads it again, so software
 writes the equalizer's frequency estimate there before traffic starts
-(Specification, section 3.3.3). The reset values of the five noise
-settings are provisional until the
-Embrasure-CPR Specification, section 3, fixes their scaling. The POWER
-reset values are those of the ring reset. DROPS, LOG_ADDR and the sticky
-bits of STATUS are reset by the core reset, and the ring reset leaves them.
+(Specification, section 3.3.3). The five noise settings reset to the
+settings of the closed-loop runs at 100 kHz linewidth, scaled as in the
+Embrasure-CPR Specification, section 3.6.1. These reset values hold from
+release 1.2. Releases 1.0 and 1.1 reset Q_PHASE, Q_GAIN, R_FLOOR and
+P_INIT to other values, listed in the Embrasure-CPR Integration Notes,
+section 7. The POWER reset values are those of the ring reset. DROPS,
+LOG_ADDR and the sticky bits of STATUS are reset by the core reset, and
+the ring reset leaves them.
 STATUS bits marked ``core`` follow the core state.
 Writing 1 to STATUS.drop also clears DROPS. STATUS is read from
 synchronized copies of the core bits, so a read is answered in the next
