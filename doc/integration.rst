@@ -284,6 +284,29 @@ lanes 2 and 3, stops their clocks, holds them in reset, raises
 rate. What each reset alone does at the ports is given in the
 Embrasure-CPR Interface, section 3.1.
 
+The ring reset returns every ring register to its reset value, and the
+core reset alone leaves the ring registers as they are. Release 1.2
+resets the five noise settings to the settings of the closed-loop runs at
+100 kHz linewidth (Embrasure-CPR Specification, section 3.8), so software
+that writes every setting before traffic sees no change. The table below
+gives what software reads in each release after power-up or a ring reset,
+before it writes the registers.
+
+============ ============ ============ ============
+Register     Release 1.0  Release 1.1  Release 1.2
+============ ============ ============ ============
+ID           0xC9EA       0xC9EA       0xC9EA
+Q_PHASE      0x0040       0x0040       0x38D0
+Q_DRIFT      0x0001       0x0001       0x0001
+Q_GAIN       0x0010       0x0010       0x0004
+R_FLOOR      0x0100       0x0100       0x0010
+P_INIT       0x1000       0x1000       0x2000
+DRIFT_INIT   0x0000       0x0000       0x0000
+============ ============ ============ ============
+
+The ID has read 0xC9EA (N = 10) in every release, although the interface
+of releases 1.0 and 1.1 gave 0xC9E8.
+
 8 Half Rate and the Switched Rail
 =================================
 
