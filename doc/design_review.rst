@@ -21,7 +21,13 @@ found by reading the design at RTL freeze, with its layouts and sign-off
 reports, and each of its fixes names the finding in its commit. A fourth
 set (R4) was found by reading the layouts and hand-off of release 1.0
 against the specification. Its fixes belong to release 1.1, come after the
-freeze, and are entered in the same way.
+freeze, and are entered in the same way. A fifth set (R5) was found by
+reading the ECO of release 1.2, which changes the reset values of the five
+noise settings on the routed top of release 1.1, with the testbench of
+release 1.1 and the rebuild of its base. The base RTL stays frozen, so
+some fixes wait for a later base. The result of each planned test will be
+entered in the ECO's run record eco_noise_defaults and in the record of
+release 1.2, release_1_2, when they are written.
 
 2 Findings
 ==========
@@ -339,3 +345,103 @@ testbench's test plan. A run marked as planned does not exist yet.
        Verilator. No run sees it at the ports, since none resets the core
        during a power-down sequence, and the bench of release 1.0 is
        locked.
+   * - R5-1
+     - No testbench run can see the new reset values. The testbench of
+       release 1.1 writes all five settings from the case record before
+       every segment. Its one segment on reset settings (a ring reset,
+       then 8 + 200 + 48 = 256 cycles) ends before the first coefficients
+       load at the end of cycle 255, and only Q_PHASE and P_INIT are read
+       back. An RTL patch that typed r_floor as 16'h0016 would pass that
+       testbench, and equivalence would prove the netlist equal to it.
+     - serious
+     - The ECO's patched testbench reads all five settings and the ID
+       after power-up and after each ring reset, against literals typed
+       in the testbench. The reset run gains a segment that skips the
+       writes and runs past the second gain interval. Its vectors come
+       from values typed in the case generator rather than from the
+       model's defaults, which held q_phase 14545.
+     - Planned: both checks must fail on the RTL of release 1.1 and pass
+       on the ECO's RTL and netlist.
+   * - R5-2
+     - The rebuilt base has no recorded hashes to be checked against.
+       Release 1.1 recorded figures only and committed no database. The
+       GDS merge and the SPEF writer put dates in their files, so a
+       rebuild never repeats them byte for byte, and a scratch rebuild of
+       release 1.1 failed the levels check on that. Dropping the dates
+       from the base's merge script would change a frozen script and run
+       the base merge again. Identical rebuilds were shown at eight
+       threads only, while make defaults to four.
+     - serious
+     - A clean clone of f88379d is built at eight threads and compared
+       with the base built in the tree: the synthesized and final
+       netlists and the DEF byte for byte, the GDS by its shapes, and the
+       figures of run r65. The hashes are recorded in the record of
+       release 1.2 and in a committed manifest. The base's scripts are
+       kept, the ECO's merge writes no date, and the SPEF is hashed
+       without its date line.
+     - Planned: the ECO's make target stops when its start differs from
+       the recorded hashes.
+   * - R5-3
+     - Fillers take every site, so the ECO's placement fails its frozen
+       table. Decaps and fillers fill every gap before routing, so each
+       new gate takes the place of cells of the start layout, and the
+       frozen placement check counts every start cell removed. Incremental
+       routing also moves neighbouring wires, so a bound on rerouted nets
+       set from the edited nets alone fails.
+     - moderate
+     - Each removed filler and decap is named among the exceptions of the
+       frozen table with its reason, and only those gaps are refilled.
+       The bounds on added and removed cells and on rerouted nets are set
+       from a trial run. The new cells are timed and repaired after
+       routing.
+     - Planned: the ECO's sign-off, with its frozen check and its goals.
+   * - R5-4
+     - The core copies of the settings reset to the same constants as the
+       ring registers, but that value is never used. The copies feed only
+       the gain unit, which takes q_phase, q_drift, q_gain and r_floor at
+       its snapshot while ``accept_enable`` is 1, and p_init at the edge
+       that raises ``accept_enable``, where the transfer loads every copy.
+       Ring reads return the ring registers. No simulation, gate-level run
+       or mutant can see the eleven bits that change in the copies.
+     - minor
+     - All 22 bits change, eleven in the ring registers and eleven in the
+       core copies, all in the always-on top, so that each setting has one
+       reset constant. The specification states that the copy's reset
+       value is never used and that equivalence alone covers it (section
+       5.3).
+     - Planned: equivalence of the ECO's netlist with the patched RTL.
+   * - R5-5
+     - The basis of the q_phase reset was misstated. It was given as
+       14544, the setting of every closed-loop run, matched to 100 kHz at
+       N = 10, while the 50 kHz and 150 kHz runs used 7272 and 21816 and
+       the closed-loop script does not use N.
+     - minor
+     - The reset value is the setting of the 100 kHz runs (specification,
+       sections 3.6.1 and 3.8).
+     - None beyond the documents.
+   * - R5-6
+     - The interface gave the ID's reset as 0xC9E8, which is N = 8, while
+       the RTL resets it to 0xC9EA (N = 10). The testbench took
+       ``ID_VALUE`` from the RTL package, so no run could see a wrong
+       value.
+     - minor
+     - The interface gives 0xC9EA (section 6.2), and the patched
+       testbench types it.
+     - Planned: the patched testbench's register reads after power-up and
+       after each ring reset.
+   * - R5-7
+     - A kit cell stands in a functional module. ``cpr_out_stage``
+       instantiates the ``AO22`` select of its reset bypass directly,
+       while every other kit cell (clock gate, clamp, synchronizer) stands
+       behind a wrapper, so a change of kit must edit a functional module.
+     - minor
+     - None in release 1.2, whose base RTL is frozen. The select moves
+       behind a wrapper at the next change of the base RTL.
+     - None until then.
+   * - R5-8
+     - The layout has no spare cells. No spare gates or flip-flops are
+       placed, so every late change, this one included, needs new
+       placement and routing on all layers.
+     - minor
+     - None in release 1.2. Spare cells are left to a later base.
+     - None until then.
