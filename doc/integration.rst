@@ -25,7 +25,7 @@ including every port of ``cpr_top``, runs on ``VDD``. The chip sees one
 block with always-on ports, its bumps on three rails and two board signals
 (``pwr_sw_iso`` and ``pwr_sw_good``) for the regulator of ``VDD_SW``.
 
-The figures of these notes are those of the layouts of run r64 (release
+The figures of these notes are those of the layouts of run r65 (release
 1.1) unless another run is named. The
 outline, pin, bump and port slack tables are included from
 ``doc/integration_tables.rst``, which ``make integration-tables`` writes
