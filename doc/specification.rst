@@ -529,7 +529,7 @@ r_floor     floor of s2               noise variance in Q12.4 (LSB^2)        16
 p_init      see the reset table       initial covariance                     8192
 =========== ========================= ====================================== =======
 
-For a linewidth dv, q_phase is the phase variance that the laser adds over
+For a linewidth dv, q_phase is the variance of the Wiener phase noise over
 one block, 2 pi dv T rad^2 with T the 0.851 ns cycle, taken in units of
 2^10 phase units^2 and rounded. A block spans one cycle at either rate, so
 the value depends on neither N nor the rate.
