@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 SCAN_SHIFT_DIR     := build/scan_shift
+SCAN_SHIFT_BUILD   := build
 SCAN_SHIFT_LEVELS  := cpr_lane cpr_top
 SCAN_SHIFT_TOP     := scan_shift_tb
 SCAN_SHIFT_TB      := tb/scan_shift_tb.sv
@@ -59,9 +60,9 @@ $(SCAN_SHIFT_LEVELS:%=scan-shift-trace-%): scan-shift-trace-%: scan-shift-models
 	@echo "scan-shift trace $*"
 	@mkdir -p $(SCAN_SHIFT_DIR)/$*
 	@rm -f $(SCAN_SHIFT_DIR)/$*/chains.json
-	@test -f build/$*/final.v || { echo "scan-shift: build/$*/final.v is missing"; exit 1; }
-	@test -f build/$*/final.def || { echo "scan-shift: build/$*/final.def is missing"; exit 1; }
-	@cp build/$*/final.v build/$*/final.def $(SCAN_SHIFT_DIR)/$*/
+	@test -f $(SCAN_SHIFT_BUILD)/$*/final.v || { echo "scan-shift: $(SCAN_SHIFT_BUILD)/$*/final.v is missing"; exit 1; }
+	@test -f $(SCAN_SHIFT_BUILD)/$*/final.def || { echo "scan-shift: $(SCAN_SHIFT_BUILD)/$*/final.def is missing"; exit 1; }
+	@cp $(SCAN_SHIFT_BUILD)/$*/final.v $(SCAN_SHIFT_BUILD)/$*/final.def $(SCAN_SHIFT_DIR)/$*/
 	@$(SCAN_SHIFT_SCRIPT) trace --netlist $(SCAN_SHIFT_DIR)/$*/final.v --top $* \
 	  --sdc $(call mode_sdc,$*,shift) --lib $(SLOW_LIB_FILES) \
 	  --def $(SCAN_SHIFT_DIR)/$*/final.def --lef $($*_BLOCK_LEFS) \
