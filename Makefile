@@ -357,22 +357,32 @@ abstract:  build/cpr_lane/abstract.done
 
 SIGNOFF_DIR ?= build/signoff
 
-# Every level is rebuilt from the committed files, signed off lane first,
-# since the top's check of its levels reads the lane's run, and the
-# project's own checks follow. Every step runs, and any failure fails the
-# target at the end.
-# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv
+# Every level of the frozen release is rebuilt from the committed files at
+# the thread count of its recorded hashes, and the ECO is applied to its
+# routed top. The lane is signed off first, since the check of levels at
+# the top reads the lane's run. The frozen top and the edited top are then
+# signed off side by side, and the project's own checks follow on the
+# edited top. Every step runs, and any failure fails the target at the end.
+# SIGNOFF_FLAGS=--record writes each configuration's figures to
+# runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_FLAGS ?=
+BASE_THREADS  := 8
+PAIR_JOBS     ?= 7
+SIGNOFF_TOPS   = cpr_top $(ECO_CONFIG)
 
-signoff: gds abstract
-	@failed=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_DIR)/$$level $(SIGNOFF_FLAGS) || failed=1; \
+signoff:
+	$(MAKE) --no-print-directory THREADS=$(BASE_THREADS) gds abstract
+	$(MAKE) --no-print-directory THREADS=$(BASE_THREADS) eco-layout
+	@failed=0; pids=""; \
+	signoff run signoff/cpr_lane.toml -j $(THREADS) --out $(SIGNOFF_DIR)/cpr_lane $(SIGNOFF_FLAGS) || failed=1; \
+	mkdir -p $(SIGNOFF_DIR)/logs; \
+	for config in $(SIGNOFF_TOPS); do \
+	  signoff run signoff/$$config.toml -j $(PAIR_JOBS) --out $(SIGNOFF_DIR)/$$config $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_DIR)/logs/$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	for step in ci-isolation upf-check four-state scan-shift flat-timing equivalence path-regions \
-	            $(foreach level,$(LEVELS),ci-floorplan-$(level)); do \
-	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; failed=1; }; \
-	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for config in $(SIGNOFF_TOPS); do cat $(SIGNOFF_DIR)/logs/$$config.log; done; \
+	$(MAKE) --no-print-directory eco-checks || failed=1; \
 	test $$failed -eq 0
 
 HANDOFF_DIR     ?= build/handoff

@@ -8,6 +8,7 @@ ECO_DIR     := eco/$(ECO_NAME)
 ECO_ROOT    := build/eco/$(ECO_NAME)
 ECO_SRC     := $(ECO_ROOT)/src
 ECO_TOP     := $(ECO_ROOT)/cpr_top
+ECO_CONFIG  := cpr_top_$(ECO_NAME)
 
 .PHONY: eco-src eco-sim
 
