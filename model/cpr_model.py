@@ -304,7 +304,7 @@ class CprModel:
     """
 
     def __init__(self, settings=None):
-        self.settings = {"q_phase": 14545, "q_drift": 1, "q_gain": 4,
+        self.settings = {"q_phase": 14544, "q_drift": 1, "q_gain": 4,
                          "r_floor": 16, "p_init": 8192, "drift_init": 0, "rate_half": 0}
         if settings:
             self.settings.update(settings)
