@@ -14,7 +14,8 @@ import sys
 # Start files
 # ===========================================================================
 
-# Path under the build folder and the way it is hashed
+# Path under the build folder and the way it is hashed. The ECO opens the
+# routed top's database, so it is held to the base as well.
 START_FILES = [
     ("cpr_lane/synth.v", "bytes"),
     ("cpr_lane/final.v", "bytes"),
@@ -30,6 +31,7 @@ START_FILES = [
     ("cpr_top/final.def", "bytes"),
     ("cpr_top/final.gds", "shapes"),
     ("cpr_top/final.spef", "spef"),
+    ("cpr_top/final.odb", "bytes"),
 ]
 
 BLOCK = 1 << 20
