@@ -14,7 +14,9 @@ CI_DONE_final     := final_reports.done
 CI_DONE_place     := reports.done
 
 CI_STEPS := $(foreach level,$(CI_LEVELS),ci-sources-$(level)) \
+            ci-sources-eco \
             ci-flow \
+            ci-eco-layout \
             $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-slack-$(level)) \
             ci-isolation \
             upf-check \
@@ -28,9 +30,10 @@ CI_STEPS := $(foreach level,$(CI_LEVELS),ci-sources-$(level)) \
             equivalence-check-bad \
             scan-shift-check-bad \
             upf-check-bad \
-            handoff-sdc-check-bad
+            handoff-sdc-check-bad \
+            eco-start-check-bad
 
-.PHONY: ci ci-flow ci-isolation ci-equivalence floorplan-check-bad scan-regions-check-bad bump-check-bad \
+.PHONY: ci ci-flow ci-sources-eco ci-eco-layout ci-isolation ci-equivalence floorplan-check-bad scan-regions-check-bad bump-check-bad \
         isolation-check-bad equivalence-check-bad
 
 # Every step runs, and the summary line counts them.
@@ -68,12 +71,24 @@ ci-sources-%:
 	  echo "$* bench does not pass, so mutants are not drawn"; \
 	fi
 
+# The ECO's patched RTL and testbench, from their copy under build/
+ci-sources-eco: build/cpr_top/pdn.odb
+	$(MAKE) --no-print-directory eco-src
+	$(SIGNOFF) run signoff/$(ECO_CONFIG).toml --only design,bench,coverage --out $(CI_DIR)/sources/$(ECO_CONFIG)
+
 # ===========================================================================
 # Flow at full size
 # ===========================================================================
 
 ci-flow:
 	$(MAKE) --no-print-directory $(foreach level,$(CI_LEVELS),build/$(level)/$(CI_DONE_$(CI_STAGE_$(level))))
+
+# The ECO starts from the frozen release rebuilt at eight threads, which
+# must equal its recorded hashes, and its edit is held to its frozen table
+# and goals.
+ci-eco-layout:
+	$(MAKE) --no-print-directory eco-layout
+	$(SIGNOFF) run signoff/$(ECO_CONFIG).toml --only frozen,bench,goals --out $(CI_DIR)/eco_layout
 
 ci-early-%:
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/place.def --out $(CI_DIR)/early/$*

@@ -12,6 +12,8 @@ ECO_CONFIG  := cpr_top_$(ECO_NAME)
 
 .PHONY: eco-src eco-sim
 
+include eco/base.mk
+
 # ===========================================================================
 # Patched sources
 # ===========================================================================
@@ -60,9 +62,10 @@ endef
 eco_env = $(level_env) RESULTS_DIR=$(ECO_ROOT)/$* REPORTS_DIR=$(ECO_ROOT)/$*/reports \
 	ECO_START_DB=$(ECO_START) ECO_SETTINGS=$(ECO_DIR)/settings.cfg
 
-$(ECO_TOP)/eco.stamp: $(ECO_ROOT)/%/eco.stamp: FORCE
-	$(call update_stamp,$(wildcard $(ECO_DIR)/base.manifest) $(ECO_DIR)/eco.tcl $(ECO_DIR)/settings.cfg \
-	  $(FLOW_COMMON),$(ECO_START))
+# The start check passes before the edit, or the ECO stops there
+$(ECO_TOP)/eco.stamp: $(ECO_ROOT)/%/eco.stamp: $(ECO_ROOT)/base_check.txt FORCE
+	$(call update_stamp,$(ECO_ROOT)/base_check.txt $(ECO_DIR)/base.manifest $(ECO_DIR)/eco.tcl \
+	  $(ECO_DIR)/settings.cfg $(FLOW_COMMON),$(ECO_START))
 
 $(ECO_TOP)/eco.odb: $(ECO_ROOT)/%/eco.odb: $(ECO_ROOT)/%/eco.stamp
 	$(call eco_logged,eco,$(eco_env) $(PNR_RUN) $(ECO_DIR)/eco.tcl)
@@ -83,7 +86,7 @@ $(ECO_TOP)/final_reports.done: $(ECO_ROOT)/%/final_reports.done: $(ECO_ROOT)/%/f
 
 # Merged with the lane of the frozen release, and written without dates so
 # that a rebuild of the ECO repeats its GDS byte for byte
-$(ECO_TOP)/final.gds: $(ECO_ROOT)/%/final.gds: $(ECO_ROOT)/%/final.odb flow/gds.py scripts/gds_dateless.py $($*_BLOCK_GDS)
+$(ECO_TOP)/final.gds: $(ECO_ROOT)/%/final.gds: $(ECO_ROOT)/%/final.odb flow/gds.py scripts/gds_dateless.py $$($$*_BLOCK_GDS)
 	$(call eco_logged,gds,$(GDS_RUN) -rd design=$* -rd def_file=$(ECO_ROOT)/$*/final.def -rd tech_file=$(TECH_LYT) \
 	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(call macro_lefs,$*)" -rd gds_files="$(SC_GDS) $($*_BLOCK_GDS)" \
 	  -rd black_boxes="$($*_BLACK_BOXES) $(filter-out $(GENERATED_MACROS),$($*_MACROS))" -rd out_file=$@.dated \
@@ -164,3 +167,25 @@ eco-floorplan: eco-layout
 	python3 scripts/check_floorplan.py --level cpr_top --def $(ECO_TOP)/final.def \
 	  --lef $(call floorplan_lefs,cpr_top) --settings flow/cpr_top.cfg --netlist $(ECO_TOP)/synth.v \
 	  --lane-def build/cpr_lane/final.def --bumps build/cpr_top/feeds.tsv
+
+# ===========================================================================
+# Hand-off
+# ===========================================================================
+
+# The views of release 1.2: the edited top with the lane of release 1.1,
+# listed with their level, mode, corner and run in manifest.csv. The bump
+# sites are the frozen grid's.
+$(ECO_TOP)/feeds.tsv: build/cpr_top/feeds.tsv
+	cp $< $@
+
+$(ECO_TOP)/handoff/spef.done: $(ECO_ROOT)/%/handoff/spef.done: $(ECO_ROOT)/%/final.odb
+	$(call handoff_spef,$(ECO_ROOT))
+
+$(ECO_TOP)/handoff/sdc.done: $(ECO_ROOT)/%/handoff/sdc.done: $(ECO_ROOT)/%/final.odb flow/handoff_sdc.tcl \
+                             scripts/compare_port_slack.py $$(call handoff_sdc_inputs,$$*)
+	$(call handoff_sdc,$(ECO_ROOT),eco_env)
+
+handoff: eco-layout eco-upf-check $(ECO_TOP)/feeds.tsv build/cpr_lane/handoff/spef.done build/cpr_lane/handoff/sdc.done \
+         $(ECO_TOP)/handoff/spef.done $(ECO_TOP)/handoff/sdc.done
+	python3 scripts/handoff.py --build $(ECO_ROOT) --out $(HANDOFF_DIR) --run $(HANDOFF_RUN) \
+	  --block-modes $(cpr_lane_MODES) --top-modes $(cpr_top_MODES)

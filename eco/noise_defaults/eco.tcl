@@ -320,7 +320,9 @@ check_antennas -report_file $reports/eco_antenna.rpt
 # Each new gate lies on a reset path of ten nanoseconds or on the core
 # copies' load path, so a miss through one stops the ECO for a look rather
 # than a repair.
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/eco.spef
+read_spef $results/eco.spef
 report_worst_slack -max
 report_worst_slack -min
 set misses 0
