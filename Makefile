@@ -391,28 +391,32 @@ HANDOFF_CORNERS := slow typical fast
 
 # The kit's extraction rules hold one process corner, so every corner's
 # SPEF is the flow's final extraction.
-build/%/handoff/spef.done: build/%/final.odb
-	@mkdir -p build/$*/handoff
-	for corner in $(HANDOFF_CORNERS); do cp build/$*/final.spef build/$*/handoff/$*.$$corner.spef; done
+define handoff_spef
+	@mkdir -p $(1)/$*/handoff
+	for corner in $(HANDOFF_CORNERS); do cp $(1)/$*/final.spef $(1)/$*/handoff/$*.$$corner.spef; done
 	@touch $@
+endef
+
+build/%/handoff/spef.done: build/%/final.odb
+	$(call handoff_spef,build)
 
 # Each mode's SDC is read on the routed level with the tree declared, and its
 # port budgets are written out against a reference pin, one file a corner.
 # The written SDC is then read alone and must give the same port slack.
 handoff_sdc_inputs = $(foreach mode,$($(1)_MODES),$(call mode_sdc,$(1),$(mode))) $(SDC_DIR)/$(1).common.sdc
 
-build/%/handoff/sdc.done: build/%/final.odb flow/handoff_sdc.tcl \
-                          scripts/compare_port_slack.py $$(call handoff_sdc_inputs,$$*)
-	@mkdir -p build/$*/handoff build/$*/logs
+# Folder of the level's results, and the variable that holds its settings
+define handoff_sdc
+	@mkdir -p $(1)/$*/handoff $(1)/$*/logs
 	@for mode in $($*_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    base=build/$*/handoff/$*.$$mode.$$corner; \
-	    log=build/$*/logs/handoff_sdc_$${mode}_$$corner; \
+	    base=$(1)/$*/handoff/$*.$$mode.$$corner; \
+	    log=$(1)/$*/logs/handoff_sdc_$${mode}_$$corner; \
 	    echo "$* handoff sdc $$mode $$corner"; \
-	    $(level_env) CORNER=$$corner READ_SDC=$(call mode_sdc,$*,$$mode) WRITE_SDC=$$base.sdc \
+	    $($(2)) CORNER=$$corner READ_SDC=$(call mode_sdc,$*,$$mode) WRITE_SDC=$$base.sdc \
 	      PORT_SLACK=$$base.source.tsv $(PNR_RUN) flow/handoff_sdc.tcl > $$log.log 2>&1 \
 	      || { tail -n 20 $$log.log; exit 1; }; \
-	    $(level_env) CORNER=$$corner READ_SDC=$$base.sdc PORT_SLACK=$$base.resolved.tsv \
+	    $($(2)) CORNER=$$corner READ_SDC=$$base.sdc PORT_SLACK=$$base.resolved.tsv \
 	      $(PNR_RUN) flow/handoff_sdc.tcl > $$log.resolved.log 2>&1 \
 	      || { tail -n 20 $$log.resolved.log; exit 1; }; \
 	    python3 scripts/compare_port_slack.py --source $$base.source.tsv --resolved $$base.resolved.tsv \
@@ -420,13 +424,14 @@ build/%/handoff/sdc.done: build/%/final.odb flow/handoff_sdc.tcl \
 	  done; \
 	done
 	@touch $@
+endef
 
-# Views for chip integration, listed with their level, mode, corner and run
-# in manifest.csv. The power intent is handed off only once it agrees with
-# the routed top.
-handoff: gds abstract upf-check $(foreach level,$(LEVELS),build/$(level)/handoff/spef.done build/$(level)/handoff/sdc.done)
-	python3 scripts/handoff.py --build build --out $(HANDOFF_DIR) --run $(HANDOFF_RUN) \
-	  --block-modes $(cpr_lane_MODES) --top-modes $(cpr_top_MODES)
+build/%/handoff/sdc.done: build/%/final.odb flow/handoff_sdc.tcl \
+                          scripts/compare_port_slack.py $$(call handoff_sdc_inputs,$$*)
+	$(call handoff_sdc,build,level_env)
+
+# The views of the release come from the ECO's edited top and the lane of
+# the frozen release (make handoff in eco/eco.mk).
 
 # Outline, pin and bump tables of the integration notes, from the routed
 # levels and the run named by HANDOFF_RUN

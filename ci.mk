@@ -88,7 +88,7 @@ ci-flow:
 # and goals.
 ci-eco-layout:
 	$(MAKE) --no-print-directory eco-layout
-	$(SIGNOFF) run signoff/$(ECO_CONFIG).toml --only frozen,bench,goals --out $(CI_DIR)/eco_layout
+	$(SIGNOFF) run signoff/$(ECO_CONFIG).toml --only frozen,placement,bench,goals --out $(CI_DIR)/eco_layout
 
 ci-early-%:
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/place.def --out $(CI_DIR)/early/$*
