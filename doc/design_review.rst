@@ -25,9 +25,9 @@ freeze, and are entered in the same way. A fifth set (R5) was found by
 reading the ECO of release 1.2, which changes the reset values of the five
 noise settings on the routed top of release 1.1, with the testbench of
 release 1.1 and the rebuild of its base. The base RTL stays frozen, so
-some fixes wait for a later base. The result of each planned test will be
-entered in the ECO's run record eco_noise_defaults and in the record of
-release 1.2, release_1_2, when they are written.
+some fixes wait for a later base. The results of their tests are given
+in the ECO's run record eco_noise_defaults and in the record of release
+1.2, release_1_2.
 
 2 Findings
 ==========
@@ -360,8 +360,11 @@ testbench's test plan. A run marked as planned does not exist yet.
        writes and runs past the second gain interval. Its vectors come
        from values typed in the case generator rather than from the
        model's defaults, which held q_phase 14545.
-     - Planned: both checks must fail on the RTL of release 1.1 and pass
-       on the ECO's RTL and netlist.
+     - Both fail on the RTL of release 1.1 (the power-up read of Q_PHASE
+       gives 0040 against 38d0, and the new segment misses at the ports in
+       ``eq_phase``, ``dm_gain`` and ``dm_noise_var``), and all eleven runs
+       pass on the ECO's RTL, its synthesized netlist and its routed
+       netlist (``tb/README.rst``, section 7, run r66).
    * - R5-2
      - The rebuilt base has no recorded hashes to be checked against.
        Release 1.1 recorded figures only and committed no database. The
@@ -379,8 +382,10 @@ testbench's test plan. A run marked as planned does not exist yet.
        release 1.2 and in a committed manifest. The base's scripts are
        kept, the ECO's merge writes no date, and the SPEF is hashed
        without its date line.
-     - Planned: the ECO's make target stops when its start differs from
-       the recorded hashes.
+     - The clean clone and the tree agreed on all 15 start files, and the
+       ECO's start check stopped on a copy with one instance of the DEF
+       moved by a site and on one with one GDS shape moved by 1 nm
+       (``make eco-start-check-bad``, in CI; ``runs/release_1_2.rst``).
    * - R5-3
      - Fillers take every site, so the ECO's placement fails its frozen
        table. Decaps and fillers fill every gap before routing, so each
@@ -389,12 +394,16 @@ testbench's test plan. A run marked as planned does not exist yet.
        routing also moves neighbouring wires, so a bound on rerouted nets
        set from the edited nets alone fails.
      - moderate
-     - Each removed filler and decap is named among the exceptions of the
-       frozen table with its reason, and only those gaps are refilled.
-       The bounds on added and removed cells and on rerouted nets are set
-       from a trial run. The new cells are timed and repaired after
-       routing.
-     - Planned: the ECO's sign-off, with its frozen check and its goals.
+     - Only the gaps of the removed fillers and decaps are refilled. The
+       bounds on added and removed cells and on rerouted nets are set from
+       the trial run r66. The new cells are timed after routing, and the
+       ECO stops if one misses. The frozen check of sign-off turned out to
+       count no filler or decap, and names of the 38 removed ones under
+       its exceptions failed it as matching no change, so they are listed
+       in the ECO's run record instead.
+     - The ECO's sign-off: frozen check with placement kept, 0 cells moved
+       or removed, 24 added, 52 nets rerouted against at most 56
+       (``runs/eco_noise_defaults.rst``).
    * - R5-4
      - The core copies of the settings reset to the same constants as the
        ring registers, but that value is never used. The copies feed only
@@ -409,7 +418,8 @@ testbench's test plan. A run marked as planned does not exist yet.
        reset constant. The specification states that the copy's reset
        value is never used and that equivalence alone covers it (section
        5.3).
-     - Planned: equivalence of the ECO's netlist with the patched RTL.
+     - Equivalence of the ECO's routed netlist with the patched RTL,
+       synthesized again, in the ECO's sign-off (run r66).
    * - R5-5
      - The basis of the q_phase reset was misstated. It was given as
        14544, the setting of every closed-loop run, matched to 100 kHz at
@@ -427,8 +437,9 @@ testbench's test plan. A run marked as planned does not exist yet.
      - minor
      - The interface gives 0xC9EA (section 6.2), and the patched
        testbench types it.
-     - Planned: the patched testbench's register reads after power-up and
-       after each ring reset.
+     - The patched testbench's reads of the ID after power-up and after
+       each ring reset pass on both releases, since the ID did not change
+       (``tb/README.rst``, section 7).
    * - R5-7
      - A kit cell stands in a functional module. ``cpr_out_stage``
        instantiates the ``AO22`` select of its reset bypass directly,

@@ -26,7 +26,11 @@ block with always-on ports, its bumps on three rails and two board signals
 (``pwr_sw_iso`` and ``pwr_sw_good``) for the regulator of ``VDD_SW``.
 
 The figures of these notes are those of the layouts of run r65 (release
-1.1) unless another run is named. The
+1.1) unless another run is named. Release 1.2 hands off the lane of run
+r65l and the top of run r66, which is the top of run r65 with 24 reset
+gates added by an ECO. Its outline, pins, bumps, grid and clock tree are
+those of run r65, and its worst slack differs by 0.13 ps at most
+(``runs/eco_noise_defaults.rst``). The
 outline, pin, bump and port slack tables are included from
 ``doc/integration_tables.rst``, which ``make integration-tables`` writes
 from the routed top, the lane's abstract, the bump sites and the hand-off
