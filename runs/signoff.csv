@@ -32,3 +32,20 @@ cpr_top,setup_slack_ns,0.005755
 cpr_top,synth_cells,42643
 cpr_top,timed_endpoints,68761
 cpr_top,wire_length_um,399954
+cpr_top_noise_defaults,bench_loop_latency_cycles,15
+cpr_top_noise_defaults,bench_symbols_per_cycle,40
+cpr_top_noise_defaults,bench_workload_end_ns,44638.4
+cpr_top_noise_defaults,bench_workload_start_ns,43106.6
+cpr_top_noise_defaults,cell_area_um2,9548.95
+cpr_top_noise_defaults,core_area_um2,100199
+cpr_top_noise_defaults,die_area_um2,100199
+cpr_top_noise_defaults,excepted_endpoints,7185
+cpr_top_noise_defaults,exceptions,15
+cpr_top_noise_defaults,hold_slack_ns,0.010614
+cpr_top_noise_defaults,max_delays_ns,31.702
+cpr_top_noise_defaults,period_ns,0.851
+cpr_top_noise_defaults,power_mw,177.072
+cpr_top_noise_defaults,setup_slack_ns,0.00575
+cpr_top_noise_defaults,synth_cells,42574
+cpr_top_noise_defaults,timed_endpoints,68761
+cpr_top_noise_defaults,wire_length_um,400159
