@@ -78,3 +78,4 @@ r63,2026-12-25,cpr_top,final,8.3,0.0,8.7,,0,72811,9784,52.0,3899432
 r64,2026-12-25,cpr_top,signoff,5.8,0.0,10.7,,0,42643,9547,50.9,5473991
 r65l,2026-12-25,cpr_lane,signoff,32.9,0.0,11.1,0,0,56674,9198,67.2,aad8171
 r65,2026-12-25,cpr_top,signoff,5.8,0.0,10.7,,0,42643,9547,50.9,aad8171
+r66,2026-12-25,cpr_top_noise_defaults,signoff,5.8,0.0,10.6,,0,42574,9549,50.9,1955521
