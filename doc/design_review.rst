@@ -1,7 +1,7 @@
 ..
    ---------------------------------------------------------------------------
    design_review.rst
-   Review findings against the plan and their cover
+   Review findings against the architecture and their cover
    ---------------------------------------------------------------------------
 
 =====================================
@@ -11,12 +11,13 @@ Embrasure-CPR Design Review Findings
 1 Scope
 =======
 
-The plan was reviewed against the requirements alone, by reading that
-followed ordinary traffic, limits, errors and mode changes, and by
+The architecture was reviewed against the requirements alone, by reading
+that followed ordinary traffic, limits, errors and mode changes, and by
 recomputing its budgets. Each finding gives a failing case that was worked
-through the plan. The fix is now part of the specification. A second set of
-cases (R2) was found later by reading the plan and the requirements without
-running anything, and is entered in the same form. A third set (R3) was
+through the architecture. The fix is now part of the specification. A
+second set of cases (R2) was found later by reading the architecture and
+the requirements without running anything, and is entered in the same
+form. A third set (R3) was
 found by reading the design at RTL freeze, with its layouts and sign-off
 reports, and each of its fixes names the finding in its commit. A fourth
 set (R4) was found by reading the layouts and hand-off of release 1.0
