@@ -189,3 +189,17 @@ handoff: eco-layout eco-upf-check $(ECO_TOP)/feeds.tsv build/cpr_lane/handoff/sp
          $(ECO_TOP)/handoff/spef.done $(ECO_TOP)/handoff/sdc.done
 	python3 scripts/handoff.py --build $(ECO_ROOT) --out $(HANDOFF_DIR) --run $(HANDOFF_RUN) \
 	  --block-modes $(cpr_lane_MODES) --top-modes $(cpr_top_MODES)
+
+# ===========================================================================
+# Picture
+# ===========================================================================
+
+build/pictures/cpr_top_noise_defaults_final.png: $(ECO_TOP)/final.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" MACRO_LEF_FILES="$(call macro_lefs,cpr_top)" \
+	  LAYOUT_DEF=$(ECO_TOP)/final.def PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  $(PICTURE_RUN) flow/picture.tcl > $(ECO_TOP)/logs/picture_final.log 2>&1
+
+eco-picture: build/pictures/cpr_top_noise_defaults_final.png
+
+.PHONY: eco-picture

@@ -18,7 +18,7 @@ the top (`cpr_top`). Lanes 2 and 3 sit on the switched rail `VDD_SW` behind
 clamps in the always-on top. N is 10, so the design takes 40 symbols per
 cycle (47 GBd).
 
-![Routed top with its four lanes, run r65](runs/cpr_top_route.png)
+![Routed top of release 1.2 with its four lanes, run r66](runs/cpr_top_noise_defaults_route.png)
 
 Release 1.2 sets the reset values of the five noise settings to the
 closed-loop settings of the specification, by an ECO on the routed top of
@@ -234,6 +234,7 @@ Other targets:
 | `make scan-shift` | every scan chain of both routed netlists shifted |
 | `make test` | RTL lint and the eleven testbench runs |
 | `make pictures` | layout pictures |
+| `make eco-picture` | the picture of the edited top (`runs/cpr_top_noise_defaults_route.png`) |
 | `make macros` | the generated delay-line SRAM views |
 
 Sign-off is run per configuration, lane first, for example
