@@ -83,10 +83,12 @@ ci-sources-eco: build/cpr_top/pdn.odb
 ci-flow:
 	$(MAKE) --no-print-directory $(foreach level,$(CI_LEVELS),build/$(level)/$(CI_DONE_$(CI_STAGE_$(level))))
 
-# The ECO starts from the frozen release rebuilt at eight threads, which
-# must equal its recorded hashes, and its edit is held to its frozen table
-# and goals.
+# The ECO starts from the frozen release, whose start files must equal the
+# recorded hashes (a build at four threads gives the same files as one at
+# eight), and its edit is held to its frozen table and goals. The flow
+# step above stops before the GDS, which the start check reads.
 ci-eco-layout:
+	$(MAKE) --no-print-directory gds abstract
 	$(MAKE) --no-print-directory eco-layout
 	$(SIGNOFF) run signoff/$(ECO_CONFIG).toml --only frozen,placement,bench,goals --out $(CI_DIR)/eco_layout
 
