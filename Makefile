@@ -357,32 +357,26 @@ abstract:  build/cpr_lane/abstract.done
 
 SIGNOFF_DIR ?= build/signoff
 
-# Every level of the frozen release is rebuilt from the committed files at
-# the thread count of its recorded hashes, and the ECO is applied to its
-# routed top. The lane is signed off first, since the check of levels at
-# the top reads the lane's run. The frozen top and the edited top are then
-# signed off side by side, and the project's own checks follow on the
-# edited top. Every step runs, and any failure fails the target at the end.
-# SIGNOFF_FLAGS=--record writes each configuration's figures to
-# runs/signoff.csv, and --release applies the release bars.
+# Every level is rebuilt from the committed files at the thread count of the
+# release's recorded hashes, and signed off lane first, since the top's
+# check of its levels reads the lane's run. The project's own checks follow
+# on the top. Every step runs, and any failure fails the target at the end.
+# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv,
+# and --release applies the release bars.
 SIGNOFF_FLAGS ?=
 BASE_THREADS  := 8
-PAIR_JOBS     ?= 7
-SIGNOFF_TOPS   = cpr_top $(ECO_CONFIG)
+OWN_CHECKS    := ci-isolation upf-check four-state scan-shift flat-timing equivalence path-regions \
+                 $(foreach level,$(LEVELS),ci-floorplan-$(level))
 
 signoff:
 	$(MAKE) --no-print-directory THREADS=$(BASE_THREADS) gds abstract
-	$(MAKE) --no-print-directory THREADS=$(BASE_THREADS) eco-layout
-	@failed=0; pids=""; \
-	signoff run signoff/cpr_lane.toml -j $(THREADS) --out $(SIGNOFF_DIR)/cpr_lane $(SIGNOFF_FLAGS) || failed=1; \
-	mkdir -p $(SIGNOFF_DIR)/logs; \
-	for config in $(SIGNOFF_TOPS); do \
-	  signoff run signoff/$$config.toml -j $(PAIR_JOBS) --out $(SIGNOFF_DIR)/$$config $(SIGNOFF_FLAGS) \
-	    > $(SIGNOFF_DIR)/logs/$$config.log 2>&1 & pids="$$pids $$!"; \
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_DIR)/$$level $(SIGNOFF_FLAGS) || failed=1; \
 	done; \
-	for pid in $$pids; do wait $$pid || failed=1; done; \
-	for config in $(SIGNOFF_TOPS); do cat $(SIGNOFF_DIR)/logs/$$config.log; done; \
-	$(MAKE) --no-print-directory eco-checks || failed=1; \
+	for step in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; failed=1; }; \
+	done; \
 	test $$failed -eq 0
 
 HANDOFF_DIR     ?= build/handoff
@@ -430,8 +424,12 @@ build/%/handoff/sdc.done: build/%/final.odb flow/handoff_sdc.tcl \
                           scripts/compare_port_slack.py $$(call handoff_sdc_inputs,$$*)
 	$(call handoff_sdc,build,level_env)
 
-# The views of the release come from the ECO's edited top and the lane of
-# the frozen release (make handoff in eco/eco.mk).
+# Views for chip integration, listed with their level, mode, corner and run
+# in manifest.csv. The power intent is handed off only once it agrees with
+# the routed top.
+handoff: gds abstract upf-check $(foreach level,$(LEVELS),build/$(level)/handoff/spef.done build/$(level)/handoff/sdc.done)
+	python3 scripts/handoff.py --build build --out $(HANDOFF_DIR) --run $(HANDOFF_RUN) \
+	  --block-modes $(cpr_lane_MODES) --top-modes $(cpr_top_MODES)
 
 # Outline, pin and bump tables of the integration notes, from the routed
 # levels and the run named by HANDOFF_RUN

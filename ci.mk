@@ -14,9 +14,7 @@ CI_DONE_final     := final_reports.done
 CI_DONE_place     := reports.done
 
 CI_STEPS := $(foreach level,$(CI_LEVELS),ci-sources-$(level)) \
-            ci-sources-eco \
             ci-flow \
-            ci-eco-layout \
             $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-slack-$(level)) \
             ci-isolation \
             upf-check \
@@ -30,10 +28,9 @@ CI_STEPS := $(foreach level,$(CI_LEVELS),ci-sources-$(level)) \
             equivalence-check-bad \
             scan-shift-check-bad \
             upf-check-bad \
-            handoff-sdc-check-bad \
-            eco-start-check-bad
+            handoff-sdc-check-bad
 
-.PHONY: ci ci-flow ci-sources-eco ci-eco-layout ci-isolation ci-equivalence floorplan-check-bad scan-regions-check-bad bump-check-bad \
+.PHONY: ci ci-flow ci-isolation ci-equivalence floorplan-check-bad scan-regions-check-bad bump-check-bad \
         isolation-check-bad equivalence-check-bad
 
 # Every step runs, and the summary line counts them.
@@ -71,26 +68,12 @@ ci-sources-%:
 	  echo "$* bench does not pass, so mutants are not drawn"; \
 	fi
 
-# The ECO's patched RTL and testbench, from their copy under build/
-ci-sources-eco: build/cpr_top/pdn.odb
-	$(MAKE) --no-print-directory eco-src
-	$(SIGNOFF) run signoff/$(ECO_CONFIG).toml --only design,bench,coverage --out $(CI_DIR)/sources/$(ECO_CONFIG)
-
 # ===========================================================================
 # Flow at full size
 # ===========================================================================
 
 ci-flow:
 	$(MAKE) --no-print-directory $(foreach level,$(CI_LEVELS),build/$(level)/$(CI_DONE_$(CI_STAGE_$(level))))
-
-# The ECO starts from the frozen release, whose start files must equal the
-# recorded hashes (a build at four threads gives the same files as one at
-# eight), and its edit is held to its frozen table and goals. The flow
-# step above stops before the GDS, which the start check reads.
-ci-eco-layout:
-	$(MAKE) --no-print-directory gds abstract
-	$(MAKE) --no-print-directory eco-layout
-	$(SIGNOFF) run signoff/$(ECO_CONFIG).toml --only frozen,placement,bench,goals --out $(CI_DIR)/eco_layout
 
 ci-early-%:
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/place.def --out $(CI_DIR)/early/$*

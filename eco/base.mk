@@ -4,7 +4,11 @@
 # ---------------------------------------------------------------------------
 
 BASE_CHECK    := python3 scripts/base_manifest.py
-BASE_MANIFEST  = $(ECO_DIR)/base.manifest
+BASE_ROOT     := build/eco/base
+
+# Hashes of the start files of the release that the next ECO edits. The path
+# belongs to the base, not to any one ECO.
+BASE_MANIFEST := eco/base.manifest
 BASE_FILES     = $(shell awk '!/^#/ && NF == 3 { print $$1 }' $(BASE_MANIFEST))
 
 .PHONY: eco-base-manifest eco-start eco-start-check-bad
@@ -24,12 +28,12 @@ eco-base-manifest:
 
 # The result is rewritten only when it changes, so the ECO's later steps
 # rerun on a new base and not on every check. A failed check removes it.
-$(ECO_ROOT)/base_check.txt: build/%/base_check.txt: $(BASE_MANIFEST) scripts/base_manifest.py FORCE
+$(BASE_ROOT)/base_check.txt: build/%/base_check.txt: $(BASE_MANIFEST) scripts/base_manifest.py FORCE
 	$(call logged,base_check,$(BASE_CHECK) check --build build --manifest $(BASE_MANIFEST) || { rm -f $@; exit 1; })
 	@cmp -s build/$*/logs/base_check.log $@ || cp build/$*/logs/base_check.log $@
 	@tail -n 1 $@
 
-eco-start: $(ECO_ROOT)/base_check.txt
+eco-start: $(BASE_ROOT)/base_check.txt
 
 # ===========================================================================
 # Start check on a changed base
@@ -65,7 +69,7 @@ BAD_DEF := cpr_top/final.def
 BAD_GDS := cpr_top/final.gds
 
 # First placed instance of the top moved by one site (54 units)
-$(ECO_ROOT)/bad_start_def.done: build/%/bad_start_def.done: $(BASE_MANIFEST) scripts/base_manifest.py FORCE
+$(BASE_ROOT)/bad_start_def.done: build/%/bad_start_def.done: $(BASE_MANIFEST) scripts/base_manifest.py FORCE
 	$(call bad_start_copy,build/$*/bad_start_def,$(BAD_DEF))
 	@awk '!moved && match($$0, /PLACED \( [0-9]+ /) { \
 	  x = substr($$0, RSTART + 9, RLENGTH - 10); \
@@ -76,11 +80,11 @@ $(ECO_ROOT)/bad_start_def.done: build/%/bad_start_def.done: $(BASE_MANIFEST) scr
 	@touch $@
 
 # First polygon of the top's GDS moved by 4 units (1 nm)
-$(ECO_ROOT)/bad_start_gds.done: build/%/bad_start_gds.done: $(BASE_MANIFEST) scripts/base_manifest.py \
+$(BASE_ROOT)/bad_start_gds.done: build/%/bad_start_gds.done: $(BASE_MANIFEST) scripts/base_manifest.py \
     scripts/gds_move_shape.py FORCE
 	$(call bad_start_copy,build/$*/bad_start_gds,$(BAD_GDS))
 	@python3 scripts/gds_move_shape.py --gds build/$(BAD_GDS) --out build/$*/bad_start_gds/$(BAD_GDS) --dx 4
 	$(call bad_start_verdict,build/$*/bad_start_gds,$(BAD_GDS))
 	@touch $@
 
-eco-start-check-bad: $(ECO_ROOT)/bad_start_def.done $(ECO_ROOT)/bad_start_gds.done
+eco-start-check-bad: $(BASE_ROOT)/bad_start_def.done $(BASE_ROOT)/bad_start_gds.done

@@ -3,7 +3,10 @@
 # Late changes to the routed top of a frozen release
 # ---------------------------------------------------------------------------
 
-ECO_NAME    ?= noise_defaults
+# Each ECO has its folder eco/NAME (rtl.patch, an optional tb.patch,
+# eco.tcl, settings.cfg) and its configuration signoff/cpr_top_NAME.toml.
+# No ECO is named by default: the release is built from its RTL.
+ECO_NAME    ?=
 ECO_DIR     := eco/$(ECO_NAME)
 ECO_ROOT    := build/eco/$(ECO_NAME)
 ECO_SRC     := $(ECO_ROOT)/src
@@ -13,6 +16,16 @@ ECO_CONFIG  := cpr_top_$(ECO_NAME)
 .PHONY: eco-src eco-sim
 
 include eco/base.mk
+
+ECO_TARGETS := eco-src eco-sim eco-layout eco-checks eco-handoff eco-picture
+
+ifeq ($(ECO_NAME),)
+
+.PHONY: $(ECO_TARGETS)
+$(ECO_TARGETS):
+	@echo "eco: no ECO is named; run make $@ ECO_NAME=NAME with the ECO's files in eco/NAME"; exit 1
+
+else
 
 # ===========================================================================
 # Patched sources
@@ -63,8 +76,8 @@ eco_env = $(level_env) RESULTS_DIR=$(ECO_ROOT)/$* REPORTS_DIR=$(ECO_ROOT)/$*/rep
 	ECO_START_DB=$(ECO_START) ECO_SETTINGS=$(ECO_DIR)/settings.cfg
 
 # The start check passes before the edit, or the ECO stops there
-$(ECO_TOP)/eco.stamp: $(ECO_ROOT)/%/eco.stamp: $(ECO_ROOT)/base_check.txt FORCE
-	$(call update_stamp,$(ECO_ROOT)/base_check.txt $(ECO_DIR)/base.manifest $(ECO_DIR)/eco.tcl \
+$(ECO_TOP)/eco.stamp: $(ECO_ROOT)/%/eco.stamp: $(BASE_ROOT)/base_check.txt FORCE
+	$(call update_stamp,$(BASE_ROOT)/base_check.txt $(BASE_MANIFEST) $(ECO_DIR)/eco.tcl \
 	  $(ECO_DIR)/settings.cfg $(FLOW_COMMON),$(ECO_START))
 
 $(ECO_TOP)/eco.odb: $(ECO_ROOT)/%/eco.odb: $(ECO_ROOT)/%/eco.stamp
@@ -123,7 +136,7 @@ eco-layout: $(ECO_TOP)/synth.v $(ECO_TOP)/final_reports.done $(ECO_TOP)/final.gd
 # ===========================================================================
 
 # The same checks as for the frozen release, each on the ECO's database and
-# netlists with the lane of release 1.1, and on its patched RTL and bench
+# netlists with the lane of the frozen release, and on its patched RTL and bench
 ECO_CHECKS := eco-isolation eco-upf-check eco-four-state eco-scan-shift eco-flat-timing \
               eco-path-regions eco-floorplan
 
@@ -172,7 +185,7 @@ eco-floorplan: eco-layout
 # Hand-off
 # ===========================================================================
 
-# The views of release 1.2: the edited top with the lane of release 1.1,
+# The views of the edited release: its top with the lane of the frozen release,
 # listed with their level, mode, corner and run in manifest.csv. The bump
 # sites are the frozen grid's.
 $(ECO_TOP)/feeds.tsv: build/cpr_top/feeds.tsv
@@ -185,7 +198,7 @@ $(ECO_TOP)/handoff/sdc.done: $(ECO_ROOT)/%/handoff/sdc.done: $(ECO_ROOT)/%/final
                              scripts/compare_port_slack.py $$(call handoff_sdc_inputs,$$*)
 	$(call handoff_sdc,$(ECO_ROOT),eco_env)
 
-handoff: eco-layout eco-upf-check $(ECO_TOP)/feeds.tsv build/cpr_lane/handoff/spef.done build/cpr_lane/handoff/sdc.done \
+eco-handoff: eco-layout eco-upf-check $(ECO_TOP)/feeds.tsv build/cpr_lane/handoff/spef.done build/cpr_lane/handoff/sdc.done \
          $(ECO_TOP)/handoff/spef.done $(ECO_TOP)/handoff/sdc.done
 	python3 scripts/handoff.py --build $(ECO_ROOT) --out $(HANDOFF_DIR) --run $(HANDOFF_RUN) \
 	  --block-modes $(cpr_lane_MODES) --top-modes $(cpr_top_MODES)
@@ -194,12 +207,14 @@ handoff: eco-layout eco-upf-check $(ECO_TOP)/feeds.tsv build/cpr_lane/handoff/sp
 # Picture
 # ===========================================================================
 
-build/pictures/cpr_top_noise_defaults_final.png: $(ECO_TOP)/final.odb flow/picture.tcl
+build/pictures/$(ECO_CONFIG)_final.png: $(ECO_TOP)/final.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" MACRO_LEF_FILES="$(call macro_lefs,cpr_top)" \
 	  LAYOUT_DEF=$(ECO_TOP)/final.def PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  $(PICTURE_RUN) flow/picture.tcl > $(ECO_TOP)/logs/picture_final.log 2>&1
 
-eco-picture: build/pictures/cpr_top_noise_defaults_final.png
+eco-picture: build/pictures/$(ECO_CONFIG)_final.png
 
 .PHONY: eco-picture
+
+endif

@@ -136,6 +136,7 @@ module cpr_tb;
 
   // ===== Run state =====
   string  test_name;
+  string  cases_dir;
   int     seed;
   int     errors;
   string  first_error;
@@ -1172,6 +1173,17 @@ module cpr_tb;
     end
   endtask
 
+  // The reset values of release 1.2 are typed here and not taken from
+  // cpr_pkg, so a wrong constant in the RTL fails the read.
+  task automatic expect_reset_settings(input string what);
+    expect_register(REG_ID,      16'hC9EA, 16'hFFFF, what);
+    expect_register(REG_Q_PHASE, 16'h38D0, 16'hFFFF, what);
+    expect_register(REG_Q_DRIFT, 16'h0001, 16'hFFFF, what);
+    expect_register(REG_Q_GAIN,  16'h0004, 16'hFFFF, what);
+    expect_register(REG_R_FLOOR, 16'h0010, 16'hFFFF, what);
+    expect_register(REG_P_INIT,  16'h2000, 16'hFFFF, what);
+  endtask
+
   task automatic wait_settings_loaded(input string what);
     logic [15:0] value;
     longint start;
@@ -1381,13 +1393,17 @@ module cpr_tb;
     out_pointer = out_end;
   endfunction
 
+  // A record with bit 89 set leaves the registers at their reset values,
+  // which the case generator has typed into the record for its model.
   task automatic configure(input logic [255:0] record);
-    ring_write(REG_Q_PHASE,    record[23:8]);
-    ring_write(REG_Q_DRIFT,    record[39:24]);
-    ring_write(REG_Q_GAIN,     record[55:40]);
-    ring_write(REG_R_FLOOR,    record[71:56]);
-    ring_write(REG_P_INIT,     record[87:72]);
-    ring_write(REG_DRIFT_INIT, record[111:96]);
+    if (!record[89]) begin
+      ring_write(REG_Q_PHASE,    record[23:8]);
+      ring_write(REG_Q_DRIFT,    record[39:24]);
+      ring_write(REG_Q_GAIN,     record[55:40]);
+      ring_write(REG_R_FLOOR,    record[71:56]);
+      ring_write(REG_P_INIT,     record[87:72]);
+      ring_write(REG_DRIFT_INIT, record[111:96]);
+    end
     drift_preset = record[111:96];
     if (record[88] && !current_half) begin
       sequence_to_half();
@@ -1403,6 +1419,9 @@ module cpr_tb;
       while (engine_state != ENGINE_PAUSE) @(posedge clk);
       case (pause_record[7:0])
         OP_SETTINGS: begin
+          // A mark's handler may still be reading the registers after a
+          // ring reset, so the writes wait for it.
+          while (handlers_running != 0) @(posedge clk);
           configure(pause_record);
           program_counter = program_counter + 1;
           engine_state = ENGINE_RUN;
@@ -1528,14 +1547,12 @@ module cpr_tb;
     ring_rst_n <= 1'b1;
     ring_give();
     ring_access(1'b0, REG_ID, 16'h0000, status, value, latency);
-    if (!(status == NO_RESPONSE || (status == int'(RING_OK) && value == ID_VALUE))) begin
+    if (!(status == NO_RESPONSE || (status == int'(RING_OK) && value == 16'hC9EA))) begin
       fail($sformatf("ID read in the first cycle after the ring reset: status %0d data %h", status, value));
     end
     // Registers at reset values
-    expect_register(REG_ID, ID_VALUE, 16'hFFFF, "ring reset");
+    expect_reset_settings("ring reset");
     expect_register(REG_CONTROL, 16'h0001, 16'hFFFF, "ring reset");
-    expect_register(REG_Q_PHASE, Q_PHASE_RESET, 16'hFFFF, "ring reset");
-    expect_register(REG_P_INIT, P_INIT_RESET, 16'hFFFF, "ring reset");
     expect_register(REG_DRIFT_INIT, DRIFT_INIT_RESET, 16'hFFFF, "ring reset");
     expect_register(REG_TRACE_ADDR, 16'h0000, 16'hFFFF, "ring reset");
     expect_register(REG_POWER, POWER_HALF, 16'hFFFD, "ring reset");
@@ -1566,6 +1583,7 @@ module cpr_tb;
     expect_register(REG_POWER, POWER_HALF, 16'hFFFD, "both resets");
     expect_register(REG_CONTROL, 16'h0001, 16'hFFFF, "both resets");
     expect_register(REG_DROPS, 16'h0000, 16'hFFFF, "both resets");
+    expect_reset_settings("both resets");
   endtask
 
   // After a ring reset alone the core keeps the full rate, so the reload
@@ -2089,6 +2107,7 @@ module cpr_tb;
         if (both == 0 && value !== reference) begin
           fail($sformatf("LOG_ADDR reads %h after a ring reset, before %h", value, reference));
         end
+        expect_reset_settings(both == 1 ? "both resets in the sweep" : "ring reset in the sweep");
       end
       report_sweep(both == 1 ? "both resets across a LOG_ADDR read" : "ring_rst_n across a LOG_ADDR read", span);
     end
@@ -2162,8 +2181,8 @@ module cpr_tb;
     logic [255:0] header;
     string expect_file;
     string stim_file;
-    expect_file = {"tests/cases/", test_name, ".expect.hex"};
-    stim_file = {"tests/cases/", test_name, ".stim.hex"};
+    expect_file = {cases_dir, test_name, ".expect.hex"};
+    stim_file = {cases_dir, test_name, ".stim.hex"};
     for (int i = 0; i < EXPECT_DEPTH; i++) begin
       expect_memory[i] = '0;
     end
@@ -2353,7 +2372,7 @@ module cpr_tb;
     // that time may be dropped, so the first access waits for it.
     wait_ring(4);
     wait_settings_loaded("power-up");
-    expect_register(REG_ID, ID_VALUE, 16'hFFFF, "power-up");
+    expect_reset_settings("power-up");
     expect_register(REG_POWER, POWER_HALF, 16'hFFFF, "power-up");
     expect_register(REG_CONTROL, 16'h0001, 16'hFFFF, "power-up");
     expect_register(REG_DROPS, 16'h0000, 16'hFFFF, "power-up");
@@ -2368,6 +2387,9 @@ module cpr_tb;
     initialise();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
+    end
+    if (!$value$plusargs("cases=%s", cases_dir)) begin
+      cases_dir = "tests/cases/";
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;

@@ -76,8 +76,14 @@ FAULT_FOLLOW_RING = 12
 
 LOG_FIELDS = ("phase", "drift", "gain", "lanes", "rate", "inn_phase", "inn_amp", "noise", "inn_err")
 
-RESET_SETTINGS = {"q_phase": 0x0040, "q_drift": 0x0001, "q_gain": 0x0010,
-                  "r_floor": 0x0100, "p_init": 0x1000, "drift_init": 0x0000}
+# Reset values of the package, typed here rather than taken from the model
+RESET_SETTINGS = {"q_phase": 0x38D0, "q_drift": 0x0001, "q_gain": 0x0004,
+                  "r_floor": 0x0010, "p_init": 0x2000, "drift_init": 0x0000}
+
+# The gain unit loads new coefficients every 256 cycles from the first
+# accepting cycle, so the noise settings reach the ports only from cycle 256.
+# A segment of this length sees two loads and most of a third interval.
+RESET_VALUE_BLOCKS = 700
 
 # One DRIFT_INIT LSB is 16 phase units per block
 PRESET_UNITS = 16
@@ -140,13 +146,16 @@ class Plan:
 
     # ----- schedule -----
 
-    def configure(self, settings, rate_half):
+    def configure(self, settings, rate_half, written=True):
+        """Settings record. With written False the testbench leaves the
+        registers at their reset values, which settings must then hold."""
         self.settings = dict(settings, rate_half=rate_half)
         s = self.settings
         self.schedule.append(field(OP_SETTINGS, 0, 8) | field(s["q_phase"], 8, 16)
                              | field(s["q_drift"], 24, 16) | field(s["q_gain"], 40, 16)
                              | field(s["r_floor"], 56, 16) | field(s["p_init"], 72, 16)
-                             | field(rate_half, 88, 1) | field(s["drift_init"], 96, 16))
+                             | field(rate_half, 88, 1) | field(not written, 89, 1)
+                             | field(s["drift_init"], 96, 16))
 
     def segment(self, streamed=False):
         self.close_segment()
@@ -443,7 +452,14 @@ def run_reset():
     plan.blocks(channel, RESET_BLOCKS, loose=True)
     plan.idle(DRAIN, loose=True)
 
-    # ring registers are back at their reset values
+    # noise settings left at their reset values
+    plan.configure(RESET_SETTINGS, 1, written=False)
+    plan.segment()
+    plan.idle(8)
+    plan.blocks(channel, RESET_VALUE_BLOCKS, rate_half=1)
+    plan.idle(DRAIN)
+
+    # the same values written
     plan.configure(RESET_SETTINGS, 1)
     plan.segment()
     plan.idle(8)
