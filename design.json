@@ -4,6 +4,7 @@
     "rtl/cpr_pkg.sv",
     "rtl/cpr_sync.sv",
     "rtl/cpr_reset_sync.sv",
+    "rtl/cpr_reset_bypass.sv",
     "rtl/cpr_clock_gate.sv",
     "rtl/cpr_iso_and.sv",
     "rtl/cpr_sram_256x64.sv",

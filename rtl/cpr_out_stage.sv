@@ -72,21 +72,16 @@ module cpr_out_stage
   end
 
   // Test mode bypasses the register as it bypasses the reset synchronizers,
-  // with a kit select that the flow keeps (KEEP_CELLS), so that scan drives
-  // the stage's reset from the pin. The select takes the pin itself, which
-  // rst_n equals in test mode, so that no path from the west column's
-  // synchronizer reaches the stage's registers through it when the flow
-  // times test_mode free.
-  logic mission_mode;
-
-  assign mission_mode = ~test_mode;
-
-  AO22x1_ASAP7_75t_R u_reset_bypass (
-    .A1 (test_mode),
-    .A2 (rst_pin_n),
-    .B1 (mission_mode),
-    .B2 (stage_release),
-    .Y  (stage_rst_n)
+  // by a kit select behind a wrapper that the flow keeps (KEEP_CELLS), so
+  // that scan drives the stage's reset from the pin. The select takes the
+  // pin itself, which rst_n equals in test mode, so that no path from the
+  // west column's synchronizer reaches the stage's registers through it
+  // when the flow times test_mode free.
+  cpr_reset_bypass u_reset_bypass (
+    .test_mode (test_mode),
+    .pin_rst_n (rst_pin_n),
+    .release_n (stage_release),
+    .rst_out_n (stage_rst_n)
   );
 
   // ===========================================================================
