@@ -186,7 +186,7 @@ build/%/ir_estimate.done: build/%/pdn.odb flow/ir_estimate.tcl
 
 build/%/place.stamp: build/%/pdn.odb FORCE
 	$(call update_stamp,$< $(wildcard $(foreach m,$($*_MODES),$(call mode_sdc,$*,$(m)))) $(FLOW_COMMON) \
-	  flow/place.tcl flow/scan.tcl,$($*_MODES))
+	  flow/place.tcl flow/scan.tcl flow/spares.tcl,$($*_MODES))
 
 build/%/place.odb: build/%/place.stamp
 	$(call logged,place,$(level_env) $(PNR_RUN) flow/place.tcl)
@@ -213,7 +213,7 @@ build/%/reports.done: build/%/place.odb flow/report.tcl
 # ===========================================================================
 
 build/%/cts.stamp: build/%/place.odb FORCE
-	$(call update_stamp,$< $(FLOW_COMMON) flow/cts.tcl,)
+	$(call update_stamp,$< $(FLOW_COMMON) flow/cts.tcl flow/scan.tcl flow/spares.tcl,)
 
 build/%/cts.odb: build/%/cts.stamp
 	$(call logged,cts,$(level_env) $(PNR_RUN) flow/cts.tcl)

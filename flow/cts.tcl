@@ -4,6 +4,8 @@
 # ---------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/scan.tcl
+source flow/spares.tcl
 
 read_views {slow fast}
 read_db $results/place.odb
@@ -31,6 +33,9 @@ foreach inst [$block getInsts] {
 # ===========================================================================
 # Tree
 # ===========================================================================
+
+# The clock of each spare flip-flop, which the tree must keep
+set spare_clocks [spare_flop_clocks]
 
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
@@ -109,6 +114,9 @@ foreach sram_clock $sram_clocks {
   $iterm connect $best
   puts "cts: [[$iterm getInst] getName] clocked from [$best getName] of $root"
 }
+
+# Spare flip-flops are kept from the repair that follows, once on a leaf
+keep_spare_flops $spare_clocks
 
 detailed_placement
 

@@ -210,6 +210,13 @@ global_placement -density $::env(PLACE_DENSITY) -skip_io
 stitch_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_STRIPE) $side_of
 save_stage place_stitched
 
+# Spare clusters where the first placement put the registers, fixed before
+# the timed placement places the function's cells around them
+if {[info exists ::env(SPARE_REGIONS)]} {
+  source flow/spares.tcl
+  create_spares
+}
+
 # ===========================================================================
 # Timed placement
 # ===========================================================================
