@@ -28,12 +28,26 @@ BUMP_PITCH_UM = 50.0
 BUMP_TOLERANCE_UM = 0.01
 BUMP_RAILS = {"power": "VDD", "switched": "VDD_SW", "ground": "VSS"}
 
+# Spares. The reach is a first figure, to be set once the first layouts
+# with spares have been judged.
+SPARE_REACH_UM = 30.0
+SPARE_AREA_MAX_PCT = 1.0
+SPARE_ECO_RADIUS_UM = 20.0
+SPARE_ECO_GATES = 22
+SPARE_ECO_INVERTERS = 2
+SPARE_ECO_REGISTERS = ["u_ring.q_phase_register*", "u_ring.q_drift_register*", "u_ring.q_gain_register*",
+                       "u_ring.r_floor_register*", "u_ring.p_init_register*"]
+SPARE_GATE_KINDS = ("nand2", "nor2", "and2", "or2", "xor2")
+SPARE_NAME = re.compile(r"spare_([a-z]+)_(\d{2})_([a-z0-9]+)_(\d+)")
+
 LEVELS = {
     "cpr_lane": {
         "top_layer": "M6",
         "pin_edges": [("*", "WE")],
         "chains": {"clk": list(range(8))},
         "macro_orientations": {"fakeram7_64x320": "N S FN FS"},
+        "spare_clusters": {"lane": 16},
+        "spare_clocks": ["clk"],
     },
     "cpr_top": {
         "top_layer": "M7",
@@ -49,6 +63,8 @@ LEVELS = {
         "lane_buses": ["eq_data", "dm_data"],
         "lane_bits": 320,
         "macro_orientations": {"fakeram_256x64": "N S FN FS", "cpr_lane": "N FS"},
+        "spare_clusters": {"west": 24, "east": 8},
+        "spare_clocks": ["clk", "ring_clk"],
     },
 }
 
@@ -68,6 +84,7 @@ class Master:
         self.size = (0.0, 0.0)
         self.kind = ""
         self.pins = {}
+        self.supplies = {}
         self.pin_boxes = []
 
     @property
@@ -124,6 +141,7 @@ def read_lefs(paths):
                 direction = words[1]
             elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
                 direction = "SUPPLY"
+                master.supplies[pin] = words[1]
             elif words[0] == "PORT":
                 in_port = True
             elif words[0] == "RECT" and pin and in_port and direction != "SUPPLY":
@@ -170,6 +188,9 @@ class Design:
         self.components = {}
         self.pins = {}
         self.nets = {}
+        self.supplies = {}
+        self.supply_patterns = []
+        self.supply_uses = {}
         self.wire_layers = set()
         self.blockages = []
 
@@ -260,6 +281,23 @@ def read_def(path):
         for index, word in enumerate(words):
             if word in ("ROUTED", "NEW", "FIXED") and index + 1 < len(words):
                 design.wire_layers.add(words[index + 1])
+
+    # Supply connections, by instance or by a pattern such as ( * VDD )
+    for words in statements(section(text, "SPECIALNETS")):
+        if words[0] != "-":
+            continue
+        head = words[:words.index("+")] if "+" in words else words
+        for index in range(2, len(head) - 3):
+            if head[index] == "(" and head[index + 3] == ")":
+                instance, pin = head[index + 1], head[index + 2]
+                if instance == "PIN":
+                    continue
+                if "*" in instance:
+                    design.supply_patterns.append((instance, pin, words[1]))
+                else:
+                    design.supplies[instance, pin] = words[1]
+        if "USE" in words[:-1]:
+            design.supply_uses[words[1]] = words[words.index("USE") + 1]
 
     # Placement blockages
     for words in statements(section(text, "BLOCKAGES")):
@@ -910,6 +948,509 @@ def check_scan_regions(results, level, design, masters, target):
 
 
 # ===========================================================================
+# Spares
+# ===========================================================================
+
+
+class Cluster:
+    def __init__(self, region, number):
+        self.region = region
+        self.number = number
+        self.cells = {}
+
+    @property
+    def name(self):
+        return f"{self.region}_{self.number:02d}"
+
+    def box(self, masters):
+        boxes = [outline(component, masters[component.master]) for component in self.cells.values()
+                 if component.master in masters]
+        if not boxes:
+            return None
+        return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+    def centre(self, masters):
+        box = self.box(masters)
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) if box else None
+
+
+def find_clusters(design):
+    """Spare clusters by their names, and spare_ cells whose name does not parse."""
+    clusters, strays = {}, []
+    for name, component in design.components.items():
+        if not name.startswith("spare_"):
+            continue
+        found = SPARE_NAME.fullmatch(name)
+        if not found:
+            strays.append(name)
+            continue
+        region, number, kind, index = found.group(1), int(found.group(2)), found.group(3), int(found.group(4))
+        cluster = clusters.setdefault((region, number), Cluster(region, number))
+        cluster.cells[kind, index] = component
+    return clusters, strays
+
+
+def spare_kind(master):
+    found = re.match(r"([A-Z0-9]+?)x(p?[0-9]+)", master)
+    return (found.group(1) if found else master).lower()
+
+
+def is_register(master):
+    return bool(master) and not master.is_block and re.match(r"(ASYNC_DFF|DFF|SDF)", master.name) is not None
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def centre_of(component, master):
+    box = outline(component, master)
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def cluster_ranges(region, numbers):
+    """Clusters of a region as runs, such as lane_00 to lane_05, lane_07."""
+    runs = []
+    for number in sorted(numbers):
+        if runs and number == runs[-1][1] + 1:
+            runs[-1][1] = number
+        else:
+            runs.append([number, number])
+    return ", ".join(f"{region}_{low:02d}" + ("" if low == high else f" to {region}_{high:02d}") for low, high in runs)
+
+
+def lane_boxes(design, masters, settings):
+    block = settings.get("BLOCK_MASTER", "cpr_lane")
+    if block not in masters:
+        return {}
+    return {name: outline(component, masters[block]) for name, component in design.components.items()
+            if component.master == block}
+
+
+def spare_regions_set(settings):
+    words = settings.get("SPARE_REGIONS", "").split()
+    try:
+        return {region: int(count) for region, count in zip(words[::2], words[1::2])}
+    except ValueError:
+        return None
+
+
+def check_spare_clusters(results, level, clusters, strays, settings, target):
+    key = f"floorplan/{level}/spare_clusters"
+    minimum = target["spare_clusters"]
+    wanted = spare_regions_set(settings)
+    problems, counts = [], []
+    if wanted is None:
+        problems.append(f"SPARE_REGIONS is unreadable: {settings.get('SPARE_REGIONS')}")
+        wanted = {}
+    for region, least in minimum.items():
+        numbers = sorted(number for (name, number) in clusters if name == region)
+        set_count = wanted.get(region)
+        counts.append(f"{region} {len(numbers)} (at least {least}" + (f", {set_count} set" if set_count else "") + ")")
+        if len(numbers) < least:
+            problems.append(f"{region} holds {len(numbers)} clusters, fewer than {least}")
+        if set_count is not None and len(numbers) != set_count:
+            problems.append(f"{region} holds {len(numbers)} clusters where SPARE_REGIONS sets {set_count}")
+        gaps = sorted(set(range(max(numbers, default=-1) + 1)) - set(numbers))
+        if gaps:
+            problems.append(f"{region} lacks {cluster_ranges(region, gaps)}")
+    others = sorted({region for region, _ in clusters} - minimum.keys())
+    if others:
+        problems.append(f"clusters of regions {', '.join(others)}, which this level does not have")
+    if strays:
+        problems.append(f"{len(strays)} spare_ cells with unreadable names, such as {strays[0]}")
+    results.report(key, "FAIL" if problems else "PASS",
+                   "clusters: " + ", ".join(counts) + (f": {'; '.join(problems[:4])}" if problems else ""))
+
+
+def check_spare_cells(results, level, design, masters, clusters, settings, target, connectivity):
+    key = f"floorplan/{level}/spare_cells"
+    words = settings.get("SPARE_CELLS", "").split()
+    tie = settings.get("SPARE_TIE")
+    try:
+        mix = {spare_kind(name): (name, int(count)) for name, count in zip(words[::2], words[1::2])}
+        fanout = int(settings.get("SPARE_TIE_FANOUT", ""))
+    except ValueError:
+        mix, fanout = {}, 0
+    if not mix or not tie or fanout <= 0 or len(words) % 2:
+        results.report(key, "NOT-RUN", "SPARE_CELLS, SPARE_TIE or SPARE_TIE_FANOUT missing or unreadable in the settings")
+        return
+    unknown = sorted(name for name, _ in mix.values() if name not in masters) + ([tie] if tie not in masters else [])
+    if unknown:
+        results.report(key, "NOT-RUN", f"no LEF for {', '.join(unknown)}")
+        return
+
+    # Flip-flops on the scan chains
+    chained = set()
+    for chain in (chain for chains in target["chains"].values() for chain in chains):
+        pin = design.pins.get(f"scan_in[{chain}]")
+        if pin:
+            chained.update(follow_chain(connectivity, pin.net)[0])
+
+    problems = []
+    tied_inputs = 0
+    tie_counts = set()
+    for cluster in sorted(clusters.values(), key=lambda cluster: (cluster.region, cluster.number)):
+        label = cluster.name
+        gates = {(kind, index): component for (kind, index), component in cluster.cells.items() if kind != "tie"}
+        ties = {index: component for (kind, index), component in cluster.cells.items() if kind == "tie"}
+
+        # Mix
+        expected = {(kind, index): name for kind, (name, count) in mix.items() for index in range(count)}
+        missing = sorted(set(expected) - set(gates))
+        extra = sorted(set(gates) - set(expected))
+        wrong = sorted(f"{kind}_{index} is {gates[kind, index].master}" for kind, index in set(expected) & set(gates)
+                       if gates[kind, index].master != expected[kind, index])
+        wrong += [f"tie_{index} is {component.master}" for index, component in sorted(ties.items()) if component.master != tie]
+        if missing:
+            problems.append(f"{label} lacks {', '.join(f'{kind}_{index}' for kind, index in missing[:3])}")
+        if extra:
+            problems.append(f"{label} holds extra {', '.join(f'{kind}_{index}' for kind, index in extra[:3])}")
+        if wrong:
+            problems.append(f"{label}: {', '.join(wrong[:3])}")
+
+        # Row and status
+        rows = {round(component.y, 3) for component in cluster.cells.values()}
+        if len(rows) > 1:
+            problems.append(f"{label} spans {len(rows)} rows")
+        loose = [component.name for component in cluster.cells.values() if component.status != "FIXED"]
+        if loose:
+            problems.append(f"{label} has {len(loose)} cells not FIXED, such as {loose[0]}")
+
+        # Tie cells and their nets
+        inputs = 0
+        tie_names = {component.name for component in ties.values()}
+        for component in gates.values():
+            master = masters.get(component.master)
+            if master is None:
+                continue
+            for pin, direction in sorted(master.pins.items()):
+                net = connectivity.net_of.get((component.name, pin))
+                if direction == "OUTPUT":
+                    if net and len(design.nets.get(net, [])) > 1:
+                        problems.append(f"{component.name} {pin} drives {net}")
+                    continue
+                if direction != "INPUT" or pin == "CLK":
+                    continue
+                inputs += 1
+                driver = connectivity.driver(net) if net else None
+                if driver is None or driver[0] not in tie_names:
+                    problems.append(f"{component.name} {pin} is on "
+                                    + (f"{net}, not a tie net of {label}" if net else "no net"))
+            if is_register(master):
+                scan_pins = sorted(set(master.pins) & {"SI", "SE"})
+                if scan_pins:
+                    problems.append(f"{component.name} has scan pins {', '.join(scan_pins)}")
+                if component.name in chained:
+                    problems.append(f"{component.name} is in a scan chain")
+        tied_inputs += inputs
+        tie_counts.add(len(ties))
+        needed = -(-inputs // fanout)
+        if len(ties) < needed:
+            problems.append(f"{label} holds {len(ties)} tie cells for {inputs} inputs ({needed} needed)")
+        members = {cell.name for cell in gates.values()}
+        for index, component in sorted(ties.items()):
+            net = connectivity.output_net(component.name)
+            if net != f"spare_{label}_tie_{index}":
+                problems.append(f"{component.name} drives {net or 'no net'}, not spare_{label}_tie_{index}")
+            loads = connectivity.loads(net) if net else []
+            strangers = [instance for instance, _ in loads if instance not in members]
+            if len(loads) > fanout:
+                problems.append(f"{component.name} ties {len(loads)} inputs, more than {fanout}")
+            if strangers:
+                problems.append(f"{component.name} ties {strangers[0]}, which is not a spare of {label}")
+
+    if not clusters:
+        problems.append("no spare cluster in the layout")
+    gate_count = sum(count for _, count in mix.values())
+    ties = " or ".join(str(count) for count in sorted(tie_counts)) or "no"
+    text = (f"{len(clusters)} clusters of {gate_count} cells ({', '.join(f'{count} {kind}' for kind, (_, count) in mix.items())}) "
+            f"and {ties} {tie}, {tied_inputs} inputs tied at most {fanout} a tie, outputs open, flip-flops off the chains")
+    results.report(key, "FAIL" if problems else "PASS", text + (f": {'; '.join(problems[:4])}" if problems else "")
+                   + (f" and {len(problems) - 4} more" if len(problems) > 4 else ""))
+
+
+def region_of_point(x, lanes):
+    """West of the lanes, east of them, or among them, at the top."""
+    if x < min(box[0] for box in lanes):
+        return "west"
+    if x > max(box[2] for box in lanes):
+        return "east"
+    return "channels"
+
+
+def check_spare_reach(results, level, design, masters, clusters, settings, target):
+    key = f"floorplan/{level}/spare_reach"
+    lanes = list(lane_boxes(design, masters, settings).values()) if level == "cpr_top" else []
+    if level == "cpr_top" and not lanes:
+        results.report(key, "NOT-RUN", "no lane blocks placed, or no lane LEF")
+        return
+    centres = {}
+    for cluster in clusters.values():
+        centre = cluster.centre(masters)
+        if centre:
+            centres.setdefault(cluster.region, []).append((centre, cluster.name))
+
+    worst = {}
+    for component in design.components.values():
+        master = masters.get(component.master)
+        if component.name.startswith("spare_") or component.status == "UNPLACED" or not is_register(master):
+            continue
+        point = centre_of(component, master)
+        region = region_of_point(point[0], lanes) if lanes else "lane"
+
+        # Registers in the channels take the nearest cluster of either side
+        candidates = centres.get(region, []) if region != "channels" else \
+            [item for items in centres.values() for item in items]
+        if not candidates:
+            worst[region] = (float("inf"), component.name, None)
+            continue
+        reach, nearest = min((distance(point, centre), name) for centre, name in candidates)
+        if region not in worst or reach > worst[region][0]:
+            worst[region] = (reach, component.name, nearest)
+    if not worst:
+        results.report(key, "FAIL", "no function register placed")
+        return
+    far = [region for region, (reach, _, _) in worst.items() if reach > SPARE_REACH_UM]
+    text = ", ".join(f"{region} {reach:.1f} um ({plain(name)} to {nearest})" if nearest else
+                     f"{region} none ({plain(name)} has no cluster)"
+                     for region, (reach, name, nearest) in sorted(worst.items()))
+    results.report(key, "FAIL" if far else "PASS",
+                   f"farthest register from a cluster: {text} (at most {SPARE_REACH_UM:g})")
+
+
+def supply_net(design, instance, pin):
+    net = design.supplies.get((instance, pin))
+    if net:
+        return net
+    return next((net for pattern, pattern_pin, net in design.supply_patterns
+                 if pattern_pin == pin and fnmatch.fnmatchcase(instance, pattern)), None)
+
+
+def check_spare_rails(results, level, design, masters, clusters, settings):
+    key = f"floorplan/{level}/spare_rails"
+    if not design.supplies and not design.supply_patterns:
+        results.report(key, "NOT-RUN", "the DEF connects no supply pin in SPECIALNETS")
+        return
+    lanes = lane_boxes(design, masters, settings)
+    if level == "cpr_top":
+        if not lanes:
+            results.report(key, "NOT-RUN", "no lane blocks placed, or no lane LEF")
+            return
+        power, ground = BUMP_RAILS["power"], BUMP_RAILS["ground"]
+    else:
+        powers = sorted(net for net, use in design.supply_uses.items() if use == "POWER")
+        grounds = sorted(net for net, use in design.supply_uses.items() if use == "GROUND")
+        if len(powers) != 1 or len(grounds) != 1:
+            results.report(key, "FAIL", f"the lane must have one power and one ground net, not "
+                           f"{', '.join(powers) or 'none'} and {', '.join(grounds) or 'none'}")
+            return
+        power, ground = powers[0], grounds[0]
+
+    problems, rails = [], {}
+    for cluster in clusters.values():
+        nets = set()
+        for component in cluster.cells.values():
+            master = masters.get(component.master)
+            for pin, use in (master.supplies.items() if master else []):
+                net = supply_net(design, component.name, pin)
+                nets.add(net or f"no net on {pin}")
+                if net != (power if use == "POWER" else ground):
+                    problems.append(f"{component.name} {pin} on {net or 'no net'}")
+        rail = "/".join(sorted(nets))
+        rails.setdefault(rail, {}).setdefault(cluster.region, []).append(cluster.number)
+        box = cluster.box(masters)
+        inside = [name for name, lane in lanes.items() if box and overlap(box, lane)]
+        if inside:
+            problems.append(f"{cluster.name} lies in {inside[0]}, off the always-on rows")
+
+    text = "; ".join(f"{rail}: " + ", ".join(cluster_ranges(region, numbers) for region, numbers in sorted(regions.items()))
+                     for rail, regions in sorted(rails.items()))
+    if level == "cpr_top":
+        switched = sorted(name for name in lanes if supply_net(design, name, "VDD") == BUMP_RAILS["switched"])
+        text += (f", outside the lanes ({', '.join(switched) or 'none'} on {BUMP_RAILS['switched']}), "
+                 f"so on the always-on {power}")
+    else:
+        text += ", the lane's own rail"
+    verdict = "FAIL" if problems or not clusters else "PASS"
+    results.report(key, verdict, (text if clusters else "no spare cluster in the layout")
+                   + (f": {'; '.join(problems[:4])}" if problems else ""))
+
+
+def check_spare_keepouts(results, level, design, masters, sites, clusters, settings):
+    key = f"floorplan/{level}/spare_keepouts"
+    try:
+        halo = float(settings["SPARE_MACRO_HALO"])
+        band = float(settings["SPARE_WEST_KEEPOUT"]) if level == "cpr_top" else 0.0
+    except (KeyError, ValueError):
+        results.report(key, "NOT-RUN", "SPARE_MACRO_HALO or SPARE_WEST_KEEPOUT missing or unreadable in the settings")
+        return
+    core = core_box(design, sites, masters)
+    lanes = lane_boxes(design, masters, settings)
+    keepouts = []
+    srams = 0
+    for component in design.components.values():
+        master = masters.get(component.master)
+        if not master or not master.is_block or component.name in lanes:
+            continue
+        srams += 1
+        box = outline(component, master)
+        if level == "cpr_top":
+            keepouts.append((f"the halo of {component.name}", (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)))
+        else:
+            keepouts.append((f"the halo of {component.name}", (box[0] - halo, core[1], box[2] + halo, core[3])))
+    if level == "cpr_top":
+        if not lanes:
+            results.report(key, "NOT-RUN", "no lane blocks placed, or no lane LEF")
+            return
+        keepouts += [(name, box) for name, box in sorted(lanes.items())]
+        span = (min(box[0] for box in lanes.values()), core[1], max(box[2] for box in lanes.values()), core[3])
+        keepouts.append(("a channel between lanes", span))
+        keepouts.append(("the west band", (core[0], core[1], core[0] + band, core[3])))
+
+    intruders = []
+    for cluster in clusters.values():
+        for component in sorted(cluster.cells.values(), key=lambda component: component.name):
+            master = masters.get(component.master)
+            box = outline(component, master) if master else None
+            where = next((name for name, keepout in keepouts if box and overlap(box, keepout)), None)
+            if where:
+                intruders.append((cluster.name, component.name, where))
+    names = sorted({cluster for cluster, _, _ in intruders})
+    if level == "cpr_top":
+        text = (f"{srams} SRAM halos of {halo:g} um, {len(lanes)} lanes, the channels "
+                f"and the {band:g} um west band")
+    else:
+        text = f"{srams} SRAM halos of {halo:g} um over the core's height"
+    detail = "; ".join(f"{component} in {where}" for _, component, where in intruders[:3])
+    verdict = "FAIL" if intruders or not clusters else "PASS"
+    results.report(key, verdict, f"{text}, spare cells inside: {len(intruders)}"
+                   + (f" (clusters {', '.join(names)}): {detail}" if intruders else "")
+                   + ("" if clusters else ": no spare cluster in the layout"))
+
+
+def is_buffer(master):
+    return bool(master) and master.name.startswith(("BUF", "HB", "INV", "CKINV"))
+
+
+def check_spare_clock_leaves(results, level, design, masters, clusters, target, connectivity):
+    key = f"floorplan/{level}/spare_clock_leaves"
+    ports = target["spare_clocks"]
+    port_nets = {design.pins[port].net: port for port in ports if port in design.pins}
+
+    # A tree stands once most of the function's registers hang below a buffer
+    direct = below = 0
+    for component in design.components.values():
+        if component.name.startswith("spare_") or not is_register(masters.get(component.master)):
+            continue
+        net = connectivity.net_of.get((component.name, "CLK"))
+        if net in port_nets:
+            direct += 1
+        elif net and connectivity.clock_root(component.name) in ports:
+            below += 1
+    if direct >= below:
+        results.report(key, "NOT-RUN", f"no clock tree in this layout ({direct} registers on the clock ports, "
+                       f"{below} below buffers), so the leaves of the spare flip-flops are not known")
+        return
+
+    problems, flops, roots_used = [], 0, {}
+    for cluster in clusters.values():
+        roots = set()
+        for _, component in sorted(cluster.cells.items()):
+            if not is_register(connectivity.master_of(component.name)):
+                continue
+            flops += 1
+            net = connectivity.net_of.get((component.name, "CLK"))
+            driver = connectivity.driver(net) if net else None
+            root = connectivity.clock_root(component.name)
+            roots.add(root)
+            if net is None or driver is None:
+                problems.append(f"{component.name} CLK is on no driven net")
+            elif driver[0] == "PIN":
+                problems.append(f"{component.name} CLK is on the port net {net}")
+            elif not is_buffer(connectivity.master_of(driver[0])):
+                problems.append(f"{component.name} CLK is driven by {driver[0]}, not a clock buffer")
+            if root not in ports:
+                problems.append(f"{component.name} is clocked from {root or 'no port'}")
+        if len(roots) > 1:
+            problems.append(f"{cluster.name} is clocked from {', '.join(sorted(str(root) for root in roots))}")
+        for root in roots:
+            roots_used[root] = roots_used.get(root, 0) + 1
+    summary = ", ".join(f"{count} clusters from {root}" for root, count in sorted(roots_used.items(), key=str))
+    verdict = "FAIL" if problems or not flops else "PASS"
+    results.report(key, verdict, f"{flops} spare flip-flops on leaves of the tree ({summary or 'none'})"
+                   + (f": {'; '.join(problems[:4])}" if problems else ""))
+
+
+def check_spare_eco(results, level, design, masters, clusters):
+    key = f"floorplan/{level}/spare_eco_capacity"
+    registers = []
+    for component in design.components.values():
+        master = masters.get(component.master)
+        if is_register(master) and any(fnmatch.fnmatchcase(plain(component.name), pattern) for pattern in SPARE_ECO_REGISTERS):
+            registers.append(centre_of(component, master))
+    if not registers:
+        results.report(key, "FAIL", "no noise-setting register of the ring found")
+        return
+    gates = inverters = 0
+    for cluster in clusters.values():
+        for (kind, _), component in cluster.cells.items():
+            if kind not in SPARE_GATE_KINDS and kind != "inv":
+                continue
+            master = masters.get(component.master)
+            point = centre_of(component, master) if master else None
+            if point and any(distance(point, register) <= SPARE_ECO_RADIUS_UM for register in registers):
+                if kind == "inv":
+                    inverters += 1
+                else:
+                    gates += 1
+    verdict = "PASS" if gates >= SPARE_ECO_GATES and inverters >= SPARE_ECO_INVERTERS else "FAIL"
+    results.report(key, verdict,
+                   f"{gates} two-input gates and {inverters} inverters within {SPARE_ECO_RADIUS_UM:g} um of "
+                   f"{len(registers)} noise-setting registers (at least {SPARE_ECO_GATES} and {SPARE_ECO_INVERTERS})")
+
+
+def spare_figures(design, masters):
+    count, size = 0, 0.0
+    for name, component in design.components.items():
+        master = masters.get(component.master)
+        if name.startswith("spare_") and master:
+            count += 1
+            size += master.size[0] * master.size[1]
+    return count, size
+
+
+def check_spare_area(results, level, design, masters, clusters):
+    key = f"floorplan/{level}/spare_area"
+    count, size = spare_figures(design, masters)
+    cells, _, _ = cell_areas(design, masters)
+    share = 100.0 * size / max(cells, 1e-9)
+    verdict = "PASS" if clusters and share <= SPARE_AREA_MAX_PCT else "FAIL"
+    results.report(key, verdict,
+                   f"{count} spare cells of {size:.2f} um2 in {len(clusters)} clusters, {share:.2f}% of the level's "
+                   f"{cells:.0f} um2 of standard cells (at most {SPARE_AREA_MAX_PCT:g}%)")
+
+
+def check_spares(results, level, design, masters, sites, settings, target):
+    connectivity = Connectivity(design, masters)
+    clusters, strays = find_clusters(design)
+    check_spare_clusters(results, level, clusters, strays, settings, target)
+    check_spare_cells(results, level, design, masters, clusters, settings, target, connectivity)
+    check_spare_reach(results, level, design, masters, clusters, settings, target)
+    check_spare_rails(results, level, design, masters, clusters, settings)
+    check_spare_keepouts(results, level, design, masters, sites, clusters, settings)
+    check_spare_clock_leaves(results, level, design, masters, clusters, target, connectivity)
+    if level == "cpr_top":
+        check_spare_eco(results, level, design, masters, clusters)
+    check_spare_area(results, level, design, masters, clusters)
+
+
+# ===========================================================================
 # Main
 # ===========================================================================
 
@@ -953,6 +1494,7 @@ def main():
     check_scan(results, arguments.level, design, masters, target)
     if "chain_regions" in target:
         check_scan_regions(results, arguments.level, design, masters, target)
+    check_spares(results, arguments.level, design, masters, sites, settings, target)
 
     if results.listed:
         print(f"{results.listed} misses of {arguments.level} are listed in {arguments.pending}")
