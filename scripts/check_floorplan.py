@@ -537,19 +537,21 @@ def cell_areas(design, masters):
 def check_utilization(results, level, design, masters, sites, lane_design):
     core = area(core_box(design, sites, masters))
     cells, macros, blocks = cell_areas(design, masters)
+    _, spares = spare_figures(design, masters)
     own = 100.0 * (cells + macros) / max(core - blocks, 1e-9)
     low, high = UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT, UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
     if level != "cpr_top":
         verdict = "PASS" if low <= own <= high else "FAIL"
         results.report(f"floorplan/{level}/utilization", verdict,
-                       f"{own:.1f}% of its own core ({cells:.0f} um2 of cells, {macros:.0f} um2 of SRAM, "
-                       f"target {low:.0f} to {high:.0f}%)")
+                       f"{own:.1f}% of its own core ({cells - spares:.0f} um2 of the function's cells, {spares:.1f} um2 "
+                       f"of spares, {macros:.0f} um2 of SRAM, target {low:.0f} to {high:.0f}%)")
         return
 
     # The top is held to the die's figure, which counts every level. Its own
     # core, the die less the lanes, is reported only.
     results.report(f"floorplan/{level}/own_utilization", "INFO",
-                   f"{own:.1f}% of its own core ({cells:.0f} um2 of cells, {macros:.0f} um2 of SRAM)")
+                   f"{own:.1f}% of its own core ({cells - spares:.0f} um2 of the function's cells, {spares:.1f} um2 "
+                   f"of spares, {macros:.0f} um2 of SRAM)")
     die_width, die_height = design.die[2] - design.die[0], design.die[3] - design.die[1]
     ratio = die_width / max(die_height, 1e-9)
     verdict = "PASS" if abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE else "FAIL"
@@ -561,10 +563,15 @@ def check_utilization(results, level, design, masters, sites, lane_design):
         results.report(f"floorplan/{level}/die_utilization", "NOT-RUN", "no lane DEF was given")
         return
     lane_cells, lane_macros, _ = cell_areas(lane_design, masters)
+    _, lane_spares = spare_figures(lane_design, masters)
     whole = 100.0 * (cells + macros + len(lanes) * (lane_cells + lane_macros)) / max(core, 1e-9)
+    function = cells - spares + len(lanes) * (lane_cells - lane_spares)
+    all_spares = spares + len(lanes) * lane_spares
     verdict = "PASS" if low <= whole <= high else "FAIL"
     results.report(f"floorplan/{level}/die_utilization", verdict,
-                   f"{whole:.1f}% of the core with {len(lanes)} lanes counted by their cells (target {low:.0f} to {high:.0f}%)")
+                   f"{whole:.1f}% of the core with {len(lanes)} lanes counted by their cells ({function:.0f} um2 of the "
+                   f"function's cells, {all_spares:.1f} um2 of spares, {macros + len(lanes) * lane_macros:.0f} um2 "
+                   f"of SRAM, target {low:.0f} to {high:.0f}%)")
 
 
 def check_keepouts(results, level, design, masters, settings):
