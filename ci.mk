@@ -23,6 +23,7 @@ CI_STEPS := $(foreach level,$(CI_LEVELS),ci-sources-$(level)) \
             ci-equivalence \
             floorplan-check-bad \
             scan-regions-check-bad \
+            spare-check-bad \
             bump-check-bad \
             isolation-check-bad \
             equivalence-check-bad \
@@ -31,7 +32,7 @@ CI_STEPS := $(foreach level,$(CI_LEVELS),ci-sources-$(level)) \
             handoff-sdc-check-bad
 
 .PHONY: ci ci-flow ci-isolation ci-equivalence floorplan-check-bad scan-regions-check-bad bump-check-bad \
-        isolation-check-bad equivalence-check-bad
+        isolation-check-bad equivalence-check-bad spare-check-bad
 
 # Every step runs, and the summary line counts them.
 ci:
@@ -122,6 +123,43 @@ scan-regions-check-bad: build/cpr_lane/abstract.done
 	else \
 	  cat $(CI_DIR)/scan_regions_bad.txt; echo "the floorplan check failed $(SCAN_REGIONS_BAD) without those findings"; exit 1; \
 	fi
+
+# The spare checks must fail two copies of each routed level, one with a
+# cluster removed and one with a cluster moved into a keep-out, each on its
+# own item while the other spare items pass, so this target passes only
+# when they do.
+SPARE_BAD_DIR   := $(CI_DIR)/spares_bad
+SPARE_UNTOUCHED := spare_cells spare_rails spare_clock_leaves
+
+spare-check-bad-cpr_top: CHECK_LANE_DEF = --lane-def build/cpr_lane/$(CI_STAGE_cpr_lane).def --bumps build/cpr_top/feeds.tsv
+
+# Level, case, the item that must fail, its finding and the items that must pass
+spare_bad_case = \
+	cluster=$$(awk '$$1 == "$(2)" {print $$2}' $(SPARE_BAD_DIR)/$(1)_cases.txt); \
+	report=$(SPARE_BAD_DIR)/$(1)_$(2).txt; \
+	if python3 scripts/check_floorplan.py --level $(1) --def $(SPARE_BAD_DIR)/$(1)_$(2).def \
+	    --lef $(call floorplan_lefs,$(1)) --settings flow/$(1).cfg --netlist build/$(1)/synth.v $(CHECK_LANE_DEF) \
+	    --pending /dev/null > $$report; then \
+	  echo "the floorplan check passed the $(1) layout with $$cluster $(2)"; exit 1; \
+	fi; \
+	if ! grep -Eq "^FAIL +floorplan/$(1)/$(3) .*$(4)" $$report; then \
+	  cat $$report; echo "the floorplan check failed the $(1) layout with $$cluster $(2) without that finding"; exit 1; \
+	fi; \
+	for item in $(5); do \
+	  grep -Eq "^PASS +floorplan/$(1)/$$item " $$report || { cat $$report; echo "$$item does not pass with $$cluster $(2)"; exit 1; }; \
+	done; \
+	grep -E 'floorplan/$(1)/spare_' $$report; \
+	echo "the floorplan check failed the $(1) layout with $$cluster $(2) on $(3), as it must"
+
+spare-check-bad: $(foreach level,$(CI_LEVELS),spare-check-bad-$(level))
+
+spare-check-bad-%:
+	@mkdir -p $(SPARE_BAD_DIR)
+	@python3 scripts/spare_bad_layouts.py --level $* --def build/$*/final.def --lef $(call floorplan_lefs,$*) \
+	  --settings flow/$*.cfg --missing $(SPARE_BAD_DIR)/$*_missing.def --moved $(SPARE_BAD_DIR)/$*_moved.def \
+	  > $(SPARE_BAD_DIR)/$*_cases.txt
+	@$(call spare_bad_case,$*,missing,spare_clusters,lacks $$cluster,$(SPARE_UNTOUCHED) spare_keepouts)
+	@$(call spare_bad_case,$*,moved,spare_keepouts,clusters $$cluster,$(SPARE_UNTOUCHED) spare_clusters)
 
 # The bump check must fail these sites on the 30 um grid of release 1.0,
 # so this target passes only when the pitch line fails.
