@@ -1163,8 +1163,8 @@ def check_spare_cells(results, level, design, masters, clusters, settings, targe
         members = {cell.name for cell in gates.values()}
         for index, component in sorted(ties.items()):
             net = connectivity.output_net(component.name)
-            if net != f"spare_{label}_tie_{index}":
-                problems.append(f"{component.name} drives {net or 'no net'}, not spare_{label}_tie_{index}")
+            if net != f"spare_{label}_low_{index}":
+                problems.append(f"{component.name} drives {net or 'no net'}, not spare_{label}_low_{index}")
             loads = connectivity.loads(net) if net else []
             strangers = [instance for instance, _ in loads if instance not in members]
             if len(loads) > fanout:
@@ -1319,6 +1319,10 @@ def check_spare_keepouts(results, level, design, masters, sites, clusters, setti
         span = (min(box[0] for box in lanes.values()), core[1], max(box[2] for box in lanes.values()), core[3])
         keepouts.append(("a channel between lanes", span))
         keepouts.append(("the west band", (core[0], core[1], core[0] + band, core[3])))
+        margin = float(settings.get("SPARE_CHANNEL_MARGIN", 0.0))
+        rows = sorted((box[1], box[3]) for box in lanes.values())
+        for (_, south_top), (north_bottom, _) in zip(rows, rows[1:]):
+            keepouts.append(("a channel's mouth", (core[0], south_top - margin, core[2], north_bottom + margin)))
 
     intruders = []
     for cluster in clusters.values():
@@ -1330,7 +1334,8 @@ def check_spare_keepouts(results, level, design, masters, sites, clusters, setti
                 intruders.append((cluster.name, component.name, where))
     names = sorted({cluster for cluster, _, _ in intruders})
     if level == "cpr_top":
-        text = (f"{srams} SRAM halos of {halo:g} um, {len(lanes)} lanes, the channels "
+        text = (f"{srams} SRAM halos of {halo:g} um, {len(lanes)} lanes, the channels with "
+                f"{float(settings.get('SPARE_CHANNEL_MARGIN', 0.0)):g} um beside their mouths "
                 f"and the {band:g} um west band")
     else:
         text = f"{srams} SRAM halos of {halo:g} um over the core's height"
@@ -1388,6 +1393,9 @@ def check_spare_clock_leaves(results, level, design, masters, clusters, target, 
             problems.append(f"{cluster.name} is clocked from {', '.join(sorted(str(root) for root in roots))}")
         for root in roots:
             roots_used[root] = roots_used.get(root, 0) + 1
+    for port in ports:
+        if port not in roots_used:
+            problems.append(f"no cluster is clocked from {port}")
     summary = ", ".join(f"{count} clusters from {root}" for root, count in sorted(roots_used.items(), key=str))
     verdict = "FAIL" if problems or not flops else "PASS"
     results.report(key, verdict, f"{flops} spare flip-flops on leaves of the tree ({summary or 'none'})"

@@ -163,7 +163,7 @@ def main():
     region = "east" if arguments.level == "cpr_top" else None
     lost = most_crowded(clusters, masters, region)
     instances = {component.name for component in lost.cells.values()}
-    tie_nets = {f"spare_{lost.name}_tie_{index}" for kind, index in lost.cells if kind == "tie"}
+    tie_nets = {f"spare_{lost.name}_low_{index}" for kind, index in lost.cells if kind == "tie"}
     write_layout(arguments.layout, arguments.missing, (instances, tie_nets))
     print(f"missing {lost.name} {len(instances)} cells and {len(tie_nets)} tie nets removed")
 
