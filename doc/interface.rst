@@ -298,10 +298,10 @@ loads, and the reload after a core reset loads it again, so software
 writes the equalizer's frequency estimate there before traffic starts
 (Specification, section 3.3.3). The five noise settings reset to the
 settings of the closed-loop runs at 100 kHz linewidth, scaled as in the
-Embrasure-CPR Specification, section 3.6.1. These reset values hold from
-release 1.2. Releases 1.0 and 1.1 reset Q_PHASE, Q_GAIN, R_FLOOR and
-P_INIT to other values, listed in the Embrasure-CPR Integration Notes,
-section 7. The POWER reset values are those of the ring reset. DROPS,
+Embrasure-CPR Specification, section 3.6.1. Releases 1.0 and 1.1 reset
+Q_PHASE, Q_GAIN, R_FLOOR and P_INIT to other values, and release 1.2 set
+the present ones by an ECO, as listed in the Embrasure-CPR Integration
+Notes, section 7. The POWER reset values are those of the ring reset. DROPS,
 LOG_ADDR and the sticky bits of STATUS are reset by the core reset, and
 the ring reset leaves them.
 STATUS bits marked ``core`` follow the core state.

@@ -535,13 +535,13 @@ one block, 2 pi dv T rad^2 with T the 0.851 ns cycle, taken in units of
 the value depends on neither N nor the rate.
 
 The reset values are the settings of the closed-loop runs at 100 kHz
-linewidth (section 3.8), and hold from release 1.2. Releases 1.0 and 1.1
-reset q_phase, q_gain, r_floor and p_init to other values, listed in the
-Embrasure-CPR Integration Notes, section 7. Release 1.2 is built by an ECO
-on the routed top of release 1.1, whose frozen RTL still holds the old
-constants, and the ECO's RTL patch (``eco/noise_defaults/rtl.patch``)
-holds the new ones. The ring registers and their reset values in
-hexadecimal are given in the Embrasure-CPR Interface, section 6.2.
+linewidth (section 3.8). They are constants of ``cpr_pkg``, which the ring
+registers and the core copies of section 5.3 both take. Releases 1.0 and
+1.1 reset q_phase, q_gain, r_floor and p_init to other values, listed in
+the Embrasure-CPR Integration Notes, section 7, and release 1.2 set the
+present values by an ECO on the routed top of release 1.1. The ring
+registers and their reset values in hexadecimal are given in the
+Embrasure-CPR Interface, section 6.2.
 
 Because P starts diagonal and neither F nor Q couples the gain to the
 phase, P02 and P12 stay zero. S = H P H^T + R is then diagonal, and two
@@ -611,7 +611,8 @@ after its own update, and ``dm_noise_var`` of the block takes it from
 The bit-exact model of this section was run in closed loop on a random
 16QAM stream from reset, at N = 10, with p_init = 8192, q_drift = 1,
 q_gain = 4, r_floor = 16 and q_phase set for the linewidth as in section
-3.6.1 (7272 at 50 kHz, 14544 at 100 kHz and 21816 at 150 kHz). A cycle slip
+3.6.1 (7272 at 50 kHz, 14544 at 100 kHz and 21816 at 150 kHz). The
+settings of the 100 kHz runs are the reset values. A cycle slip
 is a change of the quarter turn on which the broadcast phase error sits,
 judged on a 256-block mean and counted from the acquisition to the end of
 the run. The rms error is measured from block 10,000 to block 100,000 and
@@ -785,14 +786,18 @@ one ``clk`` edge after it, and the stage's registers take their
 synchronous reset from this register in the east strip. Its input is
 already synchronous to ``clk``, so it is no synchronizer. Like the
 synchronizers' stages it is a kit flip-flop with clear, and it stays off
-the scan chains. In test mode a kit ``AO22`` select, ``u_reset_bypass``,
-which the layout flow keeps, passes ``rst_n`` from the pin around the
-register, as the synchronizers pass their inputs. The select takes the pin
-rather than the synchronized core reset, which equals it in test mode, so
-that no path from ``u_core_reset_sync`` reaches the stage's registers
-through the select where the flow times ``test_mode`` free. The stage then
-leaves reset with the rest of the core, and the read slot runs 11 behind
-the write slot, which does no harm because test mode carries no traffic.
+the scan chains. In test mode a kit ``AO22`` select passes ``rst_n`` from
+the pin around the register, as the synchronizers pass their inputs. The
+select stands behind the wrapper ``cpr_reset_bypass`` (instance
+``u_reset_bypass``, cell ``u_cell``), as the kit cells of the clock gates,
+clamps and reset synchronizers stand behind theirs, and the layout flow
+keeps it by its name, ``u_out_stage.u_reset_bypass.u_cell``. The select
+takes the pin rather than the synchronized core reset, which equals it in
+test mode, so that no path from ``u_core_reset_sync`` reaches the stage's
+registers through the select where the flow times ``test_mode`` free. The
+stage then leaves reset with the rest of the core, and the read slot runs
+11 behind the write slot, which does no harm because test mode carries no
+traffic.
 ``test_mode`` is static (Interface, section 2): a change of it could pulse
 the core reset through the selects and clear the register.
 
@@ -923,9 +928,9 @@ cycle, from the p_init loaded at the edge that raised ``accept_enable``
 every copy, so the unit only uses loaded values. Ring reads of the
 settings return the ring registers. No simulation, gate-level run or
 mutant can therefore see the reset value of a copy, and equivalence of
-the netlist with the RTL alone covers those bits. The copies keep the
-ring registers' constants so that each setting has one reset constant
-(design review R5-4).
+the netlist with the RTL alone covers those bits. The copies take the
+same constants of ``cpr_pkg`` as the ring registers, so that each setting
+has one reset constant (design review R5-4).
 
 5.4 Datapath controls
 ---------------------
@@ -1302,6 +1307,103 @@ on the east edge in the same way. Lanes route on M1 to M6 with their supply
 pins on M6. The top routes on M1 to M7, and M8 and M9 carry a mesh of each
 rail, fed by bumps at a 50 um pitch interleaved per rail (section 6.4).
 
+9.1 Spare cells
+---------------
+
+Both levels carry clusters of spare cells, so that a later change of a
+few gates can be made in the metal layers alone. Every cluster holds the
+same mix of RVT cells side by side in one row, as listed below. Each input
+is tied low and each output is left open. The kit has no multiplexer, so
+a select is made from the ``AO22`` and an inverter.
+
+============ ====== ============ ==============================================
+Cell         Count  Width (um)   Use
+============ ====== ============ ==============================================
+DFFHQNx1     2      1.080        flip-flop without scan pins
+NAND2x1      3      0.324        two-input gate
+NOR2x1       3      0.324        two-input gate
+AND2x2       1      0.324        two-input gate
+OR2x2        1      0.324        two-input gate
+AO22x1       1      0.486        select, with an inverter
+OA22x2       1      0.540        complex gate
+XOR2x1       1      0.648        two-input gate
+INVx1        2      0.162        inverter
+BUFx2        1      0.270        buffer
+TIELOx1      2      0.162        ties, each holding at most 16 of the 31 inputs
+============ ====== ============ ==============================================
+
+A cluster takes 7.344 um of a 0.27 um row, 1.983 um2. The clusters of
+each region are listed below. Their area is about 0.6% of the lane's
+standard-cell area and about 0.85% of the top's own.
+
+========== ============= ========= ============ ============ ================
+Level      Region        Clusters  Least        Area (um2)   Rail
+========== ============= ========= ============ ============ ================
+cpr_lane   lane          28        16           55.52        the lane's
+cpr_top    west column   32        24           63.45        ``VDD``
+cpr_top    east strip    10        8            19.83        ``VDD``
+========== ============= ========= ============ ============ ================
+
+A lane's clusters take the lane's rail, which is ``VDD_SW`` in lanes 2
+and 3, and the top's clusters are always on. The least counts are those
+that the floorplan check accepts. No cluster stands in the places below.
+
+* Over an SRAM or within 2 um of one. In the lane the keep-out runs over
+  the whole core height, because the rows over its SRAMs hold no cells.
+* In the 10 um band along the top's west edge, which holds the
+  ``eq_data`` input registers. The top's worst setup paths run from those
+  pins.
+* In a channel between lanes, or within 5 um of a channel's mouth. The
+  channels hold only repeater rows (none between lanes 2 and 3), and the
+  rows beside their mouths take the registers and repeaters of the nets
+  that cross the lanes.
+
+The clusters are made in the placement step, after the first global
+placement and the stitching of the scan chains and before the timed
+placement. Their places are found by k-means over the places of the
+region's registers, so they lie closer together where the registers are
+denser. Each cluster stands in the nearest row with room for all of it and
+is fixed there. Each register of the region belongs to its nearest
+cluster, and the cluster's flip-flops take the clock of which it holds the
+largest share of the region's registers. The top's 295 ``ring_clk``
+registers are a minority wherever they lie, and a vote by count put every
+cluster of the top on ``clk`` (design review R6-7). The flip-flops are
+made after the stitching and have no scan pins, so no chain reaches them
+(section 10).
+
+The spare gates and tie cells are kept from repair (dont_touch) from the
+start. The flip-flops are kept only after the clock tree is built and
+before the repair that follows it, because the tree builder moves each
+sink onto a new leaf and stops on a sink that it may not touch. The
+clock-tree step then stops the flow unless every spare flip-flop hangs on
+a leaf of its own clock's tree.
+
+A cell is named ``spare_REGION_NN_KIND_I`` and a tie net
+``spare_REGION_NN_low_I``, with REGION ``lane``, ``west`` or ``east``, NN
+the cluster number, KIND one of ``dffhqn``, ``nand2``, ``nor2``, ``and2``,
+``or2``, ``ao22``, ``oa22``, ``xor2``, ``inv``, ``buf`` and ``tie``, and I
+the index within the cluster. The synthesized netlist holds no spare cell,
+and the placed and routed design holds them all. No spare output drives a
+load, so equivalence of a routed netlist with the RTL sees nothing
+observable in them.
+
+The floorplan check holds the rules below on the layout of each level.
+
+* The clusters of each region number at least the least count above and
+  exactly the count that the layout settings give.
+* Every cluster holds the mix above in one row, fixed, with every input on
+  one of its own ties, no tie holding more than 16 inputs, every output
+  open, and no flip-flop with scan pins or on a chain.
+* No register lies more than 30 um from its nearest cluster.
+* Every cluster is on the rail of its region, and none stands in a
+  keep-out.
+* Every spare flip-flop hangs on a leaf of its clock's tree, and every
+  clock of the level clocks at least one cluster.
+* Within 20 um of the ring's 80 noise-setting registers stand at least 22
+  spare two-input gates and 2 spare inverters, enough for a change the
+  size of the ECO of release 1.2.
+* The spare cells take at most 1% of the level's standard-cell area.
+
 10 Test
 =======
 
@@ -1314,4 +1416,5 @@ chains, 5 lie in the west column and 3 in the east strip, which holds
 so that no chain crosses the die. Shift runs at 100 MHz on both
 clocks with ``scan_en`` and ``test_mode`` at 1. No chain ends on a
 synchronizer's first stage, and ``test_mode`` holds the clamps open so that
-the chains of lanes 2 and 3 can be shifted.
+the chains of lanes 2 and 3 can be shifted. The spare flip-flops of section
+9.1 have no scan pins and lie on no chain.
