@@ -1378,14 +1378,11 @@ sink onto a new leaf and stops on a sink that it may not touch. The
 clock-tree step then stops the flow unless every spare flip-flop hangs on
 a leaf of its own clock's tree.
 
-A cell is named ``spare_REGION_NN_KIND_I`` and a tie net
-``spare_REGION_NN_low_I``, with REGION ``lane``, ``west`` or ``east``, NN
-the cluster number, KIND one of ``dffhqn``, ``nand2``, ``nor2``, ``and2``,
-``or2``, ``ao22``, ``oa22``, ``xor2``, ``inv``, ``buf`` and ``tie``, and I
-the index within the cluster. The synthesized netlist holds no spare cell,
-and the placed and routed design holds them all. No spare output drives a
-load, so equivalence of a routed netlist with the RTL sees nothing
-observable in them.
+The synthesized netlist holds no spare cell, and the placed and routed
+design holds them all. No spare output drives a load, so equivalence of a
+routed netlist with the RTL sees nothing observable in them. Their names
+and the way a later change connects them are given in the Embrasure-CPR
+Integration Notes, section 13.
 
 The floorplan check holds the rules below on the layout of each level.
 
