@@ -26,16 +26,39 @@ block with always-on ports, its bumps on three rails and two board signals
 (``pwr_sw_iso`` and ``pwr_sw_good``) for the regulator of ``VDD_SW``.
 
 The figures of these notes are those of the layouts of run r65 (release
-1.1) unless another run is named. Release 1.2 hands off the lane of run
-r65l and the top of run r66, which is the top of run r65 with 24 reset
-gates added by an ECO. Its outline, pins, bumps, grid and clock tree are
-those of run r65, and its worst slack differs by 0.13 ps at most
-(``runs/eco_noise_defaults.rst``). The
-outline, pin, bump and port slack tables are included from
-``doc/integration_tables.rst``, which ``make integration-tables`` writes
-from the routed top, the lane's abstract, the bump sites and the hand-off
-constraints. Its header names the run and commit, and the target is run
-again after every new layout.
+1.1) unless another run is named. Release 1.3 lays both levels out again
+with the spare cells of section 13, and the figures of its own layouts
+are given in its release record. The outline, pin, bump and port slack
+tables are included from ``doc/integration_tables.rst``, which ``make
+integration-tables`` writes from the routed top, the lane's abstract, the
+bump sites and the hand-off constraints. Its header names the run and
+commit, and the target is run again after every new layout.
+
+1.1 Releases
+------------
+
+Release 1.3 is a new base, built from its own RTL at both levels. It
+holds the reset values of the noise settings of release 1.2 in the RTL
+(section 7), puts the output stage's test-mode reset select behind a
+wrapper, and adds spare cells to both levels (section 13). ``make
+signoff`` rebuilds both levels at eight threads, signs them off, lane
+first, and runs the project's own checks, and ``make handoff`` writes the
+views from those layouts.
+
+Release 1.2 is commit fae4dfd, with the lane of run r65l and the top of
+run r66, which is the top of run r65 with 24 reset gates added by an ECO.
+Its outline, pins, bumps, grid and clock tree are those of run r65, and
+its worst slack differs by 0.13 ps at most
+(``runs/eco_noise_defaults.rst``). Release 1.2 is rebuilt from its own
+commit in a clone that has no lock beside it, where the lock check does
+not apply, as its release run was. The lock now holds the testbench of
+release 1.2 as folded into the base, while the tree of release 1.2 keeps
+the testbench of release 1.1 and carries the ECO's testbench as a patch.
+
+Release 1.1 is commit f88379d with the layouts of run r65, and release
+1.0 is commit 63c310e with those of run r55. Both keep the testbench of
+release 1.0 in their trees, so they too are signed off only in a clone
+without the lock.
 
 2 Outline
 =========
@@ -289,24 +312,26 @@ rate. What each reset alone does at the ports is given in the
 Embrasure-CPR Interface, section 3.1.
 
 The ring reset returns every ring register to its reset value, and the
-core reset alone leaves the ring registers as they are. Release 1.2
-resets the five noise settings to the settings of the closed-loop runs at
-100 kHz linewidth (Embrasure-CPR Specification, section 3.8), so software
-that writes every setting before traffic sees no change. The table below
-gives what software reads in each release after power-up or a ring reset,
-before it writes the registers.
+core reset alone leaves the ring registers as they are. The five noise
+settings reset to the settings of the closed-loop runs at 100 kHz
+linewidth (Embrasure-CPR Specification, section 3.8). Release 1.2 set
+these values by an ECO on the routed top of release 1.1, and release 1.3
+holds them in its RTL. Software that writes every setting before traffic
+sees no change between releases. The table below gives what software
+reads in each release after power-up or a ring reset, before it writes
+the registers.
 
-============ ============ ============ ============
-Register     Release 1.0  Release 1.1  Release 1.2
-============ ============ ============ ============
-ID           0xC9EA       0xC9EA       0xC9EA
-Q_PHASE      0x0040       0x0040       0x38D0
-Q_DRIFT      0x0001       0x0001       0x0001
-Q_GAIN       0x0010       0x0010       0x0004
-R_FLOOR      0x0100       0x0100       0x0010
-P_INIT       0x1000       0x1000       0x2000
-DRIFT_INIT   0x0000       0x0000       0x0000
-============ ============ ============ ============
+============ ============ ============ ============ ============
+Register     Release 1.0  Release 1.1  Release 1.2  Release 1.3
+============ ============ ============ ============ ============
+ID           0xC9EA       0xC9EA       0xC9EA       0xC9EA
+Q_PHASE      0x0040       0x0040       0x38D0       0x38D0
+Q_DRIFT      0x0001       0x0001       0x0001       0x0001
+Q_GAIN       0x0010       0x0010       0x0004       0x0004
+R_FLOOR      0x0100       0x0100       0x0010       0x0010
+P_INIT       0x1000       0x1000       0x2000       0x2000
+DRIFT_INIT   0x0000       0x0000       0x0000       0x0000
+============ ============ ============ ============ ============
 
 The ID has read 0xC9EA (N = 10) in every release, although the interface
 of releases 1.0 and 1.1 gave 0xC9E8.
@@ -400,6 +425,7 @@ stage of a synchronizer. Each of the top's own chains also keeps to the
 registers of one region. The ``scan_in`` and ``scan_out`` pins of chains 5
 to 7 lie at the east end of the south edge, under the east strip, and all
 other scan pins under the west column, so no scan path crosses the lanes.
+The spare flip-flops of section 13 have no scan pins and lie on no chain.
 ``scan_en`` and ``test_mode`` must be 0 in mission mode, where the
 constraints hold them by case analysis.
 
@@ -545,7 +571,52 @@ func SDC at the slow corner to 100 ps and passes only when the comparison
 fails there. In run 186fa2b the setup slack of ``sym_data`` moved from
 277.538 ps to 475.388 ps, by the 197.85 ps taken off.
 
-13 Open Items
+13 Spare Cells
+==============
+
+From release 1.3 both levels hold clusters of spare cells for a later
+change made in the metal layers alone. Each cluster holds two
+``DFFHQNx1`` flip-flops, three ``NAND2x1``, three ``NOR2x1``, an
+``AND2x2``, an ``OR2x2``, an ``AO22x1``, an ``OA22x2``, an ``XOR2x1``, two
+``INVx1`` and a ``BUFx2``, all RVT, with two ``TIELOx1`` holding every
+input low, in 7.344 um of one row (1.983 um2). A select is made from the
+``AO22x1`` and an inverter, because the kit has no multiplexer. The
+clusters stand where the registers of their region are dense, and the
+mix, the places and the keep-outs are given in the Embrasure-CPR
+Specification, section 9.1. The clusters of each region are listed below.
+
+========== ============= ========= ============ ========================= ===================
+Level      Region        Clusters  Area (um2)   Flip-flop clock           Rail
+========== ============= ========= ============ ========================= ===================
+cpr_lane   lane          28        55.52        ``clk``                   ``VDD`` in lanes 0
+                                                                          and 1, ``VDD_SW``
+                                                                          in lanes 2 and 3
+cpr_top    west column   32        63.45        ``clk``, or ``ring_clk``  ``VDD``
+                                                beside the ring node
+cpr_top    east strip    10        19.83        ``clk``                   ``VDD``
+========== ============= ========= ============ ========================= ===================
+
+Every lane holds its own 28 clusters. A cell is named
+``spare_REGION_NN_KIND_I``, with REGION ``lane``, ``west`` or ``east``, NN
+the cluster number from 00, KIND one of ``dffhqn``, ``nand2``, ``nor2``,
+``and2``, ``or2``, ``ao22``, ``oa22``, ``xor2``, ``inv``, ``buf`` and
+``tie``, and I the index of the cell of that kind in the cluster. The tie
+cells drive the nets ``spare_REGION_NN_low_I``, each with at most 16
+inputs. The routed netlists and DEF files of the hand-off hold the
+spares, and the synthesized netlists do not. The spare cells are fixed
+and kept from repair. Their outputs drive nothing and their inputs are
+tied, so they add no data path, while the spare flip-flops load their
+clock trees as sinks.
+
+A change frees a tied input by cutting its connection to the tie net of
+its cluster and connecting it to the new net, and connects an output to
+its new loads. Inputs left unused stay on the tie. A spare flip-flop
+already has its clock from a leaf of its clock's tree, so only its D
+input and its output are connected. A spare in lane 2 or 3 is on
+``VDD_SW`` and loses its state with the rail, as the lane's own logic
+does.
+
+14 Open Items
 =============
 
 Nothing is listed in ``signoff/pending``. The lane stands at 67.2% of its
