@@ -25,10 +25,15 @@ against the specification. Its fixes belong to release 1.1, come after the
 freeze, and are entered in the same way. A fifth set (R5) was found by
 reading the ECO of release 1.2, which changes the reset values of the five
 noise settings on the routed top of release 1.1, with the testbench of
-release 1.1 and the rebuild of its base. The base RTL stays frozen, so
-some fixes wait for a later base. The results of their tests are given
+release 1.1 and the rebuild of its base. The base RTL stayed frozen in
+release 1.2, so some fixes waited for a later base. The results of their tests are given
 in the ECO's run record eco_noise_defaults and in the record of release
-1.2, release_1_2.
+1.2, release_1_2. Release 1.3 is that later base, built from its RTL,
+and closes R5-7 and R5-8. A sixth set (R6) was found by reading the
+changes of release 1.3 (the ECO folded into the base and removed, the
+wrapped reset select and the spare cells) against the flow, the kit and
+the checks, and R6-7 and R6-8 were found on the first layouts with spare
+cells. Their tests are run in the release run of release 1.3.
 
 2 Findings
 ==========
@@ -365,7 +370,8 @@ testbench's test plan. A run marked as planned does not exist yet.
        gives 0040 against 38d0, and the new segment misses at the ports in
        ``eq_phase``, ``dm_gain`` and ``dm_noise_var``), and all eleven runs
        pass on the ECO's RTL, its synthesized netlist and its routed
-       netlist (``tb/README.rst``, section 7, run r66).
+       netlist (Embrasure-CPR Testbench, section 7, run r66). Release 1.3
+       holds this testbench and these vectors in the base.
    * - R5-2
      - The rebuilt base has no recorded hashes to be checked against.
        Release 1.1 recorded figures only and committed no database. The
@@ -386,7 +392,8 @@ testbench's test plan. A run marked as planned does not exist yet.
      - The clean clone and the tree agreed on all 15 start files, and the
        ECO's start check stopped on a copy with one instance of the DEF
        moved by a site and on one with one GDS shape moved by 1 nm
-       (``make eco-start-check-bad``, in CI; ``runs/release_1_2.rst``).
+       (``make eco-start-check-bad``, in CI at release 1.2;
+       ``runs/release_1_2.rst``).
    * - R5-3
      - Fillers take every site, so the ECO's placement fails its frozen
        table. Decaps and fillers fill every gap before routing, so each
@@ -440,20 +447,126 @@ testbench's test plan. A run marked as planned does not exist yet.
        testbench types it.
      - The patched testbench's reads of the ID after power-up and after
        each ring reset pass on both releases, since the ID did not change
-       (``tb/README.rst``, section 7).
+       (Embrasure-CPR Testbench, section 7).
    * - R5-7
      - A kit cell stands in a functional module. ``cpr_out_stage``
        instantiates the ``AO22`` select of its reset bypass directly,
        while every other kit cell (clock gate, clamp, synchronizer) stands
        behind a wrapper, so a change of kit must edit a functional module.
      - minor
-     - None in release 1.2, whose base RTL is frozen. The select moves
-       behind a wrapper at the next change of the base RTL.
-     - None until then.
+     - Closed in release 1.3. The select stands behind the wrapper
+       ``cpr_reset_bypass``, instantiated in ``cpr_out_stage`` as
+       ``u_reset_bypass``, so its layout name is
+       ``u_out_stage.u_reset_bypass.u_cell`` (specification, section
+       5.1.1), and the flow keeps it under that name (R6-6).
+     - Equivalence of the top's synthesized and routed netlists with the
+       RTL, and the placement log's kept-cell count, run in release 1.3's
+       release run.
    * - R5-8
      - The layout has no spare cells. No spare gates or flip-flops are
        placed, so every late change, this one included, needs new
        placement and routing on all layers.
      - minor
-     - None in release 1.2. Spare cells are left to a later base.
-     - None until then.
+     - Closed in release 1.3. Both levels hold clusters of spare
+       flip-flops, gates and ties, 28 in the lane and 42 in the top, placed
+       where the registers are and kept from repair (specification,
+       section 9.1).
+     - The floorplan check's spare items at both levels, and CI's
+       ``spare-check-bad``, which must see the check fail on a layout with
+       one cluster removed and on one with a cluster moved into a
+       keep-out, run in release 1.3's release run.
+   * - R6-1
+     - Spare scan flip-flops would fail the scan trace. The floorplan
+       step swaps every ``DFFHQN`` for its scan twin, so a spare of the
+       design's own flip-flop type would be a scan flip-flop that no chain
+       reaches, and spares made before the stitching would be pulled into
+       the lane's chains.
+     - serious
+     - The spare flip-flops are plain ``DFFHQNx1``, which has no scan
+       pins, made after the stitching (specification, sections 9.1 and
+       10).
+     - The scan-shift check at both levels and its bad-input test, and
+       the floorplan check's items on spare flip-flops with scan pins or
+       on a chain, run in release 1.3's release run.
+   * - R6-2
+     - Spare flip-flops that repair may not touch would stop the clock
+       tree. The tree builder moves each sink onto a new leaf and stops on
+       a sink that it may not touch, while a spare flip-flop left free
+       until the end could be sized or removed by repair, since its output
+       drives nothing.
+     - serious
+     - Spare gates and ties are kept from repair when they are made. The
+       flip-flops are kept only after the tree is built and before the
+       repair that follows it, and a query in the clock-tree step stops
+       the flow unless every spare flip-flop hangs on a leaf of its
+       clock's tree (specification, section 9.1).
+     - The flow through routing at both levels in CI, the query after the
+       tree, and the floorplan check's clock-leaf item, run in release
+       1.3's release run.
+   * - R6-3
+     - Removing the noise-settings ECO would leave targets that read
+       removed files. CI's steps for the ECO's sources, its layout and its
+       start check, and the ECO stage of ``make signoff``, read the ECO's
+       folder and configuration, so CI and the release run would stop on
+       the first of them.
+     - serious
+     - The ECO's CI steps and its stage of ``make signoff`` leave in the
+       same commit as its files. The ECO include stays for the next
+       change, names no ECO by default and stops with a message when a
+       target of it is run without one. The start check reads
+       ``eco/base.manifest``, which is written from a clean clone of the
+       release 1.3 commit after its release run.
+     - CI from a clean clone after the removal, run in release 1.3's
+       release run. Planned: the start check's bad-input test
+       (``make eco-start-check-bad``) on the manifest of release 1.3.
+   * - R6-4
+     - Release 1.2 no longer signs off beside the new lock. The lock now
+       holds the testbench of release 1.2 as folded into the base, while
+       the commit of release 1.2 keeps the testbench of release 1.1 and
+       carries the ECO's testbench as a patch, so the lock check fails on
+       the testbench.
+     - serious
+     - Release 1.2 is rebuilt from its own commit in a clone that has no
+       lock beside it, where the lock check does not apply, as its release
+       run was (integration notes, section 1.1).
+     - None beyond the record of release 1.2.
+   * - R6-5
+     - The cluster mix named a multiplexer, which the kit lacks, so the
+       spare step would stop on a cell that it cannot find.
+     - minor
+     - The mix drops it. An ``AO22`` and an inverter make a select
+       (specification, section 9.1).
+     - The floorplan check's count per cell type, run in release 1.3's
+       release run.
+   * - R6-6
+     - The moved reset bypass would lose its keep. The kept-cell pattern
+       named the select as ``u_out_stage.u_reset_bypass``, which behind
+       the wrapper is a module, so no cell matched it and repair was free
+       to resize the select or merge it into the gates around it, as it
+       once merged clamps.
+     - minor
+     - The kept-cell pattern follows the select into the wrapper,
+       ``u_out_stage.u_reset_bypass.u_cell``.
+     - The placement log's kept-cell count, which must equal release
+       1.2's 774, and equivalence of the routed top, run in release 1.3's
+       release run.
+   * - R6-7
+     - The first layout with spares put every cluster of the top on
+       ``clk``. Each cluster took the clock of most of its registers, and
+       the ring's 295 ``ring_clk`` registers, the 80 noise-setting
+       registers among them, are a minority wherever they lie.
+     - minor
+     - A cluster takes the clock of which it holds the largest share of
+       the region's registers (specification, section 9.1).
+     - The floorplan check's clock-leaf item, which now fails a level in
+       which a clock clocks no cluster, run in release 1.3's release run.
+   * - R6-8
+     - The first layout put a cluster in the east strip beside the mouth
+       of a lane channel, and an output-stage register
+       (``u_out_stage.rail_fault``) was placed 16 um into the channel,
+       which the floorplan check's scan-regions item failed.
+     - minor
+     - No cluster stands within 5 um of a channel's mouth
+       (``SPARE_CHANNEL_MARGIN``).
+     - The floorplan check's keep-out item, run in release 1.3's release
+       run.
