@@ -23,17 +23,17 @@ reports, and each of its fixes names the finding in its commit. A fourth
 set (R4) was found by reading the layouts and hand-off of release 1.0
 against the specification. Its fixes belong to release 1.1, come after the
 freeze, and are entered in the same way. A fifth set (R5) was found by
-reading the ECO of release 1.2, which changes the reset values of the five
-noise settings on the routed top of release 1.1, with the testbench of
-release 1.1 and the rebuild of its base. The base RTL stayed frozen in
-release 1.2, so some fixes waited for a later base. The results of their tests are given
-in the ECO's run record eco_noise_defaults and in the record of release
-1.2, release_1_2. Release 1.3 is that later base, built from its RTL,
-and closes R5-7 and R5-8. A sixth set (R6) was found by reading the
-changes of release 1.3 (the ECO folded into the base and removed, the
-wrapped reset select and the spare cells) against the flow, the kit and
-the checks, and R6-7 and R6-8 were found on the first layouts with spare
-cells. Their tests are run in the release run of release 1.3.
+reading the ECO of release 1.2, which changed the reset values of the
+five noise settings on the routed top of release 1.1, with the testbench
+of release 1.1 and the rebuild of its base. The base RTL stayed frozen in
+release 1.2, so some fixes waited for a later base. The results of their
+tests are given in the ECO's run record eco_noise_defaults and in the
+record of release 1.2, release_1_2. Release 1.3 is that later base, built
+from its RTL, and closes R5-7 and R5-8. A sixth set (R6) was found by
+reading the changes of release 1.3 (the ECO folded into the base and
+removed, the wrapped reset select and the spare cells) against the flow,
+the kit and the checks, and R6-7 and R6-8 were found on the first layouts
+with spare cells. Their tests are run in the release run of release 1.3.
 
 2 Findings
 ==========
