@@ -67,6 +67,21 @@ proc spare_keepouts {} {
       lappend boxes [list [expr {[$box xMin] - $halo}] [$core yMin] [expr {[$box xMax] + $halo}] [$core yMax]]
     }
   }
+  # In the narrow east strip the rows beside each channel's mouth take the
+  # registers of the nets that cross the lanes. A cluster there pushed an
+  # output stage register 16 um into a channel.
+  if {[info exists ::env(SPARE_CHANNEL_MARGIN)]} {
+    set margin [expr {round($::env(SPARE_CHANNEL_MARGIN) * $dbu)}]
+    set lanes [lsort -integer -index 1 [lmap inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $::env(BLOCK_MASTER)} continue
+      set box [$inst getBBox]
+      list [$box yMin] [$box yMax] [$box xMax]
+    }]]
+    foreach south [lrange $lanes 0 end-1] north [lrange $lanes 1 end] {
+      lappend boxes [list [lindex $south 2] [expr {[lindex $south 1] - $margin}] \
+                          [$core xMax] [expr {[lindex $north 0] + $margin}]]
+    }
+  }
   return $boxes
 }
 
@@ -175,16 +190,25 @@ proc spare_places {points count steps} {
     }
   }
 
+  # A cluster takes the clock of which it holds the largest share, so that
+  # the few ring_clk registers of the ring node get spares of their own
+  # beside the many clk registers around them.
+  set totals [dict create]
+  foreach point $points {
+    dict incr totals [lindex $point 2]
+  }
   set places {}
   set k 0
   foreach centre $centres {
     set clock ""
-    set votes 0
+    set share 0.0
     dict for {key number} $clocks {
       lassign $key key_k key_clock
-      if {$key_k == $k && ($number > $votes || ($number == $votes && $key_clock < $clock))} {
+      if {$key_k != $k} continue
+      set key_share [expr {double($number) / [dict get $totals $key_clock]}]
+      if {$key_share > $share || ($key_share == $share && $key_clock < $clock)} {
         set clock $key_clock
-        set votes $number
+        set share $key_share
       }
     }
     lappend places [list [expr {round([lindex $centre 0])}] [expr {round([lindex $centre 1])}] $clock]

@@ -1322,7 +1322,7 @@ def check_spare_keepouts(results, level, design, masters, sites, clusters, setti
         margin = float(settings.get("SPARE_CHANNEL_MARGIN", 0.0))
         rows = sorted((box[1], box[3]) for box in lanes.values())
         for (_, south_top), (north_bottom, _) in zip(rows, rows[1:]):
-            keepouts.append(("a channel's mouth", (core[0], south_top - margin, core[2], north_bottom + margin)))
+            keepouts.append(("a channel's mouth", (span[2], south_top - margin, core[2], north_bottom + margin)))
 
     intruders = []
     for cluster in clusters.values():
@@ -1335,7 +1335,7 @@ def check_spare_keepouts(results, level, design, masters, sites, clusters, setti
     names = sorted({cluster for cluster, _, _ in intruders})
     if level == "cpr_top":
         text = (f"{srams} SRAM halos of {halo:g} um, {len(lanes)} lanes, the channels with "
-                f"{float(settings.get('SPARE_CHANNEL_MARGIN', 0.0)):g} um beside their mouths "
+                f"{float(settings.get('SPARE_CHANNEL_MARGIN', 0.0)):g} um beside their mouths in the east strip "
                 f"and the {band:g} um west band")
     else:
         text = f"{srams} SRAM halos of {halo:g} um over the core's height"
