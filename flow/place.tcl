@@ -230,6 +230,11 @@ if {[llength $regions]} {
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}$keep_netlist
 
+set side_by_name [dict create]
+dict for {inst side} $side_of {
+  dict set side_by_name [$inst getName] $side
+}
+
 foreach region $regions {
   foreach group [$region getGroups] {
     foreach inst [$group getInsts] {
@@ -444,6 +449,42 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_vt_swap
 detailed_placement
+
+# Registers of a side that legalization left over a channel, whose rows run
+# the width of the die, go back into their side beside the channel. The
+# placer puts the output stage's registers that the west column feeds at
+# the channels' mouths, and repair buffers there pushed two of them 10 to
+# 16 um along a channel row, where their scan chain left its region.
+if {[llength $regions]} {
+  set block [ord::get_db_block]
+  set lane_boxes [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(BLOCK_MASTER)} continue
+    $inst getBBox
+  }]
+  set left  [tcl::mathfunc::min {*}[lmap box $lane_boxes {$box xMin}]]
+  set right [tcl::mathfunc::max {*}[lmap box $lane_boxes {$box xMax}]]
+  set margin [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set returned 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $side_by_name [$inst getName]]} continue
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set side [dict get $side_by_name [$inst getName]]
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width <= $left || $x >= $right} continue
+    if {$side eq "east"} {
+      set x [expr {$right + $margin}]
+    } else {
+      set x [expr {$left - $width - $margin}]
+    }
+    $inst setLocation $x $y
+    incr returned
+  }
+  if {$returned} {
+    detailed_placement
+  }
+  puts "place: $returned registers returned from the channels to their side"
+}
 check_placement
 
 save_stage place
