@@ -1,0 +1,128 @@
+# ---------------------------------------------------------------------------
+# hold_trim.tcl
+# Surplus hold buffers taken off setup-critical paths
+# ---------------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_views {slow fast}
+read_db $results/eco.odb
+
+# The router's extraction reads the top's clock tree about 140 ps faster at
+# the slow corner than the sign-off extractor does, so hold on the eq_data
+# input paths looked tighter to the repairs than it is. Judged on the
+# sign-off extractor's parasitics, those paths came out with 37 to 40 ps of
+# hold slack at the fast corner and missed setup by up to 4.5 ps behind
+# four to six hold buffers. Where a path under HOLD_TRIM_SETUP of setup
+# slack keeps HOLD_SLACK_MARGIN plus HOLD_TRIM_GUARD of hold without one of
+# its hold buffers, that buffer is removed and its nets are routed again.
+set table [open $reports/hold_trim.tsv w]
+puts $table "pass\tendpoint\tsetup_ps\thold_ps\tbuffer\tfast_delay_ps\tslow_delay_ps"
+for {set pass 1} {$pass <= $::env(HOLD_TRIM_PASSES)} {incr pass} {
+  set trim_def  $results/hold_trim.def
+  set trim_spef $results/hold_trim.spef
+  write_def $trim_def
+  exec env EXTRACT_DEF=$trim_def EXTRACT_SPEF=$trim_spef {*}$::env(EXTRACT_COMMAND) flow/extract.tcl \
+    > $results/logs/hold_trim_extract.log 2>@1
+  read_timing_with_tree $::env(SDC_FILE) [list foreach corner {slow fast} "read_spef -corner \$corner $trim_spef"]
+
+  set block   [ord::get_db_block]
+  set keep    [expr {$::env(HOLD_SLACK_MARGIN) + $::env(HOLD_TRIM_GUARD)}]
+  set removed {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $::env(HOLD_TRIM_SETUP) \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set end   [get_property $path endpoint]
+    set setup [get_property $path slack]
+    set early [lindex [find_timing_paths -path_delay min -corner fast -to $end] 0]
+    if {$early eq ""} continue
+    set hold  [get_property $early slack]
+    if {$setup eq "" || $hold eq ""} continue
+
+    # Delay of each hold buffer on the early path, and on the late one
+    set fast_delay [dict create]
+    set last ""
+    foreach point [get_property $early points] {
+      set pin [get_property $point pin]
+      set inst [get_full_name [get_cells -of_objects $pin]]
+      set arrival [get_property $point arrival]
+      if {$arrival eq ""} continue
+      if {$last ne "" && [string match hold* $inst] && [get_property $pin direction] eq "output"} {
+        dict set fast_delay $inst [expr {$arrival - $last}]
+      }
+      set last $arrival
+    }
+    set slow_delay [dict create]
+    set last ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [get_full_name [get_cells -of_objects $pin]]
+      set arrival [get_property $point arrival]
+      if {$arrival eq ""} continue
+      if {$last ne "" && [dict exists $fast_delay $inst] && [get_property $pin direction] eq "output"} {
+        dict set slow_delay $inst [expr {$arrival - $last}]
+      }
+      set last $arrival
+    }
+
+    # Largest buffers first, each only where it drives one pin alone, and
+    # that pin is the endpoint or another hold buffer of this path, so that
+    # no other endpoint loses hold with it
+    set end_pin [get_full_name [get_property $end pin]]
+    foreach {name delay} [lsort -real -decreasing -stride 2 -index 1 $fast_delay] {
+      if {$name in $removed || ![dict exists $slow_delay $name]} continue
+      if {$hold - $delay < $keep} continue
+      set db_inst [$block findInst $name]
+      set out_net [[$db_inst findITerm Y] getNet]
+      if {[$db_inst isDoNotTouch] || [llength [$out_net getITerms]] != 2 || [llength [$out_net getBTerms]]} continue
+      set load ""
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $db_inst} {
+          set load [$iterm getInst]
+          set load_pin "[$load getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      if {$load eq "" || ($load_pin ne $end_pin && ![dict exists $fast_delay [$load getName]])} continue
+      set hold [expr {$hold - $delay}]
+      lappend removed $name
+      puts $table [format "%d\t%s\t%.1f\t%.1f\t%s\t%.1f\t%.1f" $pass [get_full_name $end] $setup [expr {$hold + $delay}] \
+        $name $delay [dict get $slow_delay $name]]
+    }
+  }
+  if {![llength $removed]} break
+
+  global_route -start_incremental
+  set rerouted {}
+  foreach name $removed {
+    set db_inst [$block findInst $name]
+    set in_net  [[$db_inst findITerm A] getNet]
+    set out_net [[$db_inst findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $db_inst} {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    odb::dbInst_destroy $db_inst
+    odb::dbNet_destroy $out_net
+    dict set rerouted [$in_net getName] $in_net
+  }
+  dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  filler_placement -prefix TRIM${pass}_FILL_ $::env(FILL_CELLS)
+  global_connect
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+    -output_drc           $reports/hold_trim_drc.rpt \
+    -droute_end_iter      $::env(DROUTE_ITERATIONS)
+  puts "hold_trim: pass $pass, [llength $removed] surplus hold buffers removed, [dict size $rerouted] nets routed again"
+}
+close $table
+
+check_antennas -report_file $reports/hold_trim_antenna.rpt
+save_stage eco
