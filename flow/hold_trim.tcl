@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # hold_trim.tcl
-# Surplus hold buffers taken off setup-critical paths
+# Surplus hold buffers taken off setup-critical paths, or made faster
 # ---------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -16,8 +16,11 @@ read_db $results/eco.odb
 # four to six hold buffers. Where a path under HOLD_TRIM_SETUP of setup
 # slack keeps HOLD_SLACK_MARGIN plus HOLD_TRIM_GUARD of hold without one of
 # its hold buffers, that buffer is removed and its nets are routed again.
+# Where none can go, the buffers take their SLVT twins one at a time while
+# hold stays at that bar. Each step is listed in reports/hold_trim.tsv.
 set table [open $reports/hold_trim.tsv w]
-puts $table "pass\tendpoint\tsetup_ps\thold_ps\tbuffer\tfast_delay_ps\tslow_delay_ps"
+puts $table "pass\tendpoint\tsetup_ps\thold_ps\tbuffer\tfast_delay_ps\tslow_delay_ps\taction"
+set swapped {}
 for {set pass 1} {$pass <= $::env(HOLD_TRIM_PASSES)} {incr pass} {
   set trim_def  $results/hold_trim.def
   set trim_spef $results/hold_trim.spef
@@ -29,6 +32,7 @@ for {set pass 1} {$pass <= $::env(HOLD_TRIM_PASSES)} {incr pass} {
   set block   [ord::get_db_block]
   set keep    [expr {$::env(HOLD_SLACK_MARGIN) + $::env(HOLD_TRIM_GUARD)}]
   set removed {}
+  set trimmed {}
   foreach path [find_timing_paths -path_delay max -corner slow -slack_max $::env(HOLD_TRIM_SETUP) \
                   -group_path_count 100000 -endpoint_path_count 1] {
     set end   [get_property $path endpoint]
@@ -67,25 +71,54 @@ for {set pass 1} {$pass <= $::env(HOLD_TRIM_PASSES)} {incr pass} {
     # Largest buffers first, each only where it drives one pin alone, and
     # that pin is the endpoint or another hold buffer of this path, so that
     # no other endpoint loses hold with it
-    set end_pin [get_full_name [get_property $end pin]]
+    set end_pin [get_full_name $end]
     foreach {name delay} [lsort -real -decreasing -stride 2 -index 1 $fast_delay] {
       if {$name in $removed || ![dict exists $slow_delay $name]} continue
       if {$hold - $delay < $keep} continue
       set db_inst [$block findInst $name]
       set out_net [[$db_inst findITerm Y] getNet]
       if {[$db_inst isDoNotTouch] || [llength [$out_net getITerms]] != 2 || [llength [$out_net getBTerms]]} continue
-      set load ""
-      foreach iterm [$out_net getITerms] {
-        if {[$iterm getInst] ne $db_inst} {
-          set load [$iterm getInst]
-          set load_pin "[$load getName]/[[$iterm getMTerm] getName]"
+      set load_pin ""
+      set load_inst ""
+      foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]]] {
+        if {[get_property $pin direction] eq "input"} {
+          set load_pin  [get_full_name $pin]
+          set load_inst [get_full_name [get_cells -of_objects $pin]]
         }
       }
-      if {$load eq "" || ($load_pin ne $end_pin && ![dict exists $fast_delay [$load getName]])} continue
+      if {$load_pin ne $end_pin && ![dict exists $fast_delay $load_inst]} continue
       set hold [expr {$hold - $delay}]
       lappend removed $name
-      puts $table [format "%d\t%s\t%.1f\t%.1f\t%s\t%.1f\t%.1f" $pass [get_full_name $end] $setup [expr {$hold + $delay}] \
-        $name $delay [dict get $slow_delay $name]]
+      lappend trimmed $end
+      puts $table [format "%d\t%s\t%.1f\t%.1f\t%s\t%.1f\t%.1f\tremoved" $pass [get_full_name $end] $setup \
+        [expr {$hold + $delay}] $name $delay [dict get $slow_delay $name]]
+    }
+    if {$end in $trimmed} continue
+
+    # A path that keeps all its buffers takes the SLVT twin of each, the
+    # slowest first, while its hold stays at the bar, until its setup slack
+    # reaches HOLD_TRIM_SETUP. The twins share the footprint and the pins,
+    # so nothing is routed again. On an eq_data input path a twin gave
+    # about 17 ps of setup for 4 ps of hold.
+    foreach {name delay} [lsort -real -decreasing -stride 2 -index 1 $slow_delay] {
+      if {$setup >= $::env(HOLD_TRIM_SETUP)} break
+      set db_inst [$block findInst $name]
+      if {[$db_inst isDoNotTouch]} continue
+      set master [[$db_inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} twin]} continue
+      if {![llength [get_lib_cells -quiet */$twin]]} continue
+      replace_cell $name $twin
+      set new_hold  [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $end] 0] slack]
+      set new_setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $end] 0] slack]
+      if {$new_hold < $keep} {
+        replace_cell $name $master
+        continue
+      }
+      puts $table [format "%d\t%s\t%.1f\t%.1f\t%s\t%.1f\t%.1f\tto %s" $pass [get_full_name $end] $setup $hold \
+        $name [dict get $fast_delay $name] $delay $twin]
+      lappend swapped $name
+      set setup $new_setup
+      set hold  $new_hold
     }
   }
   if {![llength $removed]} break
@@ -123,6 +156,7 @@ for {set pass 1} {$pass <= $::env(HOLD_TRIM_PASSES)} {incr pass} {
   puts "hold_trim: pass $pass, [llength $removed] surplus hold buffers removed, [dict size $rerouted] nets routed again"
 }
 close $table
+puts "hold_trim: [llength $swapped] hold buffers on their SLVT twins"
 
 check_antennas -report_file $reports/hold_trim_antenna.rpt
 save_stage eco
