@@ -1339,7 +1339,7 @@ standard-cell area and about 0.85% of the top's own.
 ========== ============= ========= ============ ============ ================
 Level      Region        Clusters  Least        Area (um2)   Rail
 ========== ============= ========= ============ ============ ================
-cpr_lane   lane          28        16           55.52        the lane's
+cpr_lane   lane          24        16           47.59        the lane's
 cpr_top    west column   32        24           63.45        ``VDD``
 cpr_top    east strip    10        8            19.83        ``VDD``
 ========== ============= ========= ============ ============ ================
@@ -1353,10 +1353,11 @@ that the floorplan check accepts. No cluster stands in the places below.
 * In the 10 um band along the top's west edge, which holds the
   ``eq_data`` input registers. The top's worst setup paths run from those
   pins.
-* In a channel between lanes, or within 5 um of a channel's mouth. The
-  channels hold only repeater rows (none between lanes 2 and 3), and the
-  rows beside their mouths take the registers and repeaters of the nets
-  that cross the lanes.
+* In a channel between lanes, or in the east strip within 5 um of a
+  channel's mouth. The channels hold only repeater rows (none between
+  lanes 2 and 3), and the rows of the narrow east strip beside their
+  mouths take the registers and repeaters of the nets that cross the
+  lanes.
 
 The clusters are made in the placement step, after the first global
 placement and the stitching of the scan chains and before the timed
@@ -1391,7 +1392,9 @@ The floorplan check holds the rules below on the layout of each level.
 * Every cluster holds the mix above in one row, fixed, with every input on
   one of its own ties, no tie holding more than 16 inputs, every output
   open, and no flip-flop with scan pins or on a chain.
-* No register lies more than 30 um from its nearest cluster.
+* No register lies more than 30 um from its nearest cluster. For a
+  register in the band along the top's west edge, where no cluster may
+  stand, its distance to the band's edge is not counted.
 * Every cluster is on the rail of its region, and none stands in a
   keep-out.
 * Every spare flip-flop hangs on a leaf of its clock's tree, and every

@@ -28,8 +28,12 @@ BUMP_PITCH_UM = 50.0
 BUMP_TOLERANCE_UM = 0.01
 BUMP_RAILS = {"power": "VDD", "switched": "VDD_SW", "ground": "VSS"}
 
-# Spares. The reach is a first figure, to be set once the first layouts
-# with spares have been judged.
+# Spares. The reach bar was judged on the first layouts with spares: the
+# lane's farthest register lay 29.3 um from a cluster, and the top's lay
+# 30.3 to 31.2 um in four layouts, each an eq_data input register in the
+# band along the west edge, where no cluster may stand. For a register in
+# that band, the part of its distance that the band forces (from the
+# register to the band's edge) is not held to the bar.
 SPARE_REACH_UM = 30.0
 SPARE_AREA_MAX_PCT = 1.0
 SPARE_ECO_RADIUS_UM = 20.0
@@ -1191,12 +1195,18 @@ def region_of_point(x, lanes):
     return "channels"
 
 
-def check_spare_reach(results, level, design, masters, clusters, settings, target):
+def check_spare_reach(results, level, design, masters, sites, clusters, settings, target):
     key = f"floorplan/{level}/spare_reach"
     lanes = list(lane_boxes(design, masters, settings).values()) if level == "cpr_top" else []
     if level == "cpr_top" and not lanes:
         results.report(key, "NOT-RUN", "no lane blocks placed, or no lane LEF")
         return
+    try:
+        band = float(settings["SPARE_WEST_KEEPOUT"]) if level == "cpr_top" else 0.0
+    except (KeyError, ValueError):
+        results.report(key, "NOT-RUN", "SPARE_WEST_KEEPOUT missing or unreadable in the settings")
+        return
+    band_edge = core_box(design, sites, masters)[0] + band
     centres = {}
     for cluster in clusters.values():
         centre = cluster.centre(masters)
@@ -1215,20 +1225,23 @@ def check_spare_reach(results, level, design, masters, clusters, settings, targe
         candidates = centres.get(region, []) if region != "channels" else \
             [item for items in centres.values() for item in items]
         if not candidates:
-            worst[region] = (float("inf"), component.name, None)
+            worst[region] = (float("inf"), component.name, None, 0.0)
             continue
         reach, nearest = min((distance(point, centre), name) for centre, name in candidates)
-        if region not in worst or reach > worst[region][0]:
-            worst[region] = (reach, component.name, nearest)
+        forced = max(0.0, band_edge - point[0]) if region == "west" and band > 0 else 0.0
+        if region not in worst or reach - forced > worst[region][0] - worst[region][3]:
+            worst[region] = (reach, component.name, nearest, forced)
     if not worst:
         results.report(key, "FAIL", "no function register placed")
         return
-    far = [region for region, (reach, _, _) in worst.items() if reach > SPARE_REACH_UM]
-    text = ", ".join(f"{region} {reach:.1f} um ({plain(name)} to {nearest})" if nearest else
+    far = [region for region, (reach, _, _, forced) in worst.items() if reach - forced > SPARE_REACH_UM]
+    text = ", ".join((f"{region} {reach:.1f} um ({plain(name)} to {nearest}"
+                      + (f", {forced:.1f} um of it the west band's depth)" if forced else ")")) if nearest else
                      f"{region} none ({plain(name)} has no cluster)"
-                     for region, (reach, name, nearest) in sorted(worst.items()))
+                     for region, (reach, name, nearest, forced) in sorted(worst.items()))
     results.report(key, "FAIL" if far else "PASS",
-                   f"farthest register from a cluster: {text} (at most {SPARE_REACH_UM:g})")
+                   f"farthest register from a cluster: {text} (at most {SPARE_REACH_UM:g} beyond the band)"
+                   if band else f"farthest register from a cluster: {text} (at most {SPARE_REACH_UM:g})")
 
 
 def supply_net(design, instance, pin):
@@ -1456,7 +1469,7 @@ def check_spares(results, level, design, masters, sites, settings, target):
     clusters, strays = find_clusters(design)
     check_spare_clusters(results, level, clusters, strays, settings, target)
     check_spare_cells(results, level, design, masters, clusters, settings, target, connectivity)
-    check_spare_reach(results, level, design, masters, clusters, settings, target)
+    check_spare_reach(results, level, design, masters, sites, clusters, settings, target)
     check_spare_rails(results, level, design, masters, clusters, settings)
     check_spare_keepouts(results, level, design, masters, sites, clusters, settings)
     check_spare_clock_leaves(results, level, design, masters, clusters, target, connectivity)
