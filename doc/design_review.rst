@@ -32,8 +32,9 @@ record of release 1.2, release_1_2. Release 1.3 is that later base, built
 from its RTL, and closes R5-7 and R5-8. A sixth set (R6) was found by
 reading the changes of release 1.3 (the ECO folded into the base and
 removed, the wrapped reset select and the spare cells) against the flow,
-the kit and the checks, and R6-7 and R6-8 were found on the first layouts
-with spare cells. Their tests are run in the release run of release 1.3.
+the kit and the checks. R6-7 to R6-11 were found on the first layouts
+with spare cells and their trial sign-off, and R6-12 on that trial's
+mutants. Their tests are run in the release run of release 1.3.
 
 2 Findings
 ==========
@@ -468,7 +469,7 @@ testbench's test plan. A run marked as planned does not exist yet.
        placement and routing on all layers.
      - minor
      - Closed in release 1.3. Both levels hold clusters of spare
-       flip-flops, gates and ties, 28 in the lane and 42 in the top, placed
+       flip-flops, gates and ties, 24 in the lane and 42 in the top, placed
        where the registers are and kept from repair (specification,
        section 9.1).
      - The floorplan check's spare items at both levels, and CI's
@@ -566,7 +567,76 @@ testbench's test plan. A run marked as planned does not exist yet.
        (``u_out_stage.rail_fault``) was placed 16 um into the channel,
        which the floorplan check's scan-regions item failed.
      - minor
-     - No cluster stands within 5 um of a channel's mouth
-       (``SPARE_CHANNEL_MARGIN``).
-     - The floorplan check's keep-out item, run in release 1.3's release
-       run.
+     - No cluster stands in the east strip within 5 um of a channel's
+       mouth (``SPARE_CHANNEL_MARGIN``). The same layout showed that
+       legalization could leave a register of the west column or the east
+       strip over a channel row, spares or not (``rail_fault`` and
+       ``stage_release`` 10 to 16 um in), so the placement step now moves
+       such registers back beside the channel before its last
+       legalization and prints how many it moved.
+     - The floorplan check's keep-out and scan-regions items, run in
+       release 1.3's release run.
+   * - R6-9
+     - The first lane with spares lost setup margin. A trial sign-off of
+       its layout read +24.1 ps against release 1.2's +32.9 ps, on an
+       ``st_step`` input path into ``u_phase.g_base[4].g_sum[35]`` through
+       three hold buffers, which the repair on the routed lane, aiming
+       5 ps over the bar, had left alone.
+     - minor
+     - The repair on the routed lane aims at 35 ps of setup, the lane's
+       margin at release 1.2 (``ECO_SETUP_MARGIN``).
+     - The lane's sign-off in release 1.3's release run.
+   * - R6-10
+     - The first top with spares missed setup. A trial sign-off read
+       -0.5 ps on ``eq_data[1121]`` into its input register (-3.2 ps in
+       the flow's final timing). The repair's own extraction reads the
+       top's clock tree about 140 ps faster at the slow corner than the
+       final extractor does, so it mended hold on the ``eq_data`` input
+       paths that the final parasitics show met: 37 to 40 ps of hold
+       behind four to six hold buffers, with setup up to 4.5 ps short.
+     - serious
+     - A hold-trim stage after the repair on the routed top, in a session
+       of its own on the final extractor's parasitics. On each path under
+       15 ps of setup it removes hold buffers whose one load is the
+       endpoint or another buffer of the path while hold stays at 15 ps,
+       and where none can go it gives the buffers their SLVT twins, one at
+       a time, on the same terms (``flow/hold_trim.tcl``; every step is
+       listed in ``reports/hold_trim.tsv``).
+     - The top's sign-off in release 1.3's release run.
+   * - R6-11
+     - The farthest register of the top's west column lay 30.3 to 31.2 um
+       from its nearest cluster in four layouts, over the floorplan
+       check's first bar of 30 um, set before any layout with spares. Each
+       time it was an ``eq_data`` input register in the 10 um band along
+       the west edge, where no cluster may stand (the lane's farthest lay
+       29.3 um away). Two clusters more in the west column left it at
+       31.2 um. Steps that move each cluster toward its farthest register
+       met 27.1 um, but that layout missed setup by 7 ps on paths across
+       the die, where the layout of the committed settings met +12.1 ps.
+     - minor
+     - The check holds every register to 30 um from its nearest cluster
+       and, for a register in the band, does not count its distance to
+       the band's edge, which the keep-out forces. The committed layout
+       then reads 27.1 um in the west column (30.7 um with the band's
+       depth), 24.1 um in the east strip and 29.3 um in the lane.
+     - The floorplan check's reach item, run in release 1.3's release
+       run; the same item fails the committed layout with the band's
+       depth counted.
+   * - R6-12
+     - The wrapped reset select brings a mutant that the locked testbench
+       cannot catch: ``pin_rst_n`` stuck at 1 at the select acts only
+       with ``test_mode`` at 1, which no run of the testbench sets. With
+       the four survivors of release 1.2 the top's bench catches 25 of 30,
+       under the bar of 26.
+     - serious
+     - The test-mode testbench holds ``test_mode`` at 1 through both
+       resets and reads every output that has a reset value
+       (``tb/README.rst``, section 8). Sign-off counts it as an extra
+       bench, with which 26 of 30 are caught. At a release only the
+       design's own testbench counts, and it stays locked at release 1.2,
+       so the release bar is missed (25 of 30). No pending row can stand
+       for it, since sign-off without the release bars counts the extra
+       bench, passes the check and fails a row under which nothing fails.
+       The miss is listed in the README.
+     - The top's mutants in ``make signoff`` and with the release bars,
+       run in release 1.3's release run.

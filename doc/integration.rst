@@ -588,7 +588,7 @@ Specification, section 9.1. The clusters of each region are listed below.
 ========== ============= ========= ============ ========================= ===================
 Level      Region        Clusters  Area (um2)   Flip-flop clock           Rail
 ========== ============= ========= ============ ========================= ===================
-cpr_lane   lane          28        55.52        ``clk``                   ``VDD`` in lanes 0
+cpr_lane   lane          24        47.59        ``clk``                   ``VDD`` in lanes 0
                                                                           and 1, ``VDD_SW``
                                                                           in lanes 2 and 3
 cpr_top    west column   32        63.45        ``clk``, or ``ring_clk``  ``VDD``
@@ -596,7 +596,7 @@ cpr_top    west column   32        63.45        ``clk``, or ``ring_clk``  ``VDD`
 cpr_top    east strip    10        19.83        ``clk``                   ``VDD``
 ========== ============= ========= ============ ========================= ===================
 
-Every lane holds its own 28 clusters. A cell is named
+Every lane holds its own 24 clusters. A cell is named
 ``spare_REGION_NN_KIND_I``, with REGION ``lane``, ``west`` or ``east``, NN
 the cluster number from 00, KIND one of ``dffhqn``, ``nand2``, ``nor2``,
 ``and2``, ``or2``, ``ao22``, ``oa22``, ``xor2``, ``inv``, ``buf`` and
