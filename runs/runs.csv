@@ -79,3 +79,9 @@ r64,2026-12-25,cpr_top,signoff,5.8,0.0,10.7,,0,42643,9547,50.9,5473991
 r65l,2026-12-25,cpr_lane,signoff,32.9,0.0,11.1,0,0,56674,9198,67.2,aad8171
 r65,2026-12-25,cpr_top,signoff,5.8,0.0,10.7,,0,42643,9547,50.9,aad8171
 r66,2026-12-25,cpr_top_noise_defaults,signoff,5.8,0.0,10.6,,0,42574,9549,50.9,1955521
+r67l,2026-12-26,cpr_lane,signoff,24.1,0.0,,,,,,,a112a8d-dirty
+r67,2026-12-26,cpr_top,signoff,-0.5,,,,,,,,a112a8d-dirty
+r68,2026-12-26,cpr_top,final,-2.2,-6.2,11.6,,0,71943,9664,51.7,fc81aae-dirty
+r69,2026-12-26,cpr_top,final,12.1,0.0,11.6,,0,71946,9664,51.7,17d64f8
+r70x,2026-12-26,cpr_top,final,-7.0,,9.9,,0,,9963,53.1,17d64f8-dirty
+r71x,2026-12-26,cpr_top,final,10.6,0.0,10.6,,0,73271,9759,52.1,17d64f8-dirty
