@@ -29,7 +29,8 @@ CI_STEPS := $(foreach level,$(CI_LEVELS),ci-sources-$(level)) \
             equivalence-check-bad \
             scan-shift-check-bad \
             upf-check-bad \
-            handoff-sdc-check-bad
+            handoff-sdc-check-bad \
+            eco-start-check-bad
 
 .PHONY: ci ci-flow ci-isolation ci-equivalence floorplan-check-bad scan-regions-check-bad bump-check-bad \
         isolation-check-bad equivalence-check-bad spare-check-bad

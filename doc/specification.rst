@@ -1333,8 +1333,9 @@ TIELOx1      2      0.162        ties, each holding at most 16 of the 31 inputs
 ============ ====== ============ ==============================================
 
 A cluster takes 7.344 um of a 0.27 um row, 1.983 um2. The clusters of
-each region are listed below. Their area is about 0.6% of the lane's
-standard-cell area and about 0.85% of the top's own.
+each region are listed below. Their area is 0.52% of the lane's
+standard-cell area and 0.85% of the top's own in the layouts of release
+1.3.
 
 ========== ============= ========= ============ ============ ================
 Level      Region        Clusters  Least        Area (um2)   Rail
