@@ -25,10 +25,9 @@ including every port of ``cpr_top``, runs on ``VDD``. The chip sees one
 block with always-on ports, its bumps on three rails and two board signals
 (``pwr_sw_iso`` and ``pwr_sw_good``) for the regulator of ``VDD_SW``.
 
-The figures of these notes are those of the layouts of run r65 (release
-1.1) unless another run is named. Release 1.3 lays both levels out again
-with the spare cells of section 13, and the figures of its own layouts
-are given in its release record. The outline, pin, bump and port slack
+The figures of these notes are those of the layouts of run r72 (release
+1.3, commit 4cebd79) unless another run is named. The outline, pin, bump
+and port slack
 tables are included from ``doc/integration_tables.rst``, which ``make
 integration-tables`` writes from the routed top, the lane's abstract, the
 bump sites and the hand-off constraints. Its header names the run and
@@ -75,9 +74,13 @@ The block, the lane and the SRAMs have the sizes below.
 The lane is 192 rows (51.84 um) high, so the four lanes and the three
 channels of 4.32 um between them give a die height of 220.32 um. The die
 width is the west column (56.592 um), the lane (378.162 um) and the east
-strip (20.034 um), 454.788 um in all. The die is 2.06:1, long east to west,
-and its 100,199 um2 lie within the area goal of 100,650 um2, which is 63%
-of the routed cells and SRAMs of every level at release 1.0.
+strip (20.034 um), 454.356 um in all at release 1.3, whose west column
+is one site column narrower (56.160 um) than release 1.2's, sized from
+the top's synthesized cells. The die is 2.06:1, long east to west, and its
+100,104 um2 lie within the area goal of 100,650 um2, which is 63% of the
+routed cells and SRAMs of every level at release 1.0. With the routed
+cells of release 1.3 the die stands at 63.7%, of which the spare cells
+of both levels are 273.6 um2.
 
 Each lane holds the ring detector of the Embrasure-CPR Specification,
 section 2.5, which added 8.5% to the lane's cells (7,615 to 8,262 um2 after
@@ -186,12 +189,12 @@ power. The levels share it as shown below.
 ========== ================ =========== ================================================
 Level      Limit            Measured    Run
 ========== ================ =========== ================================================
-top        2.1% (14.7 mV)   1.96%       r65, VDD_SW, lanes at 35.7 mW
-lane       0.3% (2.1 mV)    0.22%       r63l, release 1.1
+top        2.1% (14.7 mV)   1.89%       r72, VDD_SW, lanes at 35.9 mW
+lane       0.3% (2.1 mV)    0.22%       r72l, release 1.3
 ========== ================ =========== ================================================
 
-A lane drew 35.7 mW at the workload at sign-off (run r63l), against
-35.8 mW at release 1.0 (run r55). The top's grid was sized at the 50 um
+A lane drew 35.9 mW at the workload at sign-off (run r72l), against
+35.7 mW at release 1.2 (run r65l) and 35.8 mW at release 1.0 (run r55). The top's grid was sized at the 50 um
 bump pitch with each lane counted at the power of release 1.0
 (Embrasure-CPR Specification, section 6.4). The drop ahead of the bumps
 belongs to the chip and the package.
@@ -245,8 +248,8 @@ Ports             Clock     Budget     Use by the chip
 ================= ========= ========== ====================================
 
 Every minimum delay is 0, so the block meets hold with no delay outside
-it. The slack of the routed top of run r65 against these budgets, as
-timed in the hand-off of run r65, is listed below in ps, with
+it. The slack of the routed top of run r72 against these budgets, as
+timed in the hand-off of run r72, is listed below in ps, with
 ``none`` where no path is timed (the resets are not checked for hold).
 
 .. include:: integration_tables.rst
@@ -620,16 +623,24 @@ does.
 =============
 
 Nothing is listed in ``signoff/pending``. The lane stands at 67.2% of its
-own core after routing and the die at 63.5% with the routed cells and
+own core after routing and the die at 63.7% with the routed cells and
 SRAMs of every level, within the area goal of 100,650 um2.
+
+The top's release run with the release bars, which count only the
+design's own testbench, catches 25 of the top's 30 mutants, under the bar
+of 26: the mutant that the wrapped reset select adds acts only in test
+mode, which that testbench, locked at release 1.2, never enters. The
+test-mode testbench catches it, and sign-off without the release bars
+counts both (Embrasure-CPR Design Review, finding R6-12).
 
 Flat timing of the top with its four lanes passes in every mode and at
 both corners when each input of a gate is timed alone, as sign-off times
 it. A timer that gives inputs switching together a delay of their own
-reads less slack inside the lanes (+11.2 ps against +35.0 ps at the
-slow corner, run r65). At release 1.0 that reading was -20.1 ps at 5 ends
-inside lane 0 (``runs/flat_timing_r55.rst``); a chip team that times the
-block flat with such a timer should expect a lower figure than sign-off's.
+reads less slack inside the lanes (-0.4 ps at one end against +39.9 ps at
+the slow corner, run r72; +11.2 ps against +35.0 ps in run r65). At
+release 1.0 that reading was -20.1 ps at 5 ends inside lane 0
+(``runs/flat_timing_r55.rst``); a chip team that times the block flat
+with such a timer should expect a lower figure than sign-off's.
 
 The items below are estimates.
 

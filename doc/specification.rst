@@ -1250,17 +1250,17 @@ The die is about 2:1, long east to west, and is sized at about 63% of the
 routed cells and SRAMs of every level. The four lanes lie as horizontal
 strips, ``u_lane0`` in the north and ``u_lane3`` in the south, so that the
 switched rail covers one region. The main sizes are listed below, at N = 10
-and from run r65.
+and from run r72 (release 1.3).
 
 ====================== ===================== ===============================
 Item                   Size                  Origin
 ====================== ===================== ===============================
-die                    454.79 x 220.32 um    100,199 um2, 2.06:1
+die                    454.36 x 220.32 um    100,104 um2, 2.06:1
 lane strip             378.16 x 51.84 um     192 rows, 62% after synthesis
 delay-line SRAM        41.58 x 46.80 um      64 x 320, written rule
 SRAM channel           60 um                 FIFO and delay-line logic
 channel between lanes  4.32 um               limit 12 um, track grid
-west column            56.59 um              cells at 58%, least 40 um
+west column            56.16 um              cells at 58%, least 40 um
 east strip             20.03 um              its wires, least 20 um
 ====================== ===================== ===============================
 
