@@ -85,3 +85,5 @@ r68,2026-12-26,cpr_top,final,-2.2,-6.2,11.6,,0,71943,9664,51.7,fc81aae-dirty
 r69,2026-12-26,cpr_top,final,12.1,0.0,11.6,,0,71946,9664,51.7,17d64f8
 r70x,2026-12-26,cpr_top,final,-7.0,,9.9,,0,,9963,53.1,17d64f8-dirty
 r71x,2026-12-26,cpr_top,final,10.6,0.0,10.6,,0,73271,9759,52.1,17d64f8-dirty
+r72l,2026-12-26,cpr_lane,signoff,38.9,0.0,14.5,0,0,56674,9183,67.2,6a48acd
+r72,2026-12-26,cpr_top,signoff,12.2,0.0,11.7,,0,42574,9664,51.7,6a48acd
