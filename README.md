@@ -18,55 +18,55 @@ the top (`cpr_top`). Lanes 2 and 3 sit on the switched rail `VDD_SW` behind
 clamps in the always-on top. N is 10, so the design takes 40 symbols per
 cycle (47 GBd).
 
-![Routed top of release 1.2 with its four lanes, run r66](runs/cpr_top_noise_defaults_route.png)
+![Routed top of release 1.3 with its four lanes, run r72](runs/cpr_top_route.png)
 
-Release 1.2 sets the reset values of the five noise settings to the
-closed-loop settings of the specification, by an ECO on the routed top of
-release 1.1, whose RTL and scripts stay frozen and still build
-(`runs/eco_noise_defaults.rst`, `runs/release_1_2.rst`). The ECO starts
-from release 1.1 rebuilt at eight threads and checked against its recorded
-hashes, places 24 reset gates on freed filler and decap sites without
-moving a cell, and reroutes 52 nets. A clean clone with an empty
-`build/` rebuilt release 1.1, applied the ECO (run r66) and gave SIGNOFF
-PASS at `cpr_lane`, at the frozen `cpr_top` and at the edited top
-(`signoff/cpr_top_noise_defaults.toml`) with `make signoff`, the project's
-own checks passing on the edited top, and again with `signoff run
---release` on the lane and the edited top. Nothing is
-listed in `signoff/pending`. The figures below come from those runs
-unless another run is named (`runs/runs.csv`, `runs/signoff.csv`, the run
-records in `runs/`). The lane and its figures are those of release 1.1,
-and the top's figures of run r66 equal those of run r65 within 0.2 ps of
-slack unless listed.
+Release 1.3 is a new base, laid out at both levels from its own RTL with
+spare cells, so that a later change of a few gates can be made in the
+metal layers alone (`runs/release_1_3.rst`). Its RTL holds the reset values
+of the noise settings that release 1.2 set by an ECO, and the output
+stage's test-mode reset select stands behind a wrapper. Each lane holds 24
+spare clusters and the top 42 (32 in the west column, 10 in the east
+strip), each of two plain flip-flops, eleven gates, two inverters and a
+buffer with their ties, 0.52% of the lane's and 0.85% of the top's cell
+area. A clean clone of commit 6a48acd with an empty `build/` gave SIGNOFF
+PASS at `cpr_lane` and `cpr_top` with `make signoff` (runs r72l and r72),
+and the project's own checks passed. `signoff run --release` then gave
+SIGNOFF PASS on the lane (27 passed, all 18 recorded figures equal) and
+SIGNOFF FAIL on the top on its mutants alone: 28 checks passed and all 19
+recorded figures were equal, but the main testbench alone catches 25 of
+the top's 30 mutants, under the bar of 26 (see Open below).
+The figures below come from those runs unless another run is named
+(`runs/runs.csv`, `runs/signoff.csv`, the run records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.851 ns | lane +32.9 ps, top +5.75 ps (sign-off) | r65l, r66 |
-| Hold, fast corner | met with 8 ps uncertainty | lane +11.1 ps, top +10.6 ps (sign-off) | r65l, r66 |
-| Port registers' clock spread | 42.6 ps | top 14.3 ps | r66 |
-| Clock-pin slew, typical corner | 60 ps | top 54.9 ps | r66 |
-| Flat timing, top with four lanes | met | met in 12 of 12 sessions: setup +5.8 ps, inside the lanes +35.0 ps, hold +10.6 ps; with the router's delay for inputs that switch together, inside the lanes +11.2 ps (not judged) | r66 |
-| Worst setup ends of the top | no scan output or core reset synchronizer among the 100 worst | none; all 100 from `eq_data` into the west column's input registers | r66 |
-| Loop latency | 16 cycles | 15 cycles (bench `test=loop`) | r66 |
-| Throughput | 40 symbols per cycle (4N) | 40 (bench `test=workload`) | r66 |
-| Noise settings' reset values | the closed-loop settings of the 100 kHz runs | 0x38D0, 0x0001, 0x0004, 0x0010, 0x2000 and ID 0xC9EA read after power-up and each ring reset (patched testbench) | r66 |
-| ECO frozen table and goals | no cell moved; bounds from the trial run | ports, pins, pin order, outline, clock tree and placement kept; 0 cells moved, 0 removed, 24 added, 52 nets rerouted (at most 56) | r66 |
+| Core clock, slow corner | 0.851 ns | lane +38.9 ps, top +12.2 ps (sign-off; release 1.2: +32.9 and +5.75 ps) | r72l, r72 |
+| Hold, fast corner | met with 8 ps uncertainty | lane +14.5 ps, top +11.7 ps (sign-off; release 1.2: +11.1 and +10.6 ps) | r72l, r72 |
+| Port registers' clock spread | 42.6 ps | top 18.3 ps (fast corner), 15.8 ps (slow) | r72 |
+| Clock-pin slew, typical corner | 60 ps | top 48.6 ps | r72 |
+| Flat timing, top with four lanes | met | met in 12 of 12 sessions: setup +12.1 ps, inside the lanes +39.9 ps, hold +11.6 ps; with the router's delay for inputs that switch together, -0.4 ps at one end inside a lane (not judged) | r72 |
+| Worst setup ends of the top | no scan output or core reset synchronizer among the 100 worst | none; 32 inside the west column, 67 from its ports, 1 in the east strip | r72 |
+| Loop latency | 16 cycles | 15 cycles (bench `test=loop`) | r72 |
+| Throughput | 40 symbols per cycle (4N) | 40 (bench `test=workload`) | r72 |
+| Noise settings' reset values | the closed-loop settings of the 100 kHz runs | 0x38D0, 0x0001, 0x0004, 0x0010, 0x2000 in the RTL, read after power-up and each ring reset with ID 0xC9EA | r72 |
+| Spare cells | at most 1% of a level's cell area; at least 16 clusters a lane, 24 in the west column, 8 in the east strip; 22 gates and 2 inverters within 20 um of the ring's noise-setting registers | lane 24 clusters, 47.6 um2 (0.52%); top 32 and 10, 83.3 um2 (0.85%); 36 gates and 8 inverters within 20 um; farthest register 29.3 um (lane), 27.1 um (top, beyond the west band) | r72l, r72 |
 | Closed-loop lock at N = 10 | no slip, seeds 1 to 5, with and without 5% gaps | 0 slips, 5.22 to 5.42 degrees rms over 100,000 blocks | model record |
-| Die area | at most 100,650 um2 | 454.788 x 220.32 um = 100,199 um2 | r65 |
-| Outline | about 2:1 | 2.06:1 | r65 |
-| Utilization | about 63% (58 to 68%) | die 63.5% with every level's routed cells; lane 67.2% of its own core; top 50.9% of its own | r65l, r65 |
-| Bump pitch | 50 um, interleaved per rail | 50 um; 13 `VDD`, 7 `VDD_SW`, 22 `VSS` sites with 16 um pads | r65 |
-| SLVT share | at most 25% | lane 7.4%, top 8.7% | r65l, r65 |
-| Channels between lanes | at most 12 um | 4.32 um | r65 |
-| Static drop | top 2.1%, lane 0.3% | top 1.31% `VDD`, 1.96% `VDD_SW`, 1.48% `VSS`; lane 0.22% | r65l, r66 |
-| Power at the workload | | lane 35.7 mW, whole design 177.1 mW | r65l, r66 |
-| Whole-design cells | about 290,000 | 269,339 synthesized (4 x 56,674 + 42,643) at release 1.1, and 24 cells added by the ECO | r65, r66 |
-| Mutants | 85% of 30, 70% of 20 control | lane 27 and 15, top 26 of 30 and 20 of 20 on the patched RTL and testbench | r65l, r66 |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 97.9% and 97.1% on the patched RTL and testbench | r65l, r66 |
-| Equivalence | proved | both levels, synthesized and routed (r65 own checks); the edited top against the patched RTL synthesized again (sign-off) | r65, r66 |
-| Isolation | no path around a clamp | 770 lane outputs, each straight into its clamp | r66 own checks |
-| Power intent | UPF matches the netlist | 2 strategies, 770 clamps | r66 own checks |
-| Four-state runs | no always-on output unknown | isolation, control and rail-fault runs pass on the patched RTL and testbench | r66 own checks |
-| Scan shift | every chain flushes | 8 lane chains, 41 top chains, each top chain within one region | r66 own checks |
+| Die area | at most 100,650 um2 | 454.356 x 220.32 um = 100,104 um2 | r72 |
+| Outline | about 2:1 | 2.06:1 | r72 |
+| Utilization | about 63% (58 to 68%) | die 63.7% with every level's routed cells; lane 67.2% of its own core; top 51.7% of its own | r72l, r72 |
+| Bump pitch | 50 um, interleaved per rail | 50 um; 13 `VDD`, 7 `VDD_SW`, 22 `VSS` sites with 16 um pads | r72 |
+| SLVT share | at most 25% | lane 7.1%, top 10.0% | r72l, r72 |
+| Channels between lanes | at most 12 um | 4.32 um | r72 |
+| Static drop | top 2.1%, lane 0.3% | top 1.44% `VDD`, 1.89% `VDD_SW`, 1.48% `VSS`; lane 0.22% | r72l, r72 |
+| Power at the workload | | lane 35.9 mW, whole design 178.2 mW | r72l, r72 |
+| Whole-design cells | about 290,000 | 269,270 synthesized (4 x 56,674 + 42,574); 268,799 counted by the levels check | r72 |
+| Mutants | 85% of 30, 70% of 20 control | lane 27 and 15; top 26 of 30 and 20 of 20 with the test-mode testbench, 25 of 30 with the main testbench alone (a miss at the release bars) | r72l, r72 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 98.9% and 98.2% | r72l, r72 |
+| Equivalence | proved | both levels, synthesized and routed, spares in | r72 own checks and sign-off |
+| Isolation | no path around a clamp | 770 lane outputs, each straight into its clamp | r72 own checks |
+| Power intent | UPF matches the netlist | 2 strategies, 770 clamps | r72 own checks |
+| Four-state runs | no always-on output unknown | isolation, control and rail-fault runs pass | r72 own checks |
+| Scan shift | every chain flushes | 8 lane chains; 41 chains of the top, its own 9 each within one region | r72 own checks |
 
 ## Static drop per rail
 
@@ -76,9 +76,9 @@ the sum at 1.25 times that power, which the specification holds to 3%.
 
 | Rail | Top | Lane on the rail | Sum | Sum at 1.25x | Limit | Run |
 |---|---|---|---|---|---|---|
-| `VDD` | 1.31% | 0.22% (lanes 0, 1) | 1.53% | 1.91% | 3% | r65, r65l |
-| `VDD_SW` | 1.96% | 0.22% (lanes 2, 3) | 2.18% | 2.72% | 3% | r65, r65l |
-| `VSS` | 1.48% | 0.22% | 1.70% | 2.12% | 3% | r65, r65l |
+| `VDD` | 1.44% | 0.22% (lanes 0, 1) | 1.66% | 2.08% | 3% | r72, r72l |
+| `VDD_SW` | 1.89% | 0.22% (lanes 2, 3) | 2.11% | 2.64% | 3% | r72, r72l |
+| `VSS` | 1.48% | 0.22% | 1.70% | 2.12% | 3% | r72, r72l |
 
 ## What is closed and what is open
 
@@ -87,53 +87,52 @@ Closed:
   with the bit-exact reference model in `model/` and its closed-loop runs
   (`runs/model_closed_loop.rst`), which hold lock on every seed run at
   N = 10 with the ring detector.
-- RTL of every unit at N = 10. All eleven runs of the testbench, locked at
-  release 1.0, pass on the RTL of release 1.1, and the eleven runs of the
-  ECO's patched testbench pass on the patched RTL of release 1.2.
-- Both levels from RTL to routed databases with no router violation, the
-  merged GDS, the lane's views and the hand-off views (`make handoff`).
-- Sign-off of both levels of release 1.1 and of the edited top of release
-  1.2 (SIGNOFF PASS, also with the release bars) and the project's own
-  checks: equivalence of every netlist, isolation of
-  lanes 2 and 3, the power intent check, the four-state runs, scan shift
-  through every chain, flat timing of the top with its four lanes, the
-  worst setup ends by region and the floorplan check, which holds the
-  bump pitch and each site's rail. CI runs them from a clean clone.
-- The findings R3-1 to R3-8, R4-1 to R4-4 and R5-1 to R5-6 in
-  `doc/design_review.rst`, each with its fix and the test or run that
+- RTL of every unit at N = 10, with the reset values of release 1.2 and
+  every kit cell behind a wrapper. All eleven runs of the testbench, locked
+  at release 1.2, pass on the RTL and on the synthesized and routed
+  netlists of both levels, and the test-mode testbench passes with three
+  random starts.
+- Both levels from RTL to routed databases with no router violation and
+  with spare clusters, the merged GDS, the lane's views and the hand-off
+  views (`make handoff`, 36 views of run r72, 9 of them estimates).
+- Sign-off of both levels of release 1.3 (SIGNOFF PASS) and the project's
+  own checks: equivalence of every netlist, isolation of lanes 2 and 3,
+  the power intent check, the four-state runs, scan shift through every
+  chain, flat timing of the top with its four lanes, the worst setup ends
+  by region and the floorplan check, which holds the bump pitch, each
+  site's rail and the spare clusters. CI runs them from a clean clone.
+- The recorded hashes of release 1.3's base in `eco/base.manifest`, which
+  the start check of a later ECO compares with its start.
+- The findings R3-1 to R3-8, R4-1 to R4-4, R5-1 to R5-8 and R6-1 to R6-11
+  in `doc/design_review.rst`, each with its fix and the test or run that
   covers it.
-- The noise-settings ECO of release 1.2 on the routed top: start checked
-  against the recorded hashes of release 1.1, sign-off of the edited top
-  with its frozen table and goals, equivalence of the edited netlist with
-  the patched RTL synthesized again, the patched testbench on the patched
-  RTL and both netlists, and the project's own checks on the edited top.
-  CI runs the ECO's design, bench and coverage checks, its layout with the
-  frozen table and goals, and the start check on a changed base.
 
-Open: nothing is listed in `signoff/pending`.
+Open:
+- The top misses the mutant bar at the release bars: 25 of 30 with the
+  main testbench alone, against 26 (R6-12). The wrapped reset select adds
+  a mutant that acts only with `test_mode` at 1, which the locked
+  testbench never sets. The test-mode testbench
+  (`tests/cpr_tb_test_mode.sv`) catches it, and sign-off without the
+  release bars counts it (26 of 30), but a release counts only the
+  design's own testbench, which stays locked. No row stands in
+  `signoff/pending` for it, since the run without the release bars passes
+  the check and would fail a row under which nothing fails.
 
 Known weaknesses, not in `signoff/pending` since the checks pass:
-- The layout has no spare cells (R5-8), so this ECO and every later change
-  need new placement and all layers. Spares are listed for a later base.
-- `cpr_out_stage` instantiates the kit's AO22 of its reset bypass directly,
-  where every other kit cell stands behind a wrapper (R5-7). It moves at
-  the next change of the base RTL.
+- The repair on the routed top reads the clock tree with the router's own
+  extraction, about 140 ps faster at the slow corner than the final
+  extractor, so it mends hold that is met. A hold-trim stage on the final
+  parasitics takes surplus hold buffers off setup-critical paths or gives
+  them SLVT twins (R6-10); the two timers still differ.
+- The farthest register from a spare cluster is held to 30 um beyond the
+  depth of the 10 um band along the top's west edge; counted with that
+  depth, an input register there lies 30.7 um from its cluster (R6-11).
 - The reset values of the core copies of the settings reach no port, so
   only equivalence covers those eleven bits (R5-4).
-- The frozen check of sign-off counts no filler or decap, so the 38 that
-  the ECO removed are named in its run record and not among the
-  exceptions of its configuration, which fail on names that match no
-  change.
-- `make signoff` runs the project's own checks on the edited top only.
-  CI runs isolation, power intent, four-state, scan shift, equivalence and
-  the floorplan check on the frozen top of release 1.1, and its flat timing
-  and worst ends by region were last run for release 1.1 (run r65).
-- The top's setup margin at sign-off is +5.75 ps, on the `eq_data`
-  inputs into the west column's registers, against a port budget.
 - The router's timer can give inputs of a gate that switch together a
   delay of their own, which sign-off's static timing does not. With it,
-  flat timing reads +11.2 ps inside the lanes where each input alone
-  reads +35.0 ps. At release 1.0 that reading was -20.1 ps; why the
+  flat timing reads -0.4 ps at one end inside a lane where each input
+  alone reads +39.9 ps. At release 1.0 that reading was -20.1 ps; why the
   timer finds inputs switching together in the flat run and not in the
   lane alone was not traced (`runs/flat_timing_r55.rst`).
 - Nothing at the ports of the locked testbench shows `drain_busy` released
@@ -144,61 +143,61 @@ Known weaknesses, not in `signoff/pending` since the checks pass:
   so figures that touch them are estimates (`doc/macros.rst`, section 5).
 - The layout tool reads some cell delays a few ps slower and heavily
   loaded slews lower than sign-off. The repair on the routed database aims
-  5 ps over the setup bar and 25% under the slew limit for that reason
-  (`runs/closure_r40_r54.rst`), and the flow's extraction read 67 ps of
-  clock slew at the slow corner where sign-off read 83 ps on two leaves
-  (run r64).
-- Five of the lane's 20 control mutants survive, two of them proved
-  equivalent, and three of the top's 30 (`tb/README.rst`, section 5). On
-  the patched RTL and testbench, four of the top's 30 survive, none of
-  the 20 control mutants (`tb/README.rst`, section 7).
+  over the setup bar (5 ps at the top, 35 ps in the lane) and 25% under
+  the slew limit for that reason (`runs/closure_r40_r54.rst`).
+- Three of the lane's 30 mutants and five of its 20 control mutants
+  survive, two of them proved equivalent, and four of the top's 30 with
+  both testbenches (`tb/README.rst`, sections 5 and 8).
 - The ring detector's output is noisier than the full detector's at zero
   error (1.89 against 0.68 degrees rms), which costs 0.08 degrees at 50 kHz
   and 20 dB.
 
 ## RTL freeze
 
-RTL freeze was declared at commit 719427c. Three RTL changes followed, each
-for a review finding named in its commit (doc/design_review.rst): the
+RTL freeze was declared at commit 719427c. The RTL changes since, each for
+a review finding named in its commit (doc/design_review.rst), are the
 lane's ring detector with limited phase innovations (R3-1), the acceptance
-of a block by the settings of its own port cycle (R3-5), and, in release
-1.1, the output stage's own reset register in the east strip with the
-delay line's read slot starting one step further on (R4-2, R4-4, runs r55
-and r58). Coverage stays above 90% of lines and branches at both levels.
-Release 1.2 leaves `rtl/` as release 1.1 has it. Its change of five reset
-constants is a patch (`eco/noise_defaults/rtl.patch`) that make applies to
-a copy under `build/`, and it reaches the layout by the ECO.
+of a block by the settings of its own port cycle (R3-5), in release 1.1
+the output stage's own reset register in the east strip with the delay
+line's read slot starting one step further on (R4-2, R4-4, runs r55 and
+r58), and in release 1.3 the reset values of release 1.2 in
+`rtl/cpr_pkg.sv` and the output stage's reset select behind the wrapper
+`rtl/cpr_reset_bypass.sv` (R5-7). Coverage stays above 90% of lines and
+branches at both levels.
 
 ## Releases
 
-Release 1.2 is commit fae4dfd with the lane of run r65l and the edited
-top of run r66. In a clean clone of commit 1955521 with an empty `build/`,
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` rebuilt release 1.1, whose
-start files agreed with the hashes recorded in
-`eco/noise_defaults/base.manifest`, applied the ECO and gave SIGNOFF PASS
-at `cpr_lane`, `cpr_top` and `cpr_top_noise_defaults`, with the project's
-own checks passing on the edited top. Commit fae4dfd adds the figures that
-run wrote to `runs/signoff.csv`. `signoff run --release` then gave SIGNOFF
-PASS on the lane and on the edited top at that commit. `make handoff`
-there wrote the views of release 1.2. `runs/release_1_2.rst` records the
-verdicts, the hashes of the base and every figure against release 1.1.
-The later commits change documents and run records only.
+| Release | Commit | Runs | What it is | How it is rebuilt |
+|---|---|---|---|---|
+| 1.3 | 4cebd79 | r72l, r72 | new base with spare cells, reset values in the RTL, wrapped reset select | `make signoff` in a clean clone of this tree |
+| 1.2 | fae4dfd | r65l, r66 | ECO on the routed top of release 1.1 setting the noise settings' reset values | its own commit in a clone with no lock beside it |
+| 1.1 | f88379d | r65l, r65 | 50 um bumps, output stage reset in the east strip, die at 63% | its own commit in a clone with no lock beside it |
+| 1.0 | 63c310e | r55l, r55 | first sign-off of both levels | its own commit in a clone with no lock beside it |
 
-Release 1.1 is commit f88379d with the layouts of run r65. In a clean
-clone of commit aad8171 with an empty `build/`, `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` laid out both levels, gave SIGNOFF PASS at
-`cpr_lane` and `cpr_top` with the project's own checks passing, and wrote
-the figures of both levels to `runs/signoff.csv`. Commit f88379d adds that
-file alone. `signoff run --release` then gave SIGNOFF PASS at both levels
-on the same layouts, with the record check finding every figure equal to
-the file. `runs/release_1_1.rst` records the verdicts and sets every
-figure against release 1.0. Its RTL and scripts are the frozen base of
-release 1.2, and make still builds it at both levels.
+Release 1.3 is commit 4cebd79 with the layouts of runs r72l and r72. In a
+clean clone of commit 6a48acd with an empty `build/`, `make signoff
+THREADS=12 SIGNOFF_FLAGS=--record` laid out both levels at eight threads,
+gave SIGNOFF PASS at `cpr_lane` (26 passed) and `cpr_top` (28 passed),
+and the project's own checks passed. Its DEF, netlists and views were
+equal, byte for byte, to those of the trial build of run r69. Commit
+4cebd79 adds the figures that run wrote to `runs/signoff.csv`. At that
+commit `signoff run --release` gave SIGNOFF PASS on the lane and SIGNOFF
+FAIL on the top, whose mutants missed the release bar (25 of 30), with
+every other check passing and every recorded figure equal. `make handoff` wrote the
+views of release 1.3, and `make eco-base-manifest` wrote the hashes of its
+15 start files, committed after it in `eco/base.manifest`.
+`runs/release_1_3.rst` records the verdicts, the spares, the hashes and
+every figure against release 1.2. The later commits change documents, run
+records, the manifest and CI's list of steps.
 
-Release 1.0 is commit 63c310e with the layouts of run r55, recorded in
-`runs/release_1_0.rst`. Its bumps stood at 30 um, its lane at 71.1% of
-its own core, and its top closed at +2.5 ps on paths from the core reset
-synchronizer across the die.
+The testbench of release 1.2 is now locked as folded into the base, and
+the trees of releases 1.2, 1.1 and 1.0 keep earlier testbenches, so the
+lock check does not hold for them. Each is rebuilt from its own commit in
+a clone that has no lock beside it, as its release run was, with `make
+signoff` there (release 1.2's target rebuilds release 1.1 and applies its
+ECO). Release 1.2 is recorded in `runs/release_1_2.rst` and
+`runs/eco_noise_defaults.rst`, release 1.1 in `runs/release_1_1.rst` and
+release 1.0 in `runs/release_1_0.rst`.
 
 ## Building and testing
 
@@ -218,12 +217,11 @@ Other targets:
 |---|---|
 | `make place` | both levels synthesized, floorplanned and placed |
 | `make final gds abstract` | routed databases, GDS and the lane's views |
-| `make signoff` | release 1.1 rebuilt at eight threads, the ECO applied, the lane signed off, then the frozen and the edited top side by side, and the project's own checks on the edited top (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`) |
-| `make eco-layout` | the ECO on the rebuilt top of release 1.1, once its start agrees with `eco/noise_defaults/base.manifest`, with the flow's final steps and a GDS without dates |
-| `make eco-checks` | the project's own checks on the edited top |
-| `make eco-sim` | the eleven runs of the patched testbench on the patched RTL |
-| `make eco-start` | the start files checked against the recorded hashes of release 1.1 |
-| `make handoff` | the hand-off views of release 1.2 with their manifest in `build/handoff` (doc/integration.rst) |
+| `make signoff` | both levels laid out at eight threads, the lane signed off, then the top, and the project's own checks on the top (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`) |
+| `make eco-start` | the start files checked against the recorded hashes of release 1.3 in `eco/base.manifest` |
+| `make eco-start-check-bad` | the start check seen to stop on a moved DEF instance and on a moved GDS shape |
+| `make eco-base-manifest` | the hashes of the start files in `build/`, for a new base chosen on purpose |
+| `make handoff` | the hand-off views of release 1.3 with their manifest in `build/handoff` (doc/integration.rst) |
 | `make integration-tables` | the outline, pin and bump tables of the integration notes |
 | `make upf-check` | the power intent read on the routed top and compared with the netlist |
 | `make equivalence` | each level's synthesized and routed netlist proved equal to the RTL |
@@ -234,14 +232,14 @@ Other targets:
 | `make scan-shift` | every scan chain of both routed netlists shifted |
 | `make test` | RTL lint and the eleven testbench runs |
 | `make pictures` | layout pictures |
-| `make eco-picture` | the picture of the edited top (`runs/cpr_top_noise_defaults_route.png`) |
 | `make macros` | the generated delay-line SRAM views |
 
 Sign-off is run per configuration, lane first, for example
 `signoff run signoff/cpr_lane.toml`, which writes to `build/signoff/cpr_lane`.
-The edited top of release 1.2 has its own configuration,
-`signoff/cpr_top_noise_defaults.toml`, which reads the patched RTL and
-testbench from `build/eco/noise_defaults/src` (`make eco-src`).
+A later ECO on the routed top of release 1.3 names its folder under `eco/`
+with `ECO_NAME` for the targets of `eco/eco.mk`, which stop with a message
+while none is named; its edit starts only once `make eco-start` finds the
+start equal to the recorded hashes.
 
 ## Layout of the repository
 
@@ -254,6 +252,6 @@ testbench from `build/eco/noise_defaults/src` (`make eco-src`).
 | `flow/`, `tools/` | layout stages and settings; tool commands and versions |
 | `macros/` | delay-line SRAM view generator and SRAM models |
 | `signoff/`, `design.json`, `designs/` | sign-off configuration and open items |
-| `eco/` | the noise-settings ECO: RTL and testbench patches, the script that edits the routed top, its settings and the recorded hashes of its start |
+| `eco/` | the make include for a later ECO on the routed top, the start check and the recorded hashes of release 1.3's base |
 | `doc/` | specification, interface, constraints, macros, integration, review findings |
 | `runs/` | run table, run records and pictures |
