@@ -68,8 +68,13 @@ endef
 BAD_DEF := cpr_top/final.def
 BAD_GDS := cpr_top/final.gds
 
+# The start files are made first where a build has not made them all, as
+# CI's flow stops before the GDS
+BASE_BUILT = $(addprefix build/,$(BASE_FILES))
+
 # First placed instance of the top moved by one site (54 units)
-$(BASE_ROOT)/bad_start_def.done: build/%/bad_start_def.done: $(BASE_MANIFEST) scripts/base_manifest.py FORCE
+$(BASE_ROOT)/bad_start_def.done: build/%/bad_start_def.done: $(BASE_MANIFEST) scripts/base_manifest.py \
+    $(BASE_BUILT) FORCE
 	$(call bad_start_copy,build/$*/bad_start_def,$(BAD_DEF))
 	@awk '!moved && match($$0, /PLACED \( [0-9]+ /) { \
 	  x = substr($$0, RSTART + 9, RLENGTH - 10); \
@@ -81,7 +86,7 @@ $(BASE_ROOT)/bad_start_def.done: build/%/bad_start_def.done: $(BASE_MANIFEST) sc
 
 # First polygon of the top's GDS moved by 4 units (1 nm)
 $(BASE_ROOT)/bad_start_gds.done: build/%/bad_start_gds.done: $(BASE_MANIFEST) scripts/base_manifest.py \
-    scripts/gds_move_shape.py FORCE
+    scripts/gds_move_shape.py $(BASE_BUILT) FORCE
 	$(call bad_start_copy,build/$*/bad_start_gds,$(BAD_GDS))
 	@python3 scripts/gds_move_shape.py --gds build/$(BAD_GDS) --out build/$*/bad_start_gds/$(BAD_GDS) --dx 4
 	$(call bad_start_verdict,build/$*/bad_start_gds,$(BAD_GDS))
