@@ -276,7 +276,12 @@ from run r72.
 The top misses the mutant bar at the release bars, as given above. Flat
 timing with the router's delay for inputs that switch together reads
 -0.4 ps at one end inside a lane at the slow corner (not judged; each
-input alone reads +39.9 ps). CI was run from a clean clone of commit
-a6481aa, which holds everything that the checks read; the commits after
-it change documents and run records only. The SRAMs keep typical views
-only, so figures that touch them remain estimates.
+input alone reads +39.9 ps). The SRAMs keep typical views only, so
+figures that touch them remain estimates.
+
+CI (``.ci/run``) ran from a clean clone of commit 0ed086a with an empty
+HOME and passed 24 of 24 steps in 25 min 38 s, the start check's
+bad-input test among them on the manifest of release 1.3, with the flow
+of both levels at four threads giving the same start files as the
+release run's eight. The commits after it change documents, run records
+and the tools' log excerpts only.

@@ -188,7 +188,10 @@ views of release 1.3, and `make eco-base-manifest` wrote the hashes of its
 15 start files, committed after it in `eco/base.manifest`.
 `runs/release_1_3.rst` records the verdicts, the spares, the hashes and
 every figure against release 1.2. The later commits change documents, run
-records, the manifest and CI's list of steps.
+records, the manifest, CI's list of steps and the start check's bad-input
+test, which now makes the start files that CI's flow leaves out. CI from
+a clean clone of commit 0ed086a with an empty HOME passed 24 of 24 steps
+in 25 min 38 s.
 
 The testbench of release 1.2 is now locked as folded into the base, and
 the trees of releases 1.2, 1.1 and 1.0 keep earlier testbenches, so the
