@@ -201,7 +201,10 @@ and sign-off without the release bars counts that bench, but a release
 counts only the design's own testbench, which the lock holds at release
 1.2 and which never sets ``test_mode`` (R6-12). No pending row stands for
 it, since the run without the release bars passes the check, and a row
-under which nothing fails fails that run. Coverage by the design's own
+under which nothing fails fails that run: a trial of the top's bench
+check with a row ``cpr_top:bench`` in ``signoff/pending``, on the working
+tree, failed with "nothing fails under the pending row cpr_top:bench:
+remove the row". Coverage by the design's own
 testbench alone was 97.9% of lines and 97.1% of branches.
 
 The project's own checks of ``make signoff`` passed on the top: isolation
