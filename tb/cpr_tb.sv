@@ -2176,6 +2176,106 @@ module cpr_tb;
     end
   endfunction
 
+  // ===== Test-mode run =====
+  localparam int     TEST_SETTLE        = 2;
+  localparam int     TEST_RING_QUARTERS = 47;
+  localparam int     TEST_RESET_RING    = 2 * RING_RESET_LOW;
+  localparam int     TEST_CHECK_RING    = LOAD_LIMIT_RING + 16;
+  localparam longint TEST_WATCHDOG      = 6000;
+
+  // Set where declared, because the other runs never clear them and may
+  // start from random register contents.
+  logic   test_clk_checks   = 1'b0;
+  logic   test_ring_checks  = 1'b0;
+  longint test_clk_checked  = 0;
+  longint test_ring_checked = 0;
+  string  test_phase        = "in reset";
+
+  function automatic logic [LANES-1:0] lanes_not_zero(input logic [BLOCK_W-1:0] data);
+    for (int l = 0; l < LANES; l++) begin
+      lanes_not_zero[l] = data[l*LANE_W +: LANE_W] !== '0;
+    end
+  endfunction
+
+  function automatic void test_mismatch(input string reason);
+    fail($sformatf("test mode, %s: %s", test_phase, reason));
+  endfunction
+
+  // Reset values at the falling edges
+  always @(negedge clk) begin
+    if (test_clk_checks) begin
+      test_clk_checked = test_clk_checked + 1;
+      if (dm_valid !== 1'b0) begin
+        test_mismatch($sformatf("dm_valid %b, reset value 0", dm_valid));
+      end
+      if (dm_lanes !== '0) begin
+        test_mismatch($sformatf("dm_lanes %b, reset value 0000", dm_lanes));
+      end
+      if (dm_data !== '0) begin
+        test_mismatch($sformatf("dm_data not 0 in lanes %b, reset value 0", lanes_not_zero(dm_data)));
+      end
+      if (eq_phase !== '0) begin
+        test_mismatch($sformatf("eq_phase %h, reset value 00000", eq_phase));
+      end
+      if (eq_drift !== '0) begin
+        test_mismatch($sformatf("eq_drift %h, reset value 00000", eq_drift));
+      end
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (test_ring_checks) begin
+      test_ring_checked = test_ring_checked + 1;
+      if (ring_out_valid !== 1'b0) begin
+        test_mismatch($sformatf("ring_out_valid %b, reset value 0", ring_out_valid));
+      end
+      if (pwr_sw_iso !== 1'b1) begin
+        test_mismatch($sformatf("pwr_sw_iso %b, reset value 1", pwr_sw_iso));
+      end
+    end
+  end
+
+  // test_mode rises at time 0, before either clock starts. VDD_SW must be
+  // on during test, but the regulator keeps the rail off while pwr_sw_iso
+  // is 1, so pwr_sw_good is forced to 1 for the whole run.
+  task automatic test_test_mode();
+    test_mode = 1'b1;
+    force pwr_sw_good = 1'b1;
+    ring_quarters = TEST_RING_QUARTERS;
+    watchdog_cycles = TEST_WATCHDOG;
+    $display("test %s: clk %0.3f ns, ring_clk %0.3f ns", test_name, clk_period_ns, clk_period_ns * ring_quarters / 4.0);
+    clocks_running = 1'b1;
+
+    // Reset values from the second edge of each clock
+    repeat (TEST_SETTLE) @(negedge clk);
+    test_clk_checks = 1'b1;
+    repeat (TEST_SETTLE) @(negedge ring_clk);
+    test_ring_checks = 1'b1;
+
+    // Both resets held past their minimum lengths and released together at
+    // a falling edge of clk just after one of ring_clk, clear of the rising
+    // edges of both clocks
+    while (ring_period_count < TEST_RESET_RING || cycle < 2 * CORE_RESET_LOW) begin
+      @(negedge ring_clk);
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    test_phase = "after the release";
+    $display("note: resets released after %0d clk and %0d ring_clk cycles", cycle, ring_period_count);
+
+    // Idle past the reload of the settings
+    repeat (TEST_CHECK_RING) @(negedge ring_clk);
+    @(posedge clk);
+    test_clk_checks = 1'b0;
+    test_ring_checks = 1'b0;
+    $display("note: checked %0d clk and %0d ring_clk cycles", test_clk_checked, test_ring_checked);
+    if (test_clk_checked < TEST_CHECK_RING || test_ring_checked < TEST_CHECK_RING) begin
+      fail("too few cycles checked in test mode");
+    end
+    finish_bench();
+  endtask
+
   // ===== Start-up =====
   task automatic load_case();
     logic [255:0] header;
@@ -2400,6 +2500,13 @@ module cpr_tb;
     end
     clk_period_ps = $rtoi(clk_period_ns * 1000.0 + 0.5);
     random_state = 32'h1234_5678 ^ 32'(seed);
+
+    // The test-mode run reads no case file and ends here
+    if (test_name == "test_mode") begin
+      test_test_mode();
+      disable main;
+    end
+
     load_case();
     $display("test %s: clk %0.3f ns, ring_clk %0.3f ns", test_name, clk_period_ns, clk_period_ns * ring_quarters / 4.0);
     clocks_running = 1'b1;
