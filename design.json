@@ -76,7 +76,8 @@
       "+test=overflow",
       "+test=rail",
       "+test=ring",
-      "+test=accept"
+      "+test=accept",
+      "+test=test_mode +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/specification.rst",
