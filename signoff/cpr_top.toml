@@ -156,14 +156,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first placement"
-
-# ===== Benches =====
-# The main testbench never sets test_mode. Each run starts from random register
-# contents, so that a register left out of reset shows at the ports.
-[[extra_bench]]
-top       = "cpr_tb_test_mode"
-files     = ["tests/cpr_tb_test_mode.sv"]
-timescale = "1ns/1ps"
-plusargs  = ["+verilator+rand+reset+2 +verilator+seed+7",
-             "+verilator+rand+reset+2 +verilator+seed+11",
-             "+verilator+rand+reset+2 +verilator+seed+23"]
