@@ -589,11 +589,17 @@ testbench's test plan. A run marked as planned does not exist yet.
    * - R6-10
      - The first top with spares missed setup. A trial sign-off read
        -0.5 ps on ``eq_data[1121]`` into its input register (-3.2 ps in
-       the flow's final timing). The repair's own extraction reads the
-       top's clock tree about 140 ps faster at the slow corner than the
-       final extractor does, so it mended hold on the ``eq_data`` input
-       paths that the final parasitics show met: 37 to 40 ps of hold
-       behind four to six hold buffers, with setup up to 4.5 ps short.
+       the flow's final timing), with 37 to 40 ps of hold behind four to
+       six hold buffers on the ``eq_data`` input paths. The repair on the
+       routed top read those paths about 10 ps better than the final
+       timing. A study of runs r72 and r72l (``runs/flow_timing_r72.rst``)
+       found why: the repair reads the SDC before its extraction reaches
+       the timer, so the port budgets stand on a register clocked 10.6 ps
+       early at the slow corner. Its extraction itself reads the clock
+       within a few ps of the final extractor's, and not 140 ps faster as
+       first written here. Most of the surplus hold buffers came from the
+       hold repairs after the tree and after global routing, on
+       estimated wires.
      - serious
      - A hold-trim stage after the repair on the routed top, in a session
        of its own on the final extractor's parasitics. On each path under
@@ -602,7 +608,9 @@ testbench's test plan. A run marked as planned does not exist yet.
        and where none can go it gives the buffers their SLVT twins, one at
        a time, on the same terms (``flow/hold_trim.tcl``; every step is
        listed in ``reports/hold_trim.tsv``).
-     - The top's sign-off in release 1.3's release run.
+     - The top's sign-off in release 1.3's release run. Reading the SDC
+       on the repair's extraction is proposed for a later release in the
+       study, and the trim stays until a run shows setup without it.
    * - R6-11
      - The farthest register of the top's west column lay 30.3 to 31.2 um
        from its nearest cluster in four layouts, over the floorplan
@@ -623,20 +631,21 @@ testbench's test plan. A run marked as planned does not exist yet.
        run; the same item fails the committed layout with the band's
        depth counted.
    * - R6-12
-     - The wrapped reset select brings a mutant that the locked testbench
-       cannot catch: ``pin_rst_n`` stuck at 1 at the select acts only
-       with ``test_mode`` at 1, which no run of the testbench sets. With
-       the four survivors of release 1.2 the top's bench catches 25 of 30,
-       under the bar of 26.
+     - The wrapped reset select brings a mutant that the testbench of
+       release 1.2 cannot catch: ``pin_rst_n`` stuck at 1 at the select
+       acts only with ``test_mode`` at 1, which none of its eleven runs
+       sets. With the four survivors of release 1.2 the top's bench
+       catches 25 of 30, under the bar of 26. A test-mode testbench run
+       as an extra bench caught it, but an extra bench does not count at
+       a release, so the release run of commit 4cebd79 failed on the
+       top's mutants alone.
      - serious
-     - The test-mode testbench holds ``test_mode`` at 1 through both
-       resets and reads every output that has a reset value
-       (``tb/README.rst``, section 8). Sign-off counts it as an extra
-       bench, with which 26 of 30 are caught. At a release only the
-       design's own testbench counts, and it stays locked at release 1.2,
-       so the release bar is missed (25 of 30). No pending row can stand
-       for it, since sign-off without the release bars counts the extra
-       bench, passes the check and fails a row under which nothing fails.
-       The miss is listed in the README.
-     - The top's mutants in ``make signoff`` and with the release bars,
-       run in release 1.3's release run.
+     - The main testbench gains a twelfth run (``+test=test_mode``) from
+       a random start, which holds ``test_mode`` at 1 through both resets
+       and reads every output that has a reset value at the ports
+       (``tb/README.rst``, section 8). The eleven earlier runs are
+       unchanged. The extra bench caught no mutant that the new run
+       misses, so it was removed.
+     - The top's mutants with the main testbench alone, 26 of 30, in
+       ``signoff run --release`` on the layouts of runs r73l and r73;
+       the new run fails on the RTL with the mutant planted by hand.

@@ -626,21 +626,19 @@ Nothing is listed in ``signoff/pending``. The lane stands at 67.2% of its
 own core after routing and the die at 63.7% with the routed cells and
 SRAMs of every level, within the area goal of 100,650 um2.
 
-The top's release run with the release bars, which count only the
-design's own testbench, catches 25 of the top's 30 mutants, under the bar
-of 26: the mutant that the wrapped reset select adds acts only in test
-mode, which that testbench, locked at release 1.2, never enters. The
-test-mode testbench catches it, and sign-off without the release bars
-counts both (Embrasure-CPR Design Review, finding R6-12).
-
 Flat timing of the top with its four lanes passes in every mode and at
 both corners when each input of a gate is timed alone, as sign-off times
 it. A timer that gives inputs switching together a delay of their own
 reads less slack inside the lanes (-0.4 ps at one end against +39.9 ps at
-the slow corner, run r72; +11.2 ps against +35.0 ps in run r65). At
-release 1.0 that reading was -20.1 ps at 5 ends inside lane 0
-(``runs/flat_timing_r55.rst``); a chip team that times the block flat
-with such a timer should expect a lower figure than sign-off's.
+the slow corner, run r72; +11.2 ps against +35.0 ps in run r65). The end
+lies in lane 0, whose ``lane_index`` the top ties to 00. Through those
+ties the timer finds that two registers of the lane's phase sums hold the
+same bit of ``st_step``, and it times every input of the gates that
+compare them as switching together. Read by hand from the netlist, and
+not proven, the first of those gates then holds its output at 0. The lane alone with ``lane_index`` held at 00 gives the
+same figure at every stage (run record "Flat Timing of Run r72,
+Joint-Input Reading"). A chip team that times the block flat with such a
+timer should expect a lower figure than sign-off's in lane 0.
 
 The items below are estimates.
 
