@@ -88,10 +88,10 @@ Closed:
   (`runs/model_closed_loop.rst`), which hold lock on every seed run at
   N = 10 with the ring detector.
 - RTL of every unit at N = 10, with the reset values of release 1.2 and
-  every kit cell behind a wrapper. All eleven runs of the testbench, locked
-  at release 1.2, pass on the RTL and on the synthesized and routed
-  netlists of both levels, and the test-mode testbench passes with three
-  random starts.
+  every kit cell behind a wrapper. All twelve runs of the testbench pass on
+  the RTL and on the synthesized and routed netlists of both levels, the
+  twelfth holding `test_mode` at 1 through both resets from a random
+  start (`tb/README.rst`, section 8).
 - Both levels from RTL to routed databases with no router violation and
   with spare clusters, the merged GDS, the lane's views and the hand-off
   views (`make handoff`, 36 views of run r72, 9 of them estimates).
@@ -119,11 +119,16 @@ Open:
   the check and would fail a row under which nothing fails.
 
 Known weaknesses, not in `signoff/pending` since the checks pass:
-- The repair on the routed top reads the clock tree with the router's own
-  extraction, about 140 ps faster at the slow corner than the final
-  extractor, so it mends hold that is met. A hold-trim stage on the final
-  parasitics takes surplus hold buffers off setup-critical paths or gives
-  them SLVT twins (R6-10); the two timers still differ.
+- The repair on the routed top reads the SDC before its extraction
+  reaches the timer, so the port budgets stand on a register clocked
+  10.6 ps early at the slow corner, and it reads the `eq_data` input
+  paths about 10 ps better than the final timing does. Its extraction
+  itself reads the clock within a few ps of the final extractor's. The
+  hold-trim stage on the final parasitics takes the surplus hold buffers,
+  most of them from the hold repairs before routing, off
+  setup-critical paths or gives them SLVT twins (R6-10). Reading the SDC
+  on the extraction is proposed for a later release
+  (`runs/flow_timing_r72.rst`).
 - The farthest register from a spare cluster is held to 30 um beyond the
   depth of the 10 um band along the top's west edge; counted with that
   depth, an input register there lies 30.7 um from its cluster (R6-11).
@@ -131,10 +136,13 @@ Known weaknesses, not in `signoff/pending` since the checks pass:
   only equivalence covers those eleven bits (R5-4).
 - The router's timer can give inputs of a gate that switch together a
   delay of their own, which sign-off's static timing does not. With it,
-  flat timing reads -0.4 ps at one end inside a lane where each input
-  alone reads +39.9 ps. At release 1.0 that reading was -20.1 ps; why the
-  timer finds inputs switching together in the flat run and not in the
-  lane alone was not traced (`runs/flat_timing_r55.rst`).
+  flat timing reads -0.4 ps at one end inside lane 0 where each input
+  alone reads +39.9 ps. The top ties lane 0's `lane_index` to 00, through
+  which the timer finds two registers of the lane's phase sums holding
+  one signal, and times the gates that compare them as if their inputs
+  switched together. The lane alone with `lane_index` held at 00 gives
+  the same figure (`runs/flat_joint_input_r72.rst`). A smaller second
+  source in lanes 1 to 3 (+1.6 ps) was not traced to its end.
 - Nothing at the ports of the locked testbench shows `drain_busy` released
   a cycle late (R4-4), since no run resets the core during a power-down
   sequence. An assertion in the RTL covers it.
@@ -146,8 +154,8 @@ Known weaknesses, not in `signoff/pending` since the checks pass:
   over the setup bar (5 ps at the top, 35 ps in the lane) and 25% under
   the slew limit for that reason (`runs/closure_r40_r54.rst`).
 - Three of the lane's 30 mutants and five of its 20 control mutants
-  survive, two of them proved equivalent, and four of the top's 30 with
-  both testbenches (`tb/README.rst`, sections 5 and 8).
+  survive, two of them proved equivalent, and four of the top's 30
+  (`tb/README.rst`, sections 5, 7.4 and 8).
 - The ring detector's output is noisier than the full detector's at zero
   error (1.89 against 0.68 degrees rms), which costs 0.08 degrees at 50 kHz
   and 20 dB.
@@ -233,7 +241,7 @@ Other targets:
 | `make flat-timing` | the routed top with its four lanes, each mode and corner |
 | `make four-state` | four-state isolation, control and rail-fault runs |
 | `make scan-shift` | every scan chain of both routed netlists shifted |
-| `make test` | RTL lint and the eleven testbench runs |
+| `make test` | RTL lint and the twelve testbench runs |
 | `make pictures` | layout pictures |
 | `make macros` | the generated delay-line SRAM views |
 
