@@ -4,9 +4,9 @@
    Sign-off runs of release 1.3
    ---------------------------------------------------------------------------
 
-=====================================
-Release 1.3 Sign-off, Run r72
-=====================================
+============================================
+Release 1.3 Sign-off, Runs r72 and r73
+============================================
 
 1 Changes
 =========
@@ -37,9 +37,14 @@ lane's repair on the routed database aims at 35 ps of setup, the top
 gains a hold-trim stage on the final extractor's parasitics, registers
 left over a channel by legalization go back to their side, and the
 floorplan check's reach does not count the depth of the band along the
-west edge where no cluster may stand. The top's main testbench cannot
-reach the wrapped select in test mode, so a test-mode testbench was added
-as an extra bench (R6-12).
+west edge where no cluster may stand. The testbench of release 1.2 could
+not reach the wrapped select in test mode. A test-mode testbench run as
+an extra bench caught it, but an extra bench does not count at a release,
+and the release run of commit 4cebd79 (runs r72l and r72) failed on the
+top's mutants alone. The main testbench then gained a twelfth run,
+``+test=test_mode``, which does that work, and the extra bench was removed
+(R6-12). Release 1.3 is commit 9e3500b, signed off with the release bars
+on the layouts of runs r73l and r73, which equal those of run r72.
 
 2 Spare cells
 =============
@@ -138,6 +143,9 @@ cpr_top/final.odb              bytes   69faba77d8e5bebbbe4f30d0b0df8b5446c2402f3
 4 Runs
 ======
 
+4.1 Commit 4cebd79, Runs r72l and r72
+-------------------------------------
+
 The settings of run r69 (``runs/spares_r67_r71.rst``) were built in the
 working tree at eight threads and read +12.1 ps of setup and +11.6 ps of
 hold in the flow's final timing. The release run then took a clean clone
@@ -185,7 +193,8 @@ of the top in ``make signoff`` are quoted below.
    PASS  coverage     lines 98.886 %, branches 98.156 %
    SIGNOFF PASS cpr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-The top's run with the release bars failed on the mutants alone::
+The top's run with the release bars failed on the mutants alone, and
+commit 4cebd79 is kept as the attempt whose release run failed::
 
    FAIL  mutants      1 of 2 items passed
          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
@@ -218,15 +227,79 @@ routed netlists with the RTL (proved), the worst ends by region (none
 from a scan output or the core reset synchronizer among the 100 worst)
 and the floorplan check (14 of 14 at the lane, 23 of 23 at the top).
 
+4.2 Commit 9e3500b, Runs r73l and r73
+-------------------------------------
+
+Commit 9e3500b adds the test-mode run to ``tb/cpr_tb.sv`` and to the
+top's bench runs in ``design.json`` and ``tb/bench.json``, and removes the
+extra bench from the top's configuration (``tb/README.rst``, section 8).
+The lane's bench runs and the RTL, constraints, floorplan and flow are
+those of commit 4cebd79. A clean clone of commit 9e3500b with an empty
+``build/`` ran ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` (53 min).
+Every figure it wrote to ``runs/signoff.csv`` equalled the committed one,
+so the file did not change and commit 9e3500b is the release commit.
+``signoff run --release`` then ran on both levels side by side in the
+clone, on the same layouts (lane with 5 cores in 26 min, top with 9 in
+38 min).
+
+The verdicts are listed below.
+
+======================================== ================ ===============================================
+Run                                      Configuration    Verdict
+======================================== ================ ===============================================
+make signoff, --record                   cpr_lane         SIGNOFF PASS, 26 passed
+make signoff, --record                   cpr_top          SIGNOFF PASS, 28 passed
+signoff run --release                    cpr_lane         SIGNOFF PASS, 27 passed, record 18 of 18
+signoff run --release                    cpr_top          SIGNOFF PASS, 29 passed, record 19 of 19
+======================================== ================ ===============================================
+
+The top's mutants and the verdicts with the release bars are quoted below
+from the runs' reports and logs, with the survivors' lines cut short. At
+a release only the main testbench counts, and it caught 26 of 30, the
+four survivors being those of release 1.2 (``tb/README.rst``, section
+7.4)::
+
+   PASS  mutants      2 of 2 items passed, 1995 s
+         all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 2 set aside)
+         control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+         note: survivor 2 (all): rtl/cpr_history.sv:146: u_history.frozen stuck at 0 in '!frozen', ...
+         note: survivor 15 (all): rtl/cpr_iso_and.sv:12: g_switched[2].g_inn_clamp[0].u_clamp.iso_n stuck at 0 ...
+         note: survivor 18 (all): rtl/cpr_noise_est.sv:50: the case match for '2'd3: ...' stuck at 0 ...
+         note: survivor 22 (all): rtl/cpr_sram_64xw.sv:32: u_lane2.u_delay.u_bank1.write_enable stuck at 1 ...
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cpr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cpr_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+The wrapped select's mutant (number 24, ``pin_rst_n`` stuck at 1) was
+caught by ``test=test_mode``, as were mutants 9, 27, 94 and 98, which
+earlier runs catch too. Coverage by the twelve runs is 97.9% of lines and
+97.1% of branches at the top (98.9% and 98.2% with the former extra
+bench, whose extra items no input can reach), and 100% and 100% at the
+lane. The lane's mutants stay at 27 of 30 and 15 of 20.
+
+The layouts equal those of run r72. ``make eco-start`` in the clone found
+all 15 start files equal to ``eco/base.manifest``, and the DEF files,
+netlists, the top's database and the lane's views were equal to run
+r72's byte for byte. The GDS files differ only in their header dates and
+the SPEF files in their date lines. The project's own checks of ``make
+signoff`` passed as in section 4.1: isolation, power intent, four-state,
+scan shift through 8 lane chains and the top's 41, flat timing in 12 of
+12 sessions, equivalence of both levels, the worst ends by region and the
+floorplan check (14 of 14, 23 of 23). ``signoff lock`` in the working
+tree gave LOCK PASS.
+
 5 Figures
 =========
 
-The figures of release 1.3 are set against release 1.2 below. Release
+The figures of release 1.3 are set against release 1.2 below. Runs r73l
+and r73 read every figure of runs r72l and r72, on equal layouts. Release
 1.2's lane is that of release 1.1 (run r65l), and its top is the edited
 top of run r66.
 
 =============================== ============== ============== ==========
-Figure                          1.2            1.3 (r72l/r72) Limit
+Figure                          1.2            1.3 (r73l/r73) Limit
 =============================== ============== ============== ==========
 Lane setup slack, slow corner   +32.9 ps       +38.9 ps       0
 Lane hold slack, fast corner    +11.1 ps       +14.5 ps       0
@@ -276,11 +349,16 @@ from run r72.
 7 Not done
 ==========
 
-The top misses the mutant bar at the release bars, as given above. Flat
-timing with the router's delay for inputs that switch together reads
--0.4 ps at one end inside a lane at the slow corner (not judged; each
-input alone reads +39.9 ps). The SRAMs keep typical views only, so
-figures that touch them remain estimates.
+Nothing is open at the release bars. Flat timing with the router's delay
+for inputs that switch together reads -0.4 ps at one end inside lane 0 at
+the slow corner (not judged; each input alone reads +39.9 ps). Its cause,
+the top's tie of lane 0's ``lane_index``, is traced in
+``runs/flat_joint_input_r72.rst``. The repair on the routed top reads the
+SDC before its extraction reaches the timer, which the hold-trim stage
+makes up for (``runs/flow_timing_r72.rst``); the proposed change waits for
+a later release. ``make handoff`` was not run again on runs r73l and
+r73, since their layouts equal run r72's. The SRAMs keep typical views
+only, so figures that touch them remain estimates.
 
 CI (``.ci/run``) ran from a clean clone of commit 0ed086a with an empty
 HOME and passed 24 of 24 steps in 25 min 38 s, the start check's

@@ -87,3 +87,5 @@ r70x,2026-12-26,cpr_top,final,-7.0,,9.9,,0,,9963,53.1,17d64f8-dirty
 r71x,2026-12-26,cpr_top,final,10.6,0.0,10.6,,0,73271,9759,52.1,17d64f8-dirty
 r72l,2026-12-26,cpr_lane,signoff,38.9,0.0,14.5,0,0,56674,9183,67.2,6a48acd
 r72,2026-12-26,cpr_top,signoff,12.2,0.0,11.7,,0,42574,9664,51.7,6a48acd
+r73l,2026-12-26,cpr_lane,signoff,38.9,0.0,14.5,0,0,56674,9183,67.2,9e3500b
+r73,2026-12-26,cpr_top,signoff,12.2,0.0,11.7,,0,42574,9664,51.7,9e3500b
