@@ -28,15 +28,18 @@ stage's test-mode reset select stands behind a wrapper. Each lane holds 24
 spare clusters and the top 42 (32 in the west column, 10 in the east
 strip), each of two plain flip-flops, eleven gates, two inverters and a
 buffer with their ties, 0.52% of the lane's and 0.85% of the top's cell
-area. A clean clone of commit 6a48acd with an empty `build/` gave SIGNOFF
-PASS at `cpr_lane` and `cpr_top` with `make signoff` (runs r72l and r72),
-and the project's own checks passed. `signoff run --release` then gave
-SIGNOFF PASS on the lane (27 passed, all 18 recorded figures equal) and
-SIGNOFF FAIL on the top on its mutants alone: 28 checks passed and all 19
-recorded figures were equal, but the main testbench alone catches 25 of
-the top's 30 mutants, under the bar of 26 (see Open below).
-The figures below come from those runs unless another run is named
-(`runs/runs.csv`, `runs/signoff.csv`, the run records in `runs/`).
+area. The main testbench's twelfth run holds `test_mode` at 1 through
+both resets, so that the release's own testbench reaches the wrapped
+select. A clean clone of commit 9e3500b, the release commit, with an
+empty `build/` gave SIGNOFF PASS at `cpr_lane` and `cpr_top` with `make
+signoff` (runs r73l and r73), and the project's own checks passed.
+`signoff run --release` then gave SIGNOFF PASS at both levels (27 and 29
+passed, all 18 and 19 recorded figures equal), with the top's mutants
+counted on the main testbench alone. The layouts of runs r73l and r73
+equal those of runs r72l and r72, made from commit 6a48acd, byte for
+byte, and read the same figures. The figures below come from those runs
+unless another run is named (`runs/runs.csv`, `runs/signoff.csv`, the run
+records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -60,8 +63,8 @@ The figures below come from those runs unless another run is named
 | Static drop | top 2.1%, lane 0.3% | top 1.44% `VDD`, 1.89% `VDD_SW`, 1.48% `VSS`; lane 0.22% | r72l, r72 |
 | Power at the workload | | lane 35.9 mW, whole design 178.2 mW | r72l, r72 |
 | Whole-design cells | about 290,000 | 269,270 synthesized (4 x 56,674 + 42,574); 268,799 counted by the levels check | r72 |
-| Mutants | 85% of 30, 70% of 20 control | lane 27 and 15; top 26 of 30 and 20 of 20 with the test-mode testbench, 25 of 30 with the main testbench alone (a miss at the release bars) | r72l, r72 |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 98.9% and 98.2% | r72l, r72 |
+| Mutants | 85% of 30, 70% of 20 control | lane 27 and 15; top 26 and 20, with the main testbench alone | r73l, r73 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 97.9% and 97.1% | r73l, r73 |
 | Equivalence | proved | both levels, synthesized and routed, spares in | r72 own checks and sign-off |
 | Isolation | no path around a clamp | 770 lane outputs, each straight into its clamp | r72 own checks |
 | Power intent | UPF matches the netlist | 2 strategies, 770 clamps | r72 own checks |
@@ -95,28 +98,23 @@ Closed:
 - Both levels from RTL to routed databases with no router violation and
   with spare clusters, the merged GDS, the lane's views and the hand-off
   views (`make handoff`, 36 views of run r72, 9 of them estimates).
-- Sign-off of both levels of release 1.3 (SIGNOFF PASS) and the project's
-  own checks: equivalence of every netlist, isolation of lanes 2 and 3,
+- Sign-off of both levels of release 1.3 with the release bars (SIGNOFF
+  PASS) and the project's own checks: equivalence of every netlist, isolation of lanes 2 and 3,
   the power intent check, the four-state runs, scan shift through every
   chain, flat timing of the top with its four lanes, the worst setup ends
   by region and the floorplan check, which holds the bump pitch, each
   site's rail and the spare clusters. CI runs them from a clean clone.
 - The recorded hashes of release 1.3's base in `eco/base.manifest`, which
   the start check of a later ECO compares with its start.
-- The findings R3-1 to R3-8, R4-1 to R4-4, R5-1 to R5-8 and R6-1 to R6-11
+- The findings R3-1 to R3-8, R4-1 to R4-4, R5-1 to R5-8 and R6-1 to R6-12
   in `doc/design_review.rst`, each with its fix and the test or run that
   covers it.
 
 Open:
-- The top misses the mutant bar at the release bars: 25 of 30 with the
-  main testbench alone, against 26 (R6-12). The wrapped reset select adds
-  a mutant that acts only with `test_mode` at 1, which the locked
-  testbench never sets. The test-mode testbench
-  (`tests/cpr_tb_test_mode.sv`) catches it, and sign-off without the
-  release bars counts it (26 of 30), but a release counts only the
-  design's own testbench, which stays locked. No row stands in
-  `signoff/pending` for it, since the run without the release bars passes
-  the check and would fail a row under which nothing fails.
+- Nothing is open at the release bars, and `signoff/pending` is empty.
+- The change that would let the repair on the routed top read the SDC on
+  its own extraction waits for a later release, and with it whether the
+  hold-trim stage can go (`runs/flow_timing_r72.rst`, section 6).
 
 Known weaknesses, not in `signoff/pending` since the checks pass:
 - The repair on the routed top reads the SDC before its extraction
@@ -177,29 +175,27 @@ branches at both levels.
 
 | Release | Commit | Runs | What it is | How it is rebuilt |
 |---|---|---|---|---|
-| 1.3 | 4cebd79 | r72l, r72 | new base with spare cells, reset values in the RTL, wrapped reset select | `make signoff` in a clean clone of this tree |
+| 1.3 | 9e3500b | r73l, r73 | new base with spare cells, reset values in the RTL, wrapped reset select, test-mode run in the testbench | `make signoff` in a clean clone of this tree |
 | 1.2 | fae4dfd | r65l, r66 | ECO on the routed top of release 1.1 setting the noise settings' reset values | its own commit in a clone with no lock beside it |
 | 1.1 | f88379d | r65l, r65 | 50 um bumps, output stage reset in the east strip, die at 63% | its own commit in a clone with no lock beside it |
 | 1.0 | 63c310e | r55l, r55 | first sign-off of both levels | its own commit in a clone with no lock beside it |
 
-Release 1.3 is commit 4cebd79 with the layouts of runs r72l and r72. In a
-clean clone of commit 6a48acd with an empty `build/`, `make signoff
-THREADS=12 SIGNOFF_FLAGS=--record` laid out both levels at eight threads,
-gave SIGNOFF PASS at `cpr_lane` (26 passed) and `cpr_top` (28 passed),
-and the project's own checks passed. Its DEF, netlists and views were
-equal, byte for byte, to those of the trial build of run r69. Commit
-4cebd79 adds the figures that run wrote to `runs/signoff.csv`. At that
-commit `signoff run --release` gave SIGNOFF PASS on the lane and SIGNOFF
-FAIL on the top, whose mutants missed the release bar (25 of 30), with
-every other check passing and every recorded figure equal. `make handoff` wrote the
-views of release 1.3, and `make eco-base-manifest` wrote the hashes of its
-15 start files, committed after it in `eco/base.manifest`.
-`runs/release_1_3.rst` records the verdicts, the spares, the hashes and
-every figure against release 1.2. The later commits change documents, run
-records, the manifest, CI's list of steps and the start check's bad-input
-test, which now makes the start files that CI's flow leaves out. CI from
-a clean clone of commit 0ed086a with an empty HOME passed 24 of 24 steps
-in 25 min 38 s.
+Release 1.3 is commit 9e3500b with the layouts of runs r73l and r73. In a
+clean clone of it with an empty `build/`, `make signoff THREADS=12
+SIGNOFF_FLAGS=--record` laid out both levels at eight threads in 53 min,
+gave SIGNOFF PASS at `cpr_lane` (26 passed) and `cpr_top` (28 passed) and
+wrote figures equal to those committed in `runs/signoff.csv`, and the
+project's own checks passed. `signoff run --release` there gave SIGNOFF
+PASS at `cpr_lane` (27 passed, record 18 of 18) and at `cpr_top` (29
+passed, record 19 of 19), with 26 of the top's 30 mutants caught by the
+main testbench alone. `make eco-start` there found the 15 start files
+equal to `eco/base.manifest`. Commit 4cebd79, the first release commit of
+1.3, failed its release run on the top's mutants alone (25 of 30), since
+its testbench never set `test_mode` (R6-12); its layouts (runs r72l and
+r72) equal those of release 1.3, and `make handoff` wrote the hand-off
+views from them. `runs/release_1_3.rst` records both runs, the spares,
+the hashes and every figure against release 1.2. The later commits change
+documents and run records only.
 
 The testbench of release 1.2 is now locked as folded into the base, and
 the trees of releases 1.2, 1.1 and 1.0 keep earlier testbenches, so the
