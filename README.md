@@ -127,6 +127,12 @@ Known weaknesses, not in `signoff/pending` since the checks pass:
   setup-critical paths or gives them SLVT twins (R6-10). Reading the SDC
   on the extraction is proposed for a later release
   (`runs/flow_timing_r72.rst`).
+- The repair on the routed top added 1,699 hold buffers (137 um2), and
+  each lane's 222, where the final parasitics of the routed input call
+  for hold repair at 7 ends of the top and none of the lane. Nearly every
+  buffered end read over the 10 ps hold margin in the repair's own
+  reading as well, and why its hold step goes past the margin was not
+  found (`runs/flow_timing_r72.rst`, section 5).
 - The farthest register from a spare cluster is held to 30 um beyond the
   depth of the 10 um band along the top's west edge; counted with that
   depth, an input register there lies 30.7 um from its cluster (R6-11).
