@@ -366,3 +366,8 @@ bad-input test among them on the manifest of release 1.3, with the flow
 of both levels at four threads giving the same start files as the
 release run's eight. The commits after it change documents, run records
 and the tools' log excerpts only.
+
+With the test-mode run in the main testbench, CI ran again from a clean
+clone of commit 48e9a30 with an empty HOME and passed 24 of 24 steps in
+26 min 51 s, within its 30 minutes. The commits after it change
+documents and run records only.

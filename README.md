@@ -201,7 +201,9 @@ its testbench never set `test_mode` (R6-12); its layouts (runs r72l and
 r72) equal those of release 1.3, and `make handoff` wrote the hand-off
 views from them. `runs/release_1_3.rst` records both runs, the spares,
 the hashes and every figure against release 1.2. The later commits change
-documents and run records only.
+documents and run records only. CI from a clean clone of commit 48e9a30
+with an empty HOME passed 24 of 24 steps in 26 min 51 s, the twelve
+bench runs and the top's mutants on the main testbench among them.
 
 The testbench of release 1.2 is now locked as folded into the base, and
 the trees of releases 1.2, 1.1 and 1.0 keep earlier testbenches, so the
