@@ -97,4 +97,4 @@ RTL. The EKF's deepest paths are 20 to 27 gates at the placement's Vt.
 Hold after routing was +6.1 ps at the fast corner in the flow's report.
 The shift mode met setup by 3.7 ns. No sign-off run was made on these
 layouts, and the utilization of the top's own core fell to 37.4%, against
-the plan's 63%, because the wider sides and channels count in it.
+the specification's 63%, because the wider sides and channels count in it.
