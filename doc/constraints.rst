@@ -62,6 +62,57 @@ The SRAM macros have a typical timing view only, so ``fakeram7_64x320`` and
 ``fakeram_256x64`` are derated by 10% each way instead. Every input is
 driven by ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
 
+3.1 Hold Floor and Repair Margins
+---------------------------------
+
+Every hold repair of the flow aims at a margin over the 8 ps uncertainty,
+and sign-off must leave a floor over it. The floor allows for the final
+reading's optimism against sign-off and for a later metal-only ECO, which
+can reroute a net beside an end's net and has few spare cells to add
+delay. It is never under 5 ps. A stage's margin is the floor plus that
+stage's optimism against sign-off at the corner, so a stage that reads
+hold worse than sign-off gets a lower margin.
+
+The differences below were measured on release 1.3 (runs r73 for the top
+and r73l for the lane) over ends within 30 ps of the 10 ps margin whose
+fan-in did not change after the stage. The optimism is the 1st percentile
+of sign-off's slack less the stage's, with its sign turned.
+
+=========================== ========================= =========================
+Stage                       cpr_lane slow / fast (ps) cpr_top slow / fast (ps)
+=========================== ========================= =========================
+cts                         1.94 / 3.96               0.72 / 4.08
+grt                         1.12 / 4.42               0.74 / 15.35
+routed repair, now          1.12 / 1.79               0.70 / 10.45
+routed repair, SDC on wires 1.12 / 2.28               0.70 / 10.45
+final                       0.00 / 0.10               0.01 / 0.10
+=========================== ========================= =========================
+
+Only 3 to 11 ends lie in the window at the slow corner. The ECO allowance
+is the 95th percentile, over the same ends, of the early-arrival shift
+when an end net loses its largest coupling to one neighbour and its own
+route changes by 5 um: 6.60 ps for the lane and 5.32 ps for the top.
+
+The floor and margins derived from these figures are listed below,
+rounded up to 0.5 ps.
+
+=========================== ========================= =========================
+Figure                      cpr_lane slow / fast (ps) cpr_top slow / fast (ps)
+=========================== ========================= =========================
+hold floor at sign-off      7.0 (fast)                5.5 (fast)
+margin after cts            9.0 / 11.0                6.5 / 10.0
+margin after grt            8.5 / 11.5                6.5 / 21.0
+margin of the routed repair 8.5 / 9.0                 6.5 / 16.0
+=========================== ========================= =========================
+
+The routed repair's margin holds for its SDC read before or after its
+extraction, which give the same figures at the top and 0.5 ps apart at
+the lane (9.5 ps fast with the SDC on wires). The top's fast-corner
+margins after grt and of the routed repair are set by ends of the output
+stage fed from the lanes, whose cause is not known. The run record "Hold
+Readings of Each Stage Against Sign-Off, Runs r73 and r73l" holds the
+measurement.
+
 4 Top-Level Ports
 =================
 
