@@ -41,3 +41,30 @@ proc hook_inputs_alone {} {
 proc hook_inputs_joint {} {
   set_joint_inputs 1
 }
+
+# ===========================================================================
+# Hold repair
+# ===========================================================================
+
+# By default repair_timing -hold also pads ends that already meet the hold
+# margin narrowly. On the routed top of run r73 that took 1,699 buffers
+# for 3 ends under the margin, and 2 with -hold_missed_only (section 8 of
+# log_excerpts.rst).
+proc hook_hold_options {} {
+  return -hold_missed_only
+}
+
+# Rounds of repair on extracted wires, each routed and kept only if it
+# gained
+proc hook_routed_repair {} {
+  repair_routed_timing \
+    -rounds       $::env(ECO_ROUNDS) \
+    -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -hold_margin  $::env(HOLD_MARGIN_ROUTED) \
+    -hold_args    [hook_hold_options] \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+    -design_args  [list -slew_margin $::env(ECO_SLEW_MARGIN) -case_ports] \
+    -route_args   [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+                        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+                        -droute_end_iter $::env(DROUTE_ITERATIONS)]
+}
