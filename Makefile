@@ -247,14 +247,16 @@ build/%/route.odb: build/%/route.stamp
 # The last repairs are made on the routed database, and the changed nets
 # are routed again.
 build/%/eco.stamp: build/%/route.odb FORCE
-	$(call update_stamp,$< $(FLOW_COMMON) flow/eco.tcl flow/hold_trim.tcl flow/extract.tcl,)
+	$(call update_stamp,$< $(FLOW_COMMON) flow/eco.tcl flow/hold_trim.tcl flow/hold_finish.tcl flow/extract.tcl,)
 
 # A level that sets HOLD_TRIM_SETUP then gives up surplus hold buffers on
 # its setup-critical paths, judged on the final extractor's parasitics.
+# Every level ends with Vt recovery and hold repair on those parasitics.
 build/%/eco.odb: build/%/eco.stamp
 	$(call logged,eco,$(level_env) $(PNR_RUN) flow/eco.tcl)
 	$(if $(call flow_setting,$*,HOLD_TRIM_SETUP),$(call logged,hold_trim,$(level_env) \
 	  EXTRACT_COMMAND="$(EXTRACT_RUN)" $(PNR_RUN) flow/hold_trim.tcl))
+	$(call logged,hold_finish,$(level_env) EXTRACT_COMMAND="$(EXTRACT_RUN)" $(PNR_RUN) flow/hold_finish.tcl)
 
 build/%/final.stamp: build/%/eco.odb FORCE
 	$(call update_stamp,$< $(FLOW_COMMON) flow/final.tcl flow/extract.tcl,)

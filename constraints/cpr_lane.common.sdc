@@ -27,10 +27,13 @@ source /opt/signoff/sdc.tcl
 set outside  [at_mean_arrival clk]
 set boundary [expr {0.35 * $core_period}]
 
-# West edge, symbols and broadcast state from the top's c+1 registers
+# West edge, symbols and broadcast state from the top's c+1 registers. The
+# top's registers hold them at least 30 ps past the mean arrival at the
+# fast corner, which the top checks at the lane pins through the lane's
+# timing view (timing constraints, section 5.1).
 set west_inputs [get_ports {sym_* st_*}]
 set_input_delay {*}$outside -max $boundary $west_inputs
-set_input_delay {*}$outside -min 0         $west_inputs
+set_input_delay {*}$outside -min 30        $west_inputs
 
 # West edge, innovations to the combiner input registers at c+10
 set_output_delay {*}$outside -max $boundary [get_ports inn_*]

@@ -129,7 +129,10 @@ set_opt_config -keep_sizing_vt 1
 
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_vt_swap
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Delay cells serve hold repair alone
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_CTS) {*}[run_hook hold_options]
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement
 

@@ -8,8 +8,14 @@ source flow/common.tcl
 read_views {slow fast}
 read_db $results/route.odb
 
-set extract [list extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
-read_timing_with_tree $::env(SDC_FILE) $extract
+# The SDC places the port budgets on the register nearest the mean clock
+# arrival, which it can find only once wires reach the timer. The session's
+# extraction is therefore written out and read back for each corner before
+# the SDC is read on it.
+set spef $results/eco_start.spef
+read_timing_with_tree $::env(SDC_FILE) [list extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+write_spef $spef
+read_timing_with_tree $::env(SDC_FILE) [list foreach corner {slow fast} "read_spef -corner \$corner $spef"]
 
 # The last repairs may swap a cell's Vt, which the earlier steps keep as
 # synthesis left it. A few stages of the combiner's scaling multiply missed
@@ -52,16 +58,14 @@ if {[info exists ::env(CLOCK_SINK_SLEW)]} {
 
 # Each round repairs slew, setup and hold on extracted wires, routes the
 # changed nets again and keeps the round only if it gained. Slew keeps a
-# margin, because sign-off reads the limit on its own extraction.
-repair_routed_timing \
-  -rounds       $::env(ECO_ROUNDS) \
-  -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -hold_margin  $::env(HOLD_SLACK_MARGIN) \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-  -design_args  [list -slew_margin $::env(ECO_SLEW_MARGIN) -case_ports] \
-  -route_args   [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-                      -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-                      -droute_end_iter $::env(DROUTE_ITERATIONS)]
+# margin, because sign-off reads the limit on its own extraction. The
+# router's own command for these rounds is called by a tool hook.
+if {![llength [info procs hook_routed_repair]]} {
+  error "eco: this router has no hook for repair on the routed database"
+}
+unset_dont_use $::env(HOLD_CELLS)
+hook_routed_repair
+set_dont_use $::env(HOLD_CELLS)
 
 check_antennas -report_file $reports/eco_antenna.rpt
 save_stage eco

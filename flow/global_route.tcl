@@ -29,7 +29,10 @@ global_route -allow_congestion \
 estimate_parasitics -global_routing
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_vt_swap
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Delay cells serve hold repair alone
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_GRT) {*}[run_hook hold_options]
+set_dont_use $::env(HOLD_CELLS)
 
 global_route -start_incremental
 detailed_placement

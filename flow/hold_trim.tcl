@@ -8,16 +8,17 @@ source flow/common.tcl
 read_views {slow fast}
 read_db $results/eco.odb
 
-# The router's extraction reads the top's clock tree about 140 ps faster at
-# the slow corner than the sign-off extractor does, so hold on the eq_data
-# input paths looked tighter to the repairs than it is. Judged on the
-# sign-off extractor's parasitics, those paths came out with 37 to 40 ps of
-# hold slack at the fast corner and missed setup by up to 4.5 ps behind
-# four to six hold buffers. Where a path under HOLD_TRIM_SETUP of setup
-# slack keeps HOLD_SLACK_MARGIN plus HOLD_TRIM_GUARD of hold without one of
-# its hold buffers, that buffer is removed and its nets are routed again.
-# Where none can go, the buffers take their SLVT twins one at a time while
-# hold stays at that bar. Each step is listed in reports/hold_trim.tsv.
+# The eq_data input registers need about 75 ps of added delay for hold at
+# the fast corner, inside a setup window that holds the top's worst paths,
+# so their hold buffers sit on setup-critical paths. Run r76, without this
+# stage, met setup by 8.1 ps at eq_data[648], under the 10.2 ps that the
+# top keeps. Where a path under HOLD_TRIM_SETUP of setup slack keeps
+# HOLD_MARGIN_ROUTED plus HOLD_TRIM_GUARD of hold without one of its hold
+# buffers, on the final extractor's parasitics, that buffer is removed and
+# its nets are routed again. Where none can go, the buffers take their
+# SLVT twins one at a time while hold stays at that bar, which gives back
+# about 17 ps of setup for 4 ps of hold. Each step is listed in
+# reports/hold_trim.tsv.
 set table [open $reports/hold_trim.tsv w]
 puts $table "pass\tendpoint\tsetup_ps\thold_ps\tbuffer\tfast_delay_ps\tslow_delay_ps\taction"
 set swapped {}
@@ -30,7 +31,7 @@ for {set pass 1} {$pass <= $::env(HOLD_TRIM_PASSES)} {incr pass} {
   read_timing_with_tree $::env(SDC_FILE) [list foreach corner {slow fast} "read_spef -corner \$corner $trim_spef"]
 
   set block   [ord::get_db_block]
-  set keep    [expr {$::env(HOLD_SLACK_MARGIN) + $::env(HOLD_TRIM_GUARD)}]
+  set keep    [expr {$::env(HOLD_MARGIN_ROUTED) + $::env(HOLD_TRIM_GUARD)}]
   set removed {}
   set trimmed {}
   foreach path [find_timing_paths -path_delay max -corner slow -slack_max $::env(HOLD_TRIM_SETUP) \

@@ -33,8 +33,8 @@ if {[info exists ::env(STUDY_LATE_SPEF)]} {
 # ===========================================================================
 
 # Every endpoint under STUDY_HOLD_LIMIT of hold at the fast corner, with its
-# setup slack at the slow corner, and the count under HOLD_SLACK_MARGIN
-set margin $::env(HOLD_SLACK_MARGIN)
+# setup slack at the slow corner, and the count under STUDY_HOLD_MARGIN
+set margin $::env(STUDY_HOLD_MARGIN)
 set table [open $::env(STUDY_TSV) w]
 puts $table "endpoint\tstart\thold_ps\tsetup_ps"
 set count 0

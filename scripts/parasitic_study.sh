@@ -122,7 +122,7 @@ for level in cpr_top cpr_lane; do
                "final|$out/${level}_route.final.spef|"; do
     IFS='|' read -r name parasitics late <<< "$state"
     session $level hold_${level}_$name SCRIPT=scripts/hold_need.tcl STUDY_DB=build/$level/route.odb \
-      STUDY_PARASITICS=$parasitics ${late:+STUDY_LATE_SPEF=$late} STUDY_HOLD_LIMIT=60 \
+      STUDY_PARASITICS=$parasitics ${late:+STUDY_LATE_SPEF=$late} STUDY_HOLD_LIMIT=60 STUDY_HOLD_MARGIN=10 \
       STUDY_INPUTS="$inputs" STUDY_TSV=$out/hold_${level}_$name.tsv
     hold_states+=(--state $level "$name" "$out/hold_${level}_$name.tsv.summary")
   done

@@ -1,0 +1,153 @@
+# ---------------------------------------------------------------------------
+# hold_finish.tcl
+# Vt recovery and hold repair on the final parasitics
+# ---------------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_views {slow fast}
+read_db $results/eco.odb
+
+# The router's own extraction spreads the resistance of some long clock
+# nets differently from the final extractor, which sign-off's timing
+# follows to within 0.2 ps. On the top's east strip it read a trunk's
+# Elmore delay 10.7 ps short, so the routed repair of run r74 left lane
+# outputs into skid_data at -0.8 ps of hold. Ends under HOLD_MARGIN_FINAL
+# on the final extractor's parasitics are repaired here, and only their
+# nets are routed again.
+set finish_def  $results/hold_finish.def
+set finish_spef $results/hold_finish.spef
+write_def $finish_def
+exec env EXTRACT_DEF=$finish_def EXTRACT_SPEF=$finish_spef {*}$::env(EXTRACT_COMMAND) flow/extract.tcl \
+  > $results/logs/hold_finish_extract.log 2>@1
+read_timing_with_tree $::env(SDC_FILE) [list foreach corner {slow fast} "read_spef -corner \$corner $finish_spef"]
+
+report_worst_slack -min
+
+# ===========================================================================
+# Repair
+# ===========================================================================
+
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Cells in place stay where they are, so that only new and resized cells
+# move
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+global_route -start_incremental
+
+# SLVT cells with over RECOVER_SETUP_MARGIN of setup slack at every pin
+# take their RVT twins, which share the footprint and the pins. The hold
+# buffers that went were RVT cells, so the level's SLVT share would rise at
+# the same SLVT count. A twin on a path that falls under HOLD_SETUP_GUARD
+# goes back.
+set twins {}
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_R} twin]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
+  set least 1e30
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set least -1
+      break
+    }
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $least} {
+      set least $slack
+    }
+  }
+  if {$least > $::env(RECOVER_SETUP_MARGIN)} {
+    dict set twins [get_full_name $cell] [list $cell $master $twin]
+  }
+}
+dict for {name entry} $twins {
+  replace_cell [lindex $entry 0] [lindex $entry 2]
+}
+for {set pass 1} {$pass <= 20} {incr pass} {
+  set back {}
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(HOLD_SETUP_GUARD) \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property [get_property $point pin] instance]]
+      if {[dict exists $twins $name]} {
+        dict set back $name 1
+      }
+    }
+  }
+  if {![dict size $back]} {
+    break
+  }
+  foreach name [dict keys $back] {
+    set entry [dict get $twins $name]
+    replace_cell [lindex $entry 0] [lindex $entry 1]
+    dict unset twins $name
+  }
+}
+puts "hold_finish: [dict size $twins] SLVT cells on their RVT twins"
+
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_FINAL) -setup_margin $::env(HOLD_SETUP_GUARD) \
+  {*}[run_hook hold_options]
+set_dont_use $::env(HOLD_CELLS)
+report_worst_slack -max
+report_worst_slack -min
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets of new or resized cells are routed again. A twin of another Vt
+# keeps the footprint and its wires.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $masters $name] && [regsub {_ASAP7_75t_\w+$} [dict get $masters $name] {}] eq [regsub {_ASAP7_75t_\w+$} $master {}]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "hold_finish: [dict size $changed] nets routed again"
+
+global_route -end_incremental
+detailed_route \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+  -output_drc           $reports/hold_finish_drc.rpt \
+  -droute_end_iter      $::env(DROUTE_ITERATIONS)
+filler_placement -prefix FINISH_FILL_ $::env(FILL_CELLS)
+global_connect
+
+check_antennas -report_file $reports/hold_finish_antenna.rpt
+save_stage eco
