@@ -65,53 +65,48 @@ driven by ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
 3.1 Hold Floor and Repair Margins
 ---------------------------------
 
-Every hold repair of the flow aims at a margin over the 8 ps uncertainty,
-and sign-off must leave a floor over it. The floor allows for the final
-reading's optimism against sign-off and for a later metal-only ECO, which
-can reroute a net beside an end's net and has few spare cells to add
-delay. It is never under 5 ps. A stage's margin is the floor plus that
-stage's optimism against sign-off at the corner, so a stage that reads
-hold worse than sign-off gets a lower margin.
+Sign-off must leave a hold floor over the 8 ps uncertainty at every end.
+The floor covers the final reading's difference from sign-off's and a
+later metal-only ECO, which can reroute a neighbouring net but has few
+spare cells to add delay. It is never under 5 ps. Each hold repair of the
+flow aims at the floor plus the optimism of its stage's reading against
+sign-off's, so that a stage whose reading is close to sign-off's adds
+little surplus.
 
-The differences below were measured on release 1.3 (runs r73 for the top
-and r73l for the lane) over ends within 30 ps of the 10 ps margin whose
-fan-in did not change after the stage. The optimism is the 1st percentile
-of sign-off's slack less the stage's, with its sign turned.
+The differences were measured on release 1.3 (runs r73 and r73l) over
+the ends within 30 ps of the former 10 ps margin whose fan-in did not
+change after the stage. The optimism is sign-off's slack less the
+stage's, at the 5th percentile from the low end, with its sign turned.
+The fast corner sets every figure, since at the slow corner only 3 to
+11 ends lie in the window. The ECO allowance is the 95th percentile of
+the shift in early arrival when an end's net loses its largest coupling
+to one neighbour and its own route grows by 5 um. The table below gives
+the derivation, rounded up to 0.5 ps.
 
-=========================== ========================= =========================
-Stage                       cpr_lane slow / fast (ps) cpr_top slow / fast (ps)
-=========================== ========================= =========================
-cts                         1.94 / 3.96               0.72 / 4.08
-grt                         1.12 / 4.42               0.74 / 15.35
-routed repair, now          1.12 / 1.79               0.70 / 10.45
-routed repair, SDC on wires 1.12 / 2.28               0.70 / 10.45
-final                       0.00 / 0.10               0.01 / 0.10
-=========================== ========================= =========================
+=============================== ============== ==============
+Figure (ps, fast corner)        ``cpr_lane``   ``cpr_top``
+=============================== ============== ==============
+ECO allowance                   6.60           5.32
+Final reading's optimism        0.07           0.03
+Hold floor at sign-off          7.0            5.5
+Optimism after the clock tree   2.22           2.07
+Optimism after global routing   2.83           2.92
+Optimism of the routed repair   1.38           1.48
+Margin after the clock tree     9.5            8.0
+Margin after global routing     10.0           8.5
+Margin of the routed repair     8.5            7.0
+Margin on final parasitics      7.5            6.0
+=============================== ============== ==============
 
-Only 3 to 11 ends lie in the window at the slow corner. The ECO allowance
-is the 95th percentile, over the same ends, of the early-arrival shift
-when an end net loses its largest coupling to one neighbour and its own
-route changes by 5 um: 6.60 ps for the lane and 5.32 ps for the top.
-
-The floor and margins derived from these figures are listed below,
-rounded up to 0.5 ps.
-
-=========================== ========================= =========================
-Figure                      cpr_lane slow / fast (ps) cpr_top slow / fast (ps)
-=========================== ========================= =========================
-hold floor at sign-off      7.0 (fast)                5.5 (fast)
-margin after cts            9.0 / 11.0                6.5 / 10.0
-margin after grt            8.5 / 11.5                6.5 / 21.0
-margin of the routed repair 8.5 / 9.0                 6.5 / 16.0
-=========================== ========================= =========================
-
-The routed repair's margin holds for its SDC read before or after its
-extraction, which give the same figures at the top and 0.5 ps apart at
-the lane (9.5 ps fast with the SDC on wires). The top's fast-corner
-margins after grt and of the routed repair are set by ends of the output
-stage fed from the lanes, whose cause is not known. The run record "Hold
-Readings of Each Stage Against Sign-Off, Runs r73 and r73l" holds the
-measurement.
+The ends beyond the 5th percentile are left to the last repair, which
+reads the final extractor's parasitics and repeats sign-off within
+0.2 ps. The largest of them are the top's lane outputs into the east
+strip, read up to 19.9 ps better than sign-off after global routing and
+11.5 ps better by the routed repair. The router's extraction spreads the
+resistance of a long clock trunk of the east strip differently from the
+final extractor and gave it a 10.7 ps shorter Elmore delay (run r74).
+The measurement is recorded in the run record "Hold Readings of Each
+Stage Against Sign-Off, Runs r73 and r73l".
 
 4 Top-Level Ports
 =================
@@ -151,8 +146,18 @@ Every lane input comes from a top register beside the lanes in cycle c + 1,
 and every lane output goes to a top register in cycle c + 10, through a
 clamp for lanes 2 and 3. The top takes 35% of the cycle (298 ps) on its
 side of each lane pin, as an input delay and as an output delay, and the
-lane has the rest, 528 ps after uncertainty. The minimum delays are 0, so
-each level meets hold on its own. Scan pins share the same budget.
+lane has the rest, 528 ps after uncertainty. Scan pins share the same
+budget. The minimum delays are 0, so each level meets hold on its own,
+except at the lane's ``sym_`` and ``st_`` inputs, which take 30 ps.
+
+Those inputs come straight from top registers, which at the fast corner
+of release 1.3 (run r73) were clocked 0.3 ps after the lane's reference
+register and held their data 45.7 ps past it (38.6 ps clock to output and
+one inverter). The lane counts on 30 ps of that. The top checks the rest
+at the lane pins through the lane's timing view, and flat timing checks
+the sum. With a minimum delay of 0 the lane spent 945 hold buffers on its
+``in_symbols`` registers, while the top read 86.9 ps of hold slack at
+the same pins.
 
 5.2 Derivation
 --------------

@@ -34,7 +34,11 @@ reading the changes of release 1.3 (the ECO folded into the base and
 removed, the wrapped reset select and the spare cells) against the flow,
 the kit and the checks. R6-7 to R6-11 were found on the first layouts
 with spare cells and their trial sign-off, and R6-12 on that trial's
-mutants. Their tests are run in the release run of release 1.3.
+mutants. Their tests are run in the release run of release 1.3. A seventh
+set (R7) was found by reading the targets of release 1.4, which recovers
+the power and area of the hold buffers, against the breakdown of release
+1.3 at the workload. Release 1.4 is a new base built from the RTL, and
+its release run covers R7.
 
 2 Findings
 ==========
@@ -649,3 +653,71 @@ testbench's test plan. A run marked as planned does not exist yet.
      - The top's mutants with the main testbench alone, 26 of 30, in
        ``signoff run --release`` on the layouts of runs r73l and r73;
        the new run fails on the RTL with the mutant planted by hand.
+   * - R7-1
+     - Power at the workload was to fall by 3% (5.35 mW) with the lane
+       held at 35.9 mW, from the hold buffers that go. A removed buffer
+       saves only its own input pin and internal energy, about 1 to
+       4 mW for the 7,400 buffers that halving removes, at the activity
+       then assumed.
+     - serious
+     - The target is 1.5% (at most 175.5 mW) and the lane at most
+       35.6 mW, and the breakdown of release 1.3 records the measured
+       power of the hold buffers beside it. They draw 0.19 mW in the top
+       and 0.038 mW in each lane, since the workload switches their nets
+       in under 2% of cycles, so the target cannot come from them and
+       stays open with its best figure.
+     - Sign-off's power from ``make signoff`` at the release commit
+       against release 1.3's, and the breakdown of runs r73 and r73l
+       (``runs/hold_power_r73.rst``).
+   * - R7-2
+     - A clock-tree offset cannot take the hold need off the ``eq_data``
+       band or the lane boundary for free. The band's registers need
+       about 10 ps of added delay at the fast corner inside a setup window
+       that holds the top's worst paths, and moving a lane's tap later
+       takes hold off its 320 ``out_`` paths but adds the same to its
+       ``sym_``, ``st_`` and ``ctl_`` inputs.
+     - serious
+     - The breakdown computes the least buffers of each large group from
+       clock arrival, derate, uncertainty and floor. No tree offset is
+       taken, and the band's hold stays buffered, with the kit's delay
+       cells. The lane counts on 30 ps of the top's hold at its ``sym_``
+       and ``st_`` inputs, which the top's registers give with room to
+       spare and the top checks at the lane pins (timing constraints,
+       section 5.1).
+     - The table of need by group in ``runs/hold_power_r73.rst``, and the
+       release run's hold and setup at both levels and in flat timing.
+   * - R7-3
+     - Release 1.3 was the base of the next metal-only ECO. A new base at
+       the head writes a new manifest at the one path that the ECO
+       machinery reads, so a change on 1.3 can no longer start from the
+       head.
+     - serious
+     - Release 1.4 replaces 1.3 as the hand-off base and the base of the
+       next metal-only ECO, with its manifest written on purpose from its
+       release clone. Release 1.3 stays rebuildable from commit 9e3500b,
+       whose tree holds its manifest and whose testbench the lock holds.
+     - ``make eco-start`` and its bad-input test on the new manifest in
+       the release clone, and ``signoff lock`` at commit 9e3500b.
+   * - R7-4
+     - A hold floor of +2 ps would give away margin against a measured
+       5.5 ps error in the fast corner's port reference and a later
+       metal-only change, which can reroute a neighbouring net with only
+       one buffer and two inverters a cluster to add delay.
+     - serious
+     - The floor is derived from the measured difference of each stage's
+       reading from sign-off's at both corners plus an allowance for a
+       metal-only change, and is at least 5 ps: 7.0 ps for the lane and
+       5.5 ps for the top. Each stage's repair margin is derived the same
+       way (timing constraints, section 3.1).
+     - Sign-off's hold in every mode at both levels and flat timing at the
+       release commit, against the floor.
+   * - R7-5
+     - The top's hold buffers by stage, 4,490, 4,247 and 1,692, add up to
+       10,429 and not to the 9,667 of the final database, because 762 of
+       the hold trim's removals were older buffers.
+     - minor
+     - The counts are those that each stage left in the final database,
+       3,997, 3,978 and 1,692, restated from one report of the release
+       run.
+     - The count by stage in ``runs/hold_power_r73.rst``, section 4,
+       against the final database of run r73.
