@@ -23,12 +23,30 @@ sdc  = ["constraints/cpr_lane.shift.sdc"]
 
 # ===== Boundary budgets =====
 # Every lane pin faces a top register beside the lane, and the top takes 35% of the cycle on its side.
+# The top holds sym_ and st_ at least 30 ps past the mean arrival, which the lane counts on for hold
+# (timing constraints, section 5.1), so only the inputs below keep a minimum delay of 0.
 [[timing.port]]
 name       = "*"
-input_pct  = [0, 35]
+input_pct  = [3.6, 35]
 output_pct = [0, 35]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 4.0
+
+[[timing.port]]
+name      = "ctl_*"
+input_pct = [0, 35]
+
+[[timing.port]]
+name      = "rst_n"
+input_pct = [0, 35]
+
+[[timing.port]]
+name      = "lane_index*"
+input_pct = [0, 35]
+
+[[timing.port]]
+name      = "scan_in*"
+input_pct = [0, 35]
 
 # ===== Macros =====
 [[macro]]
