@@ -25,8 +25,8 @@ including every port of ``cpr_top``, runs on ``VDD``. The chip sees one
 block with always-on ports, its bumps on three rails and two board signals
 (``pwr_sw_iso`` and ``pwr_sw_good``) for the regulator of ``VDD_SW``.
 
-The figures of these notes are those of the layouts of run r72 (release
-1.3, commit 4cebd79) unless another run is named. The outline, pin, bump
+The figures of these notes are those of the layouts of run r84 (release
+1.4, commit fbec2c0) unless another run is named. The outline, pin, bump
 and port slack
 tables are included from ``doc/integration_tables.rst``, which ``make
 integration-tables`` writes from the routed top, the lane's abstract, the
@@ -35,6 +35,17 @@ commit, and the target is run again after every new layout.
 
 1.1 Releases
 ------------
+
+Release 1.4 is the hand-off base and the base of the next metal-only
+ECO. It is built from the RTL of release 1.3 with a flow that repairs
+hold to derived margins, with the kit's delay cells and a last repair on
+the final parasitics, and with BUFx8 leaves in the lane's clock tree. It
+holds 2,808 hold buffers in the top and 284 in each lane, against 9,667
+and 1,266 at release 1.3. The ports, outline, pins, bumps and power grid
+are those of release 1.3. Inside the block the lane counts on 30 ps of
+the top's hold at its ``sym_`` and ``st_`` inputs (Embrasure-CPR Timing
+Constraints, section 5.1), which the top's timing checks at the lane
+pins. Release 1.3 stays rebuildable from commit 9e3500b.
 
 Release 1.3 is a new base, built from its own RTL at both levels. It
 holds the reset values of the noise settings of release 1.2 in the RTL
@@ -79,13 +90,13 @@ is one site column narrower (56.160 um) than release 1.2's, sized from
 the top's synthesized cells. The die is 2.06:1, long east to west, and its
 100,104 um2 lie within the area goal of 100,650 um2, which is 63% of the
 routed cells and SRAMs of every level at release 1.0. With the routed
-cells of release 1.3 the die stands at 63.7%, of which the spare cells
-of both levels are 273.6 um2.
+cells of release 1.4 the die stands at 62.9% (63.7% at release 1.3), of
+which the spare cells of both levels are 273.6 um2.
 
 Each lane holds the ring detector of the Embrasure-CPR Specification,
 section 2.5, which added 8.5% to the lane's cells (7,615 to 8,262 um2 after
 the scan swap). The lane grew in length to take them, and stands at 67.2%
-of its own core after routing. The
+of its own core after routing at release 1.3 and 66.7% at release 1.4. The
 delay-line SRAM ``fakeram7_64x320`` is generated from the kit's 64 x 256
 macro at 41.58 x 46.80 um (Embrasure-CPR Delay-Line SRAM, section 3.2), so
 its size, and with it the lane's, is an estimate.
@@ -189,12 +200,13 @@ power. The levels share it as shown below.
 ========== ================ =========== ================================================
 Level      Limit            Measured    Run
 ========== ================ =========== ================================================
-top        2.1% (14.7 mV)   1.89%       r72, VDD_SW, lanes at 35.9 mW
-lane       0.3% (2.1 mV)    0.22%       r72l, release 1.3
+top        2.1% (14.7 mV)   1.88%       r84, VDD_SW, lanes at 35.6 mW
+lane       0.3% (2.1 mV)    0.22%       r84l, release 1.4
 ========== ================ =========== ================================================
 
-A lane drew 35.9 mW at the workload at sign-off (run r72l), against
-35.7 mW at release 1.2 (run r65l) and 35.8 mW at release 1.0 (run r55). The top's grid was sized at the 50 um
+A lane drew 35.6 mW at the workload at sign-off (run r84l), against
+35.9 mW at release 1.3 (run r72l), 35.7 mW at release 1.2 (run r65l) and
+35.8 mW at release 1.0 (run r55). The top's grid was sized at the 50 um
 bump pitch with each lane counted at the power of release 1.0
 (Embrasure-CPR Specification, section 6.4). The drop ahead of the bumps
 belongs to the chip and the package.
@@ -248,8 +260,8 @@ Ports             Clock     Budget     Use by the chip
 ================= ========= ========== ====================================
 
 Every minimum delay is 0, so the block meets hold with no delay outside
-it. The slack of the routed top of run r72 against these budgets, as
-timed in the hand-off of run r72, is listed below in ps, with
+it. The slack of the routed top of run r84 against these budgets, as
+timed in the hand-off of run r84, is listed below in ps, with
 ``none`` where no path is timed (the resets are not checked for hold).
 
 .. include:: integration_tables.rst
@@ -622,23 +634,27 @@ does.
 14 Open Items
 =============
 
-Nothing is listed in ``signoff/pending``. The lane stands at 67.2% of its
-own core after routing and the die at 63.7% with the routed cells and
+Nothing is listed in ``signoff/pending``. The lane stands at 66.7% of its
+own core after routing and the die at 62.9% with the routed cells and
 SRAMs of every level, within the area goal of 100,650 um2.
 
 Flat timing of the top with its four lanes passes in every mode and at
 both corners when each input of a gate is timed alone, as sign-off times
 it. A timer that gives inputs switching together a delay of their own
-reads less slack inside the lanes (-0.4 ps at one end against +39.9 ps at
-the slow corner, run r72; +11.2 ps against +35.0 ps in run r65). The end
-lies in lane 0, whose ``lane_index`` the top ties to 00. Through those
+reads less slack inside the lanes (-2.9 ps at 5 ends against +6.8 ps at
+the slow corner, run r84; -0.4 ps against +39.9 ps in run r72). The
+ends of run r84 were not traced. In run r72 the end lay in lane 0, whose
+``lane_index`` the top ties to 00. Through those
 ties the timer finds that two registers of the lane's phase sums hold the
 same bit of ``st_step``, and it times every input of the gates that
 compare them as switching together. Read by hand from the netlist, and
 not proven, the first of those gates then holds its output at 0. The lane alone with ``lane_index`` held at 00 gives the
 same figure at every stage (run record "Flat Timing of Run r72,
 Joint-Input Reading"). A chip team that times the block flat with such a
-timer should expect a lower figure than sign-off's in lane 0.
+timer should expect a lower figure than sign-off's in lane 0. With each
+input alone, the least setup inside the lanes is +6.8 ps in run r84, on
+``ctl_`` paths from the top's delay-line write slot into lane 0's write
+address, against +39.9 ps in run r72.
 
 The items below are estimates.
 
