@@ -89,3 +89,21 @@ r72l,2026-12-26,cpr_lane,signoff,38.9,0.0,14.5,0,0,56674,9183,67.2,6a48acd
 r72,2026-12-26,cpr_top,signoff,12.2,0.0,11.7,,0,42574,9664,51.7,6a48acd
 r73l,2026-12-26,cpr_lane,signoff,38.9,0.0,14.5,0,0,56674,9183,67.2,9e3500b
 r73,2026-12-26,cpr_top,signoff,12.2,0.0,11.7,,0,42574,9664,51.7,9e3500b
+r74l,2026-12-26,cpr_lane,final,37.6,0.0,9.5,,,,,,5fefd02-dirty
+r74,2026-12-26,cpr_top,final,9.9,0.0,-0.8,,,,,,5fefd02-dirty
+r75l,2026-12-26,cpr_lane,final,40.2,0.0,8.3,,,64708,,,5fefd02-dirty
+r75,2026-12-26,cpr_top,final,8.2,0.0,6.2,,,65788,9090,,5fefd02-dirty
+r76l,2026-12-26,cpr_lane,final,40.2,0.0,8.3,,,64708,,,5fefd02-dirty
+r76,2026-12-26,cpr_top,final,8.1,0.0,6.1,,,65813,,,5fefd02-dirty
+r77l,2026-12-26,cpr_lane,final,40.2,0.0,8.3,,0,64706,9070,66.4,5fefd02-dirty
+r77,2026-12-26,cpr_top,final,16.2,0.0,6.2,,0,65577,9169,49.4,5fefd02-dirty
+r78l,2026-12-26,cpr_lane,signoff,40.3,0.0,10.3,,0,56674,9070,,7c3978f
+r78,2026-12-26,cpr_top,signoff,12.8,0.0,6.1,,0,42574,9169,,7c3978f
+r79l,2026-12-26,cpr_lane,final,41.8,0.0,8.1,,0,,9103,,5fefd02-dirty
+r80l,2026-12-26,cpr_lane,final,40.3,0.0,8.9,,,,,,5fefd02-dirty
+r81l,2026-12-26,cpr_lane,final,36.5,0.0,9.6,,,,,,5fefd02-dirty
+r82,2026-12-26,cpr_top,final,9.4,0.0,6.2,,,,9296,,5fefd02-dirty
+r83,2026-12-26,cpr_top,final,11.8,0.0,6.2,,0,,9240,,5fefd02-dirty
+r84l,2026-12-26,cpr_lane,signoff,41.8,0.0,9.1,,0,56674,9103,66.7,fbec2c0
+r84,2026-12-26,cpr_top,signoff,11.9,0.0,6.2,,0,42574,9240,49.7,fbec2c0
+r85l,2026-12-26,cpr_lane,final,38.0,0.0,8.1,,,,,,5fefd02-dirty

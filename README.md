@@ -18,58 +18,58 @@ the top (`cpr_top`). Lanes 2 and 3 sit on the switched rail `VDD_SW` behind
 clamps in the always-on top. N is 10, so the design takes 40 symbols per
 cycle (47 GBd).
 
-![Routed top of release 1.3 with its four lanes, run r72](runs/cpr_top_route.png)
+![Routed top of release 1.4 with its four lanes, run r84](runs/cpr_top_route.png)
 
-Release 1.3 is a new base, laid out at both levels from its own RTL with
-spare cells, so that a later change of a few gates can be made in the
-metal layers alone (`runs/release_1_3.rst`). Its RTL holds the reset values
-of the noise settings that release 1.2 set by an ECO, and the output
-stage's test-mode reset select stands behind a wrapper. Each lane holds 24
-spare clusters and the top 42 (32 in the west column, 10 in the east
-strip), each of two plain flip-flops, eleven gates, two inverters and a
-buffer with their ties, 0.52% of the lane's and 0.85% of the top's cell
-area. The main testbench's twelfth run holds `test_mode` at 1 through
-both resets, so that the release's own testbench reaches the wrapped
-select. A clean clone of commit 9e3500b, the release commit, with an
-empty `build/` gave SIGNOFF PASS at `cpr_lane` and `cpr_top` with `make
-signoff` (runs r73l and r73), and the project's own checks passed.
-`signoff run --release` then gave SIGNOFF PASS at both levels (27 and 29
-passed, all 18 and 19 recorded figures equal), with the top's mutants
-counted on the main testbench alone. The layouts of runs r73l and r73
-equal those of runs r72l and r72, made from commit 6a48acd, byte for
-byte, and read the same figures. The figures below come from those runs
+Release 1.4 is a new base, laid out at both levels from the RTL of
+release 1.3, and it replaces release 1.3 as the hand-off base and as the
+base of the next metal-only ECO (`runs/release_1_4.rst`). It recovers the
+area of the hold buffers at their cause. Each hold repair of the flow
+aims at a margin derived from its stage's measured reading against
+sign-off's, pads no end that meets it and may use the kit's delay cells.
+The repair on the routed database reads the SDC on its own extraction,
+and a last stage repairs hold on the final parasitics and gives SLVT
+cells with ample setup slack their RVT twins. The lane counts on 30 ps of
+the top's hold at its `sym_` and `st_` inputs, and its clock tree takes
+BUFx8 leaves. The top holds 2,808 hold buffers and each lane 284, against
+9,667 and 1,266 at release 1.3. In a clean clone with an empty `build/`,
+`make signoff` gave SIGNOFF PASS at `cpr_lane` and `cpr_top` (runs r84l
+and r84), the project's own checks passed, and `signoff run --release`
+passed at both levels. Commit fbec2c0, the release commit, adds the
+figures and the base manifest of that run. The power targets of the
+release are missed (see below). The figures below come from those runs
 unless another run is named (`runs/runs.csv`, `runs/signoff.csv`, the run
 records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 0.851 ns | lane +38.9 ps, top +12.2 ps (sign-off; release 1.2: +32.9 and +5.75 ps) | r72l, r72 |
-| Hold, fast corner | met with 8 ps uncertainty | lane +14.5 ps, top +11.7 ps (sign-off; release 1.2: +11.1 and +10.6 ps) | r72l, r72 |
-| Port registers' clock spread | 42.6 ps | top 18.3 ps (fast corner), 15.8 ps (slow) | r72 |
-| Clock-pin slew, typical corner | 60 ps | top 48.6 ps | r72 |
-| Flat timing, top with four lanes | met | met in 12 of 12 sessions: setup +12.1 ps, inside the lanes +39.9 ps, hold +11.6 ps; with the router's delay for inputs that switch together, -0.4 ps at one end inside a lane (not judged) | r72 |
-| Worst setup ends of the top | no scan output or core reset synchronizer among the 100 worst | none; 32 inside the west column, 67 from its ports, 1 in the east strip | r72 |
-| Loop latency | 16 cycles | 15 cycles (bench `test=loop`) | r72 |
-| Throughput | 40 symbols per cycle (4N) | 40 (bench `test=workload`) | r72 |
-| Noise settings' reset values | the closed-loop settings of the 100 kHz runs | 0x38D0, 0x0001, 0x0004, 0x0010, 0x2000 in the RTL, read after power-up and each ring reset with ID 0xC9EA | r72 |
-| Spare cells | at most 1% of a level's cell area; at least 16 clusters a lane, 24 in the west column, 8 in the east strip; 22 gates and 2 inverters within 20 um of the ring's noise-setting registers | lane 24 clusters, 47.6 um2 (0.52%); top 32 and 10, 83.3 um2 (0.85%); 36 gates and 8 inverters within 20 um; farthest register 29.3 um (lane), 27.1 um (top, beyond the west band) | r72l, r72 |
+| Core clock, slow corner | 0.851 ns; release 1.4 no more than 2 ps under release 1.3 | lane +41.8 ps, top +11.9 ps (sign-off; release 1.3: +38.9 and +12.2 ps) | r84l, r84 |
+| Hold, every mode | 8 ps uncertainty and the derived floor, lane 7.0 ps, top 5.5 ps | lane +9.1 ps, top +6.2 ps, flat +6.2 ps, all at the fast corner (sign-off and flat timing; release 1.3: +14.5 and +11.7 ps) | r84l, r84 |
+| Hold buffers | top at most 4,833, each lane at most 633 | top 2,808 (9,667 at release 1.3), lane 284 (1,266) | r84l, r84 |
+| Port registers' clock spread | 42.6 ps | top 18.4 ps (fast corner), 14.3 ps (slow) | r84 |
+| Clock-pin slew, typical corner | 60 ps | top 47.7 ps, lane 55.0 ps | r84, r84l |
+| Flat timing, top with four lanes | met | met in 12 of 12 sessions: setup +6.8 ps (inside lane 0, from the top's delay-line write slot), hold +6.2 ps; with the router's delay for inputs that switch together, -2.9 ps at 5 ends inside the lanes (not judged) | r84 |
+| Worst setup ends of the top | no scan output or core reset synchronizer among the 100 worst | none; 10 inside the west column, 90 from its ports | r84 |
+| Loop latency | 16 cycles | 15 cycles (bench `test=loop`) | r84 |
+| Throughput | 40 symbols per cycle (4N) | 40 (bench `test=workload`) | r84 |
+| Noise settings' reset values | the closed-loop settings of the 100 kHz runs | 0x38D0, 0x0001, 0x0004, 0x0010, 0x2000 in the RTL, read after power-up and each ring reset with ID 0xC9EA | r84 |
+| Spare cells | at most 1% of a level's cell area; at least 16 clusters a lane, 24 in the west column, 8 in the east strip; 22 gates and 2 inverters within 20 um of the ring's noise-setting registers | lane 24 clusters, 47.6 um2 (0.52%); top 32 and 10, 83.3 um2 (0.89%); 36 gates and 8 inverters within 20 um; farthest register 29.5 um (lane), 27.2 um (top, beyond the west band) | r84l, r84 |
 | Closed-loop lock at N = 10 | no slip, seeds 1 to 5, with and without 5% gaps | 0 slips, 5.22 to 5.42 degrees rms over 100,000 blocks | model record |
-| Die area | at most 100,650 um2 | 454.356 x 220.32 um = 100,104 um2 | r72 |
-| Outline | about 2:1 | 2.06:1 | r72 |
-| Utilization | about 63% (58 to 68%) | die 63.7% with every level's routed cells; lane 67.2% of its own core; top 51.7% of its own | r72l, r72 |
-| Bump pitch | 50 um, interleaved per rail | 50 um; 13 `VDD`, 7 `VDD_SW`, 22 `VSS` sites with 16 um pads | r72 |
-| SLVT share | at most 25% | lane 7.1%, top 10.0% | r72l, r72 |
-| Channels between lanes | at most 12 um | 4.32 um | r72 |
-| Static drop | top 2.1%, lane 0.3% | top 1.44% `VDD`, 1.89% `VDD_SW`, 1.48% `VSS`; lane 0.22% | r72l, r72 |
-| Power at the workload | | lane 35.9 mW, whole design 178.2 mW | r72l, r72 |
-| Whole-design cells | about 290,000 | 269,270 synthesized (4 x 56,674 + 42,574); 268,799 counted by the levels check | r72 |
-| Mutants | 85% of 30, 70% of 20 control | lane 27 and 15; top 26 and 20, with the main testbench alone | r73l, r73 |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 97.9% and 97.1% | r73l, r73 |
-| Equivalence | proved | both levels, synthesized and routed, spares in | r72 own checks and sign-off |
-| Isolation | no path around a clamp | 770 lane outputs, each straight into its clamp | r72 own checks |
-| Power intent | UPF matches the netlist | 2 strategies, 770 clamps | r72 own checks |
-| Four-state runs | no always-on output unknown | isolation, control and rail-fault runs pass | r72 own checks |
-| Scan shift | every chain flushes | 8 lane chains; 41 chains of the top, its own 9 each within one region | r72 own checks |
+| Die area | at most 100,650 um2 | 454.356 x 220.32 um = 100,104 um2 | r84 |
+| Outline | about 2:1 | 2.06:1 | r84 |
+| Utilization | about 63% (58 to 68%) | die 62.9% with every level's routed cells; lane 66.7% of its own core; top 49.7% of its own | r84l, r84 |
+| Bump pitch | 50 um, interleaved per rail | 50 um; 13 `VDD`, 7 `VDD_SW`, 22 `VSS` sites with 16 um pads | r84 |
+| SLVT share | at most 25%; release 1.4 no higher than release 1.3 | lane 5.9%, top 8.4% (release 1.3: 7.1% and 10.0%) | r84l, r84 |
+| Channels between lanes | at most 12 um | 4.32 um | r84 |
+| Static drop | top 2.1%, lane 0.3% | top 1.45% `VDD`, 1.88% `VDD_SW`, 1.46% `VSS`; lane 0.22% | r84l, r84 |
+| Power at the workload | lane at most 35.6 mW, whole design at most 175.5 mW | missed: lane 35.61 mW, whole design 176.83 mW (release 1.3: 35.93 and 178.23 mW) | r84l, r84 |
+| Whole-design cells | about 290,000 | 269,270 synthesized (4 x 56,674 + 42,574); 268,799 counted by the levels check | r84 |
+| Mutants | 85% of 30, 70% of 20 control | lane 27 and 15; top 26 and 20, with the main testbench alone | r84l, r84 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 97.9% and 97.1% | r84l, r84 |
+| Equivalence | proved | both levels, synthesized and routed, spares in | r84 own checks and sign-off |
+| Isolation | no path around a clamp | 770 lane outputs, each straight into its clamp | r84 own checks |
+| Power intent | UPF matches the netlist | 2 strategies, 770 clamps | r84 own checks |
+| Four-state runs | no always-on output unknown | isolation, control and rail-fault runs pass | r84 own checks |
+| Scan shift | every chain flushes | 8 lane chains; 41 chains of the top, its own 9 each within one region | r84 own checks |
 
 ## Static drop per rail
 
@@ -79,9 +79,9 @@ the sum at 1.25 times that power, which the specification holds to 3%.
 
 | Rail | Top | Lane on the rail | Sum | Sum at 1.25x | Limit | Run |
 |---|---|---|---|---|---|---|
-| `VDD` | 1.44% | 0.22% (lanes 0, 1) | 1.66% | 2.08% | 3% | r72, r72l |
-| `VDD_SW` | 1.89% | 0.22% (lanes 2, 3) | 2.11% | 2.64% | 3% | r72, r72l |
-| `VSS` | 1.48% | 0.22% | 1.70% | 2.12% | 3% | r72, r72l |
+| `VDD` | 1.45% | 0.22% (lanes 0, 1) | 1.67% | 2.08% | 3% | r84, r84l |
+| `VDD_SW` | 1.88% | 0.22% (lanes 2, 3) | 2.10% | 2.62% | 3% | r84, r84l |
+| `VSS` | 1.46% | 0.22% | 1.68% | 2.10% | 3% | r84, r84l |
 
 ## What is closed and what is open
 
@@ -97,42 +97,55 @@ Closed:
   start (`tb/README.rst`, section 8).
 - Both levels from RTL to routed databases with no router violation and
   with spare clusters, the merged GDS, the lane's views and the hand-off
-  views (`make handoff`, 36 views of run r72, 9 of them estimates).
-- Sign-off of both levels of release 1.3 with the release bars (SIGNOFF
+  views (`make handoff`, 36 views of run r84, 9 of them estimates).
+- Sign-off of both levels of release 1.4 with the release bars (SIGNOFF
   PASS) and the project's own checks: equivalence of every netlist, isolation of lanes 2 and 3,
   the power intent check, the four-state runs, scan shift through every
   chain, flat timing of the top with its four lanes, the worst setup ends
   by region and the floorplan check, which holds the bump pitch, each
   site's rail and the spare clusters. CI runs them from a clean clone.
-- The recorded hashes of release 1.3's base in `eco/base.manifest`, which
+- Hold buffers at their cause: 2,808 in the top and 284 in each lane,
+  under the targets of 4,833 and 633, with the hold floor (lane 7.0 ps,
+  top 5.5 ps) and each stage's repair margin derived from measured
+  readings (Embrasure-CPR Timing Constraints, section 3.1), setup within
+  2 ps of release 1.3 and a lower SLVT share at both levels.
+- The recorded hashes of release 1.4's base in `eco/base.manifest`, which
   the start check of a later ECO compares with its start.
-- The findings R3-1 to R3-8, R4-1 to R4-4, R5-1 to R5-8 and R6-1 to R6-12
-  in `doc/design_review.rst`, each with its fix and the test or run that
-  covers it.
+- The findings R3-1 to R3-8, R4-1 to R4-4, R5-1 to R5-8, R6-1 to R6-12 and
+  R7-1 to R7-5 in `doc/design_review.rst`, each with its fix and the test
+  or run that covers it.
 
 Open:
-- Nothing is open at the release bars, and `signoff/pending` is empty.
-- The change that would let the repair on the routed top read the SDC on
-  its own extraction waits for a later release, and with it whether the
-  hold-trim stage can go (`runs/flow_timing_r72.rst`, section 6).
+- Power at the workload misses its targets after three attempts: the
+  whole design draws 176.83 mW against at most 175.5 mW, and a lane
+  35.61 mW against at most 35.6 mW (release 1.3: 178.23 and 35.93 mW).
+  The hold buffers of release 1.3 drew only 0.34 mW in all, because the
+  workload switches their nets in under 2% of cycles
+  (`runs/hold_power_r73.rst`). Taking 6,859 of them out of the top and
+  982 out of each lane saved 0.30 mW, SLVT twins saved little leakage,
+  and the lane's BUFx8 clock leaves saved 0.29 mW a lane. The rest of the
+  power is in the flip-flops, the clock nets' load and the SRAMs
+  (`runs/release_1_4.rst`, section 4). Sign-off sets no limit on power, so
+  nothing is listed in `signoff/pending`, which is empty.
+- Nothing else is open at the release bars.
 
 Known weaknesses, not in `signoff/pending` since the checks pass:
-- The repair on the routed top reads the SDC before its extraction
-  reaches the timer, so the port budgets stand on a register clocked
-  10.6 ps early at the slow corner, and it reads the `eq_data` input
-  paths about 10 ps better than the final timing does. Its extraction
-  itself reads the clock within a few ps of the final extractor's. The
-  hold-trim stage on the final parasitics takes the surplus hold buffers,
-  most of them from the hold repairs before routing, off
-  setup-critical paths or gives them SLVT twins (R6-10). Reading the SDC
-  on the extraction is proposed for a later release
-  (`runs/flow_timing_r72.rst`).
-- The repair on the routed top added 1,699 hold buffers (137 um2), and
-  each lane's 222, where the final parasitics of the routed input call
-  for hold repair at 7 ends of the top and none of the lane. Nearly every
-  buffered end read over the 10 ps hold margin in the repair's own
-  reading as well, and why its hold step goes past the margin was not
-  found (`runs/flow_timing_r72.rst`, section 5).
+- The router's extraction reads some long clock nets of the top's east
+  strip up to 11 ps faster than the final extractor, so the repairs
+  before the last stage leave lane outputs into the east strip short of
+  the floor, and the last stage mends them on the final parasitics
+  (257 buffers in run r84). The cause inside the router's extraction was
+  not traced further than the resistance spread along one trunk.
+- The hold trim stays at the top: without it the `eq_data` paths met
+  setup by 8.1 ps (run r76), and in run r84 it removed 73 buffers and gave
+  282 their SLVT twins (`flow/hold_trim.tcl`).
+- Flat setup inside the lanes fell to +6.8 ps (run r84, from +39.9 ps at
+  release 1.3), on `ctl_` paths from the top's delay-line write slot
+  into lane 0. Its cause was not traced; the lane's clock tree, 12 ps
+  longer with BUFx8 leaves, is the first suspect.
+- Hold at sign-off stands closer to the floor than at release 1.3 (top
+  +6.2 ps against a floor of 5.5 ps), by design, and a later metal-only
+  ECO has that much left beside the floor's own allowance.
 - The farthest register from a spare cluster is held to 30 um beyond the
   depth of the 10 um band along the top's west edge; counted with that
   depth, an input register there lies 30.7 um from its cluster (R6-11).
@@ -140,13 +153,11 @@ Known weaknesses, not in `signoff/pending` since the checks pass:
   only equivalence covers those eleven bits (R5-4).
 - The router's timer can give inputs of a gate that switch together a
   delay of their own, which sign-off's static timing does not. With it,
-  flat timing reads -0.4 ps at one end inside lane 0 where each input
-  alone reads +39.9 ps. The top ties lane 0's `lane_index` to 00, through
-  which the timer finds two registers of the lane's phase sums holding
-  one signal, and times the gates that compare them as if their inputs
-  switched together. The lane alone with `lane_index` held at 00 gives
-  the same figure (`runs/flat_joint_input_r72.rst`). A smaller second
-  source in lanes 1 to 3 (+1.6 ps) was not traced to its end.
+  flat timing reads -2.9 ps at 5 ends inside the lanes in run r84, whose
+  ends were not traced. At release 1.3 it read -0.4 ps at one end inside
+  lane 0, where the top ties `lane_index` to 00 and the timer finds two
+  registers of the lane's phase sums holding one signal
+  (`runs/flat_joint_input_r72.rst`).
 - Nothing at the ports of the locked testbench shows `drain_busy` released
   a cycle late (R4-4), since no run resets the core during a power-down
   sequence. An assertion in the RTL covers it.
@@ -181,29 +192,34 @@ branches at both levels.
 
 | Release | Commit | Runs | What it is | How it is rebuilt |
 |---|---|---|---|---|
-| 1.3 | 9e3500b | r73l, r73 | new base with spare cells, reset values in the RTL, wrapped reset select, test-mode run in the testbench | `make signoff` in a clean clone of this tree |
+| 1.4 | fbec2c0 | r84l, r84 | new base with the hold buffers recovered at their cause, BUFx8 leaves in the lane's tree; hand-off base and base of the next metal-only ECO | `make signoff` in a clean clone of this tree |
+| 1.3 | 9e3500b | r73l, r73 | new base with spare cells, reset values in the RTL, wrapped reset select, test-mode run in the testbench | `make signoff` in a clean clone of its own commit, which holds its manifest |
 | 1.2 | fae4dfd | r65l, r66 | ECO on the routed top of release 1.1 setting the noise settings' reset values | its own commit in a clone with no lock beside it |
 | 1.1 | f88379d | r65l, r65 | 50 um bumps, output stage reset in the east strip, die at 63% | its own commit in a clone with no lock beside it |
 | 1.0 | 63c310e | r55l, r55 | first sign-off of both levels | its own commit in a clone with no lock beside it |
 
-Release 1.3 is commit 9e3500b with the layouts of runs r73l and r73. In a
-clean clone of it with an empty `build/`, `make signoff THREADS=12
-SIGNOFF_FLAGS=--record` laid out both levels at eight threads in 53 min,
-gave SIGNOFF PASS at `cpr_lane` (26 passed) and `cpr_top` (28 passed) and
-wrote figures equal to those committed in `runs/signoff.csv`, and the
-project's own checks passed. `signoff run --release` there gave SIGNOFF
-PASS at `cpr_lane` (27 passed, record 18 of 18) and at `cpr_top` (29
-passed, record 19 of 19), with 26 of the top's 30 mutants caught by the
-main testbench alone. `make eco-start` there found the 15 start files
-equal to `eco/base.manifest`. Commit 4cebd79, the first release commit of
-1.3, failed its release run on the top's mutants alone (25 of 30), since
-its testbench never set `test_mode` (R6-12); its layouts (runs r72l and
-r72) equal those of release 1.3, and `make handoff` wrote the hand-off
-views from them. `runs/release_1_3.rst` records both runs, the spares,
-the hashes and every figure against release 1.2. The later commits change
-documents and run records only. CI from a clean clone of commit 48e9a30
-with an empty HOME passed 24 of 24 steps in 26 min 51 s, the twelve
-bench runs and the top's mutants on the main testbench among them.
+Release 1.4 is commit fbec2c0 with the layouts of runs r84l and r84. A
+clean clone of commit 82e108c with an empty `build/` ran `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`, which laid out both levels at eight
+threads, gave SIGNOFF PASS at `cpr_lane` (26 passed) and `cpr_top` (28
+passed), and the project's own checks passed (23 of 23). Commit fbec2c0
+adds only the figures that this run wrote to `runs/signoff.csv` and the
+manifest that `make eco-base-manifest` wrote there on purpose, and `make
+eco-start` there found the 15 start files equal to it. `signoff run
+--release` there gave SIGNOFF PASS at `cpr_lane` (27 passed, record 18 of
+18) and at `cpr_top` (29 passed, record 19 of 19), with 26 of the top's
+30 mutants caught by the main testbench. A flow of the same commit at four
+threads gave the same 15 start files.
+
+The first release attempt, commit 7c3978f (runs r78l and r78), failed
+the lane's port-budget check on the new 30 ps minimum delay, which its
+sign-off budgets did not yet allow. `runs/release_1_4.rst` records the
+breakdown, each change with its cause, the trial runs and every figure
+against release 1.3.
+
+Release 1.3 stays rebuildable from commit 9e3500b, whose tree holds its
+own manifest, and `signoff lock` passes there, because the lock holds its
+testbench. Its release run is recorded in `runs/release_1_3.rst`.
 
 The testbench of release 1.2 is now locked as folded into the base, and
 the trees of releases 1.2, 1.1 and 1.0 keep earlier testbenches, so the
@@ -233,10 +249,10 @@ Other targets:
 | `make place` | both levels synthesized, floorplanned and placed |
 | `make final gds abstract` | routed databases, GDS and the lane's views |
 | `make signoff` | both levels laid out at eight threads, the lane signed off, then the top, and the project's own checks on the top (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`) |
-| `make eco-start` | the start files checked against the recorded hashes of release 1.3 in `eco/base.manifest` |
+| `make eco-start` | the start files checked against the recorded hashes of release 1.4 in `eco/base.manifest` |
 | `make eco-start-check-bad` | the start check seen to stop on a moved DEF instance and on a moved GDS shape |
 | `make eco-base-manifest` | the hashes of the start files in `build/`, for a new base chosen on purpose |
-| `make handoff` | the hand-off views of release 1.3 with their manifest in `build/handoff` (doc/integration.rst) |
+| `make handoff` | the hand-off views of release 1.4 with their manifest in `build/handoff` (doc/integration.rst) |
 | `make integration-tables` | the outline, pin and bump tables of the integration notes |
 | `make upf-check` | the power intent read on the routed top and compared with the netlist |
 | `make equivalence` | each level's synthesized and routed netlist proved equal to the RTL |
@@ -251,7 +267,7 @@ Other targets:
 
 Sign-off is run per configuration, lane first, for example
 `signoff run signoff/cpr_lane.toml`, which writes to `build/signoff/cpr_lane`.
-A later ECO on the routed top of release 1.3 names its folder under `eco/`
+A later ECO on the routed top of release 1.4 names its folder under `eco/`
 with `ECO_NAME` for the targets of `eco/eco.mk`, which stop with a message
 while none is named; its edit starts only once `make eco-start` finds the
 start equal to the recorded hashes.
@@ -267,6 +283,6 @@ start equal to the recorded hashes.
 | `flow/`, `tools/` | layout stages and settings; tool commands and versions |
 | `macros/` | delay-line SRAM view generator and SRAM models |
 | `signoff/`, `design.json`, `designs/` | sign-off configuration and open items |
-| `eco/` | the make include for a later ECO on the routed top, the start check and the recorded hashes of release 1.3's base |
+| `eco/` | the make include for a later ECO on the routed top, the start check and the recorded hashes of release 1.4's base |
 | `doc/` | specification, interface, constraints, macros, integration, review findings |
 | `runs/` | run table, run records and pictures |
