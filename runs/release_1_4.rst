@@ -95,6 +95,15 @@ runs r74 to r77 and r79 to r83 were made in a scratch copy of commit
   its tree: with BUFx8 leaves there (run r82) its buffers drew 5.77 mW
   against 5.61 mW in run r78 and its setup fell to 9.4 ps.
 
+No clock-tree offset was taken against a hold need. The ``eq_data``
+band's hold buffers sit inside the setup window of the top's worst paths,
+so an earlier clock there would spend that setup, and the lane boundary
+was served by the lane's hold budget at its inputs, which costs nothing
+on the lane's ``out_`` paths. Scan-input hold was not met by chain order
+within a leaf. The hold buffers that drive a scan input fell with the
+changes above, from 973 to 134 in the top and from 127 to 18 in the lane
+(last buffer of each chain, counted in ``final.def``).
+
 The trial runs are listed below with the flow's final reading at each
 level, which repeats sign-off's hold within 0.2 ps (timing constraints,
 section 3.1). Buffers are the instances named ``hold*`` in ``final.def``.
@@ -268,6 +277,8 @@ reaches.
   and neither were the ends of the joint-input reading (-2.9 ps).
 * The router's extraction of the east strip's clock trunk was compared
   with the final extractor on one net only.
+* Scan chains were not reordered within clock leaves to meet scan-input
+  hold.
 * No metal-only ECO was run on the new base, so the floor's ECO
   allowance rests on the estimate of the margins study.
 * The SRAM views are typical only, so figures that touch them are
