@@ -171,6 +171,8 @@ both levels. ``make eco-base-manifest`` then wrote the hashes of the 15
 start files to ``eco/base.manifest``, and commit fbec2c0 adds that file
 and the figures of the run in ``runs/signoff.csv``, and nothing else.
 ``make eco-start`` found the start equal to the new manifest, ``make
+eco-start-check-bad`` saw the check stop on a moved DEF instance and on a
+moved GDS shape and on nothing else, ``make
 handoff`` wrote 36 views (9 marked as estimates) and ``make
 integration-tables`` the tables of the integration notes from the same
 layouts. A flow of commit fbec2c0 at four threads in another clone gave

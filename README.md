@@ -143,6 +143,9 @@ Known weaknesses, not in `signoff/pending` since the checks pass:
   release 1.3), on `ctl_` paths from the top's delay-line write slot
   into lane 0. Its cause was not traced; the lane's clock tree, 12 ps
   longer with BUFx8 leaves, is the first suspect.
+- Scan-input hold is met by buffers, not by chain order within a clock
+  leaf. 134 hold buffers of the top and 18 of each lane drive a scan
+  input (973 and 127 at release 1.3).
 - Hold at sign-off stands closer to the floor than at release 1.3 (top
   +6.2 ps against a floor of 5.5 ps), by design, and a later metal-only
   ECO has that much left beside the floor's own allowance.
@@ -205,7 +208,8 @@ threads, gave SIGNOFF PASS at `cpr_lane` (26 passed) and `cpr_top` (28
 passed), and the project's own checks passed (23 of 23). Commit fbec2c0
 adds only the figures that this run wrote to `runs/signoff.csv` and the
 manifest that `make eco-base-manifest` wrote there on purpose, and `make
-eco-start` there found the 15 start files equal to it. `signoff run
+eco-start` there found the 15 start files equal to it, and `make
+eco-start-check-bad` saw the check stop on each changed file. `signoff run
 --release` there gave SIGNOFF PASS at `cpr_lane` (27 passed, record 18 of
 18) and at `cpr_top` (29 passed, record 19 of 19), with 26 of the top's
 30 mutants caught by the main testbench. A flow of the same commit at four
