@@ -147,8 +147,8 @@ Known weaknesses, not in `signoff/pending` since the checks pass:
   leaf. 134 hold buffers of the top and 18 of each lane drive a scan
   input (973 and 127 at release 1.3).
 - Hold at sign-off stands closer to the floor than at release 1.3 (top
-  +6.2 ps against a floor of 5.5 ps), by design, and a later metal-only
-  ECO has that much left beside the floor's own allowance.
+  +6.2 ps against a floor of 5.5 ps), so a later metal-only ECO keeps
+  0.7 ps beyond the floor's own ECO allowance of 5.3 ps at the top.
 - The farthest register from a spare cluster is held to 30 um beyond the
   depth of the 10 um band along the top's west edge; counted with that
   depth, an input register there lies 30.7 um from its cluster (R6-11).
