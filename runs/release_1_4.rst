@@ -268,6 +268,11 @@ setup, and was not taken. The rest of the power lies in the flip-flops'
 clock pins, the clock nets' load and the SRAMs, which no hold change
 reaches.
 
+CI from a clean clone of commit 9cc5354 with an empty HOME passed 24 of
+24 steps in 23 min 51 s. It runs at eight threads from that commit on,
+since at four threads the same steps took 35 min 27 s on commit 7784398,
+over the 30 minutes that CI is held to.
+
 5 Not Run or Not Checked
 ========================
 

@@ -219,7 +219,9 @@ The first release attempt, commit 7c3978f (runs r78l and r78), failed
 the lane's port-budget check on the new 30 ps minimum delay, which its
 sign-off budgets did not yet allow. `runs/release_1_4.rst` records the
 breakdown, each change with its cause, the trial runs and every figure
-against release 1.3.
+against release 1.3. CI from a clean clone of commit 9cc5354 with an
+empty HOME passed 24 of 24 steps in 23 min 51 s at eight threads (the
+same steps at four threads took 35 min 27 s on commit 7784398).
 
 Release 1.3 stays rebuildable from commit 9e3500b, whose tree holds its
 own manifest, and `signoff lock` passes there, because the lock holds its
