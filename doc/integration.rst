@@ -287,8 +287,8 @@ sampled at that edge is ignored, and blocks from the next edge on are taken
 in with the reloaded rate (Embrasure-CPR Interface, section 3.1).
 STATUS.settings_loaded reads 1 once the reload is done.
 
-The equalizer must hold ``eq_valid`` low while the block changes rate
-(section 8). Software should write the equalizer's frequency estimate to
+During a rate change ``eq_valid`` stays low from the CONTROL write until
+POWER.busy reads 0 (section 8). Software should write the equalizer's frequency estimate to
 DRIFT_INIT before traffic starts, within 8 MHz of the true offset
 (Embrasure-CPR Specification, section 3.3.3).
 
@@ -361,9 +361,12 @@ by the power sequencer on ``ring_clk``, started by a write of CONTROL.
 8.1 Entry to half rate
 ----------------------
 
-Software stops the equalizer stream and writes CONTROL.rate_half = 1. The
-sequencer then gives the core the half rate, waits until
-no full-rate block is left (the demapper must keep ``dm_ready`` up), closes
+Software stops the equalizer stream and writes CONTROL.rate_half = 1.
+``eq_valid`` stays low from the CONTROL write until POWER.busy reads 0.
+The sequencer then gives the core the half rate, waits until no valid
+block is in the input registers or the loop, no full-rate block is in the
+lanes and the lane FIFOs are empty (the demapper must keep ``dm_ready``
+up), closes
 the clamps of lanes 2 and 3, stops their clocks, holds their resets and
 raises ``pwr_sw_iso``. Only then may the board turn ``VDD_SW`` off. This
 write runs the sequence from any state, so it also sets the core to half
@@ -372,10 +375,12 @@ rate after a ring reset or a rail fault.
 8.2 Return to full rate
 -----------------------
 
-Software stops the stream and writes CONTROL.rate_half = 0. The sequencer
-lowers ``pwr_sw_iso``, which asks the board to turn ``VDD_SW`` on, and
-waits until ``pwr_sw_good`` has been 1 without a break for 4096
-``ring_clk`` periods (40.96 us at 100 MHz). It then starts the lanes'
+Software stops the stream and writes CONTROL.rate_half = 0, and
+``eq_valid`` stays low from the CONTROL write until POWER.busy reads 0. The
+sequencer lowers ``pwr_sw_iso``, which asks the board to turn ``VDD_SW``
+on, and waits until ``pwr_sw_good`` has been 1 without a break for 4096
+``ring_clk`` periods (40.96 us at 100 MHz), counted after ``pwr_sw_iso``
+falls. It then starts the lanes'
 clocks, releases their resets, opens the clamps if ``pwr_sw_good`` is still
 1 and gives the core the full rate. If ``pwr_sw_good`` falls before the
 clamps open, the wait starts again. POWER.busy reads 0 when a sequence is

@@ -89,11 +89,15 @@ Item            ``rst_n`` alone                         ``ring_rst_n`` alone
 =============== ======================================= ====================================
 ring registers  kept                                    return to their reset values
 ring words      passed and answered as usual            dropped, ``ring_out_valid`` low
-core rate       reloaded from the ring when reset ends  kept
+core rate       reloaded from the ring                  kept
+                (POWER.core_half) when reset ends
 noise settings  reloaded from the ring when reset ends  kept in the core
 EKF state       reset                                   kept, loop keeps running
 output FIFO     emptied, blocks in it are lost          kept
-``dm_valid``    low                                     unchanged
+``dm_valid``    low from the first ``clk`` edge at      unchanged
+                which ``rst_n`` is low, and a block
+                held on the port is transferred at
+                that edge if ``dm_ready`` is 1
 lanes 2, 3      reset                                   clamped, clocks stopped, reset held
 ``pwr_sw_iso``  kept                                    set to 1
 rail fault      latch kept                              latch cleared
@@ -198,7 +202,7 @@ the data listed below.
 Case                                Response data
 =================================== ========================================
 read, ok                            register contents
-write, ok                           the data written
+write, ok                           the data of the request, unmasked
 error or unmapped address           0
 =================================== ========================================
 
@@ -251,7 +255,8 @@ Address  Register     Type   Access Function
 A write to CONTROL or to a setting reaches the ring register when
 the settings transfer that carries it to the core starts, and its response
 is sent when that transfer completes. A STATUS write clears the core bits
-by a transfer in the same way.
+by a transfer in the same way. Reads of CONTROL and of the settings return
+the ring registers and are answered in the next cycle.
 
 6.2 Fields
 ----------
@@ -298,10 +303,9 @@ loads, and the reload after a core reset loads it again, so software
 writes the equalizer's frequency estimate there before traffic starts
 (Specification, section 3.3.3). The five noise settings reset to the
 settings of the closed-loop runs at 100 kHz linewidth, scaled as in the
-Embrasure-CPR Specification, section 3.6.1. Releases 1.0 and 1.1 reset
-Q_PHASE, Q_GAIN, R_FLOOR and P_INIT to other values, and release 1.2 set
-the present ones by an ECO, as listed in the Embrasure-CPR Integration
-Notes, section 7. The POWER reset values are those of the ring reset. DROPS,
+Embrasure-CPR Specification, section 3.6.1. Earlier releases' reset
+values are listed in the Embrasure-CPR Integration Notes, section 7. The
+POWER reset values are those of the ring reset. DROPS,
 LOG_ADDR and the sticky bits of STATUS are reset by the core reset, and
 the ring reset leaves them.
 STATUS bits marked ``core`` follow the core state.
@@ -320,16 +324,18 @@ of the innovation entry, then the next entry.
 7.1 To half rate
 ----------------
 
-Software stops the equalizer stream (``eq_valid`` low) and then writes
-CONTROL with rate_half at 1. The sequencer then runs the steps below, one
+Software stops the equalizer stream and then writes CONTROL with rate_half
+at 1. ``eq_valid`` stays low from the CONTROL write until POWER.busy reads
+0. The sequencer then runs the steps below, one
 step per ``ring_clk`` cycle unless the step waits, and clears POWER.busy
 when done.
 
 1. A settings transfer gives the core the half rate. Blocks taken in after
    it carry the half-rate tag.
-2. It waits until no full-rate block remains in the pipeline or the loop
-   and the lane FIFOs are empty. Blocks in the FIFOs leave only when the
-   demapper takes them, so this step needs ``dm_ready``.
+2. It waits until no valid block is in the input registers or the loop, no
+   full-rate block is in the lanes, and the lane FIFOs are empty. Blocks in
+   the FIFOs leave only when the demapper takes them, so this step needs
+   ``dm_ready``.
 3. The clamps of lanes 2 and 3 close.
 4. The clocks of lanes 2 and 3 stop.
 5. Lanes 2 and 3 are held in reset.
@@ -341,12 +347,14 @@ sets the core to half rate after a ring reset or a rail fault.
 7.2 To full rate
 ----------------
 
-Software stops the stream and writes CONTROL with rate_half at 0. When
-lanes 2 and 3 are not already on, the sequencer runs the steps below.
+Software stops the stream and writes CONTROL with rate_half at 0.
+``eq_valid`` stays low from the CONTROL write until POWER.busy reads 0.
+When lanes 2 and 3 are not already on, the sequencer runs the steps below.
 
 1. ``pwr_sw_iso`` falls. This is the request to turn ``VDD_SW`` on.
 2. It waits until ``pwr_sw_good`` has been 1 without a break for 4096
-   ``ring_clk`` periods (40.96 us at 100 MHz).
+   ``ring_clk`` periods (40.96 us at 100 MHz), counted after ``pwr_sw_iso``
+   falls.
 3. The clocks of lanes 2 and 3 start with their resets held.
 4. Lanes 2 and 3 leave reset.
 5. The clamps open, if ``pwr_sw_good`` is still 1. Otherwise the clocks
@@ -381,6 +389,8 @@ are open, or while the sequencer has asked for them to open. The core detects it
 ring. It closes the clamps at once, holds lanes 2 and 3 in reset with their
 clocks stopped, counts them absent in every block still in flight, and sets
 STATUS.rail_fault and POWER.fault. The fault also freezes the history log.
+A fall that the core sees while ``rst_n`` is low sets POWER.fault but not
+STATUS.rail_fault.
 
 Blocks already in the port buffer lose lanes 2 and 3 as well: their
 ``dm_lanes`` bits 3:2 clear and their data in those lanes becomes 0 while

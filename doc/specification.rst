@@ -250,9 +250,9 @@ to 5 g n sin(eps) for a phase error up to about 20 degrees, and it keeps
 rising to about 35 degrees. Y[L] is
 therefore about 2^44 / (20 pi N L G) for the gain G in Q8.8, which the gain
 unit computes once per interval (section 3.6), so no divider lies in the
-loop. Y[L] is the value in force when the block is summed, the cycle
-before c+12, because it is registered with the sums. The other weights are
-constants, listed below for N = 10.
+loop. Y[L] is the scale held in cycle c+10, registered with the sums at
+the end of that cycle. The other weights are constants, listed below for
+N = 10.
 
 ======== ============================ ========= ========= ========= =========
 Weight   Definition                   L = 1     L = 2     L = 3     L = 4
@@ -339,6 +339,8 @@ pair. It reads the prior x(k-1) from chain (k-1) mod 2, and its result
 x(k+1) is written into the same chain at the end of c+13. Each chain is
 thus a two-cycle recursion, and the two chains interleave. Block k - 1 is
 the previous valid block, however many invalid cycles lie between.
+After a core reset both chains hold phase 0, drift 0 and gain 32.0, and
+the first pair counts its block k - 1 as unmeasured.
 
 The innovations are computed from the integer parts of the prior, where
 [y] is y >>> 8 and wrap20 keeps the low 20 bits as a signed value::
@@ -486,7 +488,8 @@ In cycle 0 the unit takes the broadcast gain G from the state registers,
 s2 = max(noise estimate, r_floor), the lane count L of the latest measured
 block (4 after reset) and the three q settings. The noise estimate and L
 reach the unit through registers one cycle late, so they are taken in
-cycle 1, with r_floor held from cycle 0. The new coefficients and scales
+cycle 1, as the accumulator and lane count stood in cycle 0, with r_floor
+held from cycle 0. The new coefficients and scales
 load together at the end of cycle 255. A pair whose c+12 cycle comes after
 that edge uses them, and so does a block summed after it. The sequence ends
 in cycle 189.
@@ -507,6 +510,10 @@ P01, P02, P12                   0
 f0, e0, b0                      0.5, 0.5, 0.25 (k_p = 1/2)
 f1, fg, b1, bg                  0
 Y[1]                            floor(Y_NUM / 8192) = 3417826
+Y[2], Y[3], Y[4]                follow from Y[1] as in steps 1 and 2 of
+                                section 3.6.2
+Prior gain                      32.0 (8192 in Q8.8) in both chains and
+                                the broadcast
 =============================== =========================================
 
 3.6.1 Formats
@@ -536,11 +543,9 @@ the value depends on neither N nor the rate.
 
 The reset values are the settings of the closed-loop runs at 100 kHz
 linewidth (section 3.8). They are constants of ``cpr_pkg``, which the ring
-registers and the core copies of section 5.3 both take. Releases 1.0 and
-1.1 reset q_phase, q_gain, r_floor and p_init to other values, listed in
-the Embrasure-CPR Integration Notes, section 7, and release 1.2 set the
-present values by an ECO on the routed top of release 1.1. The ring
-registers and their reset values in hexadecimal are given in the
+registers and the core copies of section 5.3 both take. Earlier releases'
+reset values are listed in the Embrasure-CPR Integration Notes, section 7.
+The ring registers and their reset values in hexadecimal are given in the
 Embrasure-CPR Interface, section 6.2.
 
 Because P starts diagonal and neither F nor Q couples the gain to the
