@@ -440,6 +440,13 @@ module cpr_ekf_state
         inn_coef_drift <= '0;
         inn_coef_gain  <= '0;
       end
+
+      // A pair that starts with the preset writes the preset alone as its
+      // drift, so both of its drift-row coefficients are dropped.
+      if (preset_load) begin
+        ahead_coef_drift <= '0;
+        inn_coef_drift   <= '0;
+      end
       if (scaled_valid) begin
         parity            <= ~parity;
         previous_measure  <= measure;
