@@ -95,127 +95,164 @@ module cpr_pwr_ctrl
   logic                            clock_request;
   logic                            release_request;
   logic [WAIT_W-1:0]               wait_count;
+  logic                            transfer_outstanding;
   logic                            idle;
+  logic                            ready;
   logic                            start;
+  logic                            interrupt;
 
+  // A sequence waits to start while the transfer of an interrupted one is
+  // in flight, so that it never takes that completion as its own, and in
+  // the fault state until the cleared latch is seen.
   assign idle  = (state == STATE_FULL) | (state == STATE_HALF) | (state == STATE_FAULT);
-  assign start = idle & start_pending & (control_rate_half | (state != STATE_FULL));
+  assign ready = idle & !transfer_outstanding & !((state == STATE_FAULT) & fault_seen);
+  assign start = ready & start_pending & (control_rate_half | (state != STATE_FULL));
+
+  // The latch can be seen until two ring edges after it clears, which is
+  // a few clk cycles after the clamp request falls, so the steps that
+  // close the clamps also watch it.
+  always_comb begin
+    case (state)
+      STATE_DOWN_TRANSFER,
+      STATE_DOWN_SETTLE,
+      STATE_DOWN_DRAIN,
+      STATE_DOWN_CLAMP,
+      STATE_DOWN_CLOCK,
+      STATE_DOWN_RESET,
+      STATE_DOWN_ISO,
+      STATE_UP_TRANSFER: interrupt = fault_seen;
+      default:           interrupt = 1'b0;
+    endcase
+  end
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      state               <= STATE_HALF;
-      start_pending       <= 1'b0;
-      pwr_sw_iso          <= 1'b1;
-      clamp_request       <= 1'b0;
-      clock_request       <= 1'b0;
-      release_request     <= 1'b0;
-      sequencer_rate_half <= 1'b1;
-      sequencer_transfer  <= 1'b0;
-      wait_count          <= '0;
+      state                <= STATE_HALF;
+      start_pending        <= 1'b0;
+      pwr_sw_iso           <= 1'b1;
+      clamp_request        <= 1'b0;
+      clock_request        <= 1'b0;
+      release_request      <= 1'b0;
+      sequencer_rate_half  <= 1'b1;
+      sequencer_transfer   <= 1'b0;
+      transfer_outstanding <= 1'b0;
+      wait_count           <= '0;
     end else begin
-      sequencer_transfer <= 1'b0;
+      sequencer_transfer   <= 1'b0;
+      transfer_outstanding <= (transfer_outstanding & !sequencer_transfer_done) | sequencer_transfer;
 
       if (control_write)
         start_pending <= 1'b1;
-      else if (idle & start_pending & !start)
+      else if (ready & start_pending & !start)
         start_pending <= 1'b0;
 
-      case (state)
+      // Rail fault during a sequence
+      // A write pending from before is dropped, and one applied at this
+      // edge is kept, as at the entry from full rate.
+      if (interrupt) begin
+        state           <= STATE_FAULT;
+        start_pending   <= control_write;
+        clamp_request   <= 1'b0;
+        clock_request   <= 1'b0;
+        release_request <= 1'b0;
+      end else begin
+        case (state)
 
-        // Idle
-        STATE_FULL,
-        STATE_HALF,
-        STATE_FAULT: begin
-          if (start) begin
-            start_pending <= control_write;
-            if (control_rate_half) begin
-              state               <= STATE_DOWN_TRANSFER;
-              sequencer_rate_half <= 1'b1;
-              sequencer_transfer  <= 1'b1;
-            end else begin
-              state <= STATE_UP_ISO;
+          // Idle
+          STATE_FULL,
+          STATE_HALF,
+          STATE_FAULT: begin
+            if (start) begin
+              start_pending <= control_write;
+              if (control_rate_half) begin
+                state               <= STATE_DOWN_TRANSFER;
+                sequencer_rate_half <= 1'b1;
+                sequencer_transfer  <= 1'b1;
+              end else begin
+                state <= STATE_UP_ISO;
+              end
+            end else if ((state == STATE_FULL) & fault_seen) begin
+              state           <= STATE_FAULT;
+              clamp_request   <= 1'b0;
+              clock_request   <= 1'b0;
+              release_request <= 1'b0;
             end
-          end else if ((state == STATE_FULL) & fault_seen) begin
-            state           <= STATE_FAULT;
-            clamp_request   <= 1'b0;
-            clock_request   <= 1'b0;
-            release_request <= 1'b0;
           end
-        end
 
-        // To half rate
-        STATE_DOWN_TRANSFER: begin
-          wait_count <= '0;
-          if (sequencer_transfer_done)
-            state <= STATE_DOWN_SETTLE;
-        end
-        STATE_DOWN_SETTLE: begin
-          wait_count <= wait_count + 1'b1;
-          if (wait_count == WAIT_W'(SETTLE_WAIT - 1))
-            state <= STATE_DOWN_DRAIN;
-        end
-        STATE_DOWN_DRAIN: begin
-          if (!busy_seen)
-            state <= STATE_DOWN_CLAMP;
-        end
-        STATE_DOWN_CLAMP: begin
-          clamp_request <= 1'b0;
-          state         <= STATE_DOWN_CLOCK;
-        end
-        STATE_DOWN_CLOCK: begin
-          clock_request <= 1'b0;
-          state         <= STATE_DOWN_RESET;
-        end
-        STATE_DOWN_RESET: begin
-          release_request <= 1'b0;
-          state           <= STATE_DOWN_ISO;
-        end
-        STATE_DOWN_ISO: begin
-          pwr_sw_iso <= 1'b1;
-          state      <= STATE_HALF;
-        end
-
-        // To full rate
-        STATE_UP_ISO: begin
-          pwr_sw_iso <= 1'b0;
-          wait_count <= '0;
-          state      <= STATE_UP_WAIT;
-        end
-        STATE_UP_WAIT: begin
-          if (!good_seen)
+          // To half rate
+          STATE_DOWN_TRANSFER: begin
             wait_count <= '0;
-          else if (wait_count == WAIT_W'(GOOD_WAIT - 1))
-            state <= STATE_UP_CLOCK;
-          else
-            wait_count <= wait_count + 1'b1;
-        end
-        STATE_UP_CLOCK: begin
-          clock_request <= 1'b1;
-          state         <= STATE_UP_RESET;
-        end
-        STATE_UP_RESET: begin
-          release_request <= 1'b1;
-          state           <= STATE_UP_CLAMP;
-        end
-        STATE_UP_CLAMP: begin
-          wait_count <= '0;
-          if (good_seen) begin
-            clamp_request       <= 1'b1;
-            sequencer_rate_half <= 1'b0;
-            sequencer_transfer  <= 1'b1;
-            state               <= STATE_UP_TRANSFER;
-          end else begin
-            clock_request   <= 1'b0;
-            release_request <= 1'b0;
-            state           <= STATE_UP_WAIT;
+            if (sequencer_transfer_done)
+              state <= STATE_DOWN_SETTLE;
           end
-        end
-        default: begin
-          if (sequencer_transfer_done)
-            state <= STATE_FULL;
-        end
+          STATE_DOWN_SETTLE: begin
+            wait_count <= wait_count + 1'b1;
+            if (wait_count == WAIT_W'(SETTLE_WAIT - 1))
+              state <= STATE_DOWN_DRAIN;
+          end
+          STATE_DOWN_DRAIN: begin
+            if (!busy_seen)
+              state <= STATE_DOWN_CLAMP;
+          end
+          STATE_DOWN_CLAMP: begin
+            clamp_request <= 1'b0;
+            state         <= STATE_DOWN_CLOCK;
+          end
+          STATE_DOWN_CLOCK: begin
+            clock_request <= 1'b0;
+            state         <= STATE_DOWN_RESET;
+          end
+          STATE_DOWN_RESET: begin
+            release_request <= 1'b0;
+            state           <= STATE_DOWN_ISO;
+          end
+          STATE_DOWN_ISO: begin
+            pwr_sw_iso <= 1'b1;
+            state      <= STATE_HALF;
+          end
 
-      endcase
+          // To full rate
+          STATE_UP_ISO: begin
+            pwr_sw_iso <= 1'b0;
+            wait_count <= '0;
+            state      <= STATE_UP_WAIT;
+          end
+          STATE_UP_WAIT: begin
+            if (!good_seen)
+              wait_count <= '0;
+            else if (wait_count == WAIT_W'(GOOD_WAIT - 1))
+              state <= STATE_UP_CLOCK;
+            else
+              wait_count <= wait_count + 1'b1;
+          end
+          STATE_UP_CLOCK: begin
+            clock_request <= 1'b1;
+            state         <= STATE_UP_RESET;
+          end
+          STATE_UP_RESET: begin
+            release_request <= 1'b1;
+            state           <= STATE_UP_CLAMP;
+          end
+          STATE_UP_CLAMP: begin
+            wait_count <= '0;
+            if (good_seen) begin
+              clamp_request       <= 1'b1;
+              sequencer_rate_half <= 1'b0;
+              sequencer_transfer  <= 1'b1;
+              state               <= STATE_UP_TRANSFER;
+            end else begin
+              clock_request   <= 1'b0;
+              release_request <= 1'b0;
+              state           <= STATE_UP_WAIT;
+            end
+          end
+          default: begin
+            if (sequencer_transfer_done)
+              state <= STATE_FULL;
+          end
+
+        endcase
+      end
     end
   end
 
