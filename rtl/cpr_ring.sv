@@ -61,6 +61,17 @@ module cpr_ring
     COMMAND_TRACE
   } command_t;
 
+  // One flag per setting that a transfer can load
+  typedef struct packed {
+    logic log_freeze;
+    logic q_phase;
+    logic q_drift;
+    logic q_gain;
+    logic r_floor;
+    logic p_init;
+    logic drift_init;
+  } settings_t;
+
   // ===========================================================================
   // Incoming word
   // ===========================================================================
@@ -232,6 +243,7 @@ module cpr_ring
   logic                   transfer_rate_half;
   logic                   transfer_for_access;
   logic                   transfer_for_sequencer;
+  settings_t              transfer_settings;
   logic                   sequencer_waiting;
   logic [RING_DATA_W-1:0] result_data;
   logic                   result_error;
@@ -244,10 +256,12 @@ module cpr_ring
   logic fault_seen;
   logic frozen_seen;
 
-  logic reload_needed;
-  logic launch_settings;
-  logic launch_command;
-  logic transfer_complete;
+  logic      reload_needed;
+  settings_t written_settings;
+  settings_t applied_settings;
+  logic      launch_settings;
+  logic      launch_command;
+  logic      transfer_complete;
 
   assign reload_needed     = !loaded_seen & !core_reset_seen;
   assign launch_settings   = (channel == CHANNEL_IDLE) &
@@ -264,6 +278,7 @@ module cpr_ring
       transfer_rate_half     <= 1'b1;
       transfer_for_access    <= 1'b0;
       transfer_for_sequencer <= 1'b0;
+      transfer_settings      <= '0;
       result_data            <= '0;
       result_error           <= 1'b0;
     end else begin
@@ -277,6 +292,7 @@ module cpr_ring
             transfer_rate_half     <= sequencer_rate_half;
             transfer_for_access    <= write_waiting;
             transfer_for_sequencer <= sequencer_waiting;
+            transfer_settings      <= reload_needed ? '1 : (written_settings | applied_settings);
           end else if (launch_command) begin
             channel                <= CHANNEL_REQUEST;
             transfer_request       <= 1'b1;
@@ -314,6 +330,22 @@ module cpr_ring
 
   assign apply_write = launch_settings & write_waiting;
 
+  always_comb begin
+    applied_settings = '0;
+    if (apply_write) begin
+      case (access_address)
+        REG_CONTROL:    applied_settings.log_freeze = 1'b1;
+        REG_Q_PHASE:    applied_settings.q_phase    = 1'b1;
+        REG_Q_DRIFT:    applied_settings.q_drift    = 1'b1;
+        REG_Q_GAIN:     applied_settings.q_gain     = 1'b1;
+        REG_R_FLOOR:    applied_settings.r_floor    = 1'b1;
+        REG_P_INIT:     applied_settings.p_init     = 1'b1;
+        REG_DRIFT_INIT: applied_settings.drift_init = 1'b1;
+        default: ;
+      endcase
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       control_register       <= RING_DATA_W'(1 << CONTROL_RATE_HALF);
@@ -324,7 +356,9 @@ module cpr_ring
       p_init_register        <= P_INIT_RESET;
       drift_init_register    <= DRIFT_INIT_RESET;
       trace_address_register <= '0;
+      written_settings       <= '0;
     end else begin
+      written_settings <= written_settings | applied_settings;
       if (apply_write) begin
         case (access_address)
           REG_CONTROL:    control_register    <= access_data & RING_DATA_W'(3);
@@ -589,6 +623,9 @@ module cpr_ring
 
   // Only a transfer that carries the rate marks the copy loaded, so a plain
   // settings write after a core reset cannot leave the reset rate in use.
+  // A transfer loads only the settings written since the ring reset, and
+  // the reload after a core reset loads them all, so that a ring reset
+  // alone leaves the core its settings and the tracked drift.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       rate_half     <= 1'b1;
@@ -605,13 +642,20 @@ module cpr_ring
         rate_half     <= transfer_rate_half;
         accept_enable <= 1'b1;
       end
-      log_freeze <= control_register[CONTROL_LOG_FREEZE];
-      q_phase    <= q_phase_register;
-      q_drift    <= q_drift_register;
-      q_gain     <= q_gain_register;
-      r_floor    <= r_floor_register;
-      p_init     <= p_init_register;
-      drift_init <= drift_init_register;
+      if (transfer_settings.log_freeze)
+        log_freeze <= control_register[CONTROL_LOG_FREEZE];
+      if (transfer_settings.q_phase)
+        q_phase <= q_phase_register;
+      if (transfer_settings.q_drift)
+        q_drift <= q_drift_register;
+      if (transfer_settings.q_gain)
+        q_gain <= q_gain_register;
+      if (transfer_settings.r_floor)
+        r_floor <= r_floor_register;
+      if (transfer_settings.p_init)
+        p_init <= p_init_register;
+      if (transfer_settings.drift_init)
+        drift_init <= drift_init_register;
     end
   end
 
