@@ -45,23 +45,23 @@ module cpr_pwr_ctrl
   logic fault_seen;
   logic busy_seen;
 
-  cpr_sync u_good_ring_sync (
+  // These copies take no reset, so that they hold the rail and the core's
+  // state through a ring reset and POWER.good is true from the first
+  // request that the node takes.
+  cpr_sync_no_reset u_good_ring_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
     .data_in  (pwr_sw_good),
     .data_out (good_seen)
   );
 
-  cpr_sync u_fault_ring_sync (
+  cpr_sync_no_reset u_fault_ring_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
     .data_in  (rail_fault),
     .data_out (fault_seen)
   );
 
-  cpr_sync #(.RESET_VALUE(1'b1)) u_busy_ring_sync (
+  cpr_sync_no_reset u_busy_ring_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
     .data_in  (drain_busy),
     .data_out (busy_seen)
   );

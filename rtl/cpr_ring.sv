@@ -471,39 +471,37 @@ module cpr_ring
     .data_out (acknowledge_seen)
   );
 
-  cpr_sync #(.RESET_VALUE(1'b1)) u_core_reset_sync (
+  // The status copies take no reset, so that they hold the core's state
+  // through a ring reset and STATUS shows it from the first request that
+  // the node takes. The loaded flag then never starts a reload after a
+  // ring reset alone, which would carry the half rate of the reset
+  // sequencer.
+  cpr_sync_no_reset u_core_reset_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
     .data_in  (!core_rst_n),
     .data_out (core_reset_seen)
   );
 
-  // The loaded flag resets to 1 so that a ring reset alone never starts a
-  // reload, which would carry the half rate of the reset sequencer.
-  cpr_sync #(.RESET_VALUE(1'b1)) u_loaded_sync (
+  cpr_sync_no_reset u_loaded_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
     .data_in  (accept_enable),
     .data_out (loaded_seen)
   );
 
-  cpr_sync u_drop_sync (
+  cpr_sync_no_reset u_drop_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
     .data_in  (drop_sticky),
     .data_out (drop_seen)
   );
 
-  cpr_sync u_fault_sync (
+  cpr_sync_no_reset u_fault_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
     .data_in  (fault_sticky),
     .data_out (fault_seen)
   );
 
-  cpr_sync u_frozen_sync (
+  cpr_sync_no_reset u_frozen_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
     .data_in  (log_frozen),
     .data_out (frozen_seen)
   );
