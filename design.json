@@ -3,6 +3,7 @@
   "files": [
     "rtl/cpr_pkg.sv",
     "rtl/cpr_sync.sv",
+    "rtl/cpr_sync_no_reset.sv",
     "rtl/cpr_reset_sync.sv",
     "rtl/cpr_reset_bypass.sv",
     "rtl/cpr_clock_gate.sv",

@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------------
 // cpr_sync.sv
-// Two-flop synchronizers for one level signal
+// Two-flop synchronizer for one level signal
 // ---------------------------------------------------------------------------
 
 module cpr_sync #(
@@ -26,25 +26,3 @@ module cpr_sync #(
 
 endmodule
 
-// ===========================================================================
-// Without reset
-// ===========================================================================
-
-// Status copies that must hold the source through a reset of their own
-// domain take this form.
-// verilator lint_off DECLFILENAME
-module cpr_sync_no_reset (
-  input  logic clk,
-  input  logic data_in,
-  output logic data_out
-);
-
-  logic first_stage;
-
-  always_ff @(posedge clk) begin
-    first_stage <= data_in;
-    data_out    <= first_stage;
-  end
-
-endmodule
-// verilator lint_on DECLFILENAME

@@ -130,19 +130,20 @@ from   = ["u_history.log_frozen", "u_out_stage.drain_busy", "u_ring.drop_sticky"
           "u_pwr_ctrl.clamp_request", "u_pwr_ctrl.clock_request", "u_pwr_ctrl.release_request",
           "u_pwr_ctrl.fault_sticky", "u_pwr_ctrl.rail_fault",
           "u_ring.accept_enable", "u_ring.acknowledge", "u_ring.transfer_request"]
-reason = "single control and status bits, each through a two-flop cpr_sync"
+reason = "single control and status bits, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_core_reset_sync.release_stages[1]"]
-reason = "the synchronized core reset, read in ring_clk through a cpr_sync as the core's reset status"
+reason = "the synchronized core reset, read in ring_clk through a two-flop synchronizer as the core's reset status"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.transfer_command", "u_ring.transfer_rate_half", "u_ring.transfer_rate_update",
           "u_ring.control_register", "u_ring.q_phase_register", "u_ring.q_drift_register",
           "u_ring.q_gain_register", "u_ring.r_floor_register", "u_ring.p_init_register",
-          "u_ring.access_data", "u_ring.trace_address_register", "u_ring.drift_init_register"]
+          "u_ring.access_data", "u_ring.trace_address_register", "u_ring.drift_init_register",
+          "u_ring.transfer_settings"]
 reason = "ring registers held still while the core loads them under the synchronized transfer request"
 
 [[crossing]]
