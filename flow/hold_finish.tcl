@@ -105,6 +105,15 @@ for {set pass 1} {$pass <= 20} {incr pass} {
 }
 puts "hold_finish: [dict size $twins] SLVT cells on their RVT twins"
 
+# The routed repair times the router's own extraction. In run r86 it ended
+# at +1.8 ps, while the final extractor and sign-off read -3.3 ps from
+# post_gain across the die into the east strip's queue. A level that sets
+# FINISH_SETUP_MARGIN repairs setup on these parasitics.
+if {[info exists ::env(FINISH_SETUP_MARGIN)]} {
+  repair_timing -setup -setup_margin $::env(FINISH_SETUP_MARGIN)
+  report_worst_slack -max
+}
+
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_FINAL) -setup_margin $::env(HOLD_SETUP_GUARD) \
   {*}[run_hook hold_options]
