@@ -326,6 +326,15 @@ lanes 2 and 3, stops their clocks, holds them in reset, raises
 rate. What each reset alone does at the ports is given in the
 Embrasure-CPR Interface, section 3.1.
 
+A ring reset alone leaves the core its noise settings and the tracked
+drift. The ring registers then read their reset values, and each later
+settings transfer, the one of the return to full rate included, loads
+only the settings that software has written since the ring reset. Software
+that writes the settings again with the values it used changes nothing in
+the core, because the drift preset acts only on a changed DRIFT_INIT.
+STATUS and POWER.good show the core's state from the first word that the
+node takes after the ring reset.
+
 The ring reset returns every ring register to its reset value, and the
 core reset alone leaves the ring registers as they are. The five noise
 settings reset to the settings of the closed-loop runs at 100 kHz
@@ -337,7 +346,7 @@ reads in each release after power-up or a ring reset, before it writes
 the registers.
 
 ============ ============ ============ ============ ============
-Register     Release 1.0  Release 1.1  Release 1.2  Release 1.3
+Register     Release 1.0  Release 1.1  Release 1.2  1.3 and later
 ============ ============ ============ ============ ============
 ID           0xC9EA       0xC9EA       0xC9EA       0xC9EA
 Q_PHASE      0x0040       0x0040       0x38D0       0x38D0
@@ -385,7 +394,8 @@ clocks, releases their resets, opens the clamps if ``pwr_sw_good`` is still
 1 and gives the core the full rate. If ``pwr_sw_good`` falls before the
 clamps open, the wait starts again. POWER.busy reads 0 when a sequence is
 done. A CONTROL write made while a sequence runs is acted on when that
-sequence ends, with the rate_half value that the register then holds.
+sequence ends, with the rate_half value that the register then holds,
+unless a rail fault ends the sequence (section 8.3).
 
 The board must keep the rules below (Embrasure-CPR Interface, section
 7.3).
@@ -418,6 +428,13 @@ in reset, with ``pwr_sw_iso`` at 0, and the core keeps its rate. The lanes
 return only through a write of CONTROL.rate_half = 0, which runs the
 sequence of section 8.2 from its start (Embrasure-CPR Interface,
 section 8).
+
+A fault during an entry to half rate, up to the rise of ``pwr_sw_iso``,
+or during the last settings transfer of a return ends that sequence in
+the fault state in the same way. A CONTROL write that was waiting for it
+is dropped, so software writes CONTROL again once POWER.fault reads 1. A
+fall just before the clamps close on entry to half rate can set
+STATUS.rail_fault without POWER.fault, and the entry then completes.
 
 9 Test
 ======

@@ -111,6 +111,18 @@ every block until software runs the return to full rate (section 7.2).
 Blocks that were in lanes 2 and 3 when their clamps closed leave with
 those lanes marked absent.
 
+The node drops the words that it samples at the first two rising edges of
+``ring_clk`` after ``ring_rst_n`` rises, and takes words from the third
+edge on. After a ring reset alone, CONTROL and the settings read their
+reset values until software writes them, while the core keeps the values
+in use. A settings transfer loads into the core only the settings written
+since the last ring reset, so the return to full rate, a log freeze or
+any other write leaves the other settings and the tracked drift as they
+are, and the drift preset acts only when DRIFT_INIT has been written. The
+reload after a core reset loads every setting. STATUS and POWER.good show
+the core's state and ``pwr_sw_good`` from the first word that the node
+takes (section 6.2).
+
 After a core reset the core ignores ``eq_valid`` until the ring has
 reloaded its rate and noise settings. The reload loads at one rising edge
 of ``clk``, at most 24 ``ring_clk`` periods after ``rst_n`` rises provided
@@ -131,7 +143,8 @@ Reset           Minimum low time     Reason
 =============== ==================== =================================================
 ``rst_n``       16 ``clk`` periods   clears the 13-cycle loop and the lane pipelines
 ``ring_rst_n``  4 ``ring_clk``       clears the ring node and, through its own
-                periods              synchronizer, the core side of the ring handshake
+                periods              synchronizer, the core side of the ring handshake,
+                                     and fills the status synchronizers at power-up
 =============== ==================== =================================================
 
 4 Demapper Port
@@ -271,7 +284,7 @@ ID           15:0    id               RO     0xC9EA    0xC9E0 plus N
 CONTROL      0       rate_half        RW     1         1 selects half rate, a write starts the sequencer
 CONTROL      1       log_freeze       RW     0         1 stops history logging
 POWER        0       iso              RO     1         state of ``pwr_sw_iso``
-POWER        1       good             RO     0         ``pwr_sw_good``, synchronized
+POWER        1       good             RO     pin       ``pwr_sw_good``, synchronized
 POWER        2       clamps_open      RO     0         clamps of lanes 2 and 3 requested open
 POWER        3       clocks_on        RO     0         clocks of lanes 2 and 3 requested on
 POWER        4       released         RO     0         resets of lanes 2 and 3 requested released
@@ -304,15 +317,19 @@ writes the equalizer's frequency estimate there before traffic starts
 (Specification, section 3.3.3). The five noise settings reset to the
 settings of the closed-loop runs at 100 kHz linewidth, scaled as in the
 Embrasure-CPR Specification, section 3.6.1. Earlier releases' reset
-values are listed in the Embrasure-CPR Integration Notes, section 7. The
-POWER reset values are those of the ring reset. DROPS,
-LOG_ADDR and the sticky bits of STATUS are reset by the core reset, and
+values are listed in the Embrasure-CPR Integration Notes, section 7. After
+a ring reset alone CONTROL and the settings read their reset values until
+written, and the core keeps the values in use (section 3.1). The POWER
+reset values are those of the ring reset, except POWER.good, which follows
+the pin through it. DROPS, LOG_ADDR and the sticky bits of STATUS are reset by the core reset, and
 the ring reset leaves them.
 STATUS bits marked ``core`` follow the core state.
 Writing 1 to STATUS.drop also clears DROPS. STATUS is read from
 synchronized copies of the core bits, so a read is answered in the next
 cycle. The core values reach it within 3 ``ring_clk`` periods, and the
 response to a STATUS write is sent after the cleared bits have reached it.
+The copies, and that of POWER.good, are not reset by the ring reset, so
+this holds from the first word that the node takes after it.
 
 A TRACE_DATA read that is answered ok adds 1 to TRACE_ADDR, so repeated
 reads walk through the four words of the state entry, then the four words
@@ -366,7 +383,8 @@ The first block taken in after step 6 carries the full-rate tag, and lanes
 
 A CONTROL write made while a sequence runs is answered as usual. When the
 running sequence ends, the sequencer acts on it as if it had been written
-then, with the rate_half value that the register then holds.
+then, with the rate_half value that the register then holds. A rail fault
+that ends the sequence drops such a write (section 8).
 
 7.3 Board obligations
 ---------------------
@@ -400,10 +418,29 @@ the first four ``clk`` cycles after the fall, and every demapper output is
 known from the fifth rising edge of ``clk`` after the fall.
 
 The fault stays latched whatever ``pwr_sw_good`` does afterwards. The ring
-side follows it within 6 ``ring_clk`` periods and leaves lanes 2 and 3
-clamped, stopped and in reset, with ``pwr_sw_iso`` at 0. The core keeps its
-rate. Lanes 2 and 3 return only through a CONTROL write with rate_half
-at 0, which runs the sequence of section 7.2 from step 1.
+side follows it within 6 ``ring_clk`` periods: POWER.fault reads 1, the
+clamp, clock and reset request bits of POWER read 0, and lanes 2 and 3
+stay clamped, stopped and in reset, with ``pwr_sw_iso`` at 0. The core
+keeps its rate. Lanes 2 and 3 return only through a CONTROL write with
+rate_half at 0, which runs the sequence of section 7.2 from step 1.
+
+A fault during a power sequence, from step 1 of section 7.1 to the rise
+of ``pwr_sw_iso`` or in step 6 of section 7.2, ends that sequence in the
+same way. A settings transfer that the sequence had started still
+completes, and POWER.core_half gives the rate that it carried to the core.
+A CONTROL write that was waiting for the sequence to end is dropped, so
+POWER.busy reads 0, and software writes CONTROL again once it reads
+POWER.fault. A CONTROL write that reaches its register in the
+``ring_clk`` cycle in which the fault is taken is kept. The sequencer
+starts a new sequence only once the latch has cleared and that transfer
+has completed, at most a few ``ring_clk`` periods after the fault.
+
+When ``pwr_sw_good`` falls just before the clamps close in step 3 of
+section 7.1, the core can latch the fault only for the few ``clk``
+cycles until the closed clamps reach it, between two ``ring_clk`` edges.
+STATUS.rail_fault then reads 1 and the log freezes, but POWER.fault stays
+0 and the sequence ends at half rate with ``pwr_sw_iso`` at 1, with lanes
+2 and 3 clamped, stopped and in reset as after any entry to half rate.
 
 9 History Trace
 ===============
@@ -441,7 +478,12 @@ drop in the same cycle as a         the drop is counted after the clear, so STAT
 STATUS.drop clear                   and DROPS read 1
 rate change with blocks in flight   each block keeps the rate it was tagged with
 rate loaded as a block is sampled   the block carries the rate held before the load
-CONTROL write during a sequence     the sequence completes, then the write is acted on
+CONTROL write during a sequence     the sequence completes, then the write is acted on,
+                                    unless a rail fault ends the sequence (section 8)
+rail fault during a sequence        the sequencer enters the fault state, and a CONTROL
+                                    write waiting for the sequence is dropped (section 8)
+settings write after a ring reset   the transfer loads only the settings written since
+alone                               the ring reset (section 3.1)
 core reset during a core access     the access is answered with error status
 core reset during a settings        error status, and the core reloads every setting when
 write                               its reset ends

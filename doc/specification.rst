@@ -767,8 +767,8 @@ Instance                 Input          Clock     Clears
 ``u_core_reset_sync``    ``rst_n``      clk       datapath, output flow (through its reset register),
                                                   history pointers, settings copy, lanes 0 and 1,
                                                   and through power control lanes 2 and 3
-``u_ring_reset_sync``    ``ring_rst_n`` ring_clk  ring node, ring registers, sequencer, every
-                                                  synchronizer into ``ring_clk``
+``u_ring_reset_sync``    ``ring_rst_n`` ring_clk  ring node, ring registers, sequencer, the
+                                                  transfer acknowledge's synchronizer
 ``u_ring_core_sync``     ``ring_rst_n`` clk       core side of the ring handshake, every synchronizer
                                                   into ``clk`` from the ring, clamp, clock and reset
                                                   controls of lanes 2 and 3, rail-fault latch
@@ -852,9 +852,10 @@ reset is released.
 5.2 Synchronizers
 -----------------
 
-Every single-bit crossing passes a two-flop ``cpr_sync``. The synchronized
-signals are listed below. Multi-bit values cross only as held data of the
-settings transfer (section 5.3).
+Every single-bit crossing passes a two-flop synchronizer, ``cpr_sync`` with
+a reset or ``cpr_sync_no_reset`` without. The synchronized signals are
+listed below. Multi-bit values cross only as held data of the settings
+transfer (section 5.3).
 
 ========================== ============ ============ =============== =========
 Signal                     From         To           Reset by        Reset to
@@ -865,15 +866,21 @@ lane clocks on request     ring_clk     clk          ring            0
 lane resets released       ring_clk     clk          ring            0
 ``pwr_sw_good``            board        clk          ring            0
 transfer acknowledge       clk          ring_clk     ring            0
-core in reset              clk          ring_clk     ring            1
-settings loaded            clk          ring_clk     ring            0
-drop sticky                clk          ring_clk     ring            0
-rail fault sticky          clk          ring_clk     ring            0
-rail fault latched         clk          ring_clk     ring            0
-log frozen                 clk          ring_clk     ring            0
-drain busy                 clk          ring_clk     ring            1
-``pwr_sw_good``            board        ring_clk     ring            0
+core in reset              clk          ring_clk     none            none
+settings loaded            clk          ring_clk     none            none
+drop sticky                clk          ring_clk     none            none
+rail fault sticky          clk          ring_clk     none            none
+rail fault latched         clk          ring_clk     none            none
+log frozen                 clk          ring_clk     none            none
+drain busy                 clk          ring_clk     none            none
+``pwr_sw_good``            board        ring_clk     none            none
 ========================== ============ ============ =============== =========
+
+The status copies into ``ring_clk`` have no reset, so that they hold the
+core's state and ``pwr_sw_good`` through a ring reset. The minimum length
+of the ring reset (Embrasure-CPR Interface, section 3.2) flushes them at
+power-up, and every ring answer from the first word that the node takes
+after the reset shows the core within 3 ``ring_clk`` periods.
 
 5.3 Settings transfer
 ---------------------
@@ -893,7 +900,7 @@ The commands are listed below.
 ============ ======================================================================
 Command      Core action
 ============ ======================================================================
-settings     loads the settings copy, and the rate when the payload marks it
+settings     loads the settings that the payload marks, and the rate when it marks it
 clear        clears the drop sticky and DROPS, or the rail fault sticky, by mask
 drops        returns DROPS
 log address  returns LOG_ADDR
@@ -915,12 +922,21 @@ ahead of reads and clears. A written value enters its ring register when
 the transfer that carries it starts, so the registers are the held payload
 and never change under a transfer in flight.
 
+The ring keeps one written flag for each of log_freeze, q_phase, q_drift,
+q_gain, r_floor, p_init and drift_init. The ring reset clears the flags,
+and a write sets its flag when it enters the register. Each settings
+transfer carries the flags, its own write included, as a mask, and the
+core loads only the marked settings. The reload marks every setting. A
+ring reset alone therefore leaves the core its settings and the tracked
+drift, and a later transfer (a log freeze, or the transfer of a power
+sequence) loads only what software has written since.
+
 The rate travels only in transfers that the sequencer asks for and in the
 reload, and only such a transfer sets the settings-loaded flag. Other
 settings transfers leave the core rate alone, which keeps the full rate
 after a ring reset alone until software runs a sequence. The synchronized
-settings-loaded flag resets to 1 in the ring, so a ring reset alone never
-starts a reload.
+settings-loaded flag follows the core's flag through a ring reset, so a
+ring reset alone never starts a reload.
 
 The core copies of the five noise settings reset with the core to the
 same constants as their ring registers, but the reset value of a copy is
@@ -929,8 +945,11 @@ q_gain and r_floor in cycle 0 of a gain interval, whose counter runs only
 while ``accept_enable`` is 1. Its covariance follows p_init while
 ``accept_enable`` is 0 and is loaded once more in the first accepting
 cycle, from the p_init loaded at the edge that raised ``accept_enable``
-(section 3.6). That is the edge at which the settings transfer loads
-every copy, so the unit only uses loaded values. Ring reads of the
+(section 3.6). The transfer that raises ``accept_enable`` marks every
+setting whose ring register differs from its reset value, because such a
+register has been written since the last ring reset, so the copies that it
+leaves unloaded already hold their registers' values and the unit only uses
+loaded values. Ring reads of the
 settings return the ring registers. No simulation, gate-level run or
 mutant can therefore see the reset value of a copy, and equivalence of
 the netlist with the RTL alone covers those bits. The copies take the
@@ -1062,6 +1081,16 @@ The drain status is 1 while a valid block is in the west input registers,
 while ``loop_busy`` is 1, while a full-rate valid block is in the lane
 pipeline tags (section 7.2), or while the output FIFO holds a block.
 
+The synchronized rail-fault latch moves the sequencer to the fault state
+from full and from every state from down_transfer to down_iso and from
+up_transfer, because the clamps are open or asked to open there, or the
+latch may still be seen in the first cycles after the clamps-open request
+falls. The clamp, clock and reset requests fall at that edge and
+``pwr_sw_iso`` stays at 0. The settings transfer that the sequencer asked
+for before the fault still completes. The fault state starts no sequence
+while that transfer is outstanding or while the synchronized latch is 1,
+so a new sequence never takes the old transfer's completion as its own.
+
 6.3 Rail fault
 --------------
 
@@ -1074,6 +1103,13 @@ have not yet opened. ``rail_fault``
 is the latch. It clears only when the synchronized clamps-open request is
 0, which the sequencer sets in its fault state, so the lanes return only
 through the full return sequence.
+
+When ``pwr_sw_good`` falls just before the clamps-open request of
+down_clamp reaches the core, the latch can set after the ``ring_clk`` edge
+at which the request fell and clear before the next one. The fault then
+sets STATUS.rail_fault and freezes the log, but the sequencer does not see
+it and ends the sequence at half rate with ``pwr_sw_iso`` at 1, with lanes
+2 and 3 clamped, stopped and in reset as after any entry to half rate.
 
 Innovations of lanes 2 and 3 that enter the combiner input registers
 (c + 10) from the fall up to and including the edge at which
