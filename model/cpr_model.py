@@ -359,7 +359,8 @@ class CprModel:
         fault_mask = 0b0011 if rail_fault else 0b1111
 
         # A changed drift preset replaces every drift the filter holds at
-        # the edge that ends this cycle.
+        # the edge that ends this cycle. The pair that starts in this cycle
+        # takes the preset as its drift and drops its drift correction.
         preset_load = settings["drift_init"] != self.drift_seen
         preset = preset_drift(settings["drift_init"])
 
@@ -465,6 +466,8 @@ class CprModel:
             base = predict_pair(self.chain[select])
             if preset_load:
                 base = (base[0], preset, base[2])
+                coef_ahead = (coef_ahead[0], 0, coef_ahead[2])
+                coef_inn = (coef_inn[0], 0, coef_inn[2])
             next_look = {"select": select, "base": base,
                          "inn_phase": inn_phase, "ahead_phase": ahead_phase,
                          "inn_gain": inn_gain, "ahead_gain": ahead_gain,

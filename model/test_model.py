@@ -67,6 +67,21 @@ def test_drift_preset():
     check("preset loaded into both chains", [drift for _, drift, _ in tracker.chain], [1 << 20] * 2)
 
 
+def test_preset_pair():
+    tracker = model.CprModel()
+    tracker.active = dict(model.reset_coefficients(), f1=512, b1=512, e0=40000, f0=30000, b0=20000)
+    tracker.scaled = {"measured": True, "present": 0xF, "count": 4, "error": 0, "rate": 0,
+                      "theta": 3000, "phase_inn": 200, "gain_meas": 8192, "gain_b": 8192,
+                      "out": [0] * model.SYMBOLS}
+    tracker.previous = (2000, 8192, True)
+    tracker.settings["drift_init"] = 0x0100
+    tracker.step(0)
+    check("preset pair without drift coefficients",
+          (tracker.look_ahead["coef_ahead"][1], tracker.look_ahead["coef_inn"][1]), (0, 0))
+    tracker.step(0)
+    check("preset pair writes the preset drift", tracker.chain[tracker.newest][1], 1 << 20)
+
+
 def test_acceptance():
     words = [0] * model.SYMBOLS
     tracker = model.CprModel({"rate_half": 1})
@@ -88,5 +103,5 @@ def test_division():
 if __name__ == "__main__":
     for test in (test_sine_table, test_derotation, test_slicer, test_ring_class,
                  test_ring_phase_term, test_state_update,
-                 test_drift_preset, test_acceptance, test_division):
+                 test_drift_preset, test_preset_pair, test_acceptance, test_division):
         test()
