@@ -50,6 +50,8 @@ MARK_RAIL_DIP = 4
 MARK_FREEZE = 5
 MARK_BOTH_RESET = 6
 MARK_STREAM_RESET = 7
+MARK_PRESET = 8
+MARK_RING_KEEP = 9
 
 # Drain after the last block of a segment, longer than the port latency
 DRAIN = 48
@@ -88,6 +90,17 @@ RESET_VALUE_BLOCKS = 700
 # One DRIFT_INIT LSB is 16 phase units per block
 PRESET_UNITS = 16
 
+# DRIFT_INIT written in traffic, about 401 MHz, and the cycles from its
+# mark to the cycle in which the core copy changes. The preset lands after
+# the first gain interval, so that the pair that starts with it has a
+# drift coefficient to drop.
+PRESET_WRITE = 0x5773
+PRESET_LEAD = 60
+
+# Idle after a ring reset alone, long enough for the register reads and
+# the settings write that follow it
+RING_KEEP_GAP_RING = 150
+
 # Until the first update returns, block k of a segment is derotated at
 # exactly k times the preset. At these presets block 4 meets a carry pattern
 # in the position adders of lane 0 that random traffic seldom reaches.
@@ -114,6 +127,11 @@ def phase_noise_setting(linewidth_hz, clock_hz=1.175e9):
 def drift_preset(offset_hz, clock_hz=1.175e9):
     units = offset_hz / clock_hz * PHASE_MOD / PRESET_UNITS
     return int(round(units)) & 0xFFFF
+
+
+def preset_offset(setting, clock_hz=1.175e9):
+    signed = setting - 0x10000 if setting & 0x8000 else setting
+    return signed * PRESET_UNITS / PHASE_MOD * clock_hz
 
 
 def tracking_settings(preset_hz=0.0):
@@ -143,6 +161,7 @@ class Plan:
         self.fall = None
         self.followed = None
         self.lane_mask = 0xF
+        self.changes = {}
 
     # ----- schedule -----
 
@@ -168,6 +187,7 @@ class Plan:
         self.fall = None
         self.followed = None
         self.lane_mask = 0xF
+        self.changes = {}
         self.schedule.append(field(OP_SEGMENT, 0, 8) | field(len(self.state), 8, 32)
                              | field(len(self.outputs), 40, 32) | field(len(self.logs), 72, 32)
                              | field(kappa, 104, 16) | field(streamed, 120, 1))
@@ -182,6 +202,10 @@ class Plan:
 
     def step(self, valid, index=None):
         words = self.stim[index][0] if valid else None
+        change = self.changes.pop(self.segment_cycle, None)
+        if change:
+            self.model.settings.update(change)
+            self.settings.update(change)
         seen = None if self.fall is None else self.segment_cycle - self.fall - FALL_SEEN
         latched = seen is not None and seen > 0 and self.followed is None
         outputs = self.model.step(valid, words, lane_present_mask=self.lane_mask,
@@ -260,6 +284,20 @@ class Plan:
     def mark(self, identifier):
         self.schedule.append(field(OP_MARK, 0, 8) | field(identifier, 8, 8))
 
+    def preset_write(self, value, lead):
+        """DRIFT_INIT written in traffic. The testbench sends the write so
+        that the core copy changes lead cycles after the mark. The reload
+        that starts the segment and this write load at the same phase of
+        ring_clk, so that cycle lies a whole number of ring periods after
+        the first accepting cycle."""
+        if self.ring_quarters % 4:
+            raise RuntimeError(f"{self.name}: a timed preset needs a whole number of clk periods per ring period")
+        period = self.ring_quarters // 4
+        lead += -(self.segment_cycle + lead) % period
+        self.schedule.append(field(OP_MARK, 0, 8) | field(MARK_PRESET, 8, 8)
+                             | field(value, 16, 16) | field(lead, 32, 32))
+        self.changes[self.segment_cycle + lead] = {"drift_init": value & 0xFFFF}
+
     def rail_fall(self):
         self.mark(MARK_RAIL_DIP)
         self.fall = self.segment_cycle
@@ -326,7 +364,7 @@ class Plan:
                 value |= (int(words[s]) & 0xFFFFFFFF) << (32 * s)
             stim_lines.append(f"{value:0{count * 8}x}")
         (CASES / f"{self.name}.stim.hex").write_text("\n".join(stim_lines) + "\n")
-        print(f"{self.name:10s} {len(self.stim):5d} blocks {len(self.state):5d} state runs "
+        print(f"{self.name:13s} {len(self.stim):5d} blocks {len(self.state):5d} state runs "
               f"{len(self.outputs):5d} outputs {len(self.logs):4d} log entries kappa {'/'.join(map(str, self.kappas))}")
 
 
@@ -547,9 +585,80 @@ def run_ring():
     return plan
 
 
+# DRIFT_INIT is written while blocks stream, once at half rate and once at
+# full rate, near the channel's offset. The segment's own preset lies 4 MHz
+# short of it.
+def run_preset():
+    plan = Plan("preset", ring_quarters=12, seed=22)
+    offset_hz = preset_offset(PRESET_WRITE)
+    channel = stream(22, offset_hz=offset_hz)
+    for rate_half in (1, 0):
+        plan.configure(tracking_settings(preset_hz=offset_hz - 4e6), rate_half)
+        plan.segment()
+        plan.idle(8)
+        plan.blocks(channel, 320, rate_half=rate_half)
+        plan.preset_write(PRESET_WRITE, PRESET_LEAD)
+        plan.blocks(channel, 300, rate_half=rate_half)
+        plan.idle(DRAIN)
+    return plan
+
+
+def run_rail_sequence():
+    plan = Plan("rail_sequence", ring_quarters=12, seed=24)
+    channel = stream(24)
+    plan.configure(tracking_settings(), 0)
+    plan.segment()
+    plan.idle(8)
+    plan.blocks(channel, 200)
+    plan.idle(DRAIN)
+    return plan
+
+
+# Noise settings away from their reset values and a written drift preset
+# track a 60 MHz offset. The ring reset comes with the stream stopped, so
+# the clamps close with no block in the lanes, and the blocks after it run
+# on lanes 0 and 1 until the return to full rate. The core keeps its
+# settings and state throughout, so the segment stays exact.
+def run_ring_keep():
+    plan = Plan("ring_keep", ring_quarters=12, seed=23)
+    offset_hz = 60e6
+    channel = stream(23, offset_hz=offset_hz, linewidth_hz=150e3, snr_db=20.0)
+    settings = dict(tracking_settings(preset_hz=offset_hz), q_phase=phase_noise_setting(150e3),
+                    q_gain=8, r_floor=24)
+    plan.configure(settings, 0)
+    plan.segment()
+    plan.idle(8)
+    plan.blocks(channel, 600)
+    plan.idle(DRAIN)
+    plan.mark(MARK_RING_KEEP)
+    plan.idle(plan.ring_cycles(RING_KEEP_GAP_RING))
+    plan.lane_mask = 0b0011
+    plan.blocks(channel, 300)
+    plan.idle(DRAIN)
+    plan.rate(0)
+    plan.idle(plan.ring_cycles(UP_GAP_RING))
+    plan.lane_mask = 0b1111
+    plan.blocks(channel, 600)
+    plan.idle(DRAIN)
+    return plan
+
+
+def run_ring_status():
+    plan = Plan("ring_status", ring_quarters=12, seed=25)
+    channel = stream(25)
+    plan.configure(tracking_settings(), 0)
+    plan.segment()
+    plan.idle(8)
+    plan.blocks(channel, 200)
+    plan.idle(DRAIN)
+    return plan
+
+
 RUNS = {"workload": run_workload, "loop": run_loop, "half": run_half, "rate": run_rate,
         "gaps": run_gaps, "reset": run_reset, "sweep": run_sweep, "overflow": run_overflow,
-        "rail": run_rail, "ring": run_ring, "accept": run_accept}
+        "rail": run_rail, "ring": run_ring, "accept": run_accept, "preset": run_preset,
+        "rail_sequence": run_rail_sequence, "ring_keep": run_ring_keep,
+        "ring_status": run_ring_status}
 
 
 def main():
