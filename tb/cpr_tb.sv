@@ -33,6 +33,8 @@ module cpr_tb;
   localparam int MARK_FREEZE       = 5;
   localparam int MARK_BOTH_RESET   = 6;
   localparam int MARK_STREAM_RESET = 7;
+  localparam int MARK_PRESET       = 8;
+  localparam int MARK_RING_KEEP    = 9;
 
   // ===== Interface figures =====
   localparam int CORE_RESET_LOW  = 16;
@@ -44,6 +46,8 @@ module cpr_tb;
   localparam int FIFO_ENTRIES    = 8;
   localparam int KNOWN_AFTER     = 5;
   localparam int PRESET_LSB      = 16;
+  localparam int PRESET_SHOWN    = 2;
+  localparam int FIRST_TAKEN     = 3;
 
   localparam logic [15:0] POWER_HALF = 16'h0081;
   localparam logic [15:0] POWER_FULL = 16'h001E;
@@ -252,6 +256,10 @@ module cpr_tb;
   logic               preset_watch;
   logic [DRIFT_W-1:0] preset_expected;
   longint             preset_seen;
+  logic [15:0]        preset_mark_value;
+  longint             preset_mark_lead;
+  longint             preset_latency;
+  logic [255:0]       settings_written;
 
   // Calibration and loop figure
   logic   watch_state;
@@ -991,6 +999,10 @@ module cpr_tb;
             if (record[15:8] == 8'(MARK_RAIL_DIP)) begin
               start_rail_fault();
             end
+            if (record[15:8] == 8'(MARK_PRESET)) begin
+              preset_mark_value = record[31:16];
+              preset_mark_lead = longint'(field32(record, 32));
+            end
             post_event(OP_MARK, int'(record[15:8]));
             program_counter = program_counter + 1;
           end
@@ -1396,6 +1408,7 @@ module cpr_tb;
   // A record with bit 89 set leaves the registers at their reset values,
   // which the case generator has typed into the record for its model.
   task automatic configure(input logic [255:0] record);
+    settings_written = record;
     if (!record[89]) begin
       ring_write(REG_Q_PHASE,    record[23:8]);
       ring_write(REG_Q_DRIFT,    record[39:24]);
@@ -1497,6 +1510,8 @@ module cpr_tb;
       MARK_FREEZE:       mark_freeze();
       MARK_BOTH_RESET:   mark_both_reset();
       MARK_STREAM_RESET: mark_stream_reset();
+      MARK_PRESET:       mark_preset(at);
+      MARK_RING_KEEP:    mark_ring_keep();
       default:           fail($sformatf("unknown mark %0d", value));
     endcase
   endtask
@@ -1675,6 +1690,393 @@ module cpr_tb;
     value = record[16 * word +: 16];
     return 1'b1;
   endfunction
+
+  // ===== Drift preset in traffic =====
+  // Cycles from a DRIFT_INIT write on ring_in to the cycle in which the
+  // core copy changes, found from eq_drift with the core idle
+  task automatic measure_preset_latency();
+    logic [15:0] value;
+    logic [15:0] echo;
+    int     status;
+    int     latency;
+    longint sent_at;
+    value = 16'h0123;
+    preset_expected = preset_units(value);
+    preset_seen = -1;
+    preset_watch = 1'b1;
+    ring_take();
+    ring_exchange(1'b1, REG_DRIFT_INIT, value, status, echo, latency, sent_at);
+    ring_give();
+    wait_cycles(4);
+    preset_watch = 1'b0;
+    if (status != int'(RING_OK) || preset_seen < 0) begin
+      fail($sformatf("eq_drift never showed %h after DRIFT_INIT was written with %h (status %0d)",
+                     preset_expected, value, status));
+    end else begin
+      preset_latency = preset_seen - PRESET_SHOWN - sent_at;
+      $display("note: the core copy of DRIFT_INIT changes %0d cycles after the write is on ring_in",
+               preset_latency);
+    end
+  endtask
+
+  // The write goes on ring_in so that the core copy changes in the cycle
+  // that the case gives, and the state check compares every cycle with
+  // the model from there on.
+  task automatic mark_preset(input longint at);
+    logic [15:0] value;
+    logic [15:0] echo;
+    int     status;
+    int     latency;
+    longint change;
+    longint send;
+    longint sent_at;
+    value = preset_mark_value;
+    change = at + preset_mark_lead;
+    send = change - preset_latency;
+    if (preset_latency < 0) begin
+      fail("DRIFT_INIT write in traffic without a measured latency");
+      return;
+    end
+    ring_take();
+    do @(negedge ring_clk); while (cycle < send - ring_to_clk(1));
+    ring_exchange(1'b1, REG_DRIFT_INIT, value, status, echo, latency, sent_at);
+    ring_give();
+    drift_preset = value;
+    if (sent_at != send) begin
+      fail($sformatf("DRIFT_INIT write on ring_in in cycle %0d, the preset of model cycle %0d needs cycle %0d",
+                     sent_at, change - engine_start_cycle, send));
+    end else if (status != int'(RING_OK) || echo !== value) begin
+      fail($sformatf("write of %h to DRIFT_INIT in traffic answered with status %0d and %h", value, status, echo));
+    end else begin
+      $display("note: DRIFT_INIT %h sent in cycle %0d to change the core copy in model cycle %0d",
+               value, sent_at, change - engine_start_cycle);
+    end
+  endtask
+
+  // ===== Ring reset alone with the stream stopped =====
+  function automatic void expect_state_kept(input logic [PHASE_W-1:0] phase, input logic [DRIFT_W-1:0] drift,
+                                            input string what);
+    if (eq_phase !== phase || eq_drift !== drift) begin
+      fail($sformatf("%s: eq_phase %h eq_drift %h, before the ring reset %h %h",
+                     what, eq_phase, eq_drift, phase, drift));
+    end
+  endfunction
+
+  // The core keeps its settings and state, so the model segment goes on.
+  // A write of one setting after the reset must load that setting alone.
+  task automatic mark_ring_keep();
+    logic [PHASE_W-1:0] phase_before;
+    logic [DRIFT_W-1:0] drift_before;
+    int sent_before;
+    @(negedge clk);
+    sent_before = sent_count;
+    phase_before = eq_phase;
+    drift_before = eq_drift;
+
+    ring_take();
+    @(posedge ring_clk);
+    ring_rst_n <= 1'b0;
+    ring_reset_start = ring_period_count;
+    wait_ring(RING_RESET_LOW);
+    ring_rst_n <= 1'b1;
+    wait_ring(4);
+    ring_give();
+
+    // Registers at reset values
+    expect_reset_settings("ring reset alone");
+    expect_register(REG_CONTROL, 16'h0001, 16'hFFFF, "ring reset alone");
+    expect_register(REG_DRIFT_INIT, DRIFT_INIT_RESET, 16'hFFFF, "ring reset alone");
+    expect_register(REG_POWER, POWER_HALF, 16'hFFFD, "ring reset alone");
+    expect_register(REG_STATUS, 16'h0008, 16'h000C, "ring reset alone");
+    log_freeze_bit = 1'b0;
+    drift_preset = DRIFT_INIT_RESET;
+    @(negedge clk);
+    expect_state_kept(phase_before, drift_before, "after a ring reset alone");
+
+    // Write of one setting
+    ring_write(REG_P_INIT, settings_written[87:72]);
+    wait_cycles(4);
+    @(negedge clk);
+    expect_state_kept(phase_before, drift_before, "after a P_INIT write that followed a ring reset alone");
+    if (sent_count != sent_before) begin
+      fail("blocks were sent before the checks of the ring reset ended");
+    end
+  endtask
+
+  // ===== Rail fault during a power sequence =====
+  task automatic wait_good_rise(output longint rise);
+    if (pwr_sw_good === 1'b1) begin
+      fail("pwr_sw_good already 1 when the return to full rate started");
+    end
+    @(posedge pwr_sw_good);
+    rise = ring_period_count;
+  endtask
+
+  // Return to full rate that finds the ring_clk edge at which the clocks of
+  // lanes 2 and 3 are requested on, counted from the rise of pwr_sw_good.
+  // The clamps are requested open two edges after it (Interface, section
+  // 7.2). POWER is read every second ring_clk period, and each response
+  // shows the registers as the edge before its sampling edge left them.
+  task automatic return_observed(output longint clock_offset);
+    logic [RING_W-1:0] answer;
+    logic [15:0] power;
+    longint rise;
+    longint shown;
+    longint earliest;
+    longint latest;
+    int     next_rx;
+    logic   clamps;
+    logic   push;
+    ring_write(REG_CONTROL, 16'(log_freeze_bit) << CONTROL_LOG_FREEZE);
+    wait_good_rise(rise);
+    wait_ring(UP_WAIT_RING - 16);
+    earliest = rise;
+    latest = -1;
+    clamps = 1'b0;
+    push = 1'b1;
+    ring_take();
+    next_rx = ring_rx_written;
+    while (!clamps && ring_period_count - rise < UP_WAIT_RING + 64) begin
+      @(posedge ring_clk);
+      while (next_rx != ring_rx_written) begin
+        answer = ring_rx_word[next_rx % RING_DEPTH];
+        shown = ring_rx_period[next_rx % RING_DEPTH] - 1;
+        next_rx = next_rx + 1;
+        if (!answer[27] || answer[23:16] != REG_POWER || answer[25:24] != RING_OK) begin
+          fail($sformatf("response %h to a POWER read in the return", answer));
+        end else if (!answer[3]) begin
+          earliest = shown + 1;
+        end else if (!answer[4]) begin
+          earliest = shown;
+          latest = shown;
+        end else if (!answer[2]) begin
+          earliest = shown - 1;
+          latest = shown - 1;
+        end else begin
+          latest = (latest >= 0 && latest < shown - 2) ? latest : shown - 2;
+          clamps = 1'b1;
+        end
+      end
+      if (!clamps && push) begin
+        ring_push(request_word(0, 1'b0, REG_POWER, 16'h0000));
+      end
+      push = !push;
+    end
+    ring_give();
+    power = '0;
+    while (power !== POWER_FULL && ring_period_count - rise < UP_WAIT_RING + 128) begin
+      ring_read(REG_POWER, power);
+    end
+    if (power !== POWER_FULL) begin
+      fail($sformatf("POWER %h after the return to full rate", power));
+    end
+    clock_offset = earliest - rise;
+    if (latest < 0 || earliest != latest) begin
+      fail($sformatf("the clock request of the return lies between ring_clk edges %0d and %0d after pwr_sw_good rose",
+                     earliest - rise, latest - rise));
+    end else begin
+      $display("note: the return requests the clocks of lanes 2 and 3 at ring_clk edge %0d after pwr_sw_good rose",
+               clock_offset);
+    end
+    current_half = 1'b0;
+  endtask
+
+  // Fall of pwr_sw_good now, at a falling edge of ring_clk
+  function automatic void place_fall();
+    dip_length <= 16'd8;
+    fall_request <= 1'b1;
+    fault_cycle = cycle;
+    watch_upper_lanes = 1'b1;
+  endfunction
+
+  // The POWER read is sampled at the edge FAULT_FOLLOW + 1 after the fall,
+  // so it shows the registers as the edge FAULT_FOLLOW left them.
+  task automatic expect_fault_followed(input longint fall, input string what);
+    logic [15:0] power;
+    int     status;
+    int     latency;
+    longint sent_at;
+    while (ring_period_count < fall + FAULT_FOLLOW - 1) @(negedge ring_clk);
+    ring_exchange(1'b0, REG_POWER, 16'h0000, status, power, latency, sent_at);
+    if (ring_tx_period != fall + FAULT_FOLLOW) begin
+      fail($sformatf("%s: POWER read sent %0d ring periods after the fall, not %0d",
+                     what, ring_tx_period - fall, FAULT_FOLLOW));
+    end else if (status != int'(RING_OK) || (power & 16'h007D) !== 16'h0040) begin
+      fail($sformatf("%s: POWER reads %h at ring_clk edge %0d after the fall, expected fault 1 with no clamp, clock, reset, busy or iso bit",
+                     what, power, FAULT_FOLLOW + 1));
+    end
+    if (pwr_sw_iso !== 1'b0) begin
+      fail($sformatf("%s: pwr_sw_iso %b after the ring side followed the fault", what, pwr_sw_iso));
+    end
+  endtask
+
+  task automatic expect_fault_state(input string what);
+    expect_register(REG_POWER, 16'h0040, 16'h007D, what);
+    expect_register(REG_STATUS, 16'h0002, 16'h0002, what);
+    if (pwr_sw_iso !== 1'b0) begin
+      fail($sformatf("%s: pwr_sw_iso %b in the fault state", what, pwr_sw_iso));
+    end
+  endtask
+
+  // Blocks wait in the FIFO for dm_ready, so the sequence to half rate
+  // stays in its drain with the clamps open when pwr_sw_good falls. A
+  // second CONTROL write is pending then, which the fault drops.
+  task automatic fault_in_drain();
+    logic [15:0] power;
+    longint fall;
+    ready_mode = READY_LOW;
+    send_random(6);
+    if (dm_valid !== 1'b1) begin
+      fail("no block waits at the port for the drain");
+    end
+    ring_write(REG_CONTROL, 16'h0001 | 16'(log_freeze_bit) << CONTROL_LOG_FREEZE);
+    wait_ring(24);
+    ring_read(REG_POWER, power);
+    if ((power & 16'h00FD) !== 16'h00BC) begin
+      fail($sformatf("POWER %h: the sequence to half rate is not waiting in its drain with the clamps open", power));
+    end
+    ring_write(REG_CONTROL, 16'h0001 | 16'(log_freeze_bit) << CONTROL_LOG_FREEZE);
+
+    ring_take();
+    @(negedge ring_clk);
+    fall = ring_period_count;
+    place_fall();
+    expect_fault_followed(fall, "fall of pwr_sw_good in down_drain");
+    ring_give();
+    fall_request <= 1'b0;
+
+    // Drain ends
+    ready_mode = READY_HIGH;
+    wait_ring(40);
+    if (!upper_lanes_gone) begin
+      fail("no block left with lanes 2 and 3 absent after the rail fault in down_drain");
+    end
+    expect_fault_state("after the drain that a rail fault interrupted");
+  endtask
+
+  // The fall comes in the ring_clk cycle in which up_clamp requests the
+  // clamps open, two edges after the clock request of the first return.
+  task automatic fault_at_clamp(input longint clock_offset);
+    longint rise;
+    longint fall;
+    ring_write(REG_CONTROL, 16'(log_freeze_bit) << CONTROL_LOG_FREEZE);
+    wait_good_rise(rise);
+    fall = rise + clock_offset + 1;
+    ring_take();
+    while (ring_period_count < fall) @(negedge ring_clk);
+    if (ring_period_count != fall) begin
+      fail($sformatf("the fall in up_clamp missed its ring_clk cycle by %0d", ring_period_count - fall));
+    end
+    place_fall();
+    expect_fault_followed(fall, "fall of pwr_sw_good in up_clamp");
+    ring_give();
+    fall_request <= 1'b0;
+    wait_ring(40);
+    expect_fault_state("after a fall of pwr_sw_good in up_clamp");
+  endtask
+
+  // ===== Ring node after a ring reset =====
+  // Words sampled at the first two ring_clk edges after ring_rst_n rises
+  // are dropped, and the third edge takes one. An ID read goes to the
+  // second edge, a STATUS read to the third and a POWER read to the fourth.
+  task automatic reads_after_ring_reset(input longint released, input logic [15:0] status_value,
+                                        input logic [15:0] status_mask, input logic [15:0] power_value,
+                                        input string what);
+    logic [RING_W-1:0] answer;
+    int first_rx;
+    int status_answers;
+    int power_answers;
+    @(posedge ring_clk);
+    first_rx = ring_rx_written;
+    ring_push(request_word(0, 1'b0, REG_ID, 16'h0000));
+    ring_push(request_word(0, 1'b0, REG_STATUS, 16'h0000));
+    ring_push(request_word(0, 1'b0, REG_POWER, 16'h0000));
+    wait_ring(8);
+    if (ring_tx_period != released + FIRST_TAKEN) begin
+      fail($sformatf("%s: STATUS read sampled at ring_clk edge %0d after the release, not %0d",
+                     what, ring_tx_period - released, FIRST_TAKEN));
+    end
+    status_answers = 0;
+    power_answers = 0;
+    for (int k = first_rx; k < ring_rx_written; k++) begin
+      answer = ring_rx_word[k % RING_DEPTH];
+      if (!answer[27]) begin
+        fail($sformatf("%s: word %h on ring_out after the ring reset", what, answer));
+      end else if (answer[23:16] == REG_ID) begin
+        fail($sformatf("%s: ID read sampled at ring_clk edge %0d after the release was answered with %h",
+                       what, FIRST_TAKEN - 1, answer));
+      end else if (answer[23:16] == REG_STATUS) begin
+        status_answers = status_answers + 1;
+        if (answer[25:24] != RING_OK || (answer[15:0] & status_mask) !== (status_value & status_mask)) begin
+          fail($sformatf("%s: STATUS read at the first ring_clk edge that takes a word answered %h with status %0d, expected %h under mask %h",
+                         what, answer[15:0], answer[25:24], status_value, status_mask));
+        end
+      end else if (answer[23:16] == REG_POWER) begin
+        power_answers = power_answers + 1;
+        if (answer[25:24] != RING_OK || answer[15:0] !== power_value) begin
+          fail($sformatf("%s: POWER read at the second ring_clk edge that takes a word answered %h with status %0d, expected %h",
+                         what, answer[15:0], answer[25:24], power_value));
+        end
+      end
+    end
+    if (status_answers != 1 || power_answers != 1) begin
+      fail($sformatf("%s: %0d STATUS and %0d POWER responses after the ring reset, expected one each",
+                     what, status_answers, power_answers));
+    end
+  endtask
+
+  // Both resets released at a falling edge of clk, between two edges of
+  // ring_clk. The reload cannot have loaded the core copy before the node
+  // takes its first word, so STATUS.settings_loaded reads 0 there.
+  task automatic power_up_together();
+    longint released;
+    while (ring_period_count < 2 * RING_RESET_LOW || cycle < CORE_RESET_LOW) @(negedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    released = ring_period_count;
+    checks_on = 1'b1;
+    zero_state_expected = 1'b1;
+    no_output_expected = 1'b1;
+    ring_take();
+    reads_after_ring_reset(released, 16'h0000, 16'h001B, POWER_HALF, "power-up");
+    ring_give();
+    power_up_checks();
+  endtask
+
+  // A ring reset alone in traffic, released between two edges of
+  // ring_clk, with the log frozen beforehand
+  task automatic ring_reset_in_traffic();
+    longint released;
+    log_freeze_bit = 1'b1;
+    ring_write(REG_CONTROL, 16'h0002);
+    expect_register(REG_STATUS, 16'h0018, 16'h001F, "log frozen at full rate");
+    expect_lanes_on = 1'b0;
+    fork
+      send_random(300);
+      begin
+        wait_cycles(40);
+        ring_take();
+        @(negedge ring_clk);
+        ring_rst_n <= 1'b0;
+        ring_reset_start = ring_period_count;
+        ring_reset_cycle = cycle;
+        watch_upper_lanes = 1'b1;
+        wait_ring(RING_RESET_LOW);
+        @(negedge ring_clk);
+        ring_rst_n <= 1'b1;
+        released = ring_period_count;
+        reads_after_ring_reset(released, 16'h0018, 16'h001F, POWER_HALF | 16'h0002, "ring reset in traffic");
+        ring_give();
+        expect_reset_settings("ring reset in traffic");
+        expect_register(REG_CONTROL, 16'h0001, 16'hFFFF, "ring reset in traffic");
+        log_freeze_bit = 1'b0;
+      end
+    join
+    if (!upper_lanes_gone) begin
+      fail("no block left with lanes 2 and 3 absent after the ring reset");
+    end
+  endtask
 
   // ===== Tests =====
   task automatic test_workload();
@@ -1872,6 +2274,44 @@ module cpr_tb;
   task automatic test_ring();
     run_schedule();
     ring_checks();
+  endtask
+
+  task automatic test_preset();
+    measure_preset_latency();
+    run_schedule();
+  endtask
+
+  task automatic test_rail_sequence();
+    longint clock_offset;
+    longint start;
+    return_observed(clock_offset);
+    run_schedule();
+    fault_in_drain();
+
+    // Half rate with the rail off
+    sequence_to_half();
+    start = ring_period_count;
+    while ((rail_on !== 1'b0 || pwr_sw_good !== 1'b0) && ring_period_count - start < 200) begin
+      @(posedge ring_clk);
+    end
+    if (rail_on !== 1'b0 || pwr_sw_good !== 1'b0) begin
+      fail("the rail stayed on at half rate");
+    end
+    watch_upper_lanes = 1'b0;
+    upper_lanes_gone = 1'b0;
+    fault_cycle = -1;
+    ring_write(REG_STATUS, 16'h0002);
+    expect_register(REG_STATUS, 16'h0000, 16'h0002, "rail fault cleared");
+    fault_at_clamp(clock_offset);
+  endtask
+
+  task automatic test_ring_keep();
+    run_schedule();
+  endtask
+
+  task automatic test_ring_status();
+    run_schedule();
+    ring_reset_in_traffic();
   endtask
 
   task automatic test_sweep();
@@ -2384,6 +2824,10 @@ module cpr_tb;
     preset_watch = 1'b0;
     preset_expected = '0;
     preset_seen = -1;
+    preset_mark_value = '0;
+    preset_mark_lead = 0;
+    preset_latency = -1;
+    settings_written = '0;
     watch_state = 1'b0;
     watch_from = 0;
     watch_found = -1;
@@ -2471,6 +2915,10 @@ module cpr_tb;
     // The ring node leaves reset through its synchronizer, and a word in
     // that time may be dropped, so the first access waits for it.
     wait_ring(4);
+    power_up_checks();
+  endtask
+
+  task automatic power_up_checks();
     wait_settings_loaded("power-up");
     expect_reset_settings("power-up");
     expect_register(REG_POWER, POWER_HALF, 16'hFFFF, "power-up");
@@ -2510,21 +2958,29 @@ module cpr_tb;
     load_case();
     $display("test %s: clk %0.3f ns, ring_clk %0.3f ns", test_name, clk_period_ns, clk_period_ns * ring_quarters / 4.0);
     clocks_running = 1'b1;
-    power_up();
+    if (test_name == "ring_status") begin
+      power_up_together();
+    end else begin
+      power_up();
+    end
 
     case (test_name)
-      "workload": test_workload();
-      "loop":     test_loop();
-      "half":     test_half();
-      "rate":     test_rate();
-      "gaps":     test_gaps();
-      "reset":    test_reset();
-      "sweep":    test_sweep();
-      "overflow": test_overflow();
-      "rail":     test_rail();
-      "ring":     test_ring();
-      "accept":   test_accept();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload":      test_workload();
+      "loop":          test_loop();
+      "half":          test_half();
+      "rate":          test_rate();
+      "gaps":          test_gaps();
+      "reset":         test_reset();
+      "sweep":         test_sweep();
+      "overflow":      test_overflow();
+      "rail":          test_rail();
+      "ring":          test_ring();
+      "accept":        test_accept();
+      "preset":        test_preset();
+      "rail_sequence": test_rail_sequence();
+      "ring_keep":     test_ring_keep();
+      "ring_status":   test_ring_status();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
   end
