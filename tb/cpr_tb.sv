@@ -1739,6 +1739,10 @@ module cpr_tb;
     end
     ring_take();
     do @(negedge ring_clk); while (cycle < send - ring_to_clk(1));
+    if (cycle != send - ring_to_clk(1)) begin
+      fail($sformatf("no falling edge of ring_clk puts DRIFT_INIT on ring_in in cycle %0d for the preset of model cycle %0d",
+                     send, change - engine_start_cycle));
+    end
     ring_exchange(1'b1, REG_DRIFT_INIT, value, status, echo, latency, sent_at);
     ring_give();
     drift_preset = value;
