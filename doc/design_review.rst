@@ -38,7 +38,12 @@ mutants. Their tests are run in the release run of release 1.3. A seventh
 set (R7) was found by reading the targets of release 1.4, which recovers
 the power and area of the hold buffers, against the breakdown of release
 1.3 at the workload. Release 1.4 is a new base built from the RTL, and
-its release run covers R7.
+its release run covers R7. An eighth set (R8) was found by driving the
+ports of release 1.4 against the specification and the interface: a drift
+preset in traffic, rail faults during power sequences, and ring resets
+alone in traffic and at power-up. Release 1.5 is a new base built from
+the mended RTL, and each finding has a run of the testbench and a patch
+in ``tests/faults/`` that puts the fault back, on which that run fails.
 
 2 Findings
 ==========
@@ -721,3 +726,51 @@ testbench's test plan. A run marked as planned does not exist yet.
        run.
      - The count by stage in ``runs/hold_power_r73.rst``, section 4,
        against the final database of run r73.
+   * - R8-1
+     - Blocks in every cycle and a DRIFT_INIT write whose copy changes as a
+       pair starts: ``eq_drift`` reads d x 16 two cycles later and then
+       d x 16 plus that pair's drift correction, although the
+       specification drops the correction of the pair that starts in the
+       preset cycle. The reference model had the same omission.
+     - minor
+     - The pair that starts with the preset clears its drift-row
+       coefficients in the EKF state and in the model (specification
+       3.3.3).
+     - Bench run ``test=preset``, and the fault patch
+       ``preset_drift_correction``.
+   * - R8-2
+     - ``pwr_sw_good`` falls while the sequencer waits in down_drain with
+       the clamps open, or as up_clamp asks them open: POWER.fault stays
+       0 and the sequence runs on, because only the full state watched
+       the synchronized latch.
+     - minor
+     - Every step from down_transfer to down_iso and up_transfer enters
+       the fault state, a CONTROL write waiting for the sequence is
+       dropped, and no sequence starts while the old transfer is out or
+       the latch is still seen (specification 6.2, interface 8). A fall
+       in the last clk cycles before the clamps close can still set
+       STATUS.rail_fault without POWER.fault, and the documents say so.
+     - Bench run ``test=rail_sequence``, and the fault patch
+       ``rail_fault_in_sequence``.
+   * - R8-3
+     - A ring reset alone while tracking a 60 MHz offset, then the return
+       to full rate: its settings transfer carries the reset ring
+       registers, DRIFT_INIT 0 replaces the tracked drift and the loop
+       loses lock. Any other write after the ring reset does the same.
+     - serious
+     - Each settings transfer loads only the settings written since the
+       last ring reset, and the reload after a core reset loads all
+       (specification 5.3, interface 3.1 and 6.2).
+     - Bench run ``test=ring_keep``, and the fault patch
+       ``ring_reset_settings``.
+   * - R8-4
+     - The first STATUS reads after a ring reset alone answer core_reset 1
+       and drop the kept sticky bits, and at power-up settings_loaded
+       reads 1 before the reload, because the status synchronizers into
+       ``ring_clk`` took the ring reset with the node.
+     - minor
+     - The status copies and that of POWER.good take no reset
+       (specification 5.2), and the interface gives the first
+       ``ring_clk`` edge at which the node takes a word (section 3.1).
+     - Bench run ``test=ring_status``, and the fault patch
+       ``ring_reset_status``.
