@@ -108,6 +108,13 @@ final extractor and gave it a 10.7 ps shorter Elmore delay (run r74).
 The measurement is recorded in the run record "Hold Readings of Each
 Stage Against Sign-Off, Runs r73 and r73l".
 
+The same last stage holds the top's setup slack on the final parasitics at
+5.5 ps, the top's ECO allowance rounded up, since a later metal-only change
+can slow a path as much as it can speed one. Cells on the data path of
+each end under it take their SLVT twins, which keep the footprint and the
+wires. The routed repair reads the router's extraction and can leave long
+paths across the lanes a few picoseconds short of sign-off.
+
 4 Top-Level Ports
 =================
 

@@ -28,6 +28,16 @@ report_worst_slack -min
 # Repair
 # ===========================================================================
 
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set block [ord::get_db_block]
 set masters {}
 foreach inst [$block getInsts] {
@@ -63,12 +73,8 @@ foreach cell [get_cells *] {
     continue
   }
   set least 1e30
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      set least -1
-      break
-    }
+  if {[on_clock_net $inst]} {
+    set least -1
   }
   foreach pin [get_pins -of_objects $cell] {
     set slack [get_property $pin slack_max]
@@ -107,10 +113,41 @@ puts "hold_finish: [dict size $twins] SLVT cells on their RVT twins"
 
 # The routed repair times the router's own extraction. In run r86 it ended
 # at +1.8 ps, while the final extractor and sign-off read -3.3 ps from
-# post_gain across the die into the east strip's queue. A level that sets
-# FINISH_SETUP_MARGIN repairs setup on these parasitics.
+# post_gain across the die into the east strip's queue, and the resizer
+# gained nothing there even at 365 buffers. A level that sets
+# FINISH_SETUP_MARGIN gives the data cells of each path under it their SLVT
+# twins, which keep the footprint and the wires.
 if {[info exists ::env(FINISH_SETUP_MARGIN)]} {
-  repair_timing -setup -setup_margin $::env(FINISH_SETUP_MARGIN)
+  set faster 0
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set cells {}
+    foreach path [find_timing_paths -path_delay max -slack_max $::env(FINISH_SETUP_MARGIN) \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set cell [get_property [get_property $point pin] instance]
+        if {$cell ne ""} {
+          dict set cells [get_full_name $cell] $cell
+        }
+      }
+    }
+    set count 0
+    dict for {name cell} $cells {
+      if {![regsub {_ASAP7_75t_[RL]$} [get_property $cell ref_name] {_ASAP7_75t_SL} twin]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {[$inst isDoNotTouch] || [on_clock_net $inst]} {
+        continue
+      }
+      replace_cell $cell $twin
+      incr count
+    }
+    incr faster $count
+    if {!$count} {
+      break
+    }
+  }
+  puts "hold_finish: $faster cells on their SLVT twins for setup"
   report_worst_slack -max
 }
 
