@@ -111,17 +111,13 @@ for {set pass 1} {$pass <= 20} {incr pass} {
 }
 puts "hold_finish: [dict size $twins] SLVT cells on their RVT twins"
 
-# The routed repair times the router's own extraction. In run r86 it ended
-# at +1.8 ps, while the final extractor and sign-off read -3.3 ps from
-# post_gain across the die into the east strip's queue, and the resizer
-# gained nothing there even at 365 buffers. A level that sets
-# FINISH_SETUP_MARGIN gives the data cells of each path under it their SLVT
-# twins, which keep the footprint and the wires.
-if {[info exists ::env(FINISH_SETUP_MARGIN)]} {
+# The data cells of the paths under a setup margin take their SLVT twins,
+# which keep the footprint and the wires, until none is left to take.
+proc faster_paths {margin args} {
   set faster 0
   for {set pass 1} {$pass <= 10} {incr pass} {
     set cells {}
-    foreach path [find_timing_paths -path_delay max -slack_max $::env(FINISH_SETUP_MARGIN) \
+    foreach path [find_timing_paths {*}$args -path_delay max -slack_max $margin \
                     -group_path_count 100000 -endpoint_path_count 1] {
       foreach point [get_property $path points] {
         set cell [get_property [get_property $point pin] instance]
@@ -147,7 +143,24 @@ if {[info exists ::env(FINISH_SETUP_MARGIN)]} {
       break
     }
   }
-  puts "hold_finish: $faster cells on their SLVT twins for setup"
+  return $faster
+}
+
+# The routed repair times the router's own extraction. In run r86 it ended
+# at +1.8 ps, while the final extractor and sign-off read -3.3 ps from
+# post_gain across the die into the east strip's queue, and the resizer
+# gained nothing there even at 365 buffers. A level that sets
+# FINISH_SETUP_MARGIN speeds up every path under it.
+if {[info exists ::env(FINISH_SETUP_MARGIN)]} {
+  puts "hold_finish: [faster_paths $::env(FINISH_SETUP_MARGIN)] cells on their SLVT twins for setup"
+  report_worst_slack -max
+}
+
+# Paths from the registers that RESET_SETUP_FROM names are held at
+# RESET_SETUP_MARGIN, so that they never stand among the worst ends.
+if {[info exists ::env(RESET_SETUP_FROM)]} {
+  set from [get_cells $::env(RESET_SETUP_FROM)]
+  puts "hold_finish: [faster_paths $::env(RESET_SETUP_MARGIN) -from $from] cells on their SLVT twins for the reset"
   report_worst_slack -max
 }
 
