@@ -433,7 +433,8 @@ POWER.busy reads 0, and software writes CONTROL again once it reads
 POWER.fault. A CONTROL write that reaches its register in the
 ``ring_clk`` cycle in which the fault is taken is kept. The sequencer
 starts a new sequence only once the latch has cleared and that transfer
-has completed, at most a few ``ring_clk`` periods after the fault.
+has completed, which takes at most 32 ``ring_clk`` periods from the entry
+to the fault state.
 
 When ``pwr_sw_good`` falls just before the clamps close in step 3 of
 section 7.1, the core can latch the fault only for the few ``clk``
