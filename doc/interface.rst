@@ -433,8 +433,9 @@ POWER.busy reads 0, and software writes CONTROL again once it reads
 POWER.fault. A CONTROL write that reaches its register in the
 ``ring_clk`` cycle in which the fault is taken is kept. The sequencer
 starts a new sequence only once the latch has cleared and that transfer
-has completed, which takes at most 32 ``ring_clk`` periods from the entry
-to the fault state.
+has completed. That takes at most 64 ``ring_clk`` periods from the entry
+to the fault state, since the transfer can wait for one core access in
+flight (section 5.2).
 
 When ``pwr_sw_good`` falls just before the clamps close in step 3 of
 section 7.1, the core can latch the fault only for the few ``clk``
