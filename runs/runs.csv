@@ -109,3 +109,8 @@ r84,2026-12-26,cpr_top,signoff,11.9,0.0,6.2,,0,42574,9240,49.7,fbec2c0
 r85l,2026-12-26,cpr_lane,final,38.0,0.0,8.1,,,,,,5fefd02-dirty
 r86,2026-12-26,cpr_top,final,-3.3,-15.3,6.6,,0,,9044,48.6,35c1483
 r87,2026-12-26,cpr_top,final,8.7,0.0,6.5,,0,,9044,48.6,09681f7
+r88l,2026-12-27,cpr_lane,signoff,41.8,0.0,9.1,,0,56674,9103,66.7,0ab522e
+r88,2026-12-27,cpr_top,signoff,8.8,0.0,6.5,,0,43038,9044,48.6,0ab522e
+r89,2026-12-27,cpr_top,final,8.7,0.0,6.5,,0,,9044,48.6,9b33485
+r90l,2026-12-27,cpr_lane,signoff,41.8,0.0,9.1,,0,56674,9103,66.7,8546a7b
+r90,2026-12-27,cpr_top,signoff,8.8,0.0,5.7,,0,43038,9044,48.6,8546a7b
