@@ -155,7 +155,8 @@ tables of the integration notes from the same layouts.
 
 Section 4 gives the cause. CI from a clean clone of commit 8546a7b with
 an empty HOME passed 24 of 24 steps in 35 min 52 s, while the release
-runs shared the machine.
+runs shared the machine, and a clean clone of commit 70b8246, which adds
+documents only, passed the same steps alone in 26 min 12 s.
 
 3 Figures
 =========

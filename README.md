@@ -259,7 +259,8 @@ testbench, bar 26). The first release run, of commit 0ab522e
 on a path from the core reset synchronizer at 11.1 ps, and
 `runs/release_1_5.rst` records it with each change and figure.
 CI from a clean clone of commit 8546a7b with an empty HOME passed 24 of 24
-steps in 35 min 52 s, while the release runs shared the machine.
+steps in 35 min 52 s, while the release runs shared the machine, and from
+a clean clone of commit 70b8246 alone in 26 min 12 s.
 
 Release 1.4 stays rebuildable from commit fbec2c0, whose tree holds its
 own manifest, as release 1.3 does from commit 9e3500b. Their release runs
