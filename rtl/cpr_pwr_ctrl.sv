@@ -108,9 +108,8 @@ module cpr_pwr_ctrl
   assign ready = idle & !transfer_outstanding & !((state == STATE_FAULT) & fault_seen);
   assign start = ready & start_pending & (control_rate_half | (state != STATE_FULL));
 
-  // The latch can be seen until two ring edges after it clears, which is
-  // a few clk cycles after the clamp request falls, so the steps that
-  // close the clamps also watch it.
+  // A fault latched as the clamp request falls is seen two ring edges
+  // later, so the steps that close the clamps also watch it.
   always_comb begin
     case (state)
       STATE_DOWN_TRANSFER,
@@ -298,6 +297,17 @@ module cpr_pwr_ctrl
     .data_out (release_seen)
   );
 
+  // The latch holds until the ring's copy of it is seen back in clk, so a
+  // fault latched as the clamps close always reaches the sequencer.
+  logic fault_ack;
+
+  cpr_sync u_fault_ack_sync (
+    .clk      (clk),
+    .rst_n    (ring_core_rst_n),
+    .data_in  (fault_seen),
+    .data_out (fault_ack)
+  );
+
   // The rail is watched in clk directly, because a path through the ring
   // would let unknown innovations reach the state before the clamps close.
   cpr_sync u_good_core_sync (
@@ -316,13 +326,15 @@ module cpr_pwr_ctrl
   logic clamp_open;
 
   assign fault_start     = clamp_seen & !good_core & !rail_fault;
-  assign rail_fault_next = ring_core_rst_n & clamp_seen & (rail_fault | !good_core);
+  assign rail_fault_next = ring_core_rst_n & ((clamp_seen & (rail_fault | !good_core)) |
+                                               (rail_fault & !fault_ack));
   assign upper_open_next = ring_core_rst_n & clamp_seen & good_core & !rail_fault;
   assign update_hold     = upper_open & !good_core;
   assign upper_iso_n     = clamp_open | test_mode;
 
   // The latch ignores the core reset. It clears only once the ring has
-  // withdrawn its clamp request, so lanes return through the full sequence.
+  // withdrawn its clamp request and has seen the latch, so lanes return
+  // through the full sequence.
   // The next values carry the ring reset, because the output stage keeps
   // its own copies of both registers in the east strip. The clamps of the
   // west column take a copy of the clamps-open register apart from the one
