@@ -447,9 +447,7 @@ section 8).
 A fault during an entry to half rate, up to the rise of ``pwr_sw_iso``,
 or during the last settings transfer of a return ends that sequence in
 the fault state in the same way. A CONTROL write that was waiting for it
-is dropped, so software writes CONTROL again once POWER.fault reads 1. A
-fall just before the clamps close on entry to half rate can set
-STATUS.rail_fault without POWER.fault, and the entry then completes.
+is dropped, so software writes CONTROL again once POWER.fault reads 1.
 
 9 Test
 ======

@@ -437,13 +437,6 @@ has completed. That takes at most 64 ``ring_clk`` periods from the entry
 to the fault state, since the transfer can wait for one core access in
 flight (section 5.2).
 
-When ``pwr_sw_good`` falls just before the clamps close in step 3 of
-section 7.1, the core can latch the fault only for the few ``clk``
-cycles until the closed clamps reach it, between two ``ring_clk`` edges.
-STATUS.rail_fault then reads 1 and the log freezes, but POWER.fault stays
-0 and the sequence ends at half rate with ``pwr_sw_iso`` at 1, with lanes
-2 and 3 clamped, stopped and in reset as after any entry to half rate.
-
 9 History Trace
 ===============
 

@@ -864,6 +864,7 @@ transfer request           ring_clk     clk          ring            0
 clamps open request        ring_clk     clk          ring            0
 lane clocks on request     ring_clk     clk          ring            0
 lane resets released       ring_clk     clk          ring            0
+rail fault seen by ring    ring_clk     clk          ring            0
 ``pwr_sw_good``            board        clk          ring            0
 transfer acknowledge       clk          ring_clk     ring            0
 core in reset              clk          ring_clk     none            none
@@ -1083,10 +1084,10 @@ pipeline tags (section 7.2), or while the output FIFO holds a block.
 
 The synchronized rail-fault latch moves the sequencer to the fault state
 from full and from every state from down_transfer to down_iso and from
-up_transfer, because the clamps are open or asked to open there, or the
-latch may still be seen in the first cycles after the clamps-open request
-falls. The clamp, clock and reset requests fall at that edge and
-``pwr_sw_iso`` stays at 0. The settings transfer that the sequencer asked
+up_transfer, because the clamps are open or asked to open there, or a
+fault latched as the clamps-open request falls reaches the sequencer in
+the steps after down_clamp. The clamp, clock and reset requests fall at
+that edge and ``pwr_sw_iso`` stays at 0. The settings transfer that the sequencer asked
 for before the fault still completes. The fault state starts no sequence
 while that transfer is outstanding or while the synchronized latch is 1,
 so a new sequence never takes the old transfer's completion as its own.
@@ -1101,15 +1102,10 @@ the lane clock enable falls and the lane reset is asserted. The latch also
 sets when the value is 0 while the clamps-open request is 1 but the clamps
 have not yet opened. ``rail_fault``
 is the latch. It clears only when the synchronized clamps-open request is
-0, which the sequencer sets in its fault state, so the lanes return only
-through the full return sequence.
-
-When ``pwr_sw_good`` falls just before the clamps-open request of
-down_clamp reaches the core, the latch can set after the ``ring_clk`` edge
-at which the request fell and clear before the next one. The fault then
-sets STATUS.rail_fault and freezes the log, but the sequencer does not see
-it and ends the sequence at half rate with ``pwr_sw_iso`` at 1, with lanes
-2 and 3 clamped, stopped and in reset as after any entry to half rate.
+0 and the ring's copy of the latch has come back into ``clk`` through its
+synchronizer (section 5.2). Every fault that the latch takes therefore
+reaches the sequencer, which lowers the request in its fault state, so the
+lanes return only through the full return sequence.
 
 Innovations of lanes 2 and 3 that enter the combiner input registers
 (c + 10) from the fall up to and including the edge at which
