@@ -128,7 +128,7 @@ reason = "an outside pin from the board regulator, synchronized into ring_clk an
 scheme = "synchroniser"
 from   = ["u_history.log_frozen", "u_out_stage.drain_busy", "u_ring.drop_sticky",
           "u_pwr_ctrl.clamp_request", "u_pwr_ctrl.clock_request", "u_pwr_ctrl.release_request",
-          "u_pwr_ctrl.fault_sticky", "u_pwr_ctrl.rail_fault",
+          "u_pwr_ctrl.fault_sticky", "u_pwr_ctrl.rail_fault", "u_pwr_ctrl.u_fault_ring_sync.data_out",
           "u_ring.accept_enable", "u_ring.acknowledge", "u_ring.transfer_request"]
 reason = "single control and status bits, each through a two-flop synchronizer"
 
