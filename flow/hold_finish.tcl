@@ -164,6 +164,15 @@ if {[info exists ::env(RESET_SETUP_FROM)]} {
   report_worst_slack -max
 }
 
+# Paths into the inputs of the blocks that LANE_INPUT_SETUP_TO names are
+# held at LANE_INPUT_SETUP_MARGIN, since flat timing reads some of them
+# later than the blocks' timing views do.
+if {[info exists ::env(LANE_INPUT_SETUP_TO)]} {
+  set inputs [get_pins -of_objects [get_cells $::env(LANE_INPUT_SETUP_TO)] -filter "direction==input"]
+  puts "hold_finish: [faster_paths $::env(LANE_INPUT_SETUP_MARGIN) -to $inputs] cells on their SLVT twins for the lane inputs"
+  report_worst_slack -max
+}
+
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_FINAL) -setup_margin $::env(HOLD_SETUP_GUARD) \
   {*}[run_hook hold_options]
