@@ -2112,6 +2112,7 @@ module cpr_tb;
   endfunction
 
   task automatic test_loop();
+    measure_preset_latency();
     run_schedule();
     if (step_change_cycle >= 0) begin
       $display("FIGURE loop_latency_cycles %0d", step_change_cycle - step_cycle);

@@ -416,6 +416,21 @@ def run_loop():
         plan.idle(8)
         plan.blocks(stream(12, offset_hz=offset_hz), 24)
         plan.idle(DRAIN)
+
+    # Drift preset in traffic
+    # DRIFT_INIT is written while blocks stream, near the channel's offset,
+    # and each segment's own preset lies 4 MHz short of it. The full-rate
+    # segment comes first, so the run needs no return to full rate.
+    offset_hz = preset_offset(PRESET_WRITE)
+    channel = stream(22, offset_hz=offset_hz)
+    for rate_half in (0, 1):
+        plan.configure(tracking_settings(preset_hz=offset_hz - 4e6), rate_half)
+        plan.segment()
+        plan.idle(8)
+        plan.blocks(channel, 320, rate_half=rate_half)
+        plan.preset_write(PRESET_WRITE, PRESET_LEAD)
+        plan.blocks(channel, 300, rate_half=rate_half)
+        plan.idle(DRAIN)
     return plan
 
 
