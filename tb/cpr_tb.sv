@@ -2139,6 +2139,7 @@ module cpr_tb;
     run_schedule();
     expect_register(REG_DROPS, 16'h0000, 16'hFFFF, "gaps");
     preset_in_traffic(-drift_preset);
+    ring_reset_in_traffic();
   endtask
 
   // A preset written while blocks stream replaces the drift when its
@@ -2963,7 +2964,7 @@ module cpr_tb;
     load_case();
     $display("test %s: clk %0.3f ns, ring_clk %0.3f ns", test_name, clk_period_ns, clk_period_ns * ring_quarters / 4.0);
     clocks_running = 1'b1;
-    if (test_name == "ring_status") begin
+    if (test_name == "gaps" || test_name == "ring_status") begin
       power_up_together();
     end else begin
       power_up();

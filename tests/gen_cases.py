@@ -465,8 +465,34 @@ def run_rate():
     return plan
 
 
+# Noise settings away from their reset values and a written drift preset
+# track a 60 MHz offset first. The ring reset comes with the stream stopped,
+# so the clamps close with no block in the lanes, and the blocks after it
+# run on lanes 0 and 1 until the return to full rate. The core keeps its
+# settings and state throughout, so that segment stays exact.
 def run_gaps():
     plan = Plan("gaps", ring_quarters=12, seed=15)
+    keep_hz = 60e6
+    channel = stream(23, offset_hz=keep_hz, linewidth_hz=150e3, snr_db=20.0)
+    settings = dict(tracking_settings(preset_hz=keep_hz), q_phase=phase_noise_setting(150e3),
+                    q_gain=8, r_floor=24)
+    plan.configure(settings, 0)
+    plan.segment()
+    plan.idle(8)
+    plan.blocks(channel, 600)
+    plan.idle(DRAIN)
+    plan.mark(MARK_RING_KEEP)
+    plan.idle(plan.ring_cycles(RING_KEEP_GAP_RING))
+    plan.lane_mask = 0b0011
+    plan.blocks(channel, 300)
+    plan.idle(DRAIN)
+    plan.rate(0)
+    plan.idle(plan.ring_cycles(UP_GAP_RING))
+    plan.lane_mask = 0b1111
+    plan.blocks(channel, 600)
+    plan.idle(DRAIN)
+
+    # Gaps
     channel = stream(15, offset_hz=100e6)
     plan.configure(tracking_settings(preset_hz=100e6), 0)
     plan.segment()
