@@ -1808,6 +1808,17 @@ module cpr_tb;
   endtask
 
   // ===== Rail fault during a power sequence =====
+  task automatic wait_rail_off();
+    longint start;
+    start = ring_period_count;
+    while ((rail_on !== 1'b0 || pwr_sw_good !== 1'b0) && ring_period_count - start < 200) begin
+      @(posedge ring_clk);
+    end
+    if (rail_on !== 1'b0 || pwr_sw_good !== 1'b0) begin
+      fail("the rail stayed on at half rate");
+    end
+  endtask
+
   task automatic wait_good_rise(output longint rise);
     if (pwr_sw_good === 1'b1) begin
       fail("pwr_sw_good already 1 when the return to full rate started");
@@ -2254,6 +2265,7 @@ module cpr_tb;
   endtask
 
   task automatic test_rail();
+    longint clock_offset;
     run_schedule();
     if (cleared_while_held == 0) begin
       fail("no block was waiting at the port when the rail fault cleared lanes 2 and 3");
@@ -2275,6 +2287,24 @@ module cpr_tb;
     expect_lanes_on = 1'b1;
     expected_lanes = 4'b1111;
     send_random(100);
+    expect_lanes_on = 1'b0;
+
+    // Half rate with the rail off, and a return observed edge by edge
+    sequence_to_half();
+    wait_rail_off();
+    return_observed(clock_offset);
+
+    // Falls in down_drain and in up_clamp
+    upper_lanes_gone = 1'b0;
+    fault_in_drain();
+    sequence_to_half();
+    wait_rail_off();
+    watch_upper_lanes = 1'b0;
+    upper_lanes_gone = 1'b0;
+    fault_cycle = -1;
+    ring_write(REG_STATUS, 16'h0002);
+    expect_register(REG_STATUS, 16'h0000, 16'h0002, "rail fault cleared");
+    fault_at_clamp(clock_offset);
   endtask
 
   task automatic test_ring();
@@ -2289,20 +2319,13 @@ module cpr_tb;
 
   task automatic test_rail_sequence();
     longint clock_offset;
-    longint start;
     return_observed(clock_offset);
     run_schedule();
     fault_in_drain();
 
     // Half rate with the rail off
     sequence_to_half();
-    start = ring_period_count;
-    while ((rail_on !== 1'b0 || pwr_sw_good !== 1'b0) && ring_period_count - start < 200) begin
-      @(posedge ring_clk);
-    end
-    if (rail_on !== 1'b0 || pwr_sw_good !== 1'b0) begin
-      fail("the rail stayed on at half rate");
-    end
+    wait_rail_off();
     watch_upper_lanes = 1'b0;
     upper_lanes_gone = 1'b0;
     fault_cycle = -1;
