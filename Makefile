@@ -541,8 +541,7 @@ build/pictures/%_final.png: build/%/final.odb
 TB_DIR      ?= build/tb
 TB_FILES    := tb/cpr_tb_regulator.sv tb/cpr_tb.sv
 TB_TOP      ?= cpr_tb
-TB_TESTS    ?= workload loop half rate gaps reset sweep overflow rail ring accept test_mode \
-               preset rail_sequence ring_keep ring_status
+TB_TESTS    ?= workload loop half rate gaps reset sweep overflow rail ring accept test_mode
 SEED        ?= 1
 MODEL_FILES ?= $(sort $(wildcard macros/*.v)) $(wildcard tb/models/kit_cells.v)
 

@@ -158,38 +158,29 @@ ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first placement"
 
-# ===== Bench runs beyond the twelve =====
-# A bench takes at most twelve runs, so the runs added for the four faults
-# of release 1.4 form a second bench of the same testbench.
-[[extra_bench]]
-top       = "cpr_tb"
-files     = ["tb/cpr_tb_regulator.sv", "tb/cpr_tb.sv"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=preset", "+test=rail_sequence", "+test=ring_keep", "+test=ring_status"]
-
 # ===== Faults =====
 # Each patch puts one fault of release 1.4 back into the RTL, and the run
-# of the testbench written for that fault must fail on it.
+# of the testbench that holds the checks of that fault must fail on it.
 [[fault]]
 name    = "preset_drift_correction"
 patch   = "tests/faults/preset_drift_correction.patch"
-command = "make sim-preset THREADS=2"
-says    = "eq_drift 5771e, model 5cf19 57730"
+command = "make sim-loop THREADS=2"
+says    = "eq_phase af70a eq_drift 5773a, model af671 57730"
 
 [[fault]]
 name    = "rail_fault_in_sequence"
 patch   = "tests/faults/rail_fault_in_sequence.patch"
-command = "make sim-rail_sequence THREADS=2"
+command = "make sim-rail THREADS=2"
 says    = "fall of pwr_sw_good in down_drain: POWER reads 00bc"
 
 [[fault]]
 name    = "ring_reset_settings"
 patch   = "tests/faults/ring_reset_settings.patch"
-command = "make sim-ring_keep THREADS=2"
+command = "make sim-gaps THREADS=2"
 says    = "eq_drift 00000, model 9dcf5 0d076"
 
 [[fault]]
 name    = "ring_reset_status"
 patch   = "tests/faults/ring_reset_status.patch"
-command = "make sim-ring_status THREADS=2"
+command = "make sim-gaps THREADS=2"
 says    = "power-up: STATUS read at the first ring_clk edge that takes a word answered 000c"

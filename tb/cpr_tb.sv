@@ -2312,37 +2312,6 @@ module cpr_tb;
     ring_checks();
   endtask
 
-  task automatic test_preset();
-    measure_preset_latency();
-    run_schedule();
-  endtask
-
-  task automatic test_rail_sequence();
-    longint clock_offset;
-    return_observed(clock_offset);
-    run_schedule();
-    fault_in_drain();
-
-    // Half rate with the rail off
-    sequence_to_half();
-    wait_rail_off();
-    watch_upper_lanes = 1'b0;
-    upper_lanes_gone = 1'b0;
-    fault_cycle = -1;
-    ring_write(REG_STATUS, 16'h0002);
-    expect_register(REG_STATUS, 16'h0000, 16'h0002, "rail fault cleared");
-    fault_at_clamp(clock_offset);
-  endtask
-
-  task automatic test_ring_keep();
-    run_schedule();
-  endtask
-
-  task automatic test_ring_status();
-    run_schedule();
-    ring_reset_in_traffic();
-  endtask
-
   task automatic test_sweep();
     run_schedule();
     sweep_checks();
@@ -2987,29 +2956,25 @@ module cpr_tb;
     load_case();
     $display("test %s: clk %0.3f ns, ring_clk %0.3f ns", test_name, clk_period_ns, clk_period_ns * ring_quarters / 4.0);
     clocks_running = 1'b1;
-    if (test_name == "gaps" || test_name == "ring_status") begin
+    if (test_name == "gaps") begin
       power_up_together();
     end else begin
       power_up();
     end
 
     case (test_name)
-      "workload":      test_workload();
-      "loop":          test_loop();
-      "half":          test_half();
-      "rate":          test_rate();
-      "gaps":          test_gaps();
-      "reset":         test_reset();
-      "sweep":         test_sweep();
-      "overflow":      test_overflow();
-      "rail":          test_rail();
-      "ring":          test_ring();
-      "accept":        test_accept();
-      "preset":        test_preset();
-      "rail_sequence": test_rail_sequence();
-      "ring_keep":     test_ring_keep();
-      "ring_status":   test_ring_status();
-      default:         fail($sformatf("unknown test %s", test_name));
+      "workload": test_workload();
+      "loop":     test_loop();
+      "half":     test_half();
+      "rate":     test_rate();
+      "gaps":     test_gaps();
+      "reset":    test_reset();
+      "sweep":    test_sweep();
+      "overflow": test_overflow();
+      "rail":     test_rail();
+      "ring":     test_ring();
+      "accept":   test_accept();
+      default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
   end

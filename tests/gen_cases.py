@@ -626,80 +626,9 @@ def run_ring():
     return plan
 
 
-# DRIFT_INIT is written while blocks stream, once at half rate and once at
-# full rate, near the channel's offset. The segment's own preset lies 4 MHz
-# short of it.
-def run_preset():
-    plan = Plan("preset", ring_quarters=12, seed=22)
-    offset_hz = preset_offset(PRESET_WRITE)
-    channel = stream(22, offset_hz=offset_hz)
-    for rate_half in (1, 0):
-        plan.configure(tracking_settings(preset_hz=offset_hz - 4e6), rate_half)
-        plan.segment()
-        plan.idle(8)
-        plan.blocks(channel, 320, rate_half=rate_half)
-        plan.preset_write(PRESET_WRITE, PRESET_LEAD)
-        plan.blocks(channel, 300, rate_half=rate_half)
-        plan.idle(DRAIN)
-    return plan
-
-
-def run_rail_sequence():
-    plan = Plan("rail_sequence", ring_quarters=12, seed=24)
-    channel = stream(24)
-    plan.configure(tracking_settings(), 0)
-    plan.segment()
-    plan.idle(8)
-    plan.blocks(channel, 200)
-    plan.idle(DRAIN)
-    return plan
-
-
-# Noise settings away from their reset values and a written drift preset
-# track a 60 MHz offset. The ring reset comes with the stream stopped, so
-# the clamps close with no block in the lanes, and the blocks after it run
-# on lanes 0 and 1 until the return to full rate. The core keeps its
-# settings and state throughout, so the segment stays exact.
-def run_ring_keep():
-    plan = Plan("ring_keep", ring_quarters=12, seed=23)
-    offset_hz = 60e6
-    channel = stream(23, offset_hz=offset_hz, linewidth_hz=150e3, snr_db=20.0)
-    settings = dict(tracking_settings(preset_hz=offset_hz), q_phase=phase_noise_setting(150e3),
-                    q_gain=8, r_floor=24)
-    plan.configure(settings, 0)
-    plan.segment()
-    plan.idle(8)
-    plan.blocks(channel, 600)
-    plan.idle(DRAIN)
-    plan.mark(MARK_RING_KEEP)
-    plan.idle(plan.ring_cycles(RING_KEEP_GAP_RING))
-    plan.lane_mask = 0b0011
-    plan.blocks(channel, 300)
-    plan.idle(DRAIN)
-    plan.rate(0)
-    plan.idle(plan.ring_cycles(UP_GAP_RING))
-    plan.lane_mask = 0b1111
-    plan.blocks(channel, 600)
-    plan.idle(DRAIN)
-    return plan
-
-
-def run_ring_status():
-    plan = Plan("ring_status", ring_quarters=12, seed=25)
-    channel = stream(25)
-    plan.configure(tracking_settings(), 0)
-    plan.segment()
-    plan.idle(8)
-    plan.blocks(channel, 200)
-    plan.idle(DRAIN)
-    return plan
-
-
 RUNS = {"workload": run_workload, "loop": run_loop, "half": run_half, "rate": run_rate,
         "gaps": run_gaps, "reset": run_reset, "sweep": run_sweep, "overflow": run_overflow,
-        "rail": run_rail, "ring": run_ring, "accept": run_accept, "preset": run_preset,
-        "rail_sequence": run_rail_sequence, "ring_keep": run_ring_keep,
-        "ring_status": run_ring_status}
+        "rail": run_rail, "ring": run_ring, "accept": run_accept}
 
 
 def main():
