@@ -58,6 +58,13 @@ module cpr_tb;
   localparam int EVENT_DEPTH  = 64;
   localparam int MAX_ERRORS   = 20;
   localparam int NO_RESPONSE  = 4;
+  localparam int DRAIN_HELD   = 6;
+  localparam int CLOSE_READS  = 12;
+
+  // Falls before the clamps close, from the first offset to the last
+  localparam int CLOSE_ROUNDS   = 4;
+  localparam int CLOSE_FIRST_PS = 300;
+  localparam int CLOSE_LAST_PS  = 1400;
 
   // ===== Ports =====
   logic                   clk;
@@ -149,6 +156,7 @@ module cpr_tb;
   real    clk_period_ns;
   int     clk_period_ps;
   int     ring_quarters;
+  int     ring_shift;
   int     phase_period;
   int     kappa;
   longint watchdog_cycles;
@@ -213,6 +221,9 @@ module cpr_tb;
   logic   zero_state_expected;
   longint fault_cycle;
 
+  int                 port_transfers;
+  longint             last_transfer_cycle;
+  longint             last_transfer_ring;
   logic               held_valid;
   logic [BLOCK_W-1:0] held_data;
   logic [LANES-1:0]   held_lanes;
@@ -339,7 +350,11 @@ module cpr_tb;
   end
 
   // The ring clock is offset by a sixteenth of a core period, so its edges
-  // never coincide with those of clk.
+  // never coincide with those of clk, and by the shift that the case gives.
+  function automatic longint ring_edge_ps(input longint index);
+    return clk_period_ps / 16 + edge_time_ps(ring_shift, 2) + edge_time_ps(index, ring_quarters);
+  endfunction
+
   initial begin : ring_clock
     longint index;
     longint now_ps;
@@ -349,7 +364,7 @@ module cpr_tb;
     now_ps = 0;
     wait (clocks_running);
     forever begin
-      next_ps = clk_period_ps / 16 + edge_time_ps(index, ring_quarters);
+      next_ps = ring_edge_ps(index);
       #((next_ps - now_ps) * 1ps);
       now_ps = next_ps;
       ring_clk = (index % 2 == 0);
@@ -638,6 +653,9 @@ module cpr_tb;
     held_gain = dm_gain;
     held_noise = dm_noise_var;
     if (dm_valid && ready_now) begin
+      port_transfers = port_transfers + 1;
+      last_transfer_cycle = cycle;
+      last_transfer_ring = ring_period_count;
       receive_block();
     end
   endfunction
@@ -1934,13 +1952,11 @@ module cpr_tb;
   endtask
 
   // Blocks wait in the FIFO for dm_ready, so the sequence to half rate
-  // stays in its drain with the clamps open when pwr_sw_good falls. A
-  // second CONTROL write is pending then, which the fault drops.
-  task automatic fault_in_drain();
+  // stays in its drain with the clamps open.
+  task automatic hold_in_drain(input int blocks);
     logic [15:0] power;
-    longint fall;
     ready_mode = READY_LOW;
-    send_random(6);
+    send_random(blocks);
     if (dm_valid !== 1'b1) begin
       fail("no block waits at the port for the drain");
     end
@@ -1950,6 +1966,13 @@ module cpr_tb;
     if ((power & 16'h00FD) !== 16'h00BC) begin
       fail($sformatf("POWER %h: the sequence to half rate is not waiting in its drain with the clamps open", power));
     end
+  endtask
+
+  // pwr_sw_good falls in the drain. A second CONTROL write is pending
+  // then, which the fault drops.
+  task automatic fault_in_drain();
+    longint fall;
+    hold_in_drain(DRAIN_HELD);
     ring_write(REG_CONTROL, 16'h0001 | 16'(log_freeze_bit) << CONTROL_LOG_FREEZE);
 
     ring_take();
@@ -1988,6 +2011,161 @@ module cpr_tb;
     fall_request <= 1'b0;
     wait_ring(40);
     expect_fault_state("after a fall of pwr_sw_good in up_clamp");
+  endtask
+
+  // ===== Rail fault as the clamps close =====
+  // dm_ready rises in a cycle of one ring_clk phase, so the clamps-open
+  // request falls a fixed number of ring_clk edges after the last block
+  // leaves. A round without a fall measures that lead.
+  task automatic release_drain(output longint phase);
+    longint start;
+    int     first_transfer;
+    do @(posedge clk); while ((cycle + 1) % phase_period != 0);
+    ready_mode = READY_HIGH;
+    start = cycle;
+    first_transfer = port_transfers;
+    do @(posedge clk); while (port_transfers - first_transfer < DRAIN_HELD && cycle - start < 64);
+    if (port_transfers - first_transfer != DRAIN_HELD) begin
+      fail($sformatf("%0d of the %0d blocks held for the drain left the port", port_transfers - first_transfer, DRAIN_HELD));
+    end
+    phase = last_transfer_cycle % phase_period;
+  endtask
+
+  function automatic longint ring_rise_ps(input longint count);
+    return ring_edge_ps(2 * (count - 1));
+  endfunction
+
+  // POWER is read in every ring_clk period from the last transfer on. The
+  // clamp, clock and reset requests fall at consecutive edges, and
+  // pwr_sw_iso rises three edges after the clamps-open request.
+  task automatic close_calibrate(output longint lead, output longint phase);
+    logic [RING_W-1:0] answer;
+    logic [15:0] power;
+    longint shown;
+    longint last_open;
+    longint clamp_edge;
+    longint iso_edge;
+    int     first_rx;
+    hold_in_drain(DRAIN_HELD);
+    ring_take();
+    release_drain(phase);
+    @(posedge ring_clk);
+    first_rx = ring_rx_written;
+    for (int k = 0; k < CLOSE_READS; k++) begin
+      ring_push(request_word(0, 1'b0, REG_POWER, 16'h0000));
+    end
+    wait_ring(CLOSE_READS + 4);
+    ring_give();
+
+    last_open = -1;
+    clamp_edge = -1;
+    iso_edge = -1;
+    for (int k = first_rx; k < ring_rx_written; k++) begin
+      answer = ring_rx_word[k % RING_DEPTH];
+      shown = ring_rx_period[k % RING_DEPTH] - 1;
+      power = answer[15:0];
+      if (!answer[27] || answer[23:16] != REG_POWER || answer[25:24] != RING_OK) begin
+        fail($sformatf("response %h to a POWER read as the clamps close", answer));
+      end else begin
+        if (power[0] && (power[2] || power[3] || power[4])) begin
+          fail($sformatf("POWER %h: pwr_sw_iso high while lanes 2 and 3 are still active", power));
+        end
+        if (!power[0] && !power[5]) begin
+          fail($sformatf("POWER %h: busy clear before the sequence to half rate raised pwr_sw_iso", power));
+        end
+        if (power[2]) begin
+          last_open = shown;
+        end else if (clamp_edge < 0) begin
+          clamp_edge = shown;
+          if (!power[3] || !power[4]) begin
+            fail($sformatf("POWER %h: the clock or reset request fell with the clamps-open request", power));
+          end
+        end
+        if (power[0] && iso_edge < 0) begin
+          iso_edge = shown;
+        end
+      end
+    end
+    lead = clamp_edge - last_transfer_ring;
+    if (last_open < 0 || clamp_edge < 0) begin
+      fail("no POWER read after the last transfer showed the clamps-open request fall");
+    end else if (clamp_edge != last_open + 1) begin
+      fail($sformatf("the clamps-open request fell between ring_clk edges %0d and %0d after the last transfer",
+                     last_open - last_transfer_ring, clamp_edge - last_transfer_ring));
+    end else if (iso_edge != clamp_edge + 3) begin
+      fail($sformatf("pwr_sw_iso rose %0d ring_clk edges after the clamps-open request fell, expected 3",
+                     iso_edge - clamp_edge));
+    end else begin
+      $display("note: the clamps-open request falls at ring_clk edge %0d after the last block leaves", lead);
+    end
+    expect_register(REG_POWER, POWER_HALF, 16'hFFFD, "after the drain");
+    current_half = 1'b1;
+  endtask
+
+  // pwr_sw_good falls offset_ps before the ring_clk edge at which the
+  // clamps-open request falls, and the reads sampled at that edge and the
+  // next show the request still set and then withdrawn.
+  task automatic close_fault(input longint lead, input longint phase, input int offset_ps);
+    logic [RING_W-1:0] answer;
+    string  what;
+    longint clamp_edge;
+    longint got_phase;
+    int     first_rx;
+    what = $sformatf("fall of pwr_sw_good %0d ps before the clamps close", offset_ps);
+    hold_in_drain(DRAIN_HELD);
+    ring_take();
+    release_drain(got_phase);
+    clamp_edge = last_transfer_ring + lead;
+    if (got_phase != phase || ring_period_count >= clamp_edge - 2) begin
+      fail($sformatf("%s: last block left in cycle %0d of phase %0d, lead %0d, too late to place the fall",
+                     what, last_transfer_cycle, got_phase, lead));
+      ring_give();
+      return;
+    end
+    while (ring_period_count < clamp_edge - 2) @(negedge ring_clk);
+    @(posedge ring_clk);
+    first_rx = ring_rx_written;
+    ring_push(request_word(0, 1'b0, REG_POWER, 16'h0000));
+    ring_push(request_word(0, 1'b0, REG_POWER, 16'h0000));
+    #((ring_rise_ps(clamp_edge) - ring_rise_ps(clamp_edge - 1) - offset_ps) * 1ps);
+    place_fall();
+    expect_fault_followed(clamp_edge - 1, what);
+    ring_give();
+    fall_request <= 1'b0;
+
+    // Request before and after the edge
+    for (int k = first_rx; k < first_rx + 2; k++) begin
+      answer = ring_rx_word[k % RING_DEPTH];
+      if (k >= ring_rx_written || !answer[27] || answer[23:16] != REG_POWER
+          || ring_rx_period[k % RING_DEPTH] - 1 != clamp_edge - 1 + (k - first_rx)
+          || answer[2] != (k == first_rx) || !answer[3]) begin
+        fail($sformatf("%s: POWER reads %h %s the ring_clk edge at which the clamps close, expected clamps_open %b",
+                       what, answer[15:0], k == first_rx ? "before" : "after", k == first_rx));
+      end
+    end
+
+    // Fault state, the sequence ended
+    wait_ring(40);
+    expect_register(REG_POWER, 16'h00C0, 16'h00FD, what);
+    expect_register(REG_STATUS, 16'h0012, 16'h0012, what);
+    if (pwr_sw_iso !== 1'b0) begin
+      fail($sformatf("%s: pwr_sw_iso %b in the fault state", what, pwr_sw_iso));
+    end
+    current_half = 1'b1;
+  endtask
+
+  // Return from the fault state, after which blocks carry all four lanes
+  task automatic close_recover();
+    watch_upper_lanes = 1'b0;
+    upper_lanes_gone = 1'b0;
+    fault_cycle = -1;
+    sequence_to_full(1'b0);
+    ring_write(REG_STATUS, 16'h0002);
+    expect_register(REG_STATUS, 16'h0000, 16'h0012, "STATUS after clearing the rail fault");
+    expect_lanes_on = 1'b1;
+    expected_lanes = 4'b1111;
+    send_random(20);
+    expect_lanes_on = 1'b0;
   endtask
 
   // ===== Ring node after a ring reset =====
@@ -2266,6 +2444,8 @@ module cpr_tb;
 
   task automatic test_rail();
     longint clock_offset;
+    longint close_lead;
+    longint close_phase;
     run_schedule();
     if (cleared_while_held == 0) begin
       fail("no block was waiting at the port when the rail fault cleared lanes 2 and 3");
@@ -2289,8 +2469,8 @@ module cpr_tb;
     send_random(100);
     expect_lanes_on = 1'b0;
 
-    // Half rate with the rail off, and a return observed edge by edge
-    sequence_to_half();
+    // Clamps closing after a drain, and a return observed edge by edge
+    close_calibrate(close_lead, close_phase);
     wait_rail_off();
     return_observed(clock_offset);
 
@@ -2305,6 +2485,14 @@ module cpr_tb;
     ring_write(REG_STATUS, 16'h0002);
     expect_register(REG_STATUS, 16'h0000, 16'h0002, "rail fault cleared");
     fault_at_clamp(clock_offset);
+
+    // Falls just before the clamps close
+    for (int round = 0; round < CLOSE_ROUNDS; round++) begin
+      close_recover();
+      close_fault(close_lead, close_phase,
+                  CLOSE_FIRST_PS + round * (CLOSE_LAST_PS - CLOSE_FIRST_PS) / (CLOSE_ROUNDS - 1));
+    end
+    close_recover();
   endtask
 
   task automatic test_ring();
@@ -2740,6 +2928,7 @@ module cpr_tb;
       finish_bench();
     end
     ring_quarters = int'(header[175:160]);
+    ring_shift = int'(header[159:144]);
     phase_period = ring_quarters;
     while (phase_period % 2 == 0) begin
       phase_period = phase_period / 2;
@@ -2753,6 +2942,7 @@ module cpr_tb;
     clocks_running = 1'b0;
     cycle = 0;
     ring_period_count = 0;
+    ring_shift = 0;
     watchdog_cycles = 1000000;
     sent_count = 0;
     entry_pending = 1'b0;
@@ -2789,6 +2979,9 @@ module cpr_tb;
     no_output_expected = 1'b0;
     zero_state_expected = 1'b0;
     fault_cycle = -1;
+    port_transfers = 0;
+    last_transfer_cycle = -1;
+    last_transfer_ring = -1;
     held_valid = 1'b0;
     held_data = '0;
     held_lanes = '0;

@@ -143,9 +143,10 @@ def tracking_settings(preset_hz=0.0):
 
 class Plan:
 
-    def __init__(self, name, ring_quarters=47, seed=1):
+    def __init__(self, name, ring_quarters=47, seed=1, ring_shift=0):
         self.name = name
         self.ring_quarters = ring_quarters
+        self.ring_shift = ring_shift
         self.rng = np.random.default_rng(seed)
         self.schedule = []
         self.stim = []
@@ -340,7 +341,7 @@ class Plan:
         header = (field(OP_HEADER, 0, 8) | field(FORMAT_VERSION, 8, 8)
                   | field(len(self.schedule) + 1, 16, 32) | field(len(self.state), 48, 32)
                   | field(len(self.outputs), 80, 32) | field(len(self.logs), 112, 32)
-                  | field(self.ring_quarters, 160, 16)
+                  | field(self.ring_shift, 144, 16) | field(self.ring_quarters, 160, 16)
                   | field(len(self.stim), 176, 32))
         regions = [(SCHEDULE_BASE, [header] + self.schedule),
                    (STATE_BASE, [field(count, 40, 32) | field(phase, 0, 20) | field(drift, 20, 20)
@@ -572,8 +573,12 @@ def run_overflow():
     return plan
 
 
+# ring_clk is shifted by half a clk period, so that each of its rising edges
+# follows one of clk by a sixteenth of a period. A fall of pwr_sw_good 0.3
+# to 1.4 ns before a ring_clk edge then meets one or two rising edges of clk
+# before that edge.
 def run_rail():
-    plan = Plan("rail", ring_quarters=12, seed=19)
+    plan = Plan("rail", ring_quarters=12, seed=19, ring_shift=2)
     channel = stream(19)
     plan.configure(tracking_settings(), 0)
     plan.segment()
