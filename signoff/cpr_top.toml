@@ -159,8 +159,8 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first placement"
 
 # ===== Faults =====
-# Each patch puts one fault of release 1.4 back into the RTL, and the run
-# of the testbench that holds the checks of that fault must fail on it.
+# Each patch puts one fault of an earlier release back into the RTL, and the
+# run of the testbench that holds the checks of that fault must fail on it.
 [[fault]]
 name    = "preset_drift_correction"
 patch   = "tests/faults/preset_drift_correction.patch"
@@ -184,3 +184,9 @@ name    = "ring_reset_status"
 patch   = "tests/faults/ring_reset_status.patch"
 command = "make sim-gaps THREADS=2"
 says    = "power-up: STATUS read at the first ring_clk edge that takes a word answered 000c"
+
+[[fault]]
+name    = "rail_fault_at_clamp_close"
+patch   = "tests/faults/rail_fault_at_clamp_close.patch"
+command = "make sim-rail THREADS=2"
+says    = "fall of pwr_sw_good 300 ps before the clamps close: POWER reads 0081"
