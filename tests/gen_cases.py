@@ -143,9 +143,10 @@ def tracking_settings(preset_hz=0.0):
 
 class Plan:
 
-    def __init__(self, name, ring_quarters=47, seed=1):
+    def __init__(self, name, ring_quarters=47, seed=1, ring_shift=0):
         self.name = name
         self.ring_quarters = ring_quarters
+        self.ring_shift = ring_shift
         self.rng = np.random.default_rng(seed)
         self.schedule = []
         self.stim = []
@@ -340,7 +341,7 @@ class Plan:
         header = (field(OP_HEADER, 0, 8) | field(FORMAT_VERSION, 8, 8)
                   | field(len(self.schedule) + 1, 16, 32) | field(len(self.state), 48, 32)
                   | field(len(self.outputs), 80, 32) | field(len(self.logs), 112, 32)
-                  | field(self.ring_quarters, 160, 16)
+                  | field(self.ring_shift, 144, 16) | field(self.ring_quarters, 160, 16)
                   | field(len(self.stim), 176, 32))
         regions = [(SCHEDULE_BASE, [header] + self.schedule),
                    (STATE_BASE, [field(count, 40, 32) | field(phase, 0, 20) | field(drift, 20, 20)
@@ -416,6 +417,21 @@ def run_loop():
         plan.idle(8)
         plan.blocks(stream(12, offset_hz=offset_hz), 24)
         plan.idle(DRAIN)
+
+    # Drift preset in traffic
+    # DRIFT_INIT is written while blocks stream, near the channel's offset,
+    # and each segment's own preset lies 4 MHz short of it. The full-rate
+    # segment comes first, so the run needs no return to full rate.
+    offset_hz = preset_offset(PRESET_WRITE)
+    channel = stream(22, offset_hz=offset_hz)
+    for rate_half in (0, 1):
+        plan.configure(tracking_settings(preset_hz=offset_hz - 4e6), rate_half)
+        plan.segment()
+        plan.idle(8)
+        plan.blocks(channel, 320, rate_half=rate_half)
+        plan.preset_write(PRESET_WRITE, PRESET_LEAD)
+        plan.blocks(channel, 300, rate_half=rate_half)
+        plan.idle(DRAIN)
     return plan
 
 
@@ -450,8 +466,34 @@ def run_rate():
     return plan
 
 
+# Noise settings away from their reset values and a written drift preset
+# track a 60 MHz offset first. The ring reset comes with the stream stopped,
+# so the clamps close with no block in the lanes, and the blocks after it
+# run on lanes 0 and 1 until the return to full rate. The core keeps its
+# settings and state throughout, so that segment stays exact.
 def run_gaps():
     plan = Plan("gaps", ring_quarters=12, seed=15)
+    keep_hz = 60e6
+    channel = stream(23, offset_hz=keep_hz, linewidth_hz=150e3, snr_db=20.0)
+    settings = dict(tracking_settings(preset_hz=keep_hz), q_phase=phase_noise_setting(150e3),
+                    q_gain=8, r_floor=24)
+    plan.configure(settings, 0)
+    plan.segment()
+    plan.idle(8)
+    plan.blocks(channel, 600)
+    plan.idle(DRAIN)
+    plan.mark(MARK_RING_KEEP)
+    plan.idle(plan.ring_cycles(RING_KEEP_GAP_RING))
+    plan.lane_mask = 0b0011
+    plan.blocks(channel, 300)
+    plan.idle(DRAIN)
+    plan.rate(0)
+    plan.idle(plan.ring_cycles(UP_GAP_RING))
+    plan.lane_mask = 0b1111
+    plan.blocks(channel, 600)
+    plan.idle(DRAIN)
+
+    # Gaps
     channel = stream(15, offset_hz=100e6)
     plan.configure(tracking_settings(preset_hz=100e6), 0)
     plan.segment()
@@ -531,8 +573,12 @@ def run_overflow():
     return plan
 
 
+# ring_clk is shifted by half a clk period, so that each of its rising edges
+# follows one of clk by a sixteenth of a period. A fall of pwr_sw_good 0.3
+# to 1.4 ns before a ring_clk edge then meets one or two rising edges of clk
+# before that edge.
 def run_rail():
-    plan = Plan("rail", ring_quarters=12, seed=19)
+    plan = Plan("rail", ring_quarters=12, seed=19, ring_shift=2)
     channel = stream(19)
     plan.configure(tracking_settings(), 0)
     plan.segment()
@@ -585,80 +631,9 @@ def run_ring():
     return plan
 
 
-# DRIFT_INIT is written while blocks stream, once at half rate and once at
-# full rate, near the channel's offset. The segment's own preset lies 4 MHz
-# short of it.
-def run_preset():
-    plan = Plan("preset", ring_quarters=12, seed=22)
-    offset_hz = preset_offset(PRESET_WRITE)
-    channel = stream(22, offset_hz=offset_hz)
-    for rate_half in (1, 0):
-        plan.configure(tracking_settings(preset_hz=offset_hz - 4e6), rate_half)
-        plan.segment()
-        plan.idle(8)
-        plan.blocks(channel, 320, rate_half=rate_half)
-        plan.preset_write(PRESET_WRITE, PRESET_LEAD)
-        plan.blocks(channel, 300, rate_half=rate_half)
-        plan.idle(DRAIN)
-    return plan
-
-
-def run_rail_sequence():
-    plan = Plan("rail_sequence", ring_quarters=12, seed=24)
-    channel = stream(24)
-    plan.configure(tracking_settings(), 0)
-    plan.segment()
-    plan.idle(8)
-    plan.blocks(channel, 200)
-    plan.idle(DRAIN)
-    return plan
-
-
-# Noise settings away from their reset values and a written drift preset
-# track a 60 MHz offset. The ring reset comes with the stream stopped, so
-# the clamps close with no block in the lanes, and the blocks after it run
-# on lanes 0 and 1 until the return to full rate. The core keeps its
-# settings and state throughout, so the segment stays exact.
-def run_ring_keep():
-    plan = Plan("ring_keep", ring_quarters=12, seed=23)
-    offset_hz = 60e6
-    channel = stream(23, offset_hz=offset_hz, linewidth_hz=150e3, snr_db=20.0)
-    settings = dict(tracking_settings(preset_hz=offset_hz), q_phase=phase_noise_setting(150e3),
-                    q_gain=8, r_floor=24)
-    plan.configure(settings, 0)
-    plan.segment()
-    plan.idle(8)
-    plan.blocks(channel, 600)
-    plan.idle(DRAIN)
-    plan.mark(MARK_RING_KEEP)
-    plan.idle(plan.ring_cycles(RING_KEEP_GAP_RING))
-    plan.lane_mask = 0b0011
-    plan.blocks(channel, 300)
-    plan.idle(DRAIN)
-    plan.rate(0)
-    plan.idle(plan.ring_cycles(UP_GAP_RING))
-    plan.lane_mask = 0b1111
-    plan.blocks(channel, 600)
-    plan.idle(DRAIN)
-    return plan
-
-
-def run_ring_status():
-    plan = Plan("ring_status", ring_quarters=12, seed=25)
-    channel = stream(25)
-    plan.configure(tracking_settings(), 0)
-    plan.segment()
-    plan.idle(8)
-    plan.blocks(channel, 200)
-    plan.idle(DRAIN)
-    return plan
-
-
 RUNS = {"workload": run_workload, "loop": run_loop, "half": run_half, "rate": run_rate,
         "gaps": run_gaps, "reset": run_reset, "sweep": run_sweep, "overflow": run_overflow,
-        "rail": run_rail, "ring": run_ring, "accept": run_accept, "preset": run_preset,
-        "rail_sequence": run_rail_sequence, "ring_keep": run_ring_keep,
-        "ring_status": run_ring_status}
+        "rail": run_rail, "ring": run_ring, "accept": run_accept}
 
 
 def main():
