@@ -115,6 +115,14 @@ each end under it take their SLVT twins, which keep the footprint and the
 wires. The routed repair reads the router's extraction and can leave long
 paths across the lanes a few picoseconds short of sign-off.
 
+Paths from the top into the lanes' inputs are held at 35 ps on the same
+parasitics. In run r91 the lanes' timing views gave the path from the
+top's delay-line write slot into lane 0's write address 27.7 ps more
+setup slack than flat timing with the lanes' routed netlists did, so the
+margin is that difference plus the ECO allowance, rounded up. The cause
+of the difference inside the lane's view was not traced, and flat timing
+remains the check of these paths.
+
 4 Top-Level Ports
 =================
 

@@ -44,6 +44,10 @@ preset in traffic, rail faults during power sequences, and ring resets
 alone in traffic and at power-up. Release 1.5 is a new base built from
 the mended RTL, and each finding has a run of the testbench and a patch
 in ``tests/faults/`` that puts the fault back, on which that run fails.
+A ninth set (R9) was found the same way on release 1.5: a rail fault just
+before the clamps close on entry to half rate. Release 1.6 is a new base
+of the top built from the mended RTL, and the checks of R8 and R9 stand
+as phases of the twelve runs of the main testbench.
 
 2 Findings
 ==========
@@ -736,7 +740,7 @@ testbench's test plan. A run marked as planned does not exist yet.
      - The pair that starts with the preset clears its drift-row
        coefficients in the EKF state and in the model (specification
        3.3.3).
-     - Bench run ``test=preset``, and the fault patch
+     - Bench run ``test=loop`` (drift-preset segments), and the fault patch
        ``preset_drift_correction``.
    * - R8-2
      - ``pwr_sw_good`` falls while the sequencer waits in down_drain with
@@ -747,10 +751,8 @@ testbench's test plan. A run marked as planned does not exist yet.
      - Every step from down_transfer to down_iso and up_transfer enters
        the fault state, a CONTROL write waiting for the sequence is
        dropped, and no sequence starts while the old transfer is out or
-       the latch is still seen (specification 6.2, interface 8). A fall
-       in the last clk cycles before the clamps close can still set
-       STATUS.rail_fault without POWER.fault, and the documents say so.
-     - Bench run ``test=rail_sequence``, and the fault patch
+       the latch is still seen (specification 6.2, interface 8).
+     - Bench run ``test=rail`` (falls in down_drain and up_clamp), and the fault patch
        ``rail_fault_in_sequence``.
    * - R8-3
      - A ring reset alone while tracking a 60 MHz offset, then the return
@@ -761,7 +763,7 @@ testbench's test plan. A run marked as planned does not exist yet.
      - Each settings transfer loads only the settings written since the
        last ring reset, and the reload after a core reset loads all
        (specification 5.3, interface 3.1 and 6.2).
-     - Bench run ``test=ring_keep``, and the fault patch
+     - Bench run ``test=gaps`` (ring reset alone), and the fault patch
        ``ring_reset_settings``.
    * - R8-4
      - The first STATUS reads after a ring reset alone answer core_reset 1
@@ -772,5 +774,17 @@ testbench's test plan. A run marked as planned does not exist yet.
      - The status copies and that of POWER.good take no reset
        (specification 5.2), and the interface gives the first
        ``ring_clk`` edge at which the node takes a word (section 3.1).
-     - Bench run ``test=ring_status``, and the fault patch
+     - Bench run ``test=gaps`` (answers after a ring reset), and the fault patch
        ``ring_reset_status``.
+   * - R9-1
+     - ``pwr_sw_good`` falls 0.3 to 1.4 ns before the ``ring_clk`` edge at
+       which down_clamp withdraws the clamps-open request: STATUS.rail_fault
+       reads 1, but POWER.fault stays 0 and the entry to half rate ends
+       with ``pwr_sw_iso`` at 1, because the core's latch cleared two
+       ``clk`` cycles after that edge, before the ring had taken it.
+     - minor
+     - The latch clears only once the clamps-open request is 0 and the
+       ring's copy of the latch has come back into ``clk`` through its
+       synchronizer (specification 5.2 and 6.3).
+     - Bench run ``test=rail`` (falls 300 to 1400 ps before the clamps
+       close), and the fault patch ``rail_fault_at_clamp_close``.

@@ -408,7 +408,10 @@ ring. It closes the clamps at once, holds lanes 2 and 3 in reset with their
 clocks stopped, counts them absent in every block still in flight, and sets
 STATUS.rail_fault and POWER.fault. The fault also freezes the history log.
 A fall that the core sees while ``rst_n`` is low sets POWER.fault but not
-STATUS.rail_fault.
+STATUS.rail_fault. The core orders a fall and the withdrawal of the
+clamps-open request by the ``clk`` edges at which its synchronizers take
+them. A fall taken at the same edge as the withdrawal or later is no
+fault, since the clamps are then closing, and leaves both bits at 0.
 
 Blocks already in the port buffer lose lanes 2 and 3 as well: their
 ``dm_lanes`` bits 3:2 clear and their data in those lanes becomes 0 while
