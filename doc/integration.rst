@@ -25,8 +25,8 @@ including every port of ``cpr_top``, runs on ``VDD``. The chip sees one
 block with always-on ports, its bumps on three rails and two board signals
 (``pwr_sw_iso`` and ``pwr_sw_good``) for the regulator of ``VDD_SW``.
 
-The figures of these notes are those of the layouts of run r90 (release
-1.5, commit 8546a7b) unless another run is named. The outline, pin, bump
+The figures of these notes are those of the layouts of run r93 (release
+1.6, commit 08b70b9) unless another run is named. The outline, pin, bump
 and port slack
 tables are included from ``doc/integration_tables.rst``, which ``make
 integration-tables`` writes from the routed top, the lane's abstract, the
@@ -36,15 +36,27 @@ commit, and the target is run again after every new layout.
 1.1 Releases
 ------------
 
-Release 1.5 is the hand-off base and the base of the next metal-only
-ECO. It is built from the RTL of release 1.4 with four faults of the
+Release 1.6 is the hand-off base and the base of the next metal-only
+ECO. Its top is built from the RTL of release 1.5 with the rail-fault
+latch of the power controller mended (Embrasure-CPR Design Review
+Findings, R9-1). What software sees changes in one place: a fall of
+``pwr_sw_good`` just before the clamps close on entry to half rate ends
+the sequence in the fault state with POWER.fault at 1, as any fall during
+a sequence does (section 8.3). The lane is that of release 1.5. The top
+holds 3,153 hold buffers, because its clock tree reaches the east strip
+later than that of release 1.5, and the port registers' clock spread
+stands at 31.8 ps of its 42.6 ps limit. The outline, ports, bump counts
+and pitch and the plan of the power grid are those of release 1.5
+(sections 3 and 4). Release 1.5 stays rebuildable from commit 8546a7b.
+
+Release 1.5 is built from the RTL of release 1.4 with four faults of the
 top's own logic mended (Embrasure-CPR Design Review Findings, R8-1 to
 R8-4). What software sees changes in three places: a ring reset alone
 keeps the core's settings and tracked drift through later settings
 transfers (section 7), STATUS and POWER.good show the core from the first
 word after a ring reset, and a rail fault during a power sequence ends it
 in the fault state (section 8.3). The lane's layout is that of release
-1.4. The top holds 2,158 hold buffers, and its west column is one site
+1.4. The top held 2,158 hold buffers, and its west column is one site
 column (0.432 um) wider, sized from the top's synthesized cells. The
 ports, the bump counts and pitch and the plan of the power grid are those
 of release 1.4, while the pins and bump sites stand up to 0.5 um further
@@ -104,7 +116,7 @@ top's synthesized cells, and it was one site column narrower (56.160 um)
 at releases 1.3 and 1.4. The die is 2.06:1, long east to west, and its
 100,199 um2 lie within the area goal of 100,650 um2, which is 63% of the
 routed cells and SRAMs of every level at release 1.0. With the routed
-cells of release 1.5 the die stands at 62.7% (62.9% at release 1.4), of
+cells of release 1.6 the die stands at 62.7% (62.9% at release 1.4), of
 which the spare cells of both levels are 273.6 um2.
 
 Each lane holds the ring detector of the Embrasure-CPR Specification,
@@ -214,12 +226,12 @@ power. The levels share it as shown below.
 ========== ================ =========== ================================================
 Level      Limit            Measured    Run
 ========== ================ =========== ================================================
-top        2.1% (14.7 mV)   1.95%       r90, VDD_SW, lanes at 35.6 mW
-lane       0.3% (2.1 mV)    0.22%       r90l, the lane of release 1.4
+top        2.1% (14.7 mV)   1.95%       r93, VDD_SW, lanes at 35.6 mW
+lane       0.3% (2.1 mV)    0.22%       r93l, the lane of release 1.4
 ========== ================ =========== ================================================
 
-A lane drew 35.6 mW at the workload at sign-off (run r90l, as in run
-r84l), against
+A lane drew 35.6 mW at the workload at sign-off (run r93l, as in runs
+r84l and r90l), against
 35.9 mW at release 1.3 (run r72l), 35.7 mW at release 1.2 (run r65l) and
 35.8 mW at release 1.0 (run r55). The top's grid was sized at the 50 um
 bump pitch with each lane counted at the power of release 1.0
@@ -275,8 +287,8 @@ Ports             Clock     Budget     Use by the chip
 ================= ========= ========== ====================================
 
 Every minimum delay is 0, so the block meets hold with no delay outside
-it. The slack of the routed top of run r90 against these budgets, as
-timed in the hand-off of run r90, is listed below in ps, with
+it. The slack of the routed top of run r93 against these budgets, as
+timed in the hand-off of run r93, is listed below in ps, with
 ``none`` where no path is timed (the resets are not checked for hold).
 
 .. include:: integration_tables.rst
@@ -676,9 +688,9 @@ SRAMs of every level, within the area goal of 100,650 um2.
 Flat timing of the top with its four lanes passes in every mode and at
 both corners when each input of a gate is timed alone, as sign-off times
 it. A timer that gives inputs switching together a delay of their own
-reads less slack inside the lanes (-2.9 ps at 5 ends against +2.1 ps at
-the slow corner, run r90; -0.4 ps against +39.9 ps in run r72). The
-ends of run r90 were not traced. In run r72 the end lay in lane 0, whose
+reads less slack inside the lanes (-2.9 ps at 5 ends against +24.1 ps
+at the slow corner, run r93; -0.4 ps against +39.9 ps in run r72). The
+ends of run r93 were not traced. In run r72 the end lay in lane 0, whose
 ``lane_index`` the top ties to 00. Through those
 ties the timer finds that two registers of the lane's phase sums hold the
 same bit of ``st_step``, and it times every input of the gates that
@@ -687,9 +699,13 @@ not proven, the first of those gates then holds its output at 0. The lane alone 
 same figure at every stage (run record "Flat Timing of Run r72,
 Joint-Input Reading"). A chip team that times the block flat with such a
 timer should expect a lower figure than sign-off's in lane 0. With each
-input alone, the least setup inside the lanes is +2.1 ps in run r90, on
-``ctl_`` paths from the top's delay-line write slot into lane 0's write
-address, against +39.9 ps in run r72.
+input alone, the least setup inside the lanes is +24.1 ps in run r93.
+The lane's timing view gave the path from the top's delay-line write
+slot into lane 0's write address 27.7 ps more setup slack than flat
+timing did in run r91, so the top holds the paths into the lanes' inputs
+at 35 ps (Embrasure-CPR Timing Constraints, section 3.1). A chip team
+that times the block with the lane's view should keep that margin on
+those paths.
 
 The items below are estimates.
 

@@ -116,3 +116,5 @@ r90l,2026-12-27,cpr_lane,signoff,41.8,0.0,9.1,,0,56674,9103,66.7,8546a7b
 r90,2026-12-27,cpr_top,signoff,8.8,0.0,5.7,,0,43038,9044,48.6,8546a7b
 r91,2026-12-27,cpr_top,final,7.2,0.0,6.2,,0,,9126,49.0,4ccce8b
 r92,2026-12-27,cpr_top,final,7.2,0.0,6.2,,0,,9126,49.0,f23a4aa
+r93l,2026-12-27,cpr_lane,signoff,41.8,0.0,9.1,,0,56674,9103,66.7,08b70b9
+r93,2026-12-27,cpr_top,signoff,11.5,0.0,6.2,,0,43023,9126,49.0,08b70b9
